@@ -1,0 +1,26 @@
+// =============================================================================
+// asap7_cells.sv
+// Behavioural models of instantiated kit cells
+// =============================================================================
+
+// -----------------------------------------------------------------------------
+// Integrated clock gate
+// -----------------------------------------------------------------------------
+module ICGx1_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
