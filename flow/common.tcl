@@ -1,0 +1,156 @@
+# =============================================================================
+# common.tcl
+# Shared loading, saving and hook procedures
+# =============================================================================
+
+source [file join [file dirname [file normalize [info script]]] config.tcl]
+
+set_thread_count $threads
+file mkdir $pnr_dir
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+proc read_libraries {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib [dict get $::corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        # Macros have a typical view only, read at both corners
+        foreach lib $::macro_libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_physical {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+}
+
+proc set_parasitic_values {} {
+    source $::rc_script
+    foreach {layer resistance} $::power_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    set_parasitic_values
+    set_dont_use $::dont_use_cells
+}
+
+# -----------------------------------------------------------------------------
+# Stage databases
+# -----------------------------------------------------------------------------
+proc open_stage {name} {
+    read_libraries
+    read_db $::pnr_dir/$name.odb
+    read_constraints
+}
+
+proc save_stage {name} {
+    # New buffers and scan cells join the supply nets here
+    global_connect
+    write_db $::pnr_dir/$name.odb
+    write_def $::pnr_dir/$name.def
+    puts "saved $::pnr_dir/$name.odb"
+}
+
+# Optional tool-specific settings live outside the flow and are found by
+# name, so the stage scripts keep to plain commands.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return
+    }
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        puts "hook $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc fail {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+proc macro_instances {master} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[inst_master $inst] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -dictionary -command compare_inst_names $found]
+}
+
+proc inst_master {inst} {
+    return [$inst getMaster]
+}
+
+proc compare_inst_names {a b} {
+    return [string compare -nocase [natural_key [$a getName]] [natural_key [$b getName]]]
+}
+
+# Pads each number in a name so that bank 10 sorts after bank 9
+proc natural_key {name} {
+    set key ""
+    foreach {all text number} [regexp -all -inline {([^0-9]*)([0-9]*)} $name] {
+        append key $text
+        if {$number ne ""} {
+            append key [format %08d [scan $number %d]]
+        }
+    }
+    return $key
+}
+
+# -----------------------------------------------------------------------------
+# Net queries
+# -----------------------------------------------------------------------------
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_is_clock_or_tied {net} {
+    if {[$net getSigType] in {CLOCK POWER GROUND}} {
+        return 1
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $::clock_ports} {
+            return 1
+        }
+    }
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        set master [[$driver getInst] getMaster]
+        if {[string match TIE* [$master getName]] || [string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}

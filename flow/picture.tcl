@@ -1,0 +1,25 @@
+# =============================================================================
+# picture.tcl
+# Layout picture of a stage from its DEF
+# =============================================================================
+
+source [file join [file dirname [file normalize [info script]]] config.tcl]
+
+set stage  [env_or STAGE 7_place_timing]
+set image  [env_or IMAGE $pnr_dir/$stage.png]
+set layers [env_or LAYERS {}]
+
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $pnr_dir/$stage.def
+
+# Rails and straps hide the cells, so metal is left out unless named
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer [expr {$layer in $layers}]]
+}
+save_image -width 900 {*}$options $image
+puts "wrote $image"
