@@ -26,9 +26,11 @@ PNR_COMMON  := flow/config.tcl flow/common.tcl flow/scan_swap.tcl flow/scan_stit
 define pnr_stage
 $(PNR_DIR)/$(1).odb: flow/$(1).tcl $(2) $(PNR_COMMON)
 	@mkdir -p $(PNR_DIR)
-	$(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
-	    || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
-	@grep -E '^(floorplan:|macros:|pins:|scan:|placed timing)' $(PNR_DIR)/$(1).log | grep -v 'kept ' || true
+	@flow/same_inputs.sh check $$@ $$^ || { \
+	    $(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
+	    flow/same_inputs.sh record $$@ $$^; \
+	    grep -E '^(floorplan:|macros:|pins:|scan:|placed timing)' $(PNR_DIR)/$(1).log | grep -v 'kept ' || true; }
 endef
 
 $(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC)))
