@@ -5,18 +5,43 @@
 
 TOP         ?= jota_cpc
 BUILD       ?= build
-TABLE_DEPTH ?= 48
+TABLE_DEPTH ?= 32
 THREADS     ?= 8
+SIGNOFF     ?= signoff
+CONFIG      := signoff/$(TOP).toml
 
-.PHONY: all ci signoff clean
+.PHONY: all ci ci-function ci-equivalence ci-early signoff clean
 
 all: place
 
 # -----------------------------------------------------------------------------
 # Tool recipes and stage targets
 # -----------------------------------------------------------------------------
--include tools/tools.mk
--include model/model.mk
+include tools/tools.mk
+include model/model.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Function first, then the flow through global placement, equivalence of the
+# placed netlist, the early sign-off on the placed DEF, and the floorplan
+# check with its negative case.
+ci: ci-function ci-place ci-equivalence ci-early floorplan-check-negative
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+
+ci-equivalence: ci-place
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/pnr/5_global_place.v EQ_NAME=placed EQ_SCAN=1
+
+ci-early: ci-place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/5_global_place.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+signoff: layout
+	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,24 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.12, "target_ns": 1.12},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.12,
+      "target_ns": 1.12
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jota_cpc_tb",
-    "files": ["tb/jota_cpc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/jota_cpc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=snoop",
+      "+test=review_ordinary",
+      "+test=review_limits",
+      "+test=limits",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=cases",
+      "+test=random +seed=1 +cycles=12000",
+      "+test=random +seed=2 +cycles=20000"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/cpc_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_snoop_response_cycles", "claimed": 6},
-  "lineage": {"kind": "own", "documents": ["Memory Hierarchy and Network Design Tradeoffs for Clustered Processors"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_snoop_response_cycles",
+    "claimed": 6
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory Hierarchy and Network Design Tradeoffs for Clustered Processors"
+    ]
+  }
 }

@@ -1,0 +1,576 @@
+=========================
+Jota-CPC Specification
+=========================
+
+1. Function
+===========
+
+Jota-CPC is the host coherence protocol converter of a GPU-attach bridge. One
+converter serves one host link. Toward the host it is a MESI caching agent that
+asks the home for 64-byte sectors and answers snoops. Toward the accelerator it
+serves an L2 that keeps release consistency and does not snoop. The L2 reads
+lines shared or with ownership, writes sectors with byte enables, and orders
+its writes by scoped flush, invalidate and release-fence commands. The
+converter tracks every line that the L2 holds with ownership in a dirty-line
+map and recalls a line when the host snoops it.
+
+The converter is built on ASAP7 for 893 MHz (1.12 ns) at the slow corner (SS,
+0.63 V, 100 C) and is placed flat, with about 50,000 standard cells and 16 SRAM
+macros. It moves one 64-byte sector per cycle in each direction at once, the
+link's full payload rate of 57 GB/s. Everything seen at the ports, including
+the message encodings, the collision outcomes and the reset behaviour, is
+given in the interface document. This document gives
+the design behind it.
+
+Two ideas are taken from the directory protocol of *Memory Hierarchy and
+Network Design Tradeoffs for Clustered Processors* (D. B. Gottlieb, 2004). The
+map entry keeps one state per sub-block of a longer line, as the directory
+entry of section 5.3.1 keeps one status vector per sub-block of a main cache
+line. The recall asks for a whole line once and is answered per sector with
+data for a modified sector and a plain acknowledge for a clean one, as the
+line invalidation of section 5.3.2 and table 5.1 is answered with a
+write-back or an acknowledge.
+
+2. Units
+========
+
+Each unit is one module in one file. The units are listed in the following
+table, with the cell counts planned before the first synthesis.
+
+===============================  ============================================  ======
+Module                           Contents                                      Cells
+===============================  ============================================  ======
+``cpc_host_port``                Host port registers and skid buffers          5,000
+``cpc_l2_port``                  L2 port registers, receive buffers, credits   4,500
+``cpc_map``, ``cpc_map_bank``    Dirty-line map: four banks, arbiters,         6,000
+                                 read-modify-write with forwarding,
+                                 initialization
+``cpc_txn_table``                Request entries, 8 recall entries, two        14,000
+                                 address-match ports
+``cpc_drain_buffer``             Eight regfile macros, free list, byte-enable  10,000
+                                 store, merge at read-out
+``cpc_scope_walker``             Walk sequencer, 32 scopes of fence counters   1,500
+``cpc_host_engine``              Host issue, responses, snoops, ``host_txd``   2,000
+``cpc_l2_engine``                Command pipeline, recall answers              2,000
+``cpc_regs``, ``cpc_reg_cdc``    AHB-Lite slave and crossings                  2,000
+``cpc_map_ram``,                 Wrappers of macros, ICG cells and             --
+``cpc_drain_ram``,               synchronizers
+``cpc_clock_gate``,              
+``cpc_sync``,                    
+``cpc_reset_sync``               
+===============================  ============================================  ======
+
+The top ``jota_cpc`` has one parameter, ``TABLE_DEPTH``, the number of request
+entries. Its default is 32, and 32 to 64 are legal. The first synthesis set
+it to 32, the value nearest the planned cell count (section 12.1 gives the
+throughput that follows).
+
+3. Dirty-line map
+=================
+
+3.1 Entry
+---------
+
+The map holds 4,096 entries in four banks of 256 sets of four ways. The bank is
+``addr[8:7]`` and the set is ``addr[16:9]``, so consecutive lines fall in
+different banks. Each bank is two ``fakeram_256x64`` macros read together
+through ``cpc_map_ram``, and one access returns a whole set of four 32-bit
+entries. Ways 0 and 1 sit in the first macro and ways 2 and 3 in the second.
+The fields of an entry are given in the following table.
+
+==========  =========  =====================================================
+Bits        Field      Meaning
+==========  =========  =====================================================
+31:9        tag        ``addr[39:17]``
+8:7         state1     Host state of sector 1
+6:5         state0     Host state of sector 0
+4:0         scope      Scope of the line, from its ``READ_OWN``
+==========  =========  =====================================================
+
+The sector states are given in the following table. A way whose two sectors
+are both ``INV`` is invalid.
+
+=====  =========  =============================================================
+Code   State      Meaning
+=====  =========  =============================================================
+0      ``INV``    Not owned
+1      ``PND``    ``RD_OWN`` sent, ``DATA_E`` not yet written into the map
+2      ``OWN``    Owned, the L2 holds the sector with write permission
+=====  =========  =============================================================
+
+``READ_OWN`` writes the entry with both sectors ``PND`` when its command is
+accepted. Each ``DATA_E`` is recorded in the request entry in its capture cycle
+and then written into the map as ``OWN`` by a read-modify-write. A snoop treats
+a sector as owned when the map says ``OWN``, or when it says ``PND`` and the
+request entry of the line records the grant. A request entry is freed only
+after its map write has entered the bank's write queue, so the grant is never
+lost between the two. A full ``WRITE`` to an ``OWN`` sector writes it ``INV``.
+A recall or a walk writes the whole way invalid.
+
+3.2 Replacement
+---------------
+
+A ``READ_OWN`` that misses takes an invalid way first. Else it takes a way
+whose sectors are each ``OWN`` or ``INV``, picked by a free-running 2-bit
+linear feedback register among such ways, and recalls it. A way with a ``PND``
+sector is never replaced. When no way qualifies, the command waits.
+
+3.3 Bank pipeline
+-----------------
+
+Each bank serves one access per cycle. The requesters are the snoop lookup,
+the command pipeline, the grant writer and the scope walker's four bank
+walkers, each of which reads only its own bank. A requester sends at most one
+access per cycle, and its request depends only on registered state. A read
+granted in a cycle in which its requester replays is dropped. Each access is a
+read whose result the requester may turn into a write of the whole set. The
+stages are given in the following table.
+
+======  ====================================================================
+Stage   Work
+======  ====================================================================
+1       Arbitration and macro address. A forced write, then a snoop read,
+        then a queued write, then other reads in a fixed order.
+2       Macro read. The read data is registered at the end of the cycle. The
+        set compares for forwarding are made and registered.
+3       Forwarding, four-way tag compare and the requester's decision. A
+        write is held in the bank's own register at the end of the cycle.
+======  ====================================================================
+
+A write decided in stage 3 is held for one cycle in its own register and then
+enters a write queue of three sets. The held register is loaded whenever stage
+3 holds a read, so the late write decision only sets its valid bit. A queued
+write goes to the macros in the first cycle without a snoop read. When the
+queue is full and a write is held, the oldest write is forced ahead of every
+read, so nothing overflows.
+
+The macro read in stage 1 misses exactly the held write, the queued writes and
+the write done in stage 2. In stage 2 the set of the read is compared with the
+places that those writes will hold in stage 3, and the hits are registered. In
+stage 3 the registered read data is then replaced by the newest hit, which is
+only a data select in front of the tag compare. Every access thus sees every
+earlier write to its set.
+
+3.4 Initialization
+------------------
+
+After the synchronized core reset rises, a counter writes every set of the four
+banks with zero, one set per bank per cycle. This takes 256 cycles. Until it
+ends, ``port_enable`` is low and no port accepts a transfer.
+
+4. Transaction table
+====================
+
+4.1 Request entries
+-------------------
+
+The table holds ``TABLE_DEPTH`` request entries, one per 128-byte line. An
+entry holds the line address, the kind of the line's transaction and, per
+sector, its phase, L2 tag, scope with fence epoch, and drain slot. The kinds and
+the sector phases are given in the following table.
+
+============  ================================================================
+Kind          Sector phases
+============  ================================================================
+Read          Waiting to send ``RD_SHR``, sent, done at its data
+Read-own      Waiting to send ``RD_OWN``, sent, granted, done when the grant is
+              written into the map
+Write         Waiting to send ``WR``, sent, done at ``GO_WR``; or waiting to send
+              ``RD_OWN`` (partial write), sent, merging, ``WB`` ready, ``WB``
+              sent, done at ``CMP``; or ``WB`` ready, ``WB`` sent, done at
+              ``CMP`` (owned write). A snoop may turn a ``WB`` sent into
+              waiting for ``CMP`` only, its data having gone to the snoop.
+============  ================================================================
+
+A write entry takes both sectors of its line. A ``WRITE`` to the second sector
+of a live write entry joins it. An entry is freed when both sectors are idle.
+At ``GO_WR`` the sector is done and a ``WR_DATA`` item with its slot, ID,
+address, scope and epoch enters a 64-place queue in the host engine, so the
+entry can be taken again at once.
+
+Three registered picks run over the entries: the next free entry, the next
+entry with a ``WB`` ready and the next granted entry for the grant writer.
+Each searches the registered state twice, with and without the entry offered
+in this cycle, and the engine's take only selects between the two results. An
+entry freed by the last read data or by ``GO_WR`` in this cycle is also
+offered at once, from the response's own ID. The data fields of an entry that
+may be taken are written whenever the command pipeline's decision stage holds a
+command that may take it, because such an entry or sector is free. Only the
+valid and phase bits wait for the decision.
+
+4.2 Recall entries
+------------------
+
+Eight recall entries are kept apart from the request entries. They serve
+snoops, replacements and walks, never host requests, so a recall never waits
+for a host response to free an entry and the table cannot deadlock against
+its own snoops. An entry holds the line address, the scope and fence epoch of
+the line, whether a ``RECALL`` is still to be sent and, per sector, its state,
+the drain slot of its data, whether the L2's answer is still due, and a held
+snoop with its ID. The sector states are given in the following table.
+
+==============  ==============================================================
+State           Meaning
+==============  ==============================================================
+None            Not owned when the recall started, or complete
+Wait            Owned, the L2's answer is due
+Handed          A write of the sector has given its data to the recall
+WB ready        Data to write back
+WB sent         ``WB`` sent, ``CMP`` due
+CMP wait        ``WB`` sent and its data also given to a snoop, ``CMP`` due
+EVICT ready     Clean, ``EVICT`` to send
+EVICT sent      ``EVICT`` sent, ``CMP`` due
+==============  ==============================================================
+
+An invalidate entry sends no ``RECALL`` and starts its owned sectors in EVICT
+ready. The L2's answer moves a Wait or Handed sector on. With a snoop held, the
+answer is queued for the snoop instead (data for ``DATA`` or a handed sector,
+``RSP_I`` otherwise). An answer in the same cycle as a hand-over finds the
+handed data. An entry is freed when both sectors are complete, no answer is
+due and no snoop answer waits, one entry a cycle.
+
+Three allocators take entries: the snoop lookup, the command pipeline (for a
+replaced line) and the walker. Each is offered its own entry, the first,
+second and third free, from a registered search that skips the entries offered
+in this cycle.
+
+4.3 Address match
+-----------------
+
+Two match ports compare a line address with every request entry and every
+recall entry. The snoop lookup uses one and the command pipeline the other.
+Stage 1 compares the line with the live entries and registers the hit vectors.
+Stage 2 removes an entry taken again in the stage 1 cycle, adds an allocation
+of that cycle for the same line, and encodes the one-hot hit. Stage 3 does the
+same for the allocation of the stage 2 cycle and drops an entry freed since
+stage 1. At most one entry of each kind holds a line, because a line command
+waits while any entry of its line is live.
+
+5. Snoop lookup
+===============
+
+A snoop must be answered on a clean or absent line within 6 cycles of its
+arrival, ports included, and pipelining cannot hide the map read, because the
+host protocol fixes the bound. The snoop is therefore handled in a fixed
+pipeline whose budget is given in the following table. Cycle 0 is the first
+cycle in which the snoop is in the host port register, the cycle after its
+transfer on the pins.
+
+======  =================================================================
+Cycle   Work
+======  =================================================================
+0       Snoop in the port register
+1       Bank arbitration with snoop first, macro address, table match
+2       Macro read data registered, table hit registered
+3       Forwarding, four-way tag compare, join with the table hit and the
+        recorded grants, decision, response into the output stage
+4       Response on the pins
+5, 6    Spare for a forced write or a stalled response
+======  =================================================================
+
+Three snoops to one bank in three consecutive cycles, each needing a map
+write, read the bank in cycles 1, 2 and 3 of their own budgets, because a
+snoop read wins over a queued write. Their writes enter the write queue one per cycle, and each drains in the first cycle without a snoop read.
+A forced write takes the bank only when three writes wait in the queue and a
+fourth is held, so a snoop loses at most one cycle and is answered by cycle 5. The interface counts
+the response from the transfer cycle, so the figure is 5 without contention and
+at most 6.
+
+A snoop that finds its sector owned takes a free recall entry in cycle 3 and
+writes its way invalid. When no recall entry is free, the snoop is replayed
+from cycle 1 until one frees. After a second replay without progress the lookup
+skips one request cycle, which leaves the bank to queued writes and the other
+requesters. The snoop window holds four snoops and takes a new one only while
+the recall entries in use and the snoops it holds stay below seven, because
+the host port can hold two more.
+
+While a snoop is in stage 2 or 3, no ``WB`` or ``EVICT`` of the sectors that
+its registered match names is started. Without this lock a write-back picked
+in those cycles reaches the pins after the snoop's answer, which the home takes
+for a write-back from a former owner. A snoop that meets the ``CMP`` of the
+sector's ``WB`` in its decision cycle answers ``RSP_I``, and the slot is freed
+once.
+
+6. L2 command pipeline
+======================
+
+Write beats are taken from ``l2_wd`` as they arrive, one per cycle, and each is
+written into a free drain slot. The slots wait in an eight-place beat queue in
+command order, and a ``WRITE`` takes one and a ``WRITE_LINE`` two. Commands
+leave the L2 port's receive buffer into a four-place window in the L2 engine
+and pass the same three stages as a snoop: map read with table match,
+registered read data and hit, and decision. A write is issued only when its
+beats and those of the writes ahead of it in the pipeline are in the beat
+queue, because a replay costs three cycles.
+
+A command that must wait (section 7 of the interface) is replayed. Its own and
+every younger issue is cancelled, and issue restarts from the oldest command in
+the window, so commands keep their order. Only the decision stage changes
+state, so a cancelled issue has no effect. After a second replay without an
+accept the pipeline skips one request cycle, which leaves the bank to the grant
+writer and the walker while a command waits.
+
+A ``READ`` or ``READ_OWN`` allocates a request entry, and an empty issue queue
+passes its first request straight to the host port in the same cycle. A
+``WRITE`` or ``WRITE_LINE`` takes its beats' slots, decides each sector on its
+own and sends one ``WRITE_DONE``. Against a recall of its line a write acts as
+follows. A full write to a sector in Wait hands its slot to the recall entry.
+A write to a sector in Handed releases the handed data as a ``WB`` and waits
+for it, so every write reaches the host in order. A write to a sector in None
+proceeds. A write to a sector whose recall ``WB`` or ``EVICT`` is in progress
+waits for it. None of these waits depends on the L2. A refused partial write
+returns its slot to the free list.
+
+A partial write's ``DATA_E`` is merged when it is captured. The drain slot is
+read with the host data as merge data, and the merged sector is written back
+into the same slot with every byte enable set. The ``WB`` then reads the slot
+like any other. The drain read port gives merges the first place and the write
+port gives merged sectors the first place, so ``host_rxd`` never waits.
+
+Completions share ``l2_cpl``. Walk and fence completions go first, and a
+``WRITE`` that finds ``l2_cpl`` taken by one is replayed, so a stream of writes
+cannot hold a fence off.
+
+7. Drain buffer
+===============
+
+The drain buffer holds 64 slots of one sector in eight 64x64 regfile macros
+side by side, with the byte enables in flops. A slot is taken when a write beat
+arrives or a recall ``DATA`` arrives, and freed when its last reader has read
+it: ``WR_DATA`` read out, ``SNP_DATA`` read out, or ``WB`` with its ``CMP``
+seen. A recall beat takes its slot before its byte enables are checked, and a
+partial beat gives the slot back. Write beats wait while two or fewer slots are
+free, so recall data always finds a slot and a snoop never waits on host
+writes. The ``WR_DATA`` queue holds one item per slot at most, so it has 64
+places.
+
+Frees reach the drain buffer from registers, a ``CMP``'s first, then a pick's,
+then a refused write's, so no pick or response decode reaches the drain
+buffer's free-list search in the same cycle. Drain read data goes straight to
+``host_txd`` when the three-place skid buffer is empty, and a read is started
+only while the skid buffer has room for every read in flight.
+
+8. Scope walker and fences
+==========================
+
+The walker serves ``FLUSH`` and ``INVAL``. A scope first waits for the next
+pass. A pass reads all 256 sets of the four banks, one bank walker per bank,
+each reading one set a cycle through its own map requester, so a pass takes
+about 260 cycles. Every scope that waits when a pass starts is walked by it.
+For a way of a walked scope with an owned sector, the bank walker takes a
+recall entry (``FLUSH``) or a release entry (``INVAL``), writes the way invalid
+and reads the same set again, dropping the two reads behind it. One bank takes
+an entry a cycle, and a bank that finds no free entry reads the set again. When
+the pass ends, each of its scopes waits until no recall entry of a line of the
+scope is left and no bound write of the scope is outstanding, and then its
+completion is sent.
+
+A write of a scope accepted while that scope waits for a pass or is in one is
+bound to the walk, because it may evict a line that the pass would otherwise
+have recalled. The table keeps a bound bit per sector next to the epoch, and a
+7-bit counter per scope counts bound writes from acceptance to completion.
+Binding ends with the pass, so a steady stream of writes cannot hold a walk
+open.
+
+Each of the 32 scopes has two 8-bit fence counters and an epoch bit. An item
+that counts (section 5.5 of the interface) records its scope and the scope's
+epoch when it is accepted, increments that counter and decrements it when it
+completes. In one cycle a counter may take one increment and up to three
+decrements. ``FENCE`` flips the epoch of its scope and then waits until the
+counter of the old epoch is zero, no recall entry of the scope and old epoch
+is live, no walk of a command accepted in the old epoch is in progress and no
+snoop data waits to leave. Each walk records the epoch of its scope when its
+command is accepted, so walks that start after the ``FENCE`` do not hold it.
+Counter events are registered before they are counted, and the check includes
+the registered events.
+
+A second ``FENCE`` of a scope must not flip the epoch while the first waits,
+because that would put new writes back on the counter the first one waits for.
+It is held in a queue of 16 places, shared with held ``FLUSH`` and ``INVAL``
+commands, and flips the epoch when the first completes. Holding it in the
+command pipeline instead deadlocks. The L2 holds a ``RECALL`` until earlier
+writes that gave up its permission have their ``WRITE_DONE``, those writes can
+sit behind the held command, and the first ``FENCE`` or walk can wait on that
+recall. For the same reason nothing in the command pipeline waits on a recall
+except a write to a sector that the recall still has to write back. Held
+commands that arrived before their scope's fence or walk started complete with
+it, one a cycle, so a run of fences or flushes of one scope drains as a group.
+Completions leave one per cycle, walks first, then held commands, then fences,
+lowest scope first.
+
+The rules that the message and pipeline models fixed are part of these
+sections and of the interface: the L2's loss of write permission on a
+``WRITE`` to an owned sector, the L2 holding a ``RECALL`` until its fills have
+arrived and until its earlier writes that gave up permission are complete, the
+hand-over of such a write to the recall entry, the snoop answer with data while
+a ``WB`` waits for ``CMP``, the ``INVAL`` walk holding later commands, and the
+second ``FENCE`` of a scope waiting without flipping. The models and what they
+leave out are described in the model document. Three rules go beyond the
+models, which have one command of each kind in flight: rule 7 covers only
+writes that gave up permission, a held second ``FENCE`` or walk does not hold
+later commands, and the L2 keeps at most 16 of them outstanding (rules 7 and 9
+of the interface's section 4.4). Without the first two the converter's in-order
+command pipeline and the L2's held ``RECALL`` can wait on each other.
+
+9. Clocks, resets and test
+==========================
+
+9.1 Clocks
+----------
+
+``core_clk`` (893 MHz) runs every unit except the register slave, which runs on
+``fabric_clk`` (400 MHz). The two are asynchronous. Control values cross to
+the core by a toggle handshake with held data, and status and counters cross
+back by snapshot, in ``cpc_reg_cdc``.
+
+9.2 Resets
+----------
+
+Each reset port has its own ``cpc_reset_sync`` (three flops, asynchronous
+assertion at the next edge, synchronous release), and the logic uses the
+synchronized reset synchronously, because the kit's scan flops have no reset
+pin. The clocks run during reset. Each domain's reset is also synchronized into
+the other domain, so both halves of a handshake reset together.
+
+A core reset alone clears every core table and counter, re-initializes the map
+and holds every host and L2 port closed until the map is ready. It is a host
+link reset. The L2 sees ``l2_cpc_up`` fall and gives up this link's lines. A
+fabric reset alone resets the register slave and the fabric halves of the
+crossings, and the core keeps running with its last control values until the
+reset values cross. The interface document gives what each reset alone shows at
+the ports.
+
+9.3 Scan and clock gating
+-------------------------
+
+Scan replaces every flop except the first stage of each synchronizer. There are
+16 chains, and the fabric domain's flops sit on chains of their own, so no
+chain crosses a domain. In scan test ``test_mode`` bypasses the reset
+synchronizers and opens every clock gate. Clock gates (``ICGx1`` through
+``cpc_clock_gate``) gate the macros' clocks by their enables. Scan inputs and
+outputs are tied in the RTL and connected by chain insertion.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is a 3:2 rectangle with its long side north to south, sized for
+56% utilization at the first placement. The areas that set it are given in the
+following table. The cell area is the plan's estimate, and the first synthesis
+replaces it.
+
+==========================================  ====================  ==========
+Item                                        Sizes (um)            Area (um2)
+==========================================  ====================  ==========
+Standard cells, about 50,000                                      9,500
+8 x ``fakeram_256x64``                      16.72 x 42.00         5,618
+8 x ``fakeregfile_64x64``                   8.36 x 28.00          1,873
+Total                                                             16,991
+Core at 56% utilization                                           30,341
+==========================================  ====================  ==========
+
+A core of width W and height 1.5 W holds 30,341 um2 when W is 142 um, so the
+core is about 142 um east to west and 214 um north to south.
+
+10.2 Placement
+--------------
+
+Host traffic enters and leaves on the west edge and L2 traffic on the east
+edge, so the 512-bit buses run west to east. Over a macro only M6 runs west to
+east, so every macro sits against the north or south edge and the band between
+them stays free of macros for the buses on M2, M4 and M6. Map banks 0 and 1
+and drain regfiles 0 to 3 form the north row, and banks 2 and 3 and regfiles 4
+to 7 the south row. Each bank is two macros back to back with pins facing into
+channels that open toward the core, and the regfiles stand in back-to-back
+pairs the same way. Each row is about 130 um wide and 42 um deep, which leaves
+a band of about 130 um. The AHB-Lite pins, clocks, resets and scan pins sit on
+the south edge, and the register slave sits beside them.
+
+Every macro input has a 50 ps hold time at every corner, so the macro input
+registers are placed at the pin edge, the macro clocks join the register tree
+after clock tree synthesis, and the outline keeps room for hold buffers there.
+
+11. Power
+=========
+
+Static IR drop must stay within 3% of the supply on each rail, 19 mV at the
+slow corner's 0.63 V. The macro powers used in the analysis are given in the
+following table.
+
+==========================  =====  =============  ===========
+Macro                       Count  Power (mW)     Total (mW)
+==========================  =====  =============  ===========
+``fakeram_256x64``          8      2.5            20.0
+``fakeregfile_64x64``       8      1.5            12.0
+==========================  =====  =============  ===========
+
+The grid has M1 and M2 rails, straps on the middle layers where the analysis
+needs them and never on M6 over a macro, and an M8 and M9 mesh. Signals route
+on M1 to M7. No more than 25% of the cells are SLVT. The macros' timing is
+typical only, so every figure that rests on it is an estimate.
+
+12. Sizes and margins
+=====================
+
+12.1 Table depth and round trip
+-------------------------------
+
+The round trip at the table runs from the cycle a request leaves the table to
+the cycle its answer reaches the table. It is the pin round trip plus two,
+because each direction passes one port register. An entry is taken in the
+cycle its first request leaves, because an empty issue queue passes the request
+straight to the port. It is freed in the cycle its last answer reaches the
+table, and can be taken again in that cycle, because the freeing answer's ID
+names the entry. A ``WR`` sector is done at its ``GO_WR``, and the
+``WR_DATA`` read-out carries its own ID, address and drain slot.
+
+With R the round trip at the table, a read line taken in cycle a sends its two
+``RD_SHR`` headers in cycles a and a + 1 on slot 0 and is freed in cycle
+a + 1 + R. A line write sends its two ``WR`` headers on slot 1 the same way and
+is freed at its second ``GO_WR``. Each line therefore holds its entry for
+R + 1 cycles. At full rate one read line and one write line start every two
+cycles, which is one entry a cycle, so ``TABLE_DEPTH`` entries hold full rate up
+to R = ``TABLE_DEPTH - 1``. At R = ``TABLE_DEPTH`` the rate is
+at most ``TABLE_DEPTH / (TABLE_DEPTH + 1)`` of full rate, 970 sectors per
+kcycle at 32. The one cycle left is the second header of a line, which cannot
+share a cycle with the first on one slot. The testbench measures 916 sectors
+per kcycle at that round trip, because an L2 command that finds the table full
+is replayed, which costs the three cycles of the command pipeline. Full rate at
+a round trip of exactly ``TABLE_DEPTH`` therefore needs ``TABLE_DEPTH + 2``
+entries.
+
+A drain slot is held from the arrival of its write beat to the read-out of its
+``WR_DATA``, about R + 6 cycles, with one new sector per cycle. With 62 slots
+open to writes, the drain bounds the write rate first when R is above 56. Each
+read sector holds a fill credit from its request until the L2 returns the
+credit, R plus the L2's own loop, so the L2 must advertise at least
+``TABLE_DEPTH + 16`` fill credits.
+
+12.2 Port budgets
+-----------------
+
+Every port is registered at the boundary. The budgets that follow from the
+targets are given in the following table, for the core period of 1,120 ps less
+35 ps of setup uncertainty and the fabric period of 2,500 ps less 75 ps.
+
+============  ==============  ================  ================
+Interface     External delay  Left inside (ps)  Clock
+============  ==============  ================  ================
+Host link     450             635               ``core_clk``
+L2            560             525               ``core_clk``
+AHB-Lite      1,100           1,325             ``fabric_clk``
+============  ==============  ================  ================
+
+12.3 Timing margins
+-------------------
+
+The placed design must meet setup at the slow corner with 5% of the period in
+hand before the clock tree, 56 ps. An OCV derate of 5% applies early and late,
+and 10% on the typical-only macros. The SRAM read (218 ps typical, 240 ps
+derated) is registered before any logic uses it. Logic between flops is kept to
+about 25 gate levels.
+
+The design is flat, so the sign-off command's timing of the single level is the
+flat timing of the whole block, and no separate flat timing run is needed.

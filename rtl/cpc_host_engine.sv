@@ -1,0 +1,1300 @@
+// =============================================================================
+// cpc_host_engine.sv
+// Host requests, responses, snoops and outgoing data
+// =============================================================================
+
+module cpc_host_engine
+  import cpc_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   link_up,
+  input  logic                                   fill_credit_pulse,
+
+  // ---------------------------------------------------------------------------
+  // Host port, core side
+  // ---------------------------------------------------------------------------
+  output logic [1:0]                             req_valid,
+  input  logic [1:0]                             req_ready,
+  output logic [3:0]                             req_op,
+  output logic [15:0]                            req_id,
+  output logic [67:0]                            req_addr,
+
+  input  logic                                   rsp_valid,
+  output logic                                   rsp_ready,
+  input  logic [1:0]                             rsp_op,
+  input  logic [HOST_ID_W-1:0]                   rsp_id,
+
+  input  logic                                   rxd_valid,
+  output logic                                   rxd_ready,
+  input  logic [1:0]                             rxd_op,
+  input  logic [HOST_ID_W-1:0]                   rxd_id,
+  input  logic [DATA_W-1:0]                      rxd_data,
+
+  output logic                                   txd_valid,
+  input  logic                                   txd_ready,
+  output logic [1:0]                             txd_op,
+  output logic [HOST_ID_W-1:0]                   txd_id,
+  output logic [SECTOR_ADDR_W-1:0]               txd_addr,
+  output logic [DATA_W-1:0]                      txd_data,
+
+  input  logic                                   snp_valid,
+  output logic                                   snp_ready,
+  input  logic [1:0]                             snp_op,
+  input  logic [HOST_ID_W-1:0]                   snp_id,
+  input  logic [SECTOR_ADDR_W-1:0]               snp_addr,
+
+  output logic                                   srsp_valid,
+  input  logic                                   srsp_ready,
+  output logic [1:0]                             srsp_op,
+  output logic [HOST_ID_W-1:0]                   srsp_id,
+
+  // ---------------------------------------------------------------------------
+  // L2 fill, core side
+  // ---------------------------------------------------------------------------
+  output logic                                   fill_valid,
+  input  logic                                   fill_ready,
+  output logic [L2_TAG_W-1:0]                    fill_tag,
+  output logic                                   fill_sector,
+  output logic [DATA_W-1:0]                      fill_data,
+
+  // ---------------------------------------------------------------------------
+  // Map, requesters 0 (snoop) and 2 (grant)
+  // ---------------------------------------------------------------------------
+  output logic [1:0]                             map_read_valid,
+  output logic [1:0][LINE_ADDR_W-1:0]            map_read_line,
+  input  logic [1:0]                             map_read_grant,
+  input  logic [1:0]                             map_result_valid,
+  input  logic [1:0][SET_DATA_W-1:0]             map_result_data,
+  output logic [1:0]                             map_update_valid,
+  output logic [1:0][SET_DATA_W-1:0]             map_update_data,
+
+  // ---------------------------------------------------------------------------
+  // Table
+  // ---------------------------------------------------------------------------
+  output logic [LINE_ADDR_W-1:0]                 match_line,
+  input  logic                                   match_req_hit,
+  input  logic [ENTRY_INDEX_W-1:0]               match_req_index,
+  input  logic                                   match_recall_hit,
+  input  logic [RECALL_ID_W-1:0]                 match_recall_index,
+  input  logic                                   lock_req_valid,
+  input  logic [ENTRY_INDEX_W-1:0]               lock_req_index,
+  input  logic                                   lock_recall_valid,
+  input  logic [RECALL_ID_W-1:0]                 lock_recall_index,
+  input  logic [ENTRY_SPACE-1:0]                 lock_req_early,
+  input  logic [RECALLS-1:0]                     lock_recall_early,
+
+  input  logic [ENTRY_SPACE-1:0]                       req_valid_entry,
+  input  logic [ENTRY_SPACE-1:0][LINE_ADDR_W-1:0]      req_line,
+  input  logic [ENTRY_SPACE-1:0][1:0]                  req_kind,
+  input  logic [ENTRY_SPACE-1:0]                       req_orphan,
+  input  logic [ENTRY_SPACE-1:0][1:0][3:0]             req_phase,
+  input  logic [ENTRY_SPACE-1:0][1:0]                  req_partial,
+  input  logic [ENTRY_SPACE-1:0][1:0][L2_TAG_W-1:0]    req_tag,
+  input  logic [ENTRY_SPACE-1:0][1:0][SCOPE_W-1:0]     req_scope,
+  input  logic [ENTRY_SPACE-1:0][1:0]                  req_epoch,
+  input  logic [ENTRY_SPACE-1:0][1:0]                  req_bound,
+  input  logic [ENTRY_SPACE-1:0][1:0][SLOT_W-1:0]      req_slot,
+  input  logic                                   txd_candidate_valid,
+  input  logic [ENTRY_INDEX_W-1:0]               txd_candidate_index,
+  input  logic                                   grant_candidate_valid,
+  input  logic [ENTRY_INDEX_W-1:0]               grant_candidate_index,
+
+  output logic [1:0]                             issue_valid,
+  output logic [1:0][ENTRY_INDEX_W-1:0]          issue_index,
+  output logic [1:0]                             issue_sector,
+  output logic                                   tbl_rxd_valid,
+  output logic [ENTRY_INDEX_W-1:0]               tbl_rxd_index,
+  output logic                                   tbl_rxd_sector,
+  output logic                                   go_valid,
+  output logic [ENTRY_INDEX_W-1:0]               go_index,
+  output logic                                   go_sector,
+  output logic                                   cmp_valid,
+  output logic [ENTRY_INDEX_W-1:0]               cmp_index,
+  output logic                                   cmp_sector,
+  output logic                                   grant_issue_valid,
+  output logic [ENTRY_INDEX_W-1:0]               grant_issue_index,
+  output logic                                   grant_done_valid,
+  output logic [ENTRY_INDEX_W-1:0]               grant_done_index,
+  output logic [1:0]                             grant_done_mask,
+  output logic                                   merge_done_valid,
+  output logic [ENTRY_INDEX_W-1:0]               merge_done_index,
+  output logic                                   merge_done_sector,
+  output logic                                   txd_pick_valid,
+  output logic [ENTRY_INDEX_W-1:0]               txd_pick_index,
+  output logic                                   txd_pick_sector,
+  output logic                                   snoop_take_valid,
+  output logic [ENTRY_INDEX_W-1:0]               snoop_take_index,
+  output logic                                   snoop_take_sector,
+
+  input  logic [RECALLS-1:0]                     recall_valid,
+  input  logic [RECALLS-1:0][LINE_ADDR_W-1:0]    recall_line,
+  input  logic [RECALLS-1:0][1:0][2:0]           recall_state,
+  input  logic [RECALLS-1:0][1:0][SLOT_W-1:0]    recall_slot,
+  input  logic [RECALLS-1:0][1:0][HOST_ID_W-1:0] recall_snoop_id,
+  input  logic [RECALLS-1:0][1:0]                recall_answer_pending,
+  input  logic [RECALLS-1:0][1:0]                recall_answer_data,
+  input  logic                                   recall_free,
+  input  logic [3:0]                             recall_count,
+
+  output logic                                   alloc_try,
+  output logic                                   alloc_valid,
+  output logic [LINE_ADDR_W-1:0]                 alloc_line,
+  output logic [SCOPE_W-1:0]                     alloc_scope,
+  output logic                                   alloc_epoch,
+  output logic [1:0]                             alloc_owned,
+  output logic                                   alloc_hold_sector,
+  output logic [HOST_ID_W-1:0]                   alloc_hold_id,
+
+  output logic                                   snoop_recall_try,
+  output logic                                   snoop_recall_valid,
+  output logic [RECALL_ID_W-1:0]                 snoop_recall_index,
+  output logic                                   snoop_recall_sector,
+  output logic [HOST_ID_W-1:0]                   snoop_recall_id,
+  output logic                                   answer_taken_valid,
+  output logic [RECALL_ID_W-1:0]                 answer_taken_index,
+  output logic                                   answer_taken_sector,
+  output logic                                   recall_pick_valid,
+  output logic [RECALL_ID_W-1:0]                 recall_pick_index,
+  output logic                                   recall_pick_sector,
+  output logic                                   evict_sent_valid,
+  output logic [RECALL_ID_W-1:0]                 evict_sent_index,
+  output logic                                   evict_sent_sector,
+  output logic                                   recall_cmp_valid,
+  output logic [RECALL_ID_W-1:0]                 recall_cmp_index,
+  output logic                                   recall_cmp_sector,
+
+  // ---------------------------------------------------------------------------
+  // Issue queues from the L2 engine
+  // ---------------------------------------------------------------------------
+  output logic                                   read_queue_room,
+  input  logic                                   read_queue_push,
+  input  logic [ENTRY_INDEX_W-1:0]               read_queue_index,
+  input  logic [1:0]                             read_queue_mask,
+  input  logic                                   read_queue_fill,
+  input  logic [LINE_ADDR_W-1:0]                 queue_line,
+  input  logic [1:0]                             read_queue_kind,
+  output logic                                   write_queue_room,
+  input  logic                                   write_queue_push,
+  input  logic [ENTRY_INDEX_W-1:0]               write_queue_index,
+  input  logic [1:0]                             write_queue_mask,
+
+  // ---------------------------------------------------------------------------
+  // Drain buffer read side
+  // ---------------------------------------------------------------------------
+  output logic                                   drain_read_valid,
+  output logic [SLOT_W-1:0]                      drain_read_slot,
+  output logic                                   drain_read_merge,
+  output logic [DATA_W-1:0]                      drain_read_merge_data,
+  input  logic                                   drain_out_valid,
+  input  logic [DATA_W-1:0]                      drain_out_data,
+  output logic                                   drain_free_valid,
+  output logic [SLOT_W-1:0]                      drain_free_slot,
+  input  logic                                   drop_free_valid,
+  input  logic [SLOT_W-1:0]                      drop_free_slot,
+  output logic                                   drop_free_taken,
+  output logic                                   merge_write_valid,
+  output logic [SLOT_W-1:0]                      merge_write_slot,
+  output logic [DATA_W-1:0]                      merge_write_data,
+
+  // ---------------------------------------------------------------------------
+  // Fences and events
+  // ---------------------------------------------------------------------------
+  input  logic [SCOPES-1:0]                      epoch,
+  output logic [1:0]                             dec_valid,
+  output logic [1:0][SCOPE_W-1:0]                dec_scope,
+  output logic [1:0]                             dec_epoch,
+  output logic [1:0]                             dec_bound,
+
+  output logic                                   snoop_data_pending,
+  output logic                                   evt_to_host_sector,
+  output logic                                   evt_to_l2_sector,
+  output logic                                   evt_snoop,
+  output logic                                   error_valid,
+  output logic [7:0]                             error_code,
+  output logic [SECTOR_ADDR_W-1:0]               error_addr
+);
+
+  localparam int QUEUE = 4;
+
+  // ---------------------------------------------------------------------------
+  // Snoop lock
+  // ---------------------------------------------------------------------------
+  // A write-back or EVICT that a snoop in stage 2 or 3 may take is not sent,
+  // so the snoop's answer never reaches the pins ahead of its own
+  // write-back. The locks are the registered match results of those stages,
+  // so a pick does not wait for the snoop's decision.
+  logic       snoop_lock;
+  logic       snoop_lock_sector;
+  logic       snoop_early;
+  logic       snoop_early_sector;
+
+  function automatic logic recall_locked(input int entry, input int sector);
+    return (snoop_lock && lock_recall_valid && lock_recall_index == RECALL_ID_W'(entry)
+            && snoop_lock_sector == sector[0])
+           || (snoop_early && lock_recall_early[entry] && snoop_early_sector == sector[0]);
+  endfunction
+
+  // ===========================================================================
+  // Request issue
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Fill credits
+  // ---------------------------------------------------------------------------
+  // Every read that fills the L2 takes a credit when it is sent, so read data
+  // is never held on host_rxd.
+  logic [FILL_CREDIT_W-1:0] fill_credits;
+  logic                     fill_reserve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      fill_credits <= '0;
+    end else begin
+      fill_credits <= fill_credits + FILL_CREDIT_W'(fill_credit_pulse) - FILL_CREDIT_W'(fill_reserve);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read queue (slot 0)
+  // ---------------------------------------------------------------------------
+  // An empty queue passes a new item straight to the port, so an entry's
+  // first request leaves in the cycle the entry is taken.
+  logic [QUEUE-1:0][ENTRY_INDEX_W-1:0] rq_index;
+  logic [QUEUE-1:0][LINE_ADDR_W-1:0]   rq_line;
+  logic [QUEUE-1:0][1:0]               rq_kind;
+  logic [QUEUE-1:0][1:0]               rq_mask;
+  logic [QUEUE-1:0]                    rq_fill;
+  logic [1:0]                          rq_head;
+  logic [2:0]                          rq_count;
+  logic                                rq_bypass;
+  logic [ENTRY_INDEX_W-1:0]            rq_entry;
+  logic [1:0]                          rq_head_mask;
+  logic                                rq_head_fill;
+  logic                                rq_sector;
+  logic                                rq_available;
+
+  assign read_queue_room = rq_count < 3'(QUEUE);
+  assign rq_bypass       = rq_count == 3'd0;
+  assign rq_entry        = rq_bypass ? read_queue_index : rq_index[rq_head];
+  assign rq_head_mask    = rq_bypass ? read_queue_mask : rq_mask[rq_head];
+  assign rq_head_fill    = rq_bypass ? read_queue_fill : rq_fill[rq_head];
+  assign rq_available    = rq_bypass ? read_queue_push : 1'b1;
+  assign rq_sector       = !rq_head_mask[0];
+
+  // ---------------------------------------------------------------------------
+  // Slot 0 selection
+  // ---------------------------------------------------------------------------
+  // An EVICT counts as sent once it is shown, so a snoop never has to pull a
+  // header back. A shown header stays until it is accepted.
+  logic                   evict_found;
+  logic [RECALL_ID_W-1:0] evict_index;
+  logic                   evict_sector;
+
+  always_comb begin
+    evict_found  = 1'b0;
+    evict_index  = '0;
+    evict_sector = 1'b0;
+    for (int r = RECALLS - 1; r >= 0; r--) begin
+      for (int s = 1; s >= 0; s--) begin
+        if (recall_valid[r] && recall_state[r][s] == RSTATE_EVICT_READY && !recall_locked(r, s)) begin
+          evict_found  = 1'b1;
+          evict_index  = RECALL_ID_W'(r);
+          evict_sector = s[0];
+        end
+      end
+    end
+  end
+
+  logic                   slot0_lock_q;
+  logic                   slot0_evict_q;
+  logic [RECALL_ID_W-1:0] slot0_evict_index_q;
+  logic                   slot0_evict_sector_q;
+  logic                   slot0_use_evict;
+  logic [RECALL_ID_W-1:0] slot0_evict_index;
+  logic                   slot0_evict_sector;
+  logic                   slot0_read_ok;
+  logic                   rq_needs_credit;
+
+  assign rq_needs_credit = rq_head_fill && (rq_bypass || !req_orphan[rq_entry]);
+  assign slot0_read_ok   = rq_available && (!rq_needs_credit || fill_credits != '0);
+
+  always_comb begin
+    if (slot0_lock_q) begin
+      slot0_use_evict    = slot0_evict_q;
+      slot0_evict_index  = slot0_evict_index_q;
+      slot0_evict_sector = slot0_evict_sector_q;
+    end else begin
+      slot0_use_evict    = evict_found;
+      slot0_evict_index  = evict_index;
+      slot0_evict_sector = evict_sector;
+    end
+  end
+
+  logic [1:0] rq_head_kind;
+
+  assign rq_head_kind   = rq_bypass ? read_queue_kind : rq_kind[rq_head];
+  assign req_valid[0]   = slot0_use_evict || (slot0_lock_q ? 1'b1 : slot0_read_ok);
+  assign req_op[1:0]    = slot0_use_evict ? REQ_EVICT : (rq_head_kind == KIND_READ ? REQ_RD_SHR : REQ_RD_OWN);
+  assign req_id[7:0]    = slot0_use_evict ? recall_host_id(slot0_evict_index, slot0_evict_sector)
+                         : request_id(rq_entry, rq_sector);
+  assign req_addr[33:0] = slot0_use_evict ? {recall_line[slot0_evict_index], slot0_evict_sector}
+                         : {rq_bypass ? queue_line : rq_line[rq_head], rq_sector};
+
+  assign evict_sent_valid  = slot0_use_evict && !slot0_lock_q;
+  assign evict_sent_index  = slot0_evict_index;
+  assign evict_sent_sector = slot0_evict_sector;
+
+  logic rq_done;
+  logic rq_split;
+  logic rq_enqueue;
+  logic rq_pop;
+
+  assign rq_done      = req_valid[0] && req_ready[0] && !slot0_use_evict;
+  assign rq_split     = rq_done && rq_head_mask == 2'b11;
+  assign rq_pop       = rq_done && !rq_split && !rq_bypass;
+  assign rq_enqueue   = read_queue_push && !(rq_bypass && rq_done && !rq_split);
+  assign fill_reserve = rq_done && rq_needs_credit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot0_lock_q <= 1'b0;
+    end else begin
+      slot0_lock_q <= req_valid[0] && !req_ready[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot0_evict_q        <= slot0_use_evict;
+    slot0_evict_index_q  <= slot0_evict_index;
+    slot0_evict_sector_q <= slot0_evict_sector;
+  end
+
+  // A read line leaves as two headers, sector 0 first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_head  <= '0;
+      rq_count <= '0;
+    end else begin
+      rq_head  <= rq_head + 2'(rq_pop);
+      rq_count <= rq_count + 3'(rq_enqueue) - 3'(rq_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rq_split && !rq_bypass) begin
+      rq_mask[rq_head] <= 2'b10;
+    end
+    if (rq_enqueue) begin
+      rq_index[rq_head + rq_count[1:0]] <= read_queue_index;
+      rq_line[rq_head + rq_count[1:0]]  <= queue_line;
+      rq_kind[rq_head + rq_count[1:0]]  <= read_queue_kind;
+      rq_mask[rq_head + rq_count[1:0]]  <= (rq_bypass && rq_split) ? 2'b10 : read_queue_mask;
+      rq_fill[rq_head + rq_count[1:0]]  <= read_queue_fill;
+    end
+  end
+
+  assign issue_valid[0]  = rq_done;
+  assign issue_index[0]  = rq_entry;
+  assign issue_sector[0] = rq_sector;
+
+  // ---------------------------------------------------------------------------
+  // Write queue (slot 1)
+  // ---------------------------------------------------------------------------
+  logic [QUEUE-1:0][ENTRY_INDEX_W-1:0] wq_index;
+  logic [QUEUE-1:0][LINE_ADDR_W-1:0]   wq_line;
+  logic [QUEUE-1:0][1:0]               wq_mask;
+  logic [1:0]                          wq_head;
+  logic [2:0]                          wq_count;
+  logic                                wq_bypass;
+  logic [ENTRY_INDEX_W-1:0]            wq_entry;
+  logic [1:0]                          wq_head_mask;
+  logic                                wq_sector;
+  logic                                wq_done;
+  logic                                wq_split;
+  logic                                wq_pop;
+  logic                                wq_enqueue;
+
+  assign write_queue_room = wq_count < 3'(QUEUE);
+  assign wq_bypass        = wq_count == 3'd0;
+  assign wq_entry         = wq_bypass ? write_queue_index : wq_index[wq_head];
+  assign wq_head_mask     = wq_bypass ? write_queue_mask : wq_mask[wq_head];
+  assign wq_sector        = !wq_head_mask[0];
+
+  assign req_valid[1]     = wq_bypass ? write_queue_push : 1'b1;
+  assign req_op[3:2]      = REQ_WR;
+  assign req_id[15:8]     = request_id(wq_entry, wq_sector);
+  assign req_addr[67:34]  = {wq_bypass ? queue_line : wq_line[wq_head], wq_sector};
+
+  assign wq_done    = req_valid[1] && req_ready[1];
+  assign wq_split   = wq_done && wq_head_mask == 2'b11;
+  assign wq_pop     = wq_done && !wq_split && !wq_bypass;
+  assign wq_enqueue = write_queue_push && !(wq_bypass && wq_done && !wq_split);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wq_head  <= '0;
+      wq_count <= '0;
+    end else begin
+      wq_head  <= wq_head + 2'(wq_pop);
+      wq_count <= wq_count + 3'(wq_enqueue) - 3'(wq_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wq_split && !wq_bypass) begin
+      wq_mask[wq_head] <= 2'b10;
+    end
+    if (wq_enqueue) begin
+      wq_index[wq_head + wq_count[1:0]] <= write_queue_index;
+      wq_line[wq_head + wq_count[1:0]]  <= queue_line;
+      wq_mask[wq_head + wq_count[1:0]]  <= (wq_bypass && wq_split) ? 2'b10 : write_queue_mask;
+    end
+  end
+
+  assign issue_valid[1]  = wq_done;
+  assign issue_index[1]  = wq_entry;
+  assign issue_sector[1] = wq_sector;
+
+
+  // ===========================================================================
+  // Responses
+  // ===========================================================================
+  assign rsp_ready = 1'b1;
+  assign rxd_ready = 1'b1;
+
+  logic                     rsp_recall;
+  logic [ENTRY_INDEX_W-1:0] rsp_entry;
+  logic [RECALL_ID_W-1:0]   rsp_recall_index;
+  logic                     rsp_sector;
+  logic [3:0]               rsp_phase;
+  logic [2:0]               rsp_recall_state;
+  logic                     rsp_entry_ok;
+  logic                     rsp_error;
+  logic                     cmp_free;
+  logic [SLOT_W-1:0]        cmp_free_slot;
+
+  assign rsp_recall       = rsp_id[7];
+  assign rsp_entry        = rsp_id[6:1];
+  assign rsp_recall_index = rsp_id[3:1];
+  assign rsp_sector       = rsp_id[0];
+  assign rsp_entry_ok     = req_valid_entry[rsp_entry];
+  assign rsp_phase        = rsp_entry_ok ? req_phase[rsp_entry][rsp_sector] : PHASE_IDLE;
+  assign rsp_recall_state = recall_valid[rsp_recall_index] ? recall_state[rsp_recall_index][rsp_sector] : RSTATE_NONE;
+
+  always_comb begin
+    go_valid         = 1'b0;
+    cmp_valid        = 1'b0;
+    recall_cmp_valid = 1'b0;
+    rsp_error        = 1'b0;
+    cmp_free         = 1'b0;
+    cmp_free_slot    = req_slot[rsp_entry][rsp_sector];
+    if (rsp_valid) begin
+      if (rsp_op == RSP_GO_WR && !rsp_recall && rsp_phase == PHASE_SENT
+          && req_kind[rsp_entry] == KIND_WRITE && !req_partial[rsp_entry][rsp_sector]) begin
+        go_valid = 1'b1;
+      end else if (rsp_op == RSP_CMP && !rsp_recall
+                   && (rsp_phase == PHASE_WB_SENT || rsp_phase == PHASE_CMP_WAIT)) begin
+        cmp_valid = 1'b1;
+        cmp_free  = rsp_phase == PHASE_WB_SENT;
+      end else if (rsp_op == RSP_CMP && rsp_recall && rsp_id[6:4] == 3'd0
+                   && (rsp_recall_state == RSTATE_WB_SENT || rsp_recall_state == RSTATE_CMP_WAIT
+                       || rsp_recall_state == RSTATE_EVICT_SENT)) begin
+        recall_cmp_valid = 1'b1;
+        cmp_free         = rsp_recall_state == RSTATE_WB_SENT;
+        cmp_free_slot    = recall_slot[rsp_recall_index][rsp_sector];
+      end else begin
+        rsp_error = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // WR_DATA queue
+  // ---------------------------------------------------------------------------
+  // GO_WR frees its sector at once, so the read-out carries the ID, address
+  // and fence scope. Every queued item holds its own drain slot, so the queue
+  // never holds more items than there are slots.
+  typedef struct packed {
+    logic [SLOT_W-1:0]        slot;
+    logic [HOST_ID_W-1:0]     id;
+    logic [SECTOR_ADDR_W-1:0] addr;
+    logic [SCOPE_W-1:0]       scope;
+    logic                     epoch;
+    logic                     bound;
+  } go_item_t;
+
+  go_item_t [SLOTS-1:0] go_q;
+  logic [SLOT_W-1:0]    go_head;
+  logic [SLOT_W:0]      go_count;
+  logic                 go_pop;
+  go_item_t             go_first;
+
+  assign go_first = go_q[go_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      go_head  <= '0;
+      go_count <= '0;
+    end else begin
+      go_head  <= go_head + SLOT_W'(go_pop);
+      go_count <= go_count + (SLOT_W+1)'(go_valid) - (SLOT_W+1)'(go_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go_valid) begin
+      go_q[go_head + go_count[SLOT_W-1:0]] <= '{slot: req_slot[rsp_entry][rsp_sector], id: rsp_id,
+                                               addr: {req_line[rsp_entry], rsp_sector},
+                                               scope: req_scope[rsp_entry][rsp_sector],
+                                               epoch: req_epoch[rsp_entry][rsp_sector],
+                                               bound: req_bound[rsp_entry][rsp_sector]};
+    end
+  end
+
+  assign go_index          = rsp_entry;
+  assign go_sector         = rsp_sector;
+  assign cmp_index         = rsp_entry;
+  assign cmp_sector        = rsp_sector;
+  assign recall_cmp_index  = rsp_recall_index;
+  assign recall_cmp_sector = rsp_sector;
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  logic                     rxd_recall;
+  logic [ENTRY_INDEX_W-1:0] rxd_entry;
+  logic                     rxd_sector;
+  logic                     rxd_entry_ok;
+  logic                     rxd_expected;
+  logic                     rxd_fill;
+  logic                     rxd_merge;
+  logic                     rxd_error;
+  logic                     rxd_shared_own;
+
+  assign rxd_recall     = rxd_id[7];
+  assign rxd_entry      = rxd_id[6:1];
+  assign rxd_sector     = rxd_id[0];
+  assign rxd_entry_ok   = req_valid_entry[rxd_entry];
+  assign rxd_expected   = rxd_valid && !rxd_recall && rxd_entry_ok && req_phase[rxd_entry][rxd_sector] == PHASE_SENT
+                          && (req_kind[rxd_entry] != KIND_WRITE || req_partial[rxd_entry][rxd_sector]);
+  assign rxd_fill       = rxd_expected && req_kind[rxd_entry] != KIND_WRITE;
+  assign rxd_merge      = rxd_expected && req_kind[rxd_entry] == KIND_WRITE;
+  assign rxd_error      = rxd_valid && (!rxd_expected || rxd_op > RXD_DATA_E);
+  assign rxd_shared_own = rxd_expected && rxd_op == RXD_DATA_S && req_kind[rxd_entry] != KIND_READ;
+
+  assign tbl_rxd_valid  = rxd_expected;
+  assign tbl_rxd_index  = rxd_entry;
+  assign tbl_rxd_sector = rxd_sector;
+
+  // The fill credit was taken when the read was sent
+  assign fill_valid  = rxd_fill && link_up && !req_orphan[rxd_entry];
+  assign fill_tag    = req_tag[rxd_entry][rxd_sector];
+  assign fill_sector = rxd_sector;
+  assign fill_data   = rxd_data;
+
+  assign evt_to_l2_sector = fill_valid && fill_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!fill_valid || fill_ready)
+        else $error("fill without a reserved credit");
+    end
+  end
+
+  // ===========================================================================
+  // Grant writer
+  // ===========================================================================
+  logic                     grant1_valid;
+  logic [ENTRY_INDEX_W-1:0] grant1_index;
+  logic [TAG_W-1:0]         grant1_tag;
+  logic                     grant2_valid;
+  logic [ENTRY_INDEX_W-1:0] grant2_index;
+  logic [TAG_W-1:0]         grant2_tag;
+  logic                     grant_issue;
+
+  assign map_read_valid[1] = grant_candidate_valid;
+  assign map_read_line[1]  = req_line[grant_candidate_index];
+  assign grant_issue       = grant_candidate_valid && map_read_grant[1];
+
+  assign grant_issue_valid = grant_issue;
+  assign grant_issue_index = grant_candidate_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant1_valid <= 1'b0;
+      grant2_valid <= 1'b0;
+    end else begin
+      grant1_valid <= grant_issue;
+      grant2_valid <= grant1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant1_index <= grant_candidate_index;
+    grant1_tag   <= line_tag(map_read_line[1]);
+    grant2_index <= grant1_index;
+    grant2_tag   <= grant1_tag;
+  end
+
+  map_entry_t [WAYS-1:0] grant_ways;
+  logic [TAG_W-1:0]      grant_tag;
+  logic [1:0]            grant_mask;
+
+  assign grant_ways = map_result_data[1];
+  assign grant_tag  = grant2_tag;
+  assign grant_mask = {req_phase[grant2_index][1] == PHASE_GRANT, req_phase[grant2_index][0] == PHASE_GRANT};
+
+  // A line recalled since its request has no way left to update
+  always_comb begin
+    map_update_data[1] = map_result_data[1];
+    map_update_valid[1] = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (grant_ways[w].tag == grant_tag && (grant_ways[w].state0 == SECTOR_PND || grant_ways[w].state1 == SECTOR_PND)) begin
+        map_update_valid[1] = grant2_valid;
+        if (grant_mask[0] && grant_ways[w].state0 == SECTOR_PND) begin
+          map_update_data[1][ENTRY_W*w + 5 +: 2] = SECTOR_OWN;
+        end
+        if (grant_mask[1] && grant_ways[w].state1 == SECTOR_PND) begin
+          map_update_data[1][ENTRY_W*w + 7 +: 2] = SECTOR_OWN;
+        end
+      end
+    end
+  end
+
+  assign grant_done_valid = grant2_valid;
+  assign grant_done_index = grant2_index;
+  assign grant_done_mask  = grant_mask;
+
+  // ===========================================================================
+  // Snoop lookup
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Snoop window
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]               op;
+    logic [HOST_ID_W-1:0]     id;
+    logic [SECTOR_ADDR_W-1:0] addr;
+  } snoop_t;
+
+  snoop_t [QUEUE-1:0] snoop_q;
+  logic [1:0]         sn_head;
+  logic [2:0]         sn_count;
+  logic [2:0]         sn_issued;
+  logic               sn_issue;
+  logic               sn_retire;
+  logic               sn_replay;
+  snoop_t             sn_next;
+
+  // Every snoop taken, including the two that the port can hold, can still
+  // find a recall entry
+  assign snp_ready = sn_count < 3'(QUEUE) && 5'(recall_count) + 5'(sn_count) < 5'(RECALLS - 1);
+  assign sn_next   = snoop_q[sn_head + sn_issued[1:0]];
+
+  // A read granted in a replay cycle is dropped, so the request does not wait
+  // for the replay decision. After a second replay without an accept the
+  // lookup skips a request cycle, which leaves the bank to queued writes and
+  // the other requesters.
+  logic sn_accept;
+  logic sn_replay_q;
+  logic sn_stuck_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sn_replay_q <= 1'b0;
+      sn_stuck_q  <= 1'b0;
+    end else begin
+      if (sn_replay) begin
+        sn_replay_q <= 1'b1;
+      end else if (sn_accept) begin
+        sn_replay_q <= 1'b0;
+      end
+      sn_stuck_q <= sn_replay && sn_replay_q;
+    end
+  end
+
+  assign map_read_valid[0] = sn_issued < sn_count && !sn_stuck_q;
+  assign map_read_line[0]  = sn_next.addr[SECTOR_ADDR_W-1:1];
+  assign match_line        = sn_next.addr[SECTOR_ADDR_W-1:1];
+  assign sn_issue          = map_read_valid[0] && map_read_grant[0] && !sn_replay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sn_head   <= '0;
+      sn_count  <= '0;
+      sn_issued <= '0;
+    end else begin
+      sn_head  <= sn_head + 2'(sn_retire);
+      sn_count <= sn_count + 3'(snp_valid && snp_ready) - 3'(sn_retire);
+      if (sn_replay) begin
+        sn_issued <= '0;
+      end else begin
+        sn_issued <= sn_issued + 3'(sn_issue) - 3'(sn_retire);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_valid && snp_ready) begin
+      snoop_q[sn_head + sn_count[1:0]] <= '{op: snp_op, id: snp_id, addr: snp_addr};
+    end
+  end
+
+  logic   sn2_valid;
+  snoop_t sn2;
+  logic   sn3_valid;
+  snoop_t sn3;
+
+  assign snoop_lock         = sn3_valid;
+  assign snoop_lock_sector  = sn3.addr[0];
+  assign snoop_early        = sn2_valid;
+  assign snoop_early_sector = sn2.addr[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sn2_valid <= 1'b0;
+      sn3_valid <= 1'b0;
+    end else begin
+      sn2_valid <= sn_issue;
+      sn3_valid <= sn2_valid && !sn_replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sn2 <= sn_next;
+    sn3 <= sn2;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Snoop decision
+  // ---------------------------------------------------------------------------
+  logic [LINE_ADDR_W-1:0]   sn_line;
+  logic                     sn_sector;
+  map_entry_t [WAYS-1:0]    sn_ways;
+  logic                     sn_way_found;
+  logic [1:0]               sn_way;
+  logic [1:0]               sn_state;
+  logic [1:0]               sn_other_state;
+  logic [3:0]               sn_phase;
+  logic [3:0]               sn_other_phase;
+  logic [2:0]               sn_recall_state;
+  logic [ENTRY_INDEX_W-1:0] sn_entry;
+  logic [RECALL_ID_W-1:0]   sn_recall;
+
+  assign sn_line   = sn3.addr[SECTOR_ADDR_W-1:1];
+  assign sn_sector = sn3.addr[0];
+  assign sn_ways   = map_result_data[0];
+  assign sn_entry  = match_req_index;
+  assign sn_recall = match_recall_index;
+
+  always_comb begin
+    sn_way_found = 1'b0;
+    sn_way       = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if ((sn_ways[w].state0 != SECTOR_INV || sn_ways[w].state1 != SECTOR_INV) && sn_ways[w].tag == line_tag(sn_line)) begin
+        sn_way_found = 1'b1;
+        sn_way       = 2'(w);
+      end
+    end
+  end
+
+  assign sn_state        = sn_sector ? sn_ways[sn_way].state1 : sn_ways[sn_way].state0;
+  assign sn_other_state  = sn_sector ? sn_ways[sn_way].state0 : sn_ways[sn_way].state1;
+  assign sn_phase        = match_req_hit ? req_phase[sn_entry][sn_sector] : PHASE_IDLE;
+  assign sn_other_phase  = match_req_hit ? req_phase[sn_entry][!sn_sector] : PHASE_IDLE;
+  assign sn_recall_state = match_recall_hit ? recall_state[sn_recall][sn_sector] : RSTATE_NONE;
+
+  // A PND sector counts as owned once its grant is recorded, and as a sector
+  // to recall while its RD_OWN is out, because the L2 answers after its fill
+  function automatic logic sector_owned(input logic [1:0] state, input logic [3:0] phase, input logic entry_hit);
+    return state == SECTOR_OWN
+           || (state == SECTOR_PND && entry_hit && (phase == PHASE_GRANT || phase == PHASE_SENT || phase == PHASE_REQ));
+  endfunction
+
+  logic       sn_owned;
+  logic [1:0] sn_owned_mask;
+
+  assign sn_owned = sn_way_found && (sn_state == SECTOR_OWN || (sn_state == SECTOR_PND && match_req_hit && sn_phase == PHASE_GRANT));
+
+  assign sn_owned_mask[0] = !sn_sector || sector_owned(sn_other_state, sn_other_phase, match_req_hit);
+  assign sn_owned_mask[1] = sn_sector || sector_owned(sn_other_state, sn_other_phase, match_req_hit);
+
+  typedef enum logic [2:0] {
+    ACT_RSP_I,
+    ACT_DATA_REQ,
+    ACT_DATA_RECALL,
+    ACT_HOLD,
+    ACT_NEW_RECALL,
+    ACT_WAIT
+  } snoop_action_t;
+
+  snoop_action_t sn_action;
+  logic          sn_answer;
+  logic          sn_push_data;
+  logic          snp_queue_room;
+
+  always_comb begin
+    sn_action = ACT_RSP_I;
+    if (sn3.op > SNP_SHR) begin
+      sn_action = ACT_RSP_I;
+    end else if (match_req_hit && sn_phase == PHASE_WB_SENT && cmp_valid && cmp_index == sn_entry && cmp_sector == sn_sector) begin
+      // The CMP of this write-back arrives now, so the home has the data
+      sn_action = ACT_RSP_I;
+    end else if (match_req_hit && (sn_phase == PHASE_WB_READY || sn_phase == PHASE_WB_SENT)) begin
+      sn_action = ACT_DATA_REQ;
+    end else if (match_req_hit && sn_phase == PHASE_MERGE) begin
+      sn_action = ACT_WAIT;
+    end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT
+                                   || sn_phase == PHASE_CMP_WAIT)) begin
+      sn_action = ACT_RSP_I;
+    end else if (match_recall_hit) begin
+      case (sn_recall_state)
+        RSTATE_WAIT, RSTATE_HANDED:        sn_action = ACT_HOLD;
+        RSTATE_WB_READY:                   sn_action = ACT_DATA_RECALL;
+        RSTATE_WB_SENT:                    sn_action = (recall_cmp_valid && recall_cmp_index == sn_recall
+                                                        && recall_cmp_sector == sn_sector) ? ACT_RSP_I : ACT_DATA_RECALL;
+        default:                           sn_action = ACT_RSP_I;
+      endcase
+    end else if (sn_owned) begin
+      sn_action = recall_free ? ACT_NEW_RECALL : ACT_WAIT;
+    end
+  end
+
+  assign sn_answer    = sn_action == ACT_RSP_I || sn_action == ACT_DATA_REQ || sn_action == ACT_DATA_RECALL;
+  assign sn_push_data = sn_action == ACT_DATA_REQ || sn_action == ACT_DATA_RECALL;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!sn3_valid || map_result_valid[0])
+        else $error("snoop lookup without map data");
+      assert (!grant2_valid || map_result_valid[1])
+        else $error("grant write without map data");
+    end
+  end
+
+  assign sn_accept    = sn3_valid && sn_action != ACT_WAIT && (!sn_answer || srsp_ready)
+                        && (!sn_push_data || snp_queue_room);
+  assign sn_replay    = sn3_valid && !sn_accept;
+  assign sn_retire    = sn_accept;
+
+  assign snoop_take_valid  = sn_accept && sn_action == ACT_DATA_REQ;
+  assign snoop_take_index  = sn_entry;
+  assign snoop_take_sector = sn_sector;
+
+  assign snoop_recall_valid  = sn_accept && (sn_action == ACT_HOLD || sn_action == ACT_DATA_RECALL
+                                            || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
+  assign snoop_recall_index  = sn_recall;
+  assign snoop_recall_sector = sn_sector;
+  assign snoop_recall_id     = sn3.id;
+
+  assign alloc_try         = sn3_valid;
+  assign snoop_recall_try  = sn3_valid;
+  assign alloc_valid       = sn_accept && sn_action == ACT_NEW_RECALL;
+  assign alloc_line        = sn_line;
+  assign alloc_scope       = sn_ways[sn_way].scope;
+  assign alloc_epoch       = epoch[sn_ways[sn_way].scope];
+  assign alloc_owned       = sn_owned_mask;
+  assign alloc_hold_sector = sn_sector;
+  assign alloc_hold_id     = sn3.id;
+
+  always_comb begin
+    map_update_valid[0] = sn_accept && sn_action == ACT_NEW_RECALL;
+    map_update_data[0]  = map_result_data[0];
+    map_update_data[0][ENTRY_W*sn_way +: ENTRY_W] = '0;
+  end
+
+  // ===========================================================================
+  // Snoop responses
+  // ===========================================================================
+  logic                   answer_found;
+  logic [RECALL_ID_W-1:0] answer_index;
+  logic                   answer_sector;
+  logic                   answer_take;
+
+  always_comb begin
+    answer_found  = 1'b0;
+    answer_index  = '0;
+    answer_sector = 1'b0;
+    for (int r = RECALLS - 1; r >= 0; r--) begin
+      for (int s = 1; s >= 0; s--) begin
+        if (recall_valid[r] && recall_answer_pending[r][s]) begin
+          answer_found  = 1'b1;
+          answer_index  = RECALL_ID_W'(r);
+          answer_sector = s[0];
+        end
+      end
+    end
+  end
+
+  logic sn_wants_srsp;
+
+  assign sn_wants_srsp = sn3_valid && sn_answer;
+  assign answer_take   = answer_found && !sn_wants_srsp && srsp_ready
+                         && (!recall_answer_data[answer_index][answer_sector] || snp_queue_room);
+
+  assign answer_taken_valid  = answer_take;
+  assign answer_taken_index  = answer_index;
+  assign answer_taken_sector = answer_sector;
+
+  assign srsp_valid = (sn3_valid && sn_answer && sn_accept) || answer_take;
+  assign srsp_op    = (sn3_valid && sn_answer) ? (sn_push_data ? SRSP_I_DATA : SRSP_I)
+                     : (recall_answer_data[answer_index][answer_sector] ? SRSP_I_DATA : SRSP_I);
+  assign srsp_id    = (sn3_valid && sn_answer) ? sn3.id : recall_snoop_id[answer_index][answer_sector];
+  assign evt_snoop  = srsp_valid && srsp_ready;
+
+  // ---------------------------------------------------------------------------
+  // Snoop data queue
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [SLOT_W-1:0]        slot;
+    logic [HOST_ID_W-1:0]     id;
+    logic [SECTOR_ADDR_W-1:0] addr;
+  } snoop_data_t;
+
+  snoop_data_t [QUEUE-1:0] sd_q;
+  logic [1:0]              sd_head;
+  logic [2:0]              sd_count;
+  logic                    sd_push;
+  snoop_data_t             sd_new;
+  logic                    sd_pop;
+
+  assign snp_queue_room = sd_count < 3'(QUEUE);
+  assign sd_push        = (sn_accept && sn_push_data) || (answer_take && recall_answer_data[answer_index][answer_sector]);
+
+  always_comb begin
+    if (sn3_valid && sn_answer) begin
+      sd_new.slot  = sn_action == ACT_DATA_REQ ? req_slot[sn_entry][sn_sector] : recall_slot[sn_recall][sn_sector];
+      sd_new.id    = sn3.id;
+      sd_new.addr  = sn3.addr;
+    end else begin
+      sd_new.slot  = recall_slot[answer_index][answer_sector];
+      sd_new.id    = recall_snoop_id[answer_index][answer_sector];
+      sd_new.addr  = {recall_line[answer_index], answer_sector};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sd_head  <= '0;
+      sd_count <= '0;
+    end else begin
+      sd_head  <= sd_head + 2'(sd_pop);
+      sd_count <= sd_count + 3'(sd_push) - 3'(sd_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sd_push) begin
+      sd_q[sd_head + sd_count[1:0]] <= sd_new;
+    end
+  end
+
+  // ===========================================================================
+  // Outgoing data
+  // ===========================================================================
+  // Drain reads take two cycles and cannot stall, so a read is started only
+  // when the skid buffer has room for every read in flight.
+  localparam int SKID = 3;
+
+  typedef struct packed {
+    logic [1:0]               op;
+    logic [HOST_ID_W-1:0]     id;
+    logic [SECTOR_ADDR_W-1:0] addr;
+  } txd_head_t;
+
+  logic                       merge_read;
+  logic [SLOT_W-1:0]          merge_slot;
+
+  assign merge_read = rxd_merge;
+  assign merge_slot = req_slot[rxd_entry][rxd_sector];
+
+  // ---------------------------------------------------------------------------
+  // Candidates
+  // ---------------------------------------------------------------------------
+  logic                   rwb_found;
+  logic [RECALL_ID_W-1:0] rwb_index;
+  logic                   rwb_sector;
+
+  always_comb begin
+    rwb_found  = 1'b0;
+    rwb_index  = '0;
+    rwb_sector = 1'b0;
+    for (int r = RECALLS - 1; r >= 0; r--) begin
+      for (int s = 1; s >= 0; s--) begin
+        if (recall_valid[r] && recall_state[r][s] == RSTATE_WB_READY && !recall_locked(r, s)) begin
+          rwb_found  = 1'b1;
+          rwb_index  = RECALL_ID_W'(r);
+          rwb_sector = s[0];
+        end
+      end
+    end
+  end
+
+  logic [ENTRY_INDEX_W-1:0] cand_entry;
+  logic                     cand_sector;
+  logic                     cand_found;
+
+  assign cand_entry  = txd_candidate_index;
+  assign cand_sector = req_phase[cand_entry][0] != PHASE_WB_READY;
+  assign cand_found  = txd_candidate_valid && req_valid_entry[cand_entry]
+                       && req_phase[cand_entry][cand_sector] == PHASE_WB_READY
+                       && !(snoop_lock && lock_req_valid && lock_req_index == cand_entry && snoop_lock_sector == cand_sector)
+                       && !(snoop_early && lock_req_early[cand_entry] && snoop_early_sector == cand_sector);
+
+  // ---------------------------------------------------------------------------
+  // Pick
+  // ---------------------------------------------------------------------------
+  // Snoop data first, then recall write-backs, WR_DATA and write-backs of
+  // writes. A CMP or refused write takes the slot free port before a pick
+  // that frees one.
+  logic [1:0] skid_count;
+  logic [1:0] inflight;
+  logic       room;
+  logic       free_busy;
+  logic       pick_sd;
+  logic       pick_rwb;
+  logic       pick_go;
+  logic       pick_req;
+  logic       pick_frees;
+
+  // Slot frees are registered before they reach the drain buffer, a CMP's
+  // first, so no pick decision waits for the response decode. A pick that
+  // frees its slot waits while its register cannot empty.
+  logic              free_pending_q;
+  logic [SLOT_W-1:0] free_pending_slot_q;
+  logic              cmp_pending_q;
+  logic [SLOT_W-1:0] cmp_pending_slot_q;
+
+  assign free_busy = free_pending_q && cmp_pending_q;
+  assign room      = 3'(skid_count) + 3'(inflight) < 3'(SKID) && !merge_read;
+  assign pick_sd   = room && sd_count != 3'd0 && !free_busy;
+  assign pick_rwb  = room && !pick_sd && rwb_found;
+  assign pick_go   = room && !pick_sd && !pick_rwb && go_count != '0 && !free_busy;
+  assign pick_req  = room && !pick_sd && !pick_rwb && !pick_go && cand_found;
+  assign sd_pop    = pick_sd;
+  assign go_pop    = pick_go;
+
+  assign pick_frees      = pick_sd || pick_go;
+  assign drop_free_taken = drop_free_valid && !cmp_pending_q && !free_pending_q;
+
+  assign txd_pick_valid     = pick_req;
+  assign txd_pick_index     = cand_entry;
+  assign txd_pick_sector    = cand_sector;
+  assign recall_pick_valid  = pick_rwb;
+  assign recall_pick_index  = rwb_index;
+  assign recall_pick_sector = rwb_sector;
+
+  txd_head_t         pick_head;
+  logic [SLOT_W-1:0] pick_slot;
+
+  always_comb begin
+    if (pick_sd) begin
+      pick_head = '{op: TXD_SNP_DATA, id: sd_q[sd_head].id, addr: sd_q[sd_head].addr};
+      pick_slot = sd_q[sd_head].slot;
+    end else if (pick_rwb) begin
+      pick_head = '{op: TXD_WB, id: recall_host_id(rwb_index, rwb_sector), addr: {recall_line[rwb_index], rwb_sector}};
+      pick_slot = recall_slot[rwb_index][rwb_sector];
+    end else if (pick_go) begin
+      pick_head = '{op: TXD_WR_DATA, id: go_first.id, addr: go_first.addr};
+      pick_slot = go_first.slot;
+    end else begin
+      pick_head = '{op: TXD_WB, id: request_id(cand_entry, cand_sector), addr: {req_line[cand_entry], cand_sector}};
+      pick_slot = req_slot[cand_entry][cand_sector];
+    end
+  end
+
+  assign drain_read_valid      = merge_read || pick_sd || pick_rwb || pick_go || pick_req;
+  assign drain_read_slot       = merge_read ? merge_slot : pick_slot;
+  assign drain_read_merge      = merge_read;
+  assign drain_read_merge_data = rxd_data;
+
+  assign drain_free_valid = cmp_pending_q || free_pending_q || drop_free_taken;
+  assign drain_free_slot  = cmp_pending_q ? cmp_pending_slot_q : (free_pending_q ? free_pending_slot_q : drop_free_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_pending_q  <= 1'b0;
+      free_pending_q <= 1'b0;
+    end else begin
+      cmp_pending_q <= cmp_free;
+      if (pick_frees) begin
+        free_pending_q <= 1'b1;
+      end else if (!cmp_pending_q) begin
+        free_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmp_pending_slot_q <= cmp_free_slot;
+    if (pick_frees) begin
+      free_pending_slot_q <= pick_slot;
+    end
+  end
+
+  // Fence decrements: WR_DATA read out, WB answered
+  assign dec_valid[0] = pick_go;
+  assign dec_scope[0] = go_first.scope;
+  assign dec_epoch[0] = go_first.epoch;
+  assign dec_bound[0] = go_first.bound;
+  assign dec_valid[1] = cmp_valid;
+  assign dec_scope[1] = req_scope[rsp_entry][rsp_sector];
+  assign dec_epoch[1] = req_epoch[rsp_entry][rsp_sector];
+  assign dec_bound[1] = req_bound[rsp_entry][rsp_sector];
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+  logic                     read1_valid;
+  logic                     read1_merge;
+  txd_head_t                read1_head;
+  logic [SLOT_W-1:0]        read1_slot;
+  logic [ENTRY_INDEX_W-1:0] read1_entry;
+  logic                     read1_sector;
+  logic                     read2_valid;
+  logic                     read2_merge;
+  txd_head_t                read2_head;
+  logic [SLOT_W-1:0]        read2_slot;
+  logic [ENTRY_INDEX_W-1:0] read2_entry;
+  logic                     read2_sector;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+    end else begin
+      read1_valid <= drain_read_valid;
+      read2_valid <= read1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read1_merge  <= merge_read;
+    read1_head   <= pick_head;
+    read1_slot   <= drain_read_slot;
+    read1_entry  <= rxd_entry;
+    read1_sector <= rxd_sector;
+    read2_merge  <= read1_merge;
+    read2_head   <= read1_head;
+    read2_slot   <= read1_slot;
+    read2_entry  <= read1_entry;
+    read2_sector <= read1_sector;
+  end
+
+  assign inflight = 2'(read1_valid && !read1_merge) + 2'(read2_valid && !read2_merge);
+
+  // Merged sectors go back into their slot with every byte enable set
+  assign merge_write_valid = read2_valid && read2_merge && drain_out_valid;
+  assign merge_write_slot  = read2_slot;
+  assign merge_write_data  = drain_out_data;
+  assign merge_done_valid  = merge_write_valid;
+  assign merge_done_index  = read2_entry;
+  assign merge_done_sector = read2_sector;
+
+  // ---------------------------------------------------------------------------
+  // Skid buffer
+  // ---------------------------------------------------------------------------
+  txd_head_t [SKID-1:0]         skid_head;
+  logic [SKID-1:0][DATA_W-1:0]  skid_data;
+  logic [1:0]                   skid_rd;
+  logic                         skid_push;
+  logic                         skid_pop;
+
+  // Read data goes straight to the port when the skid buffer is empty, so a
+  // sector waits in it only while host_txd is stalled
+  logic read_out;
+  logic bypass;
+
+  assign read_out  = read2_valid && !read2_merge;
+  assign bypass    = skid_count == 2'd0;
+  assign txd_valid = bypass ? read_out : 1'b1;
+  assign skid_push = read_out && !(bypass && txd_ready);
+  assign skid_pop  = !bypass && txd_ready;
+
+  txd_head_t         skid_first;
+  logic [DATA_W-1:0] skid_first_data;
+
+  always_comb begin
+    case (skid_rd)
+      2'd1: begin
+        skid_first      = skid_head[1];
+        skid_first_data = skid_data[1];
+      end
+      2'd2: begin
+        skid_first      = skid_head[2];
+        skid_first_data = skid_data[2];
+      end
+      default: begin
+        skid_first      = skid_head[0];
+        skid_first_data = skid_data[0];
+      end
+    endcase
+  end
+
+  assign txd_op   = bypass ? read2_head.op : skid_first.op;
+  assign txd_id   = bypass ? read2_head.id : skid_first.id;
+  assign txd_addr = bypass ? read2_head.addr : skid_first.addr;
+  assign txd_data = bypass ? drain_out_data : skid_first_data;
+
+  assign evt_to_host_sector = txd_valid && txd_ready;
+
+  // A completion to the L2 waits until no snoop data is left to send
+  assign snoop_data_pending = sd_count != 3'd0 || answer_found
+                              || (read1_valid && read1_head.op == TXD_SNP_DATA && !read1_merge)
+                              || (read2_valid && read2_head.op == TXD_SNP_DATA && !read2_merge)
+                              || skid_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      skid_rd    <= '0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      if (skid_pop) begin
+        skid_rd <= skid_rd == 2'(SKID - 1) ? 2'd0 : skid_rd + 1'b1;
+      end
+    end
+  end
+
+  logic [1:0] skid_wr;
+
+  always_comb begin
+    logic [2:0] position;
+    position = 3'(skid_rd) + 3'(skid_count);
+    skid_wr  = position >= 3'(SKID) ? 2'(position - 3'(SKID)) : 2'(position);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SKID; k++) begin
+      if (skid_push && skid_wr == 2'(k)) begin
+        skid_head[k] <= read2_head;
+        skid_data[k] <= drain_out_data;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Errors
+  // ===========================================================================
+  always_comb begin
+    error_valid = 1'b0;
+    error_code  = ERR_NONE;
+    error_addr  = '0;
+    if (rsp_error) begin
+      error_valid = 1'b1;
+      error_code  = ERR_RSP_UNEXPECTED;
+    end else if (rxd_error) begin
+      error_valid = 1'b1;
+      error_code  = ERR_RXD_UNEXPECTED;
+    end else if (rxd_shared_own) begin
+      error_valid = 1'b1;
+      error_code  = ERR_RXD_SHARED_OWN;
+    end else if (sn_accept && sn3.op > SNP_SHR) begin
+      error_valid = 1'b1;
+      error_code  = ERR_SNP_OP;
+      error_addr  = sn3.addr;
+    end
+  end
+
+endmodule

@@ -1,0 +1,114 @@
+// =============================================================================
+// cpc_map.sv
+// Four-bank dirty-line map with requester routing
+// =============================================================================
+
+module cpc_map
+  import cpc_pkg::*;
+#(
+  parameter int REQUESTERS = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
+  input  logic                                scan_en,
+
+  output logic                                ready,
+
+  input  logic [REQUESTERS-1:0]               read_valid,
+  input  logic [REQUESTERS-1:0][LINE_ADDR_W-1:0] read_line,
+  output logic [REQUESTERS-1:0]               read_grant,
+
+  output logic [REQUESTERS-1:0]               result_valid,
+  output logic [REQUESTERS-1:0][SET_DATA_W-1:0] result_data,
+
+  input  logic [REQUESTERS-1:0]               update_valid,
+  input  logic [REQUESTERS-1:0][SET_DATA_W-1:0] update_data
+);
+
+  logic [BANKS-1:0]                              bank_ready;
+  logic [BANKS-1:0][REQUESTERS-1:0]              bank_read_valid;
+  logic [BANKS-1:0][REQUESTERS-1:0][SET_W-1:0]   bank_read_set;
+  logic [BANKS-1:0][REQUESTERS-1:0]              bank_grant;
+  logic [BANKS-1:0]                              bank_result_valid;
+  logic [BANKS-1:0][REQUESTERS-1:0]              bank_result_owner;
+  logic [BANKS-1:0][SET_DATA_W-1:0]              bank_result_data;
+  logic [BANKS-1:0]                              bank_update_valid;
+  logic [BANKS-1:0][SET_DATA_W-1:0]              bank_update_data;
+
+  assign ready = &bank_ready;
+
+  // ---------------------------------------------------------------------------
+  // Read routing
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < REQUESTERS; r++) begin
+        bank_read_valid[b][r] = read_valid[r] && (line_bank(read_line[r]) == BANK_W'(b));
+        bank_read_set[b][r]   = line_set(read_line[r]);
+      end
+    end
+  end
+
+  always_comb begin
+    read_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_grant = read_grant | bank_grant[b];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Results and updates
+  // ---------------------------------------------------------------------------
+  // A requester reads at most one bank a cycle and every bank has the same
+  // latency, so at most one bank holds a given requester's result.
+  always_comb begin
+    result_valid = '0;
+    result_data  = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int r = 0; r < REQUESTERS; r++) begin
+        if (bank_result_valid[b] && bank_result_owner[b][r]) begin
+          result_valid[r] = 1'b1;
+          result_data[r]  = result_data[r] | bank_result_data[b];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_update_valid[b] = 1'b0;
+      bank_update_data[b]  = '0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        if (bank_result_valid[b] && bank_result_owner[b][r] && update_valid[r]) begin
+          bank_update_valid[b] = 1'b1;
+          bank_update_data[b]  = update_data[r];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    cpc_map_bank #(
+      .REQUESTERS (REQUESTERS)
+    ) u_bank (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .ready        (bank_ready[b]),
+      .read_valid   (bank_read_valid[b]),
+      .read_set     (bank_read_set[b]),
+      .read_grant   (bank_grant[b]),
+      .result_valid (bank_result_valid[b]),
+      .result_owner (bank_result_owner[b]),
+      .result_data  (bank_result_data[b]),
+      .update_valid (bank_update_valid[b]),
+      .update_data  (bank_update_data[b])
+    );
+  end
+
+endmodule

@@ -1,0 +1,576 @@
+// =============================================================================
+// cpc_tb_host.svh
+// Host home agent with memory and snoop source
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+
+  int           host_latency;
+  bit           host_exclusive_reads;
+  bit [1:0]     host_req_hold;
+  bit           host_txd_hold;
+  bit           host_srsp_hold;
+  longint       host_txd_last_stall;
+
+  host_message  host_rsp_queue[$];
+  host_message  host_rxd_queue[$];
+  host_message  host_rsp_current;
+  host_message  host_rxd_current;
+  host_request  host_ids[int];
+  host_request  host_wr_waiting[int][$];
+
+  host_snoop    host_snoop_queue[$];
+  host_snoop    host_snoop_current;
+  host_snoop    host_snoops[int];
+  int           host_next_snoop_id;
+  host_snoop    host_given_up[sector_t];
+  longint       host_grant_cycle[sector_t];
+  int           host_snoop_on_grant[sector_t];
+  host_snoop    host_grant_snoops[$];
+
+  int           host_op_count[4];
+  int           host_cmp_delay;
+  longint       host_event_cycle[string];
+  int           host_event_count[string];
+  int           host_writebacks[sector_t];
+  bit           host_shared_for_own;
+  longint       host_snp_ready_low;
+  longint       host_snp_ready_rise;
+  int           host_snoops_answered;
+  int           snoop_worst_cycles;
+  int           snoop_timed_count;
+  longint       host_sectors_out;
+  longint       host_stale_writebacks;
+
+  task automatic host_reset_agent();
+    host_latency = HOST_ROUND_TRIP;
+    host_exclusive_reads = 0;
+    host_shared_for_own = 0;
+    host_cmp_delay = 0;
+    host_snp_ready_low = 0;
+    host_snp_ready_rise = 0;
+    host_op_count = '{default: 0};
+    host_req_hold = 2'b00;
+    host_txd_hold = 0;
+    host_srsp_hold = 0;
+    host_txd_last_stall = 0;
+    host_next_snoop_id = 0;
+    snoop_worst_cycles = 0;
+    host_snoops_answered = 0;
+    snoop_timed_count = 0;
+    host_sectors_out = 0;
+    host_stale_writebacks = 0;
+    host_req_ready = 2'b11;
+    host_rsp_valid = 0;
+    host_rsp_op = '0;
+    host_rsp_id = '0;
+    host_rxd_valid = 0;
+    host_rxd_op = '0;
+    host_rxd_id = '0;
+    host_rxd_data = '0;
+    host_txd_ready = 1;
+    host_snp_valid = 0;
+    host_snp_op = '0;
+    host_snp_id = '0;
+    host_snp_addr = '0;
+    host_srsp_ready = 1;
+  endtask
+
+  // A core reset is a link reset, so the home forgets every transaction of
+  // this link and the converter's directory entries. Memory stays.
+  function automatic void host_link_reset();
+    host_rsp_queue.delete();
+    host_rxd_queue.delete();
+    host_rsp_current = null;
+    host_rxd_current = null;
+    host_ids.delete();
+    host_wr_waiting.delete();
+    host_snoop_queue.delete();
+    host_snoop_current = null;
+    host_snoops.delete();
+    host_given_up.delete();
+    host_grant_cycle.delete();
+  endfunction
+
+  // Every message at the host ports is logged by kind and sector, for the
+  // checks of the directed cases.
+  function automatic void host_log(string kind, sector_t sector);
+    string key;
+    key = {kind, " ", sector_text(sector)};
+    host_event_cycle[key] = cycle;
+    host_event_count[key] = host_event_count.exists(key) ? host_event_count[key] + 1 : 1;
+  endfunction
+
+  function automatic int host_seen(string kind, sector_t sector);
+    string key;
+    key = {kind, " ", sector_text(sector)};
+    return host_event_count.exists(key) ? host_event_count[key] : 0;
+  endfunction
+
+  function automatic longint host_seen_at(string kind, sector_t sector);
+    string key;
+    key = {kind, " ", sector_text(sector)};
+    return host_event_cycle.exists(key) ? host_event_cycle[key] : -1;
+  endfunction
+
+  function automatic void fail(string reason);
+    ref_model.fail(reason);
+  endfunction
+
+  function automatic string sector_text(sector_t sector);
+    return ref_model.hex_sector(sector);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Requests from the converter
+  // ---------------------------------------------------------------------------
+
+  function automatic void host_schedule(ref host_message queue[$], host_message message);
+    int index;
+    index = queue.size();
+    while (index > 0 && queue[index - 1].due > message.due) begin
+      index--;
+    end
+    queue.insert(index, message);
+  endfunction
+
+  function automatic void host_request_in(int slot, logic [1:0] op, logic [7:0] id, sector_t sector);
+    host_request request;
+    host_message answer;
+    if (trace) begin
+      $display("%0d host_req slot %0d op %0d id %02h sector %s", cycle, slot, op, id, sector_text(sector));
+    end
+    if ($isunknown({op, id, sector})) begin
+      fail($sformatf("host_req slot %0d carries unknown bits", slot));
+      return;
+    end
+    host_op_count[op]++;
+    host_log(op == cpc_pkg::REQ_RD_SHR ? "RD_SHR" : op == cpc_pkg::REQ_RD_OWN ? "RD_OWN"
+             : op == cpc_pkg::REQ_WR ? "WR" : "EVICT", sector);
+    if (slot == 1 && op != cpc_pkg::REQ_WR) begin
+      fail($sformatf("host_req slot 1 carries op %0d, only WR is allowed there", op));
+      return;
+    end
+    if (slot == 0 && op == cpc_pkg::REQ_WR) begin
+      fail("host_req slot 0 carries WR");
+      return;
+    end
+    if (host_ids.exists(id)) begin
+      fail($sformatf("host ID %02h reused while in use (sector %s, in use for sector %s since cycle %0d)", id,
+                     sector_text(sector), sector_text(host_ids[id].sector), host_ids[id].accepted));
+    end
+    if (id[0] != sector[0]) begin
+      fail($sformatf("host ID %02h does not name sector %0d of its address", id, sector[0]));
+    end
+    if (op == cpc_pkg::REQ_EVICT && id[7:4] != 4'b1000) begin
+      fail($sformatf("EVICT with ID %02h, which is not a recall entry ID", id));
+    end
+    if (op != cpc_pkg::REQ_EVICT && id[7] != 1'b0) begin
+      fail($sformatf("request op %0d with ID %02h, which is not a request entry ID", op, id));
+    end
+    request = new();
+    request.op = op;
+    request.id = id;
+    request.sector = sector;
+    request.accepted = cycle;
+    host_ids[id] = request;
+    answer = new();
+    answer.id = id;
+    answer.sector = sector;
+    answer.due = cycle + host_latency;
+    case (op)
+      cpc_pkg::REQ_RD_SHR: begin
+        answer.op = host_exclusive_reads ? cpc_pkg::RXD_DATA_E : cpc_pkg::RXD_DATA_S;
+        answer.from_memory = 1;
+        host_schedule(host_rxd_queue, answer);
+      end
+      cpc_pkg::REQ_RD_OWN: begin
+        answer.op = host_shared_for_own ? cpc_pkg::RXD_DATA_S : cpc_pkg::RXD_DATA_E;
+        answer.probe = host_shared_for_own;
+        host_shared_for_own = 0;
+        answer.from_memory = 1;
+        host_schedule(host_rxd_queue, answer);
+      end
+      cpc_pkg::REQ_WR: begin
+        answer.op = cpc_pkg::RSP_GO_WR;
+        host_schedule(host_rsp_queue, answer);
+      end
+      default: begin
+        if (ref_model.home_view(sector) != GRANT_OWNED) begin
+          fail($sformatf("EVICT of sector %s, which the converter does not own", sector_text(sector)));
+        end
+        ref_model.set_home_grant(sector, GRANT_NONE, "EVICT");
+        answer.due = cycle + host_latency + host_cmp_delay;
+        answer.op = cpc_pkg::RSP_CMP;
+        host_schedule(host_rsp_queue, answer);
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Data from the converter
+  // ---------------------------------------------------------------------------
+
+  function automatic void host_data_in(logic [1:0] op, logic [7:0] id, sector_t sector, data_t data);
+    host_message answer;
+    if (trace) begin
+      $display("%0d host_txd op %0d id %02h sector %s data %h", cycle, op, id, sector_text(sector), data[511:480]);
+    end
+    host_sectors_out++;
+    if ($isunknown({op, id, sector})) begin
+      fail("host_txd carries unknown bits");
+      return;
+    end
+    host_log(op == cpc_pkg::TXD_WR_DATA ? "WR_DATA" : op == cpc_pkg::TXD_WB ? "WB" : "SNP_DATA", sector);
+    case (op)
+      cpc_pkg::TXD_WR_DATA: begin
+        host_request request;
+        if (!host_wr_waiting.exists(id) || host_wr_waiting[id].size() == 0) begin
+          fail($sformatf("WR_DATA with ID %02h, which no WR with GO_WR is waiting for", id));
+          ref_model.host_data(HOST_WR_DATA, sector, data);
+          return;
+        end
+        request = host_wr_waiting[id].pop_front();
+        if (host_wr_waiting[id].size() == 0) begin
+          host_wr_waiting.delete(id);
+        end
+        if (request.sector != sector) begin
+          fail($sformatf("WR_DATA for sector %s, its WR was for %s", sector_text(sector), sector_text(request.sector)));
+        end
+        ref_model.host_data(HOST_WR_DATA, sector, data);
+      end
+      cpc_pkg::TXD_WB: begin
+        if (host_ids.exists(id)) begin
+          fail($sformatf("WB with ID %02h reused while in use", id));
+        end
+        if (id[0] != sector[0]) begin
+          fail($sformatf("WB ID %02h does not name sector %0d of its address", id, sector[0]));
+        end
+        begin
+          host_request request;
+          request = new();
+          request.op = -1;
+          request.id = id;
+          request.sector = sector;
+          request.accepted = cycle;
+          host_ids[id] = request;
+        end
+        host_writebacks[sector] = host_writebacks.exists(sector) ? host_writebacks[sector] + 1 : 1;
+        if (ref_model.home_view(sector) == GRANT_OWNED) begin
+          ref_model.host_data(HOST_WB, sector, data, id);
+          ref_model.set_home_grant(sector, GRANT_NONE, "WB");
+        end else begin
+          host_stale_writebacks++;
+          if (host_given_up.exists(sector) && host_given_up[sector].answered < cycle
+              && host_txd_last_stall < host_given_up[sector].delivered) begin
+            fail($sformatf("WB of sector %s sent after its snoop was answered at cycle %0d",
+                           sector_text(sector), host_given_up[sector].answered));
+          end else if (!host_given_up.exists(sector)) begin
+            fail($sformatf("WB of sector %s, which the converter does not own", sector_text(sector)));
+          end
+          ref_model.host_data_dropped();
+        end
+        answer = new();
+        answer.op = cpc_pkg::RSP_CMP;
+        answer.id = id;
+        answer.sector = sector;
+        answer.due = cycle + host_latency + host_cmp_delay;
+        host_schedule(host_rsp_queue, answer);
+      end
+      cpc_pkg::TXD_SNP_DATA: begin
+        if (!host_snoops.exists(id)) begin
+          fail($sformatf("SNP_DATA with ID %02h, which no snoop is waiting for", id));
+          return;
+        end
+        if (host_snoops[id].sector != sector) begin
+          fail($sformatf("SNP_DATA for sector %s, its snoop was for %s", sector_text(sector),
+                         sector_text(host_snoops[id].sector)));
+        end
+        if (host_snoops[id].data_seen) begin
+          fail($sformatf("second SNP_DATA for snoop %02h", id));
+          return;
+        end
+        if (host_snoops[id].answer_seen && host_snoops[id].answer != cpc_pkg::SRSP_I_DATA) begin
+          fail($sformatf("SNP_DATA for snoop %02h, which was answered without data", id));
+        end
+        host_snoops[id].data_seen = 1;
+        ref_model.host_data(HOST_SNP_DATA, sector, data);
+        host_snoop_retire(id);
+      end
+      default: begin
+        fail($sformatf("host_txd op %0d is not defined", op));
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Snoops
+  // ---------------------------------------------------------------------------
+
+  function automatic host_snoop host_snoop_send(logic [1:0] op, sector_t sector, int delay, bit timed = 0);
+    host_snoop snoop;
+    snoop = new();
+    snoop.op = op;
+    snoop.sector = sector;
+    snoop.due = cycle + delay;
+    snoop.timed = timed;
+    snoop.id = -1;
+    host_snoop_queue.push_back(snoop);
+    return snoop;
+  endfunction
+
+  function automatic bit host_snoop_busy(sector_t sector);
+    foreach (host_snoops[id]) begin
+      if (host_snoops[id].sector == sector) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int host_snoop_id();
+    for (int i = 0; i < 256; i++) begin
+      int id;
+      id = (host_next_snoop_id + i) % 256;
+      if (!host_snoops.exists(id)) begin
+        host_next_snoop_id = (id + 1) % 256;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void host_snoop_retire(int id);
+    host_snoop snoop;
+    snoop = host_snoops[id];
+    if (!snoop.answer_seen) begin
+      return;
+    end
+    if (snoop.answer == cpc_pkg::SRSP_I_DATA && !snoop.data_seen) begin
+      return;
+    end
+    host_snoops.delete(id);
+  endfunction
+
+  function automatic void host_snoop_answer(logic [1:0] op, logic [7:0] id);
+    host_snoop snoop;
+    int cycles;
+    if (trace) begin
+      $display("%0d host_srsp op %0d id %02h", cycle, op, id);
+    end
+    if ($isunknown({op, id})) begin
+      fail("host_srsp carries unknown bits");
+      return;
+    end
+    if (!host_snoops.exists(id) || host_snoops[id].answer_seen) begin
+      fail($sformatf("snoop response with ID %02h, which no snoop is waiting for", id));
+      return;
+    end
+    snoop = host_snoops[id];
+    host_snoops_answered++;
+    if (op != cpc_pkg::SRSP_I && op != cpc_pkg::SRSP_I_DATA) begin
+      fail($sformatf("snoop %02h of sector %s answered with op %0d", id, sector_text(snoop.sector), op));
+      return;
+    end
+    snoop.answer = op;
+    snoop.answer_seen = 1;
+    snoop.answered = cycle;
+    cycles = int'(cycle - snoop.delivered);
+    // A snoop that a RECALL of its line served was held, so only the others
+    // are held to the response limit.
+    if (snoop.timed_plain && op == cpc_pkg::SRSP_I && cycles > 6
+        && !(l2_recall_seen.exists(snoop.sector[33:1]) && l2_recall_seen[snoop.sector[33:1]] >= snoop.delivered)) begin
+      fail($sformatf("snoop %02h of sector %s answered RSP_I after %0d cycles, the limit is 6",
+                     id, sector_text(snoop.sector), cycles));
+    end
+    if (snoop.timed) begin
+      snoop_timed_count++;
+      if (cycles > snoop_worst_cycles) begin
+        snoop_worst_cycles = cycles;
+      end
+      if (cycles > 6) begin
+        fail($sformatf("snoop %02h of sector %s answered after %0d cycles, the limit is 6",
+                       id, sector_text(snoop.sector), cycles));
+      end
+    end
+    // The home ordered this snoop before any grant of the sector that it
+    // delivered later, so such a grant stands.
+    if (!host_grant_cycle.exists(snoop.sector) || host_grant_cycle[snoop.sector] <= snoop.delivered) begin
+      host_given_up[snoop.sector] = snoop;
+      ref_model.set_home_grant(snoop.sector, GRANT_NONE, "snoop response");
+    end
+    host_snoop_retire(id);
+  endfunction
+
+  function automatic void host_snoop_delivered();
+    host_snoop snoop;
+    snoop = host_snoop_current;
+    host_snoop_current = null;
+    snoop.delivered = cycle;
+    if (trace) begin
+      $display("%0d host_snp op %0d id %02h sector %s", cycle, snoop.op, snoop.id, sector_text(snoop.sector));
+    end
+    host_snoops[snoop.id] = snoop;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Responses to the converter
+  // ---------------------------------------------------------------------------
+
+  function automatic void host_rsp_delivered();
+    host_message message;
+    message = host_rsp_current;
+    host_rsp_current = null;
+    if (trace) begin
+      $display("%0d host_rsp op %0d id %02h", cycle, message.op, message.id);
+    end
+    if (message.probe) begin
+      return;
+    end
+    host_log(message.op == cpc_pkg::RSP_GO_WR ? "GO_WR" : "CMP", message.sector);
+    if (message.op == cpc_pkg::RSP_GO_WR) begin
+      if (host_ids.exists(message.id)) begin
+        host_ids[message.id].go_sent = 1;
+        host_wr_waiting[message.id].push_back(host_ids[message.id]);
+        host_ids.delete(message.id);
+      end
+    end else begin
+      host_ids.delete(message.id);
+      ref_model.host_complete(message.id);
+    end
+  endfunction
+
+  function automatic void host_rxd_delivered();
+    host_message message;
+    message = host_rxd_current;
+    host_rxd_current = null;
+    if (trace) begin
+      $display("%0d host_rxd op %0d id %02h data %h", cycle, message.op, message.id, message.data[511:480]);
+    end
+    if (message.probe && !host_ids.exists(message.id)) begin
+      return;
+    end
+    host_ids.delete(message.id);
+    if (message.op == cpc_pkg::RXD_DATA_E || message.probe) begin
+      host_grant_cycle[message.sector] = cycle;
+      ref_model.set_home_grant(message.sector, GRANT_OWNED, "DATA_E");
+      if (host_given_up.exists(message.sector)) begin
+        host_given_up.delete(message.sector);
+      end
+    end else if (ref_model.home_view(message.sector) != GRANT_OWNED) begin
+      ref_model.set_home_grant(message.sector, GRANT_SHARED, "DATA_S");
+    end
+  endfunction
+
+  // The home orders a read after a WR that has had GO_WR but whose data has
+  // not arrived yet.
+  function automatic bit host_write_open(sector_t sector);
+    foreach (host_wr_waiting[id]) begin
+      host_request waiting[$];
+      waiting = host_wr_waiting[id];
+      foreach (waiting[i]) begin
+        if (waiting[i].sector == sector) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Messages that the converter must log as unexpected and drop
+  function automatic void host_probe(bit read_data, logic [1:0] op, logic [7:0] id);
+    host_message message;
+    message = new();
+    message.op = op;
+    message.id = id;
+    message.due = cycle + 1;
+    message.probe = 1;
+    message.data = '1;
+    if (read_data) begin
+      host_schedule(host_rxd_queue, message);
+    end else begin
+      host_schedule(host_rsp_queue, message);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Step
+  // ---------------------------------------------------------------------------
+
+  task automatic host_step();
+    if (core_in_reset) begin
+      host_rsp_valid <= 0;
+      host_rxd_valid <= 0;
+      host_snp_valid <= 0;
+      return;
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      if (host_req_valid[slot] === 1'b1 && host_req_ready[slot]) begin
+        host_request_in(slot, host_req_op[2*slot +: 2], host_req_id[8*slot +: 8], host_req_addr[34*slot +: 34]);
+      end
+    end
+    if (host_txd_valid === 1'b1 && host_txd_ready) begin
+      host_data_in(host_txd_op, host_txd_id, host_txd_addr, host_txd_data);
+    end
+    if (!host_txd_ready) begin
+      host_txd_last_stall = cycle;
+    end
+    if (host_srsp_valid === 1'b1 && host_srsp_ready) begin
+      host_snoop_answer(host_srsp_op, host_srsp_id);
+    end
+    if (host_rsp_valid && host_rsp_ready === 1'b1) begin
+      host_rsp_delivered();
+    end
+    if (host_rxd_valid && host_rxd_ready === 1'b1) begin
+      host_rxd_delivered();
+    end
+    if (host_snp_valid && host_snp_ready === 1'b1) begin
+      host_snoop_delivered();
+    end
+    if (host_snp_ready !== 1'b1) begin
+      host_snp_ready_low = cycle;
+    end else if (host_snp_ready_low == cycle - 1) begin
+      host_snp_ready_rise = cycle;
+    end
+
+    if (host_rsp_current == null && host_rsp_queue.size() != 0 && host_rsp_queue[0].due <= cycle + 1) begin
+      host_rsp_current = host_rsp_queue.pop_front();
+    end
+    if (host_rxd_current == null && host_rxd_queue.size() != 0 && host_rxd_queue[0].due <= cycle + 1
+        && !host_write_open(host_rxd_queue[0].sector)) begin
+      host_rxd_current = host_rxd_queue.pop_front();
+      if (host_rxd_current.from_memory) begin
+        host_rxd_current.data = ref_model.host_value(host_rxd_current.sector);
+      end
+      if (host_rxd_current.op == cpc_pkg::RXD_DATA_E && host_snoop_on_grant.exists(host_rxd_current.sector)) begin
+        host_snoop snoop;
+        snoop = host_snoop_send(cpc_pkg::SNP_INV, host_rxd_current.sector, 1 + host_snoop_on_grant[host_rxd_current.sector]);
+        host_grant_snoops.push_back(snoop);
+        host_snoop_on_grant.delete(host_rxd_current.sector);
+      end
+    end
+    if (host_snoop_current == null && host_snoop_queue.size() != 0 && host_snoop_queue[0].due <= cycle + 1
+        && !host_snoop_busy(host_snoop_queue[0].sector)) begin
+      host_snoop_current = host_snoop_queue.pop_front();
+      if (host_snoop_current.id < 0) begin
+        host_snoop_current.id = host_snoop_id();
+      end
+    end
+
+    host_rsp_valid <= host_rsp_current != null;
+    host_rsp_op <= host_rsp_current != null ? 2'(host_rsp_current.op) : 2'd0;
+    host_rsp_id <= host_rsp_current != null ? 8'(host_rsp_current.id) : 8'd0;
+    host_rxd_valid <= host_rxd_current != null;
+    host_rxd_op <= host_rxd_current != null ? 2'(host_rxd_current.op) : 2'd0;
+    host_rxd_id <= host_rxd_current != null ? 8'(host_rxd_current.id) : 8'd0;
+    host_rxd_data <= host_rxd_current != null ? host_rxd_current.data : '0;
+    host_snp_valid <= host_snoop_current != null;
+    host_snp_op <= host_snoop_current != null ? 2'(host_snoop_current.op) : 2'd0;
+    host_snp_id <= host_snoop_current != null ? 8'(host_snoop_current.id) : 8'd0;
+    host_snp_addr <= host_snoop_current != null ? host_snoop_current.sector : '0;
+    host_req_ready <= ~host_req_hold;
+    host_txd_ready <= !host_txd_hold;
+    host_srsp_ready <= !host_srsp_hold;
+  endtask

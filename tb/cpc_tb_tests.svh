@@ -1,0 +1,1637 @@
+// =============================================================================
+// cpc_tb_tests.svh
+// Test sequences and run selection
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  int unsigned pattern_seq = 0;
+
+  function automatic line_t line_at(int bank, int set, int tag);
+    return {23'(tag), 8'(set), 2'(bank)};
+  endfunction
+
+  function automatic sector_t sector_of(line_t line, int sector_bit);
+    return {line, 1'(sector_bit)};
+  endfunction
+
+  // Fresh data for every write, so that every value in host memory names
+  // the write that made it.
+  function automatic data_t next_pattern();
+    data_t value;
+    logic [31:0] word;
+    pattern_seq++;
+    word = pattern_seq * 32'h9e37_79b9;
+    for (int i = 0; i < 16; i++) begin
+      word = word ^ (word << 13);
+      word = word ^ (word >> 17);
+      word = word ^ (word << 5);
+      value[32*i +: 32] = word;
+    end
+    value[31:0] = pattern_seq;
+    return value;
+  endfunction
+
+  function automatic mask_t mask_bytes(int first, int count);
+    mask_t mask;
+    mask = '0;
+    for (int i = first; i < first + count && i < 64; i++) begin
+      mask[i] = 1;
+    end
+    return mask;
+  endfunction
+
+  task automatic wait_command(l2_command command, int limit, string what);
+    longint start;
+    start = cycle;
+    while (command.tag < 0 || l2_outstanding.exists(command.tag) && l2_outstanding[command.tag] == command) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("watchdog: %s not complete after %0d cycles", what, limit));
+        finish_on_failure();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snoop(host_snoop snoop, int limit, string what);
+    longint start;
+    start = cycle;
+    while (snoop.id < 0 || host_snoops.exists(snoop.id) || !snoop.answer_seen) begin
+      @(negedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("watchdog: snoop of %s not answered after %0d cycles", what, limit));
+        finish_on_failure();
+        return;
+      end
+    end
+  endtask
+
+  // Owned line of a scope, read with READ_OWN and completed
+  task automatic own_line(line_t line, int scope);
+    l2_command command;
+    command = l2_read(line, 1, scope);
+    wait_command(command, 400, "READ_OWN");
+  endtask
+
+  task automatic fence_scope(int scope, int limit = 600);
+    l2_command command;
+    command = l2_scoped(cpc_pkg::CMD_FENCE, scope);
+    wait_command(command, limit, $sformatf("FENCE of scope %0d", scope));
+  endtask
+
+  task automatic flush_scope(int scope, int limit = 1500);
+    l2_command command;
+    command = l2_scoped(cpc_pkg::CMD_FLUSH, scope);
+    wait_command(command, limit, $sformatf("FLUSH of scope %0d", scope));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  // Both directions at once in whole lines, a READ and a full WRITE_LINE in
+  // turn, as fast as l2_cmd takes them.
+  task automatic test_workload();
+    int latency;
+    int warm_up;
+    int window;
+    int writes;
+    int reads;
+    int issued;
+    longint host_before;
+    longint fills_before;
+    longint host_count;
+    longint fill_count;
+    latency = HOST_ROUND_TRIP;
+    void'($value$plusargs("host_latency=%d", latency));
+    warm_up = 4 * latency + 100;
+    window = 1000;
+    start_up();
+    host_latency = latency;
+    writes = 0;
+    reads = 0;
+    issued = 0;
+    for (int i = 0; i < warm_up + window; i++) begin
+      while (l2_cmd_queue.size() < 3) begin
+        if (issued % 2 == 1) begin
+          void'(l2_read(line_at(reads % 4, reads / 4 % 256, 'h200 + reads / 1024), 0));
+          reads++;
+        end else begin
+          void'(l2_write_line(line_at(writes % 4, writes / 4 % 256, 'h100 + writes / 1024), next_pattern(), '1,
+                              next_pattern(), '1, 0));
+          writes++;
+        end
+        issued++;
+      end
+      if (i == warm_up) begin
+        host_before = host_sectors_out;
+        fills_before = l2_fills_in;
+      end
+      step(1);
+    end
+    host_count = host_sectors_out - host_before;
+    fill_count = l2_fills_in - fills_before;
+    wait_idle(2000, "workload drain");
+    fence_scope(0);
+    $display("workload: host round trip %0d cycles at the pins, %0d sectors to the host and %0d to the L2 in %0d cycles",
+             latency, host_count, fill_count, window);
+    expect_bench_counters();
+    expect_no_error("ERROR_INFO after the workload");
+    $display("FIGURE to_host_lines_per_kcycle %0d", host_count * 1000 / window);
+    $display("FIGURE to_l2_lines_per_kcycle %0d", fill_count * 1000 / window);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed snoops on clean and absent lines
+  // ---------------------------------------------------------------------------
+
+  task automatic test_snoop();
+    host_snoop snoops[$];
+    line_t line;
+    start_up();
+
+    // Absent sectors, one at a time
+    for (int i = 0; i < 4; i++) begin
+      host_snoop snoop;
+      snoop = host_snoop_send(i % 2 ? cpc_pkg::SNP_SHR : cpc_pkg::SNP_INV, sector_of(line_at(i, 3, 7), i % 2), 0, 1);
+      wait_snoop(snoop, 40, "an absent sector");
+    end
+
+    // Lines read shared, the second answered DATA_E by the home, then snooped
+    for (int exclusive = 0; exclusive < 2; exclusive++) begin
+      l2_command command;
+      line = line_at(1, 9 + exclusive, 12);
+      host_exclusive_reads = exclusive;
+      command = l2_read(line, 0);
+      wait_command(command, 300, "READ");
+      for (int i = 0; i < 2; i++) begin
+        host_snoop snoop;
+        snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, i), 0, 1);
+        wait_snoop(snoop, 40, "a sector read shared");
+        expect_answer(snoop, cpc_pkg::SRSP_I, "a sector read shared");
+      end
+    end
+    host_exclusive_reads = 0;
+
+    // Clean sector of a mapped line, given up by a full WRITE
+    line = line_at(2, 17, 3);
+    own_line(line, 1);
+    begin
+      l2_command command;
+      command = l2_write(sector_of(line, 1), next_pattern(), '1, 1);
+      wait_command(command, 300, "WRITE to an owned sector");
+      wait_idle(400, "write-back");
+    end
+    begin
+      host_snoop snoop;
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0, 1);
+      wait_snoop(snoop, 40, "a clean sector of a mapped line");
+    end
+
+    // Three snoops to one bank in three consecutive cycles, absent lines
+    for (int i = 0; i < 3; i++) begin
+      snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(3, 40 + i, 5), 0), 1, 1));
+    end
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 40, "three snoops to one bank");
+    end
+    snoops.delete();
+
+    // Three snoops to one bank in three consecutive cycles, each changing the
+    // map by recalling an owned line, then a clean snoop to the same bank in
+    // the fourth cycle and two more behind it.
+    for (int i = 0; i < 3; i++) begin
+      own_line(line_at(0, 60 + i, 9), 2);
+    end
+    l2_store(sector_of(line_at(0, 61, 9), 0), next_pattern());
+    for (int i = 0; i < 3; i++) begin
+      snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(0, 60 + i, 9), 0), 1));
+    end
+    for (int i = 0; i < 3; i++) begin
+      snoops.push_back(host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line_at(0, 70 + i, 9), 1), 1, 1));
+    end
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 200, "snoops behind map-changing snoops");
+    end
+    snoops.delete();
+
+    // Two owned and one absent line, all in one bank, in consecutive cycles
+    for (int i = 0; i < 2; i++) begin
+      own_line(line_at(1, 80 + i, 9), 2);
+    end
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(1, 80, 9), 1), 1));
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(1, 81, 9), 0), 1));
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(1, 82, 9), 0), 1, 1));
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 200, "owned and absent snoops in one bank");
+    end
+    snoops.delete();
+
+    wait_idle(400, "snoop run");
+    if (snoop_timed_count == 0) begin
+      fail("no timed snoop was answered");
+    end
+    expect_bench_counters();
+    $display("snoop: %0d timed snoops, worst %0d cycles", snoop_timed_count, snoop_worst_cycles);
+    $display("FIGURE snoop_response_cycles %0d", snoop_worst_cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Plan review, ordinary operation
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_answer(host_snoop snoop, int answer, string what);
+    if (snoop.answer_seen && snoop.answer != answer) begin
+      fail($sformatf("%s: snoop of %s answered %0d, expected %0d", what, sector_text(snoop.sector),
+                     snoop.answer, answer));
+    end
+  endtask
+
+  task automatic expect_host_unchanged(sector_t sector, data_t original, string what);
+    if (ref_model.host_value(sector) !== original) begin
+      fail($sformatf("%s: host memory of sector %s changed", what, sector_text(sector)));
+    end
+  endtask
+
+  // A partial mask on an owned sector is refused and host memory keeps
+  // its value, for a WRITE and for recall data.
+  task automatic test_partial_on_owned();
+    line_t line;
+    data_t original;
+    l2_command command;
+    host_snoop snoop;
+    line = line_at(1, 20, 'h31);
+    own_line(line, 3);
+    original = ref_model.host_value(sector_of(line, 0));
+    command = l2_write(sector_of(line, 0), next_pattern(), mask_bytes(8, 8), 3);
+    wait_command(command, 300, "partial WRITE to an owned sector");
+    expect_error_logged(cpc_pkg::ERR_PARTIAL_WRITE, sector_of(line, 0), "partial WRITE to an owned sector");
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 200, "a sector after a refused WRITE");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "refused WRITE");
+    wait_idle(400, "refused WRITE");
+    expect_host_unchanged(sector_of(line, 0), original, "refused WRITE");
+
+    line = line_at(2, 21, 'h31);
+    own_line(line, 3);
+    l2_store(sector_of(line, 0), next_pattern());
+    original = ref_model.host_value(sector_of(line, 0));
+    l2_partial_recall.push_back(line);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 200, "a sector whose recall data is partial");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "partial recall DATA");
+    l2_partial_recall.delete();
+    ref_model.drop_local(sector_of(line, 0));
+    wait_idle(400, "partial recall DATA");
+    expect_host_unchanged(sector_of(line, 0), original, "partial recall DATA");
+    expect_error_logged(cpc_pkg::ERR_PARTIAL_RECALL, sector_of(line, 0), "partial recall DATA");
+  endtask
+
+  // A snoop that meets a flush recall in flight waits for the recall
+  // data and is answered with it. No WB of that sector follows.
+  task automatic test_snoop_during_recall();
+    line_t line;
+    l2_command flush;
+    host_snoop snoop;
+    longint recalls;
+    longint start;
+    line = line_at(2, 30, 'h33);
+    own_line(line, 4);
+    l2_store(sector_of(line, 0), next_pattern());
+    l2_store(sector_of(line, 1), next_pattern());
+    l2_recall_hold = 1;
+    recalls = l2_recalls_in;
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 4);
+    start = cycle;
+    while (l2_recalls_in == recalls && cycle - start < 600) begin
+      step(1);
+    end
+    if (l2_recalls_in == recalls) begin
+      fail("FLUSH sent no RECALL for an owned line of its scope");
+    end
+    snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 0), 0);
+    step(20);
+    if (snoop.answer_seen) begin
+      fail("snoop of a line under recall answered original the L2 answered the recall");
+    end
+    l2_recall_hold = 0;
+    l2_recalls_retry();
+    wait_snoop(snoop, 100, "a sector under recall");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "snoop during recall");
+    wait_command(flush, 600, "FLUSH");
+    wait_idle(400, "snoop during recall");
+    if (host_writebacks.exists(sector_of(line, 0))) begin
+      fail($sformatf("WB of sector %s, whose snoop took the recall data", sector_text(sector_of(line, 0))));
+    end
+    if (!host_writebacks.exists(sector_of(line, 1))) begin
+      fail($sformatf("no WB of the other modified sector %s of the recalled line", sector_text(sector_of(line, 1))));
+    end
+  endtask
+
+  // A snoop 0 to 3 cycles after the DATA_E of the same sector finds it
+  // owned. The ownership check of the model catches a second owner.
+  task automatic test_grant_then_snoop();
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int sector_bit = 0; sector_bit < 2; sector_bit++) begin
+        line_t line;
+        l2_command command;
+        host_snoop snoop;
+        longint start;
+        line = line_at(gap, 100 + 2 * gap + sector_bit, 'h34);
+        host_grant_snoops.delete();
+        host_snoop_on_grant[sector_of(line, sector_bit)] = gap;
+        command = l2_read(line, 1, 7);
+        start = cycle;
+        while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
+          step(1);
+        end
+        if (host_grant_snoops.size() == 0) begin
+          fail("no DATA_E for a READ_OWN");
+          return;
+        end
+        snoop = host_grant_snoops.pop_front();
+        wait_snoop(snoop, 300, $sformatf("a sector snooped %0d cycles after its grant", gap));
+        wait_command(command, 300, "READ_OWN");
+        wait_idle(300, "grant then snoop");
+        if (l2_owns(sector_of(line, sector_bit))) begin
+          fail($sformatf("L2 still holds sector %s after its snoop was answered", sector_text(sector_of(line, sector_bit))));
+        end
+      end
+    end
+  endtask
+
+  // A snoop 0 to 3 cycles after the DATA_E of a partial WRITE meets the
+  // merged sector while full line writes keep host_txd busy, so its WB still
+  // waits to be sent. It is answered with the merged data, and no WB follows
+  // the answer.
+  task automatic test_snoop_meets_writeback();
+    int lines;
+    lines = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      sector_t sector;
+      l2_command command;
+      host_snoop snoop;
+      longint start;
+      sector = sector_of(line_at(gap, 120, 'h34), gap % 2);
+      host_grant_snoops.delete();
+      host_snoop_on_grant[sector] = gap;
+      for (int i = 0; i < 60; i++) begin
+        void'(l2_write_line(line_at(lines % 4, 130 + lines / 4, 'h34), next_pattern(), '1, next_pattern(), '1, 7));
+        lines++;
+        step(2);
+      end
+      command = l2_write(sector, next_pattern(), mask_bytes(4 * gap, 12), 7);
+      start = cycle;
+      while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
+        if (l2_cmd_queue.size() < 2) begin
+          void'(l2_write_line(line_at(lines % 4, 130 + lines / 4, 'h34), next_pattern(), '1, next_pattern(), '1, 7));
+          lines++;
+        end
+        step(1);
+      end
+      if (host_grant_snoops.size() == 0) begin
+        fail("no DATA_E for a partial WRITE");
+        return;
+      end
+      snoop = host_grant_snoops.pop_front();
+      wait_snoop(snoop, 100, $sformatf("a merged sector snooped %0d cycles after its DATA_E", gap));
+      expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "snoop meeting a write-back");
+      wait_command(command, 300, "partial WRITE");
+      wait_idle(600, "snoop meeting a write-back");
+    end
+  endtask
+
+  // FLUSH then FENCE of one scope. FENCE_DONE only after the recall's
+  // write-back has its CMP. The model checks it at FENCE_DONE.
+  task automatic test_flush_then_fence();
+    line_t line;
+    l2_command flush;
+    l2_command fence;
+    host_latency = 90;
+    line = line_at(3, 40, 'h35);
+    own_line(line, 5);
+    l2_store(sector_of(line, 0), next_pattern());
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 5);
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 5);
+    for (int i = 0; i < 4; i++) begin
+      void'(l2_write(sector_of(line_at(i, 41, 'h35), 0), next_pattern(), '1, 5));
+    end
+    wait_command(fence, 1500, "FENCE after FLUSH");
+    wait_command(flush, 1500, "FLUSH");
+    wait_idle(1000, "flush then fence");
+    host_latency = HOST_ROUND_TRIP;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Plan review, limits
+  // ---------------------------------------------------------------------------
+
+  // Snoops while L2 fill credits are withheld, and while host_req and
+  // host_txd are held not-ready.
+  task automatic test_held_channels_and_snoops();
+    line_t line;
+    line_t waiting;
+    l2_command command;
+    host_snoop snoop;
+    data_t data;
+    l2_fill_withhold = 1;
+    for (int i = 0; i < l2_fill_held / 2 - 1; i++) begin
+      void'(l2_read(line_at(i % 4, 150 + i / 4, 'h36), 0));
+    end
+    line = line_at(0, 200, 'h36);
+    own_line(line, 6);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 200, "an owned sector with fill credits withheld");
+    waiting = line_at(1, 200, 'h36);
+    command = l2_read(waiting, 1, 6);
+    step(host_latency + 20);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(waiting, 1), 0);
+    wait_snoop(snoop, 100, "a sector whose READ_OWN waits for a fill credit");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "READ_OWN waiting for a fill credit");
+    l2_fill_withhold = 0;
+    wait_command(command, 600, "READ_OWN after fill credits returned");
+    wait_idle(600, "fill credits withheld");
+
+    line = line_at(2, 201, 'h36);
+    own_line(line, 6);
+    host_req_hold = 2'b11;
+    host_txd_hold = 1;
+    data = next_pattern();
+    void'(l2_write(sector_of(line, 0), data, '1, 6));
+    void'(l2_write(sector_of(line_at(3, 201, 'h36), 1), next_pattern(), '1, 6));
+    step(30);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    begin
+      host_snoop second;
+      second = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(3, 201, 'h36), 1), 0);
+      step(20);
+      if (!snoop.answer_seen || !second.answer_seen) begin
+        fail("snoops not answered while host_req and host_txd are held");
+      end
+      expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "unsent WB");
+      expect_answer(second, cpc_pkg::SRSP_I, "unsent WR");
+      host_req_hold = 2'b00;
+      host_txd_hold = 0;
+      wait_snoop(snoop, 100, "a sector whose WB waited on host_txd");
+      wait_snoop(second, 100, "a sector whose WR waited on host_req");
+    end
+    wait_idle(600, "host channels held");
+  endtask
+
+  // With the request table full of reads that wait on a slow home,
+  // snoops to owned lines still complete through the recall entries.
+  task automatic test_table_full_snoops();
+    host_snoop snoops[$];
+    for (int i = 0; i < 4; i++) begin
+      own_line(line_at(i, 210, 'h37), 8);
+      l2_store(sector_of(line_at(i, 210, 'h37), i % 2), next_pattern());
+    end
+    host_latency = 400;
+    for (int i = 0; i < TABLE_DEPTH + 12; i++) begin
+      void'(l2_read(line_at(i % 4, 211 + i / 4, 'h37), 0));
+    end
+    step(120);
+    for (int i = 0; i < 4; i++) begin
+      snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(i, 210, 'h37), i % 2), 0));
+    end
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 150, "an owned sector with the request table full");
+      expect_answer(snoops[i], cpc_pkg::SRSP_I_DATA, "table full");
+    end
+    host_latency = HOST_ROUND_TRIP;
+    wait_idle(3000, "table full");
+  endtask
+
+  // A FENCE completes within a bound while writes of its scope keep
+  // arriving behind it.
+  task automatic test_fence_under_writes();
+    l2_command fence;
+    longint issued;
+    int bound;
+    bound = 2 * host_latency + 100;
+    for (int i = 0; i < 400; i++) begin
+      if (l2_cmd_queue.size() < 2) begin
+        void'(l2_write(sector_of(line_at(i % 4, 220 + (i / 8) % 30, 'h38), (i / 4) % 2), next_pattern(), '1, 6));
+      end
+      if (i == 100) begin
+        fence = l2_scoped(cpc_pkg::CMD_FENCE, 6);
+        issued = cycle;
+      end
+      if (i > 100 && fence.record != null && fence.record.done && issued >= 0) begin
+        if (cycle - issued > bound) begin
+          fail($sformatf("FENCE under continuous writes took %0d cycles, the bound is %0d", cycle - issued, bound));
+        end
+        issued = -1;
+      end
+      step(1);
+    end
+    if (issued >= 0) begin
+      fail("FENCE under continuous writes of its scope never completed");
+    end
+    wait_idle(1000, "fence under writes");
+  endtask
+
+  // A FENCE is not held off by FLUSH commands of its scope
+  // that arrive after it. One owned line keeps every walk busy with a
+  // recall.
+  task automatic test_fence_under_flushes();
+    l2_command fence;
+    l2_command flush;
+    longint issued;
+    int bound;
+    bound = 1200;
+    own_line(line_at(0, 228, 'h38), 26);
+    void'(l2_scoped(cpc_pkg::CMD_FLUSH, 26));
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 26);
+    issued = cycle;
+    for (int i = 0; i < 16 && !(fence.record != null && fence.record.done); i++) begin
+      own_line(line_at(i % 4, 229 + i, 'h38), 26);
+      flush = l2_scoped(cpc_pkg::CMD_FLUSH, 26);
+      step(60);
+    end
+    if (fence.record == null || !fence.record.done) begin
+      wait_command(fence, bound, "FENCE behind later FLUSH commands of its scope");
+    end
+    if (fence.record != null && fence.record.done && fence.record.completed - issued > bound) begin
+      fail($sformatf("FENCE took %0d cycles behind later FLUSH commands of its scope, the bound is %0d",
+                     fence.record.completed - issued, bound));
+    end
+    wait_idle(3000, "fence under flushes");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Limits
+  // ---------------------------------------------------------------------------
+
+  // Ten snoops to owned lines with the L2 holding its recall answers: eight
+  // take recall entries, the lookup holds one, and host_snp_ready falls.
+  task automatic test_recall_entries_full();
+    host_snoop snoops[$];
+    int delivered;
+    for (int i = 0; i < 10; i++) begin
+      own_line(line_at(i % 4, 230 + i, 'h39), 9);
+    end
+    l2_recall_hold = 1;
+    for (int i = 0; i < 10; i++) begin
+      snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(i % 4, 230 + i, 'h39), 0), 0));
+    end
+    step(80);
+    delivered = 0;
+    foreach (snoops[i]) begin
+      if (snoops[i].delivered > 0) begin
+        delivered++;
+      end
+      if (snoops[i].answer_seen) begin
+        fail("snoop of a held recall answered original the L2 answered");
+      end
+    end
+    if (delivered > 9) begin
+      fail($sformatf("%0d snoops taken with every recall entry busy, at most 9 may be", delivered));
+    end
+    if (host_snp_ready_low < cycle - 2) begin
+      fail("host_snp_ready stayed high with every recall entry in use");
+    end
+    l2_recall_hold = 0;
+    l2_recalls_retry();
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 400, "snoops after recall entries freed");
+    end
+    wait_idle(600, "recall entries full");
+  endtask
+
+  // The drain buffer keeps its last two slots for recall data, so a snoop
+  // to a modified line is answered while writes fill the buffer.
+  task automatic test_drain_full();
+    line_t line;
+    host_snoop snoop;
+    int done_before;
+    line = line_at(0, 240, 'h3a);
+    own_line(line, 10);
+    l2_store(sector_of(line, 1), next_pattern());
+    host_latency = 300;
+    done_before = l2_writes_done;
+    for (int i = 0; i < 80; i++) begin
+      void'(l2_write(sector_of(line_at(i % 4, 241 + (i / 8), 'h3a), (i / 4) % 2), next_pattern(), '1, 10));
+    end
+    step(150);
+    if (ref_model.host_value(sector_of(line_at(0, 241, 'h3a), 0)) != initial_value(sector_of(line_at(0, 241, 'h3a), 0))) begin
+      fail("bench: host latency too short to fill the drain buffer");
+    end
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0);
+    wait_snoop(snoop, 100, "a modified sector with the drain buffer full");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "drain buffer full");
+    if (l2_writes_done - done_before > 62) begin
+      fail($sformatf("%0d WRITEs completed while 62 drain slots are open to writes", l2_writes_done - done_before));
+    end
+    host_latency = HOST_ROUND_TRIP;
+    wait_idle(2000, "drain buffer full");
+  endtask
+
+  // Mixed traffic with L2 credits withheld in each direction in turn. Each
+  // hold lasts until the converter has spent every credit it held.
+  task automatic test_credits_withheld();
+    host_snoop snoop;
+    for (int i = 0; i < 9; i++) begin
+      own_line(line_at(i % 4, 250 + i, 'h3b), 11);
+    end
+    for (int i = 0; i < 700; i++) begin
+      if (l2_cmd_queue.size() < 2 && i < 620) begin
+        if (i % 3 == 0) begin
+          void'(l2_read(line_at(i % 4, (i / 4) % 256, 'h3c), 0));
+        end else begin
+          void'(l2_write(sector_of(line_at(i % 4, (i / 4) % 256, 'h3d), i % 2), next_pattern(), '1, 11));
+        end
+      end
+      case (i)
+        20:  l2_fill_withhold = 1;
+        250: begin
+          if (l2_fill_held != 0) begin
+            fail($sformatf("converter holds %0d fill credits after 230 cycles of withheld returns", l2_fill_held));
+          end
+          l2_fill_withhold = 0;
+        end
+        260: l2_cpl_withhold = 1;
+        340: l2_cpl_withhold = 0;
+        360: l2_wd_withhold = 1;
+        430: l2_wd_withhold = 0;
+        default: begin
+        end
+      endcase
+      step(1);
+    end
+    wait_idle(1000, "credits withheld");
+
+    // Eight recalls spend every recall credit, so the ninth snoop to an owned
+    // line must wait for a credit.
+    l2_rcl_withhold = 1;
+    for (int i = 0; i < 8; i++) begin
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(i % 4, 250 + i, 'h3b), 0), 0);
+      wait_snoop(snoop, 200, "an owned sector while recall credits are withheld");
+    end
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(0, 258, 'h3b), 0), 0);
+    step(60);
+    if (snoop.answer_seen) begin
+      fail("snoop of an owned line answered although its RECALL had no credit");
+    end
+    l2_rcl_withhold = 0;
+    wait_snoop(snoop, 200, "an owned sector after recall credits returned");
+    wait_idle(600, "recall credits withheld");
+  endtask
+
+  // Traffic with host_req, host_txd and host_srsp held not-ready in turn
+  task automatic test_host_not_ready();
+    host_snoop snoops[$];
+    for (int i = 0; i < 500; i++) begin
+      if (l2_cmd_queue.size() < 2 && i < 420) begin
+        if (i % 3 == 0) begin
+          void'(l2_read(line_at(i % 4, (i / 4) % 256, 'h3e), 0));
+        end else begin
+          void'(l2_write(sector_of(line_at(i % 4, (i / 4) % 256, 'h3f), i % 2), next_pattern(), '1, 12));
+        end
+      end
+      case (i)
+        40:  host_req_hold = 2'b01;
+        100: host_req_hold = 2'b10;
+        160: host_req_hold = 2'b00;
+        180: host_txd_hold = 1;
+        260: host_txd_hold = 0;
+        280: begin
+          host_srsp_hold = 1;
+          for (int j = 0; j < 3; j++) begin
+            snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(j, 60, 'h40), 0), j));
+          end
+        end
+        340: host_srsp_hold = 0;
+        default: begin
+        end
+      endcase
+      step(1);
+    end
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 100, "snoops behind host_srsp not-ready");
+    end
+    wait_idle(1000, "host not ready");
+  endtask
+
+  // A second FLUSH of a scope holds every later command until the first
+  // completes. A WRITE to an owned line sent behind it must still let the
+  // first FLUSH's recall of that line complete, because the L2 answers the
+  // RECALL only after that WRITE's WRITE_DONE.
+  task automatic test_flush_behind_flush();
+    line_t line;
+    l2_command first;
+    l2_command second;
+    l2_command write;
+    line = line_at(2, 245, 'h3e);
+    own_line(line, 17);
+    l2_store(sector_of(line, 1), next_pattern());
+    first = l2_scoped(cpc_pkg::CMD_FLUSH, 17);
+    second = l2_scoped(cpc_pkg::CMD_FLUSH, 17);
+    write = l2_write(sector_of(line, 0), next_pattern(), '1, 17);
+    wait_command(first, 1500, "FLUSH with a WRITE to its line queued behind a second FLUSH");
+    wait_command(second, 1500, "second FLUSH of one scope");
+    wait_command(write, 300, "WRITE behind a second FLUSH");
+    wait_idle(600, "FLUSH behind FLUSH");
+  endtask
+
+  // Messages that the converter must log and drop or answer plainly
+  task automatic test_unexpected_messages();
+    line_t line;
+    host_snoop snoop;
+    l2_command probe;
+    l2_recall_beat beat;
+    bit error;
+    ahb_write(REG_IRQ_ENABLE, 32'h1, error);
+    irq_enabled = 1;
+    ahb_expect_read(REG_IRQ_ENABLE, 32'h1, '1, "IRQ_ENABLE");
+
+    probe = l2_command_new(7, '0, 0);
+    probe.probe = 1;
+    probe.tag = 200;
+    l2_cmd_queue.push_back(probe);
+    step(40);
+    expect_error_logged(cpc_pkg::ERR_CMD_OP, '0, "unknown l2_cmd op");
+
+    beat = new();
+    beat.op = cpc_pkg::RCD_ACK;
+    beat.id = 5;
+    beat.sector_bit = 0;
+    l2_rcd_queue.push_back(beat);
+    step(40);
+    expect_error_logged(cpc_pkg::ERR_RCD_UNEXPECTED, '0, "l2_rcd for no recall");
+
+    line = line_at(1, 70, 'h41);
+    own_line(line, 13);
+    void'(l2_write(sector_of(line, 1), next_pattern(), '1, 13));
+    wait_idle(300, "WRITE to an owned sector");
+    l2_data_for_clean.push_back(line);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 200, "a line whose recall answer carries data not asked for");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "DATA not asked for");
+    l2_data_for_clean.delete();
+    wait_idle(300, "DATA not asked for");
+    expect_error_logged(cpc_pkg::ERR_RCD_NOT_OWNED, sector_of(line, 1), "DATA not asked for");
+
+    host_probe(0, cpc_pkg::RSP_CMP, 8'hfe);
+    step(40);
+    expect_error_logged(cpc_pkg::ERR_RSP_UNEXPECTED, '0, "CMP for no request");
+    host_probe(1, cpc_pkg::RXD_DATA_S, 8'hfc);
+    step(40);
+    expect_error_logged(cpc_pkg::ERR_RXD_UNEXPECTED, '0, "DATA_S for no request");
+
+    snoop = host_snoop_send(2'd3, sector_of(line_at(2, 71, 'h41), 0), 0);
+    wait_snoop(snoop, 40, "a snoop with an unknown op");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "unknown snoop op");
+    expect_error_logged(cpc_pkg::ERR_SNP_OP, sector_of(line_at(2, 71, 'h41), 0), "unknown snoop op");
+
+    host_shared_for_own = 1;
+    own_line(line_at(3, 72, 'h41), 13);
+    expect_error_logged(cpc_pkg::ERR_RXD_SHARED_OWN, sector_of(line_at(3, 72, 'h41), 0), "DATA_S for RD_OWN");
+    wait_idle(300, "unexpected messages");
+    expect_bench_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Protocol model counterexamples
+  // ---------------------------------------------------------------------------
+
+  // A full WRITE to an owned sector gives the sector up, and a snoop after
+  // it finds the written data at the host or in the answer.
+  task automatic case_write_gives_up_ownership();
+    line_t line;
+    data_t data;
+    host_snoop snoop;
+    line = line_at(0, 140, 'h51);
+    own_line(line, 20);
+    data = next_pattern();
+    void'(l2_write(sector_of(line, 0), data, '1, 20));
+    step(12);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 200, "a sector given up by a WRITE");
+    wait_idle(400, "WRITE gives up ownership");
+    if (ref_model.host_value(sector_of(line, 0)) !== data) begin
+      fail("host memory lost the WRITE to an owned sector");
+    end
+  endtask
+
+  // The L2 writes an owned dirty sector and a RECALL of the line crosses
+  // the WRITE, so the L2 answers ACK for it. The WRITE's data must become
+  // the recall data.
+  task automatic case_recall_crosses_write();
+    line_t line;
+    data_t data;
+    host_snoop snoop;
+    line = line_at(1, 141, 'h51);
+    own_line(line, 20);
+    l2_store(sector_of(line, 0), next_pattern());
+    data = next_pattern();
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0);
+    void'(l2_write(sector_of(line, 0), data, '1, 20));
+    wait_snoop(snoop, 300, "a line whose RECALL crosses a WRITE");
+    wait_idle(400, "RECALL crossing a WRITE");
+    if (ref_model.host_value(sector_of(line, 0)) !== data) begin
+      fail("host memory lost a WRITE that crossed the RECALL of its line");
+    end
+  endtask
+
+  // A snoop after the WB of a sector has left but before its CMP is
+  // answered with the same data.
+  task automatic case_snoop_after_writeback_sent();
+    line_t line;
+    host_snoop snoop;
+    longint start;
+    host_latency = 80;
+    line = line_at(2, 142, 'h51);
+    own_line(line, 20);
+    void'(l2_write(sector_of(line, 0), next_pattern(), '1, 20));
+    start = cycle;
+    while (!host_writebacks.exists(sector_of(line, 0)) && cycle - start < 200) begin
+      step(1);
+    end
+    step(4);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 100, "a sector whose WB waits for CMP");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "snoop after the WB left");
+    host_latency = HOST_ROUND_TRIP;
+    wait_idle(400, "snoop after a sent WB");
+  endtask
+
+  // A READ_OWN after an INVAL of its scope waits for the walk, so the walk
+  // never gives up a line that the L2 has just been granted. The ownership
+  // check fails on an EVICT of a sector that the L2 holds.
+  task automatic case_read_own_after_inval();
+    line_t line;
+    l2_command inval;
+    l2_command read;
+    own_line(line_at(3, 143, 'h51), 21);
+    inval = l2_scoped(cpc_pkg::CMD_INVAL, 21);
+    line = line_at(0, 144, 'h51);
+    read = l2_read(line, 1, 21);
+    wait_command(inval, 1500, "INVAL");
+    wait_command(read, 1500, "READ_OWN after INVAL");
+    if (!l2_owns(sector_of(line, 0)) || ref_model.home_view(sector_of(line, 0)) != GRANT_OWNED) begin
+      fail("a line read with ownership after an INVAL of its scope was given up by the walk");
+    end
+    wait_idle(400, "READ_OWN after INVAL");
+  endtask
+
+  // Two FENCEs of one scope with writes between them both complete, in
+  // order, each after its own earlier writes.
+  task automatic case_two_fences();
+    l2_command first;
+    l2_command second;
+    host_latency = 80;
+    for (int i = 0; i < 4; i++) begin
+      void'(l2_write(sector_of(line_at(i, 145, 'h51), 0), next_pattern(), '1, 22));
+    end
+    first = l2_scoped(cpc_pkg::CMD_FENCE, 22);
+    for (int i = 0; i < 4; i++) begin
+      void'(l2_write(sector_of(line_at(i, 145, 'h51), 1), next_pattern(), '1, 22));
+    end
+    second = l2_scoped(cpc_pkg::CMD_FENCE, 22);
+    wait_command(first, 800, "first FENCE of a scope");
+    if (second.record != null && second.record.done) begin
+      fail("second FENCE of a scope completed before the first");
+    end
+    wait_command(second, 800, "second FENCE of a scope");
+    host_latency = HOST_ROUND_TRIP;
+    wait_idle(400, "two fences");
+  endtask
+
+  // FLUSH and FENCE of a scope, then the L2 writes the dirty sector itself
+  // before the walk reaches it. The FENCE waits for that write-back.
+  task automatic case_flush_fence_then_write();
+    line_t line;
+    l2_command fence;
+    line = line_at(1, 146, 'h51);
+    own_line(line, 23);
+    l2_store(sector_of(line, 0), next_pattern());
+    void'(l2_scoped(cpc_pkg::CMD_FLUSH, 23));
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 23);
+    void'(l2_write(sector_of(line, 0), next_pattern(), '1, 23));
+    wait_command(fence, 1500, "FENCE after FLUSH and WRITE");
+    wait_idle(800, "flush, fence and write");
+  endtask
+
+  // FLUSH and FENCE of a scope, then a snoop recalls a dirty line of it. The
+  // walk joins the recall, and the FENCE waits for the recall data.
+  task automatic case_flush_fence_then_snoop();
+    line_t line;
+    l2_command fence;
+    host_snoop snoop;
+    line = line_at(2, 147, 'h51);
+    own_line(line, 24);
+    l2_store(sector_of(line, 0), next_pattern());
+    void'(l2_scoped(cpc_pkg::CMD_FLUSH, 24));
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 24);
+    step(4);
+    snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 0), 0);
+    wait_snoop(snoop, 400, "a dirty line of a scope being flushed");
+    wait_command(fence, 1500, "FENCE after FLUSH and snoop");
+    wait_idle(800, "flush, fence and snoop");
+  endtask
+
+  // A snoop recall is in flight when the L2 drops its lines with INVAL and
+  // then writes the line through. Nothing may wait on anything else.
+  task automatic case_inval_meets_recall();
+    line_t line;
+    data_t data;
+    host_snoop snoop;
+    l2_command inval;
+    l2_command write;
+    line = line_at(3, 148, 'h51);
+    own_line(line, 25);
+    l2_recall_hold = 1;
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    step(20);
+    inval = l2_scoped(cpc_pkg::CMD_INVAL, 25);
+    data = next_pattern();
+    write = l2_write(sector_of(line, 1), data, '1, 25);
+    step(10);
+    l2_recall_hold = 0;
+    l2_recalls_retry();
+    wait_snoop(snoop, 400, "a sector recalled across an INVAL");
+    wait_command(inval, 1500, "INVAL during a recall");
+    wait_command(write, 600, "WRITE after INVAL during a recall");
+    wait_idle(600, "INVAL meeting a recall");
+    if (ref_model.host_value(sector_of(line, 1)) !== data) begin
+      fail("host memory lost a WRITE sent after an INVAL during a recall");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counterexample files of the protocol models (tests/cases)
+  // ---------------------------------------------------------------------------
+
+  // Each task below replays one file of tests/cases with the bench's own
+  // home and L2, which answer in the order the file gives. Lines A, B, X and
+  // Y of a file get lines of their own here, and D0, D1 and D2 fresh data.
+
+  task automatic expect_seen(string kind, sector_t sector, string what, int limit = 200);
+    longint start;
+    start = cycle;
+    while (host_seen(kind, sector) == 0 && cycle - start < limit) begin
+      step(1);
+    end
+    if (host_seen(kind, sector) == 0) begin
+      fail($sformatf("%s: no %s of sector %s", what, kind, sector_text(sector)));
+    end
+  endtask
+
+  task automatic expect_not_seen(string kind, sector_t sector, string what);
+    if (host_seen(kind, sector) != 0) begin
+      fail($sformatf("%s: %s of sector %s at cycle %0d", what, kind, sector_text(sector),
+                     host_seen_at(kind, sector)));
+    end
+  endtask
+
+  task automatic expect_host_value(sector_t sector, data_t data, string what);
+    if (ref_model.host_value(sector) !== data) begin
+      fail($sformatf("%s: host memory of sector %s does not hold the expected data", what, sector_text(sector)));
+    end
+  endtask
+
+  task automatic wait_recall(line_t line, longint since, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!(l2_recall_seen.exists(line) && l2_recall_seen[line] >= since)) begin
+      step(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no RECALL of line %s", what, sector_text({line, 1'b0})));
+        finish_on_failure();
+        return;
+      end
+    end
+  endtask
+
+  // The command must have completed, and not before the event at cycle
+  // earliest. An event that has not happened yet gives -1.
+  function automatic void expect_done_after(l2_command command, longint earliest, string what);
+    if (command.record == null || !command.record.done) begin
+      fail($sformatf("%s: the command has not completed", what));
+    end else if (earliest < 0 || command.record.completed < earliest) begin
+      fail($sformatf("%s at cycle %0d (event at %0d)", what, command.record.completed, earliest));
+    end
+  endfunction
+
+  // Case msg_snoop_not_held
+  task automatic file_snoop_not_held();
+    line_t line;
+    l2_command flush;
+    host_snoop snoop;
+    data_t data;
+    line = line_at(0, 160, 'h52);
+    own_line(line, 5);
+    data = next_pattern();
+    l2_store(sector_of(line, 0), data);
+    l2_recall_hold = 1;
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 5);
+    wait_recall(line, cycle, 800, "msg_snoop_not_held");
+    snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 0), 0);
+    step(20);
+    if (snoop.answer_seen) begin
+      fail("msg_snoop_not_held: snoop answered before the recall answer");
+    end
+    l2_recall_hold = 0;
+    l2_recalls_retry();
+    wait_snoop(snoop, 200, "msg_snoop_not_held");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "msg_snoop_not_held");
+    wait_command(flush, 1000, "msg_snoop_not_held FLUSH");
+    wait_idle(400, "msg_snoop_not_held");
+    expect_not_seen("WB", sector_of(line, 0), "msg_snoop_not_held");
+    expect_seen("EVICT", sector_of(line, 1), "msg_snoop_not_held");
+    expect_done_after(flush, host_seen_at("CMP", sector_of(line, 1)), "msg_snoop_not_held: FLUSH_DONE before the EVICT's CMP");
+    expect_host_value(sector_of(line, 0), data, "msg_snoop_not_held");
+  endtask
+
+  // Case msg_snoop_meets_sent_wb
+  task automatic file_snoop_meets_sent_wb();
+    line_t line;
+    host_snoop snoop;
+    data_t data;
+    longint start;
+    line = line_at(1, 160, 'h52);
+    own_line(line, 5);
+    data = next_pattern();
+    void'(l2_write(sector_of(line, 0), data, '1, 5));
+    start = cycle;
+    while (host_seen("WB", sector_of(line, 0)) == 0 && cycle - start < 200) begin
+      step(1);
+    end
+    expect_seen("WB", sector_of(line, 0), "msg_snoop_meets_sent_wb");
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
+    wait_snoop(snoop, 100, "msg_snoop_meets_sent_wb");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "msg_snoop_meets_sent_wb");
+    if (host_seen_at("CMP", sector_of(line, 0)) >= 0 && host_seen_at("CMP", sector_of(line, 0)) < snoop.delivered) begin
+      fail("msg_snoop_meets_sent_wb: bench: the WB's CMP came before the snoop");
+    end
+    wait_idle(400, "msg_snoop_meets_sent_wb");
+    expect_host_value(sector_of(line, 0), data, "msg_snoop_meets_sent_wb");
+  endtask
+
+  // Case msg_rcd_before_write
+  task automatic file_rcd_before_write();
+    line_t line;
+    host_snoop snoop;
+    data_t data;
+    l2_command write;
+    line = line_at(2, 160, 'h52);
+    own_line(line, 5);
+    data = next_pattern();
+    write = l2_write(sector_of(line, 0), data, '1, 5);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 1);
+    wait_snoop(snoop, 300, "msg_rcd_before_write");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "msg_rcd_before_write");
+    wait_command(write, 300, "msg_rcd_before_write WRITE");
+    wait_idle(400, "msg_rcd_before_write");
+    expect_seen("EVICT", sector_of(line, 1), "msg_rcd_before_write");
+    expect_host_value(sector_of(line, 0), data, "msg_rcd_before_write");
+  endtask
+
+  // Case msg_recall_before_fill. The L2 returns each fill credit 20 cycles late,
+  // and the converter holds the RECALL until both are back.
+  task automatic file_recall_before_fill();
+    bit answers_at_once;
+    line_t line;
+    l2_command read;
+    host_snoop snoop;
+    longint start;
+    line = line_at(3, 160, 'h52);
+    l2_fill_credit_delay = 20;
+    l2_recall_after_fill_credits = 1;
+    answers_at_once = l2_recall_at_once;
+    l2_recall_at_once = 1;
+    host_grant_snoops.delete();
+    host_snoop_on_grant[sector_of(line, 0)] = 0;
+    read = l2_read(line, 1, 5);
+    start = cycle;
+    while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
+      step(1);
+    end
+    if (host_grant_snoops.size() == 0) begin
+      fail("msg_recall_before_fill: no DATA_E");
+      return;
+    end
+    snoop = host_grant_snoops.pop_front();
+    wait_snoop(snoop, 300, "msg_recall_before_fill");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "msg_recall_before_fill");
+    wait_command(read, 300, "msg_recall_before_fill READ_OWN");
+    wait_idle(400, "msg_recall_before_fill");
+    expect_seen("EVICT", sector_of(line, 1), "msg_recall_before_fill");
+    l2_fill_credit_delay = 0;
+    l2_recall_after_fill_credits = 0;
+    l2_recall_at_once = answers_at_once;
+  endtask
+
+  // Case msg_recall_held_by_l2, with the L2 answering every RECALL at once
+  task automatic file_recall_held_by_l2();
+    bit answers_at_once;
+    line_t line;
+    host_snoop snoop;
+    data_t data;
+    l2_command writes[2];
+    l2_command read;
+    line = line_at(0, 161, 'h52);
+    own_line(line, 5);
+    answers_at_once = l2_recall_at_once;
+    l2_recall_at_once = 1;
+    data = next_pattern();
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 1);
+    writes[0] = l2_write(sector_of(line, 0), data, '1, 5);
+    writes[1] = l2_write(sector_of(line, 1), next_pattern(), '1, 5);
+    read = l2_read(line, 1, 5);
+    wait_snoop(snoop, 2000, "msg_recall_held_by_l2");
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "msg_recall_held_by_l2");
+    wait_command(writes[0], 2000, "msg_recall_held_by_l2 WRITE");
+    wait_command(writes[1], 2000, "msg_recall_held_by_l2 WRITE");
+    wait_command(read, 2000, "msg_recall_held_by_l2 READ_OWN");
+    wait_idle(600, "msg_recall_held_by_l2");
+    expect_host_value(sector_of(line, 0), data, "msg_recall_held_by_l2");
+    l2_recall_at_once = answers_at_once;
+  endtask
+
+  // Case msg_fence_blocks_owned_write. Two FENCEs hold the command order while a
+  // WRITE to an owned line waits behind them and the line is recalled.
+  task automatic file_fence_blocks_owned_write();
+    bit answers_at_once;
+    line_t line;
+    host_snoop snoop;
+    data_t data;
+    l2_command fences[2];
+    l2_command write;
+    line = line_at(1, 161, 'h52);
+    own_line(line, 5);
+    answers_at_once = l2_recall_at_once;
+    l2_recall_at_once = 1;
+    data = next_pattern();
+    snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 1), 0);
+    fences[0] = l2_scoped(cpc_pkg::CMD_FENCE, 5);
+    fences[1] = l2_scoped(cpc_pkg::CMD_FENCE, 5);
+    write = l2_write(sector_of(line, 0), data, '1, 5);
+    wait_snoop(snoop, 1000, "msg_fence_blocks_owned_write");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "msg_fence_blocks_owned_write");
+    wait_command(fences[0], 1000, "msg_fence_blocks_owned_write FENCE");
+    wait_command(fences[1], 1000, "msg_fence_blocks_owned_write FENCE");
+    wait_command(write, 1000, "msg_fence_blocks_owned_write WRITE");
+    wait_idle(600, "msg_fence_blocks_owned_write");
+    expect_host_value(sector_of(line, 0), data, "msg_fence_blocks_owned_write");
+    l2_recall_at_once = answers_at_once;
+  endtask
+
+  // Case msg_walk_ends_early, with the home holding each CMP 40 cycles
+  task automatic file_walk_ends_early();
+    line_t line;
+    l2_command flush;
+    l2_command fence;
+    line = line_at(2, 161, 'h52);
+    own_line(line, 5);
+    l2_store(sector_of(line, 0), next_pattern());
+    host_cmp_delay = 40;
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 5);
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 5);
+    wait_command(flush, 1500, "msg_walk_ends_early FLUSH");
+    wait_command(fence, 1500, "msg_walk_ends_early FENCE");
+    expect_seen("WB", sector_of(line, 0), "msg_walk_ends_early");
+    expect_seen("EVICT", sector_of(line, 1), "msg_walk_ends_early");
+    expect_done_after(flush, host_seen_at("CMP", sector_of(line, 0)), "msg_walk_ends_early: FLUSH_DONE before the WB's CMP");
+    expect_done_after(flush, host_seen_at("CMP", sector_of(line, 1)), "msg_walk_ends_early: FLUSH_DONE before the EVICT's CMP");
+    host_cmp_delay = 0;
+    wait_idle(400, "msg_walk_ends_early");
+  endtask
+
+  // Case msg_walk_skips_recall, a snoop recall before the walk reaches the line
+  task automatic file_walk_skips_recall();
+    line_t line;
+    l2_command flush;
+    l2_command fence;
+    host_snoop snoop;
+    line = line_at(3, 161, 'h52);
+    own_line(line, 5);
+    l2_store(sector_of(line, 1), next_pattern());
+    host_cmp_delay = 40;
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 5);
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 5);
+    snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 0), 2);
+    wait_snoop(snoop, 400, "msg_walk_skips_recall");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "msg_walk_skips_recall");
+    wait_command(flush, 1500, "msg_walk_skips_recall FLUSH");
+    wait_command(fence, 1500, "msg_walk_skips_recall FENCE");
+    expect_seen("WB", sector_of(line, 1), "msg_walk_skips_recall");
+    expect_done_after(fence, host_seen_at("CMP", sector_of(line, 1)), "msg_walk_skips_recall: FENCE_DONE before the WB's CMP");
+    expect_done_after(flush, host_seen_at("CMP", sector_of(line, 1)), "msg_walk_skips_recall: FLUSH_DONE before the WB's CMP");
+    host_cmp_delay = 0;
+    wait_idle(400, "msg_walk_skips_recall");
+  endtask
+
+  // Case msg_write_outside_walk. The L2 writes its dirty sector itself after
+  // FLUSH and FENCE.
+  task automatic file_write_outside_walk();
+    line_t line;
+    l2_command fence;
+    data_t data;
+    line = line_at(0, 162, 'h52);
+    own_line(line, 5);
+    data = next_pattern();
+    l2_store(sector_of(line, 0), data);
+    host_cmp_delay = 40;
+    void'(l2_scoped(cpc_pkg::CMD_FLUSH, 5));
+    fence = l2_scoped(cpc_pkg::CMD_FENCE, 5);
+    void'(l2_write(sector_of(line, 0), data, '1, 5));
+    wait_command(fence, 1500, "msg_write_outside_walk FENCE");
+    expect_seen("WB", sector_of(line, 0), "msg_write_outside_walk");
+    expect_done_after(fence, host_seen_at("CMP", sector_of(line, 0)), "msg_write_outside_walk: FENCE_DONE before the WB's CMP");
+    expect_host_value(sector_of(line, 0), data, "msg_write_outside_walk");
+    host_cmp_delay = 0;
+    wait_idle(1500, "msg_write_outside_walk");
+  endtask
+
+  // Case msg_write_races_fill. The L2 writes only after its fills have arrived.
+  task automatic file_write_races_fill();
+    line_t line;
+    data_t data;
+    line = line_at(1, 162, 'h52);
+    own_line(line, 5);
+    data = next_pattern();
+    void'(l2_write(sector_of(line, 0), data, '1, 5));
+    wait_idle(400, "msg_write_races_fill");
+    expect_seen("WB", sector_of(line, 0), "msg_write_races_fill");
+    expect_not_seen("WR", sector_of(line, 0), "msg_write_races_fill");
+    expect_no_error("msg_write_races_fill: ERROR_INFO");
+  endtask
+
+  // Case msg_l2_keeps_permission. A second WRITE after the WB is a through write.
+  task automatic file_l2_keeps_permission();
+    line_t line;
+    data_t data;
+    line = line_at(2, 162, 'h52);
+    own_line(line, 5);
+    void'(l2_write(sector_of(line, 0), next_pattern(), '1, 5));
+    wait_idle(400, "msg_l2_keeps_permission first WRITE");
+    expect_seen("WB", sector_of(line, 0), "msg_l2_keeps_permission");
+    data = next_pattern();
+    void'(l2_write(sector_of(line, 0), data, '1, 5));
+    wait_idle(400, "msg_l2_keeps_permission second WRITE");
+    expect_seen("WR", sector_of(line, 0), "msg_l2_keeps_permission");
+    if (host_seen("WB", sector_of(line, 0)) != 1) begin
+      fail("msg_l2_keeps_permission: the second WRITE was written back as WB");
+    end
+    expect_host_value(sector_of(line, 0), data, "msg_l2_keeps_permission");
+  endtask
+
+  // Cases map_bound_six, map_buffer_full and map_grant_not_joined. Snoops to one bank
+  // around the grants of two READ_OWN lines in one bank. Every snoop answered
+  // RSP_I must be answered within 6 cycles, the others are held for the
+  // recall.
+  task automatic file_map_snoops_around_grants(int first_gap);
+    line_t x;
+    line_t y;
+    l2_command reads[2];
+    host_snoop snoops[$];
+    longint start;
+    x = line_at(0, 0, 'h53 + first_gap);
+    y = line_at(0, 1, 'h53 + first_gap);
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(x, 0), 0));
+    reads[0] = l2_read(x, 1, 5);
+    host_grant_snoops.delete();
+    host_snoop_on_grant[sector_of(x, 1)] = first_gap;
+    start = cycle;
+    while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
+      step(1);
+    end
+    reads[1] = l2_read(y, 1, 5);
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(y, 1), 1));
+    step(3);
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(x, 0), 0));
+    snoops.push_back(host_snoop_send(cpc_pkg::SNP_INV, sector_of(y, 0), 2));
+    snoops = {snoops, host_grant_snoops};
+    foreach (snoops[i]) begin
+      snoops[i].timed_plain = 1;
+    end
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 600, "map snoops around grants");
+    end
+    wait_command(reads[0], 600, "map snoops READ_OWN");
+    wait_command(reads[1], 600, "map snoops READ_OWN");
+    wait_idle(600, "map snoops around grants");
+  endtask
+
+  // Case map_drained_write. Snoops before the grants answer RSP_I, and a snoop
+  // after the grants have been written to the map is held for the recall.
+  task automatic file_map_drained_write();
+    line_t x;
+    line_t y;
+    l2_command read;
+    host_snoop snoops[2];
+    host_snoop late;
+    x = line_at(1, 0, 'h57);
+    y = line_at(1, 1, 'h57);
+    read = l2_read(x, 1, 5);
+    snoops[0] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(y, 0), 2);
+    snoops[1] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(x, 0), 3);
+    foreach (snoops[i]) begin
+      snoops[i].timed_plain = 1;
+      wait_snoop(snoops[i], 100, "map_drained_write");
+      expect_answer(snoops[i], cpc_pkg::SRSP_I, "map_drained_write");
+    end
+    wait_command(read, 400, "map_drained_write READ_OWN");
+    step(10);
+    l2_recall_hold = 1;
+    late = host_snoop_send(cpc_pkg::SNP_INV, sector_of(x, 0), 0);
+    step(30);
+    if (late.answer_seen) begin
+      fail("map_drained_write: snoop of a granted sector answered before its recall");
+    end
+    l2_recall_hold = 0;
+    l2_recalls_retry();
+    wait_snoop(late, 200, "map_drained_write");
+    wait_idle(400, "map_drained_write");
+  endtask
+
+  task automatic run_case_files();
+    file_snoop_not_held();
+    file_snoop_meets_sent_wb();
+    file_rcd_before_write();
+    file_recall_held_by_l2();
+    file_fence_blocks_owned_write();
+    file_walk_ends_early();
+    file_walk_skips_recall();
+    file_write_outside_walk();
+    file_write_races_fill();
+    file_l2_keeps_permission();
+    for (int gap = 0; gap < 4; gap++) begin
+      file_map_snoops_around_grants(gap);
+    end
+    file_map_drained_write();
+    file_recall_before_fill();
+  endtask
+
+  task automatic run_model_cases();
+    case_write_gives_up_ownership();
+    case_recall_crosses_write();
+    case_snoop_after_writeback_sent();
+    case_read_own_after_inval();
+    case_two_fences();
+    case_flush_fence_then_write();
+    case_flush_fence_then_snoop();
+    case_inval_meets_recall();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Mixed traffic
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next(int unsigned range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return range == 0 ? random_state : random_state % range;
+  endfunction
+
+  // One cycle of background traffic on lines of its own
+  task automatic background_traffic(int index, int scope);
+    if (l2_cmd_queue.size() >= 2) begin
+      return;
+    end
+    if (index % 3 == 0) begin
+      void'(l2_read(line_at(index % 4, (index / 4) % 256, 'h60 + scope), 0));
+    end else begin
+      void'(l2_write(sector_of(line_at(index % 4, (index / 4) % 256, 'h70 + scope), index % 2), next_pattern(), '1, scope));
+    end
+  endtask
+
+  // Random commands, stores and snoops on a few lines, six of which share
+  // one map set so that replacements recall owned lines.
+  task automatic test_random(int cycles);
+    line_t lines[16];
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = i < 6 ? line_at(1, 5, 'h80 + i) : line_at(i % 4, 90 + i, 'h90);
+    end
+    for (int i = 0; i < cycles; i++) begin
+      line_t line;
+      sector_t sector;
+      int choice;
+      line = lines[random_next(16)];
+      sector = sector_of(line, random_next(2));
+      if (l2_cmd_queue.size() < 2 && random_next(3) == 0) begin
+        choice = random_next(100);
+        if (choice < 20) begin
+          if (!l2_line_busy(line) && !l2_owns(sector_of(line, 0)) && !l2_owns(sector_of(line, 1))) begin
+            void'(l2_read(line, 0));
+          end
+        end else if (choice < 45) begin
+          if (!l2_line_busy(line) && !l2_owns(sector_of(line, 0)) && !l2_owns(sector_of(line, 1))) begin
+            void'(l2_read(line, 1, random_next(4)));
+          end
+        end else if (choice < 90) begin
+          bit read_pending;
+          read_pending = 0;
+          foreach (l2_outstanding[tag]) begin
+            if (l2_outstanding[tag].sector[33:1] == line && l2_outstanding[tag].op != cpc_pkg::CMD_WRITE) begin
+              read_pending = 1;
+            end
+          end
+          foreach (l2_cmd_queue[j]) begin
+            if (l2_cmd_queue[j].sector[33:1] == line && l2_cmd_queue[j].op != cpc_pkg::CMD_WRITE) begin
+              read_pending = 1;
+            end
+          end
+          if (!read_pending) begin
+            if (l2_owns(sector)) begin
+              void'(l2_write(sector, next_pattern(), '1, ref_model.line_scope[line]));
+            end else begin
+              void'(l2_write(sector, next_pattern(), random_next(2) ? '1 : mask_bytes(random_next(64), 1 + random_next(16)),
+                             random_next(4)));
+            end
+          end
+        end else if (choice < 96) begin
+          void'(l2_scoped(cpc_pkg::CMD_FENCE, random_next(4)));
+        end else begin
+          void'(l2_scoped(cpc_pkg::CMD_FLUSH, random_next(4)));
+        end
+      end
+      if (random_next(6) == 0 && l2_owns(sector)) begin
+        l2_store(sector, next_pattern());
+      end
+      if (random_next(12) == 0 && !host_snoop_busy(sector)) begin
+        void'(host_snoop_send(random_next(2) ? cpc_pkg::SNP_SHR : cpc_pkg::SNP_INV, sector, 0));
+      end
+      step(1);
+    end
+    wait_idle(3000, "random traffic");
+    for (int scope = 0; scope < 4; scope++) begin
+      void'(l2_scoped(cpc_pkg::CMD_FLUSH, scope));
+      void'(l2_scoped(cpc_pkg::CMD_FENCE, scope));
+    end
+    wait_idle(3000, "final flush");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // L4: a core reset alone in mid-traffic. The home and the L2 lose this
+  // link's transactions. A command and a snoop wait at the ports and must be
+  // taken in the first cycle that the credits and readies allow.
+  task automatic test_core_reset();
+    l2_command command;
+    host_snoop snoop;
+    bit error;
+    ahb_write(REG_CONTROL, CONTROL_PATTERN, error);
+    for (int i = 0; i < 4; i++) begin
+      own_line(line_at(i, 180, 'h50), 14);
+      l2_store(sector_of(line_at(i, 180, 'h50), 0), next_pattern());
+    end
+    for (int i = 0; i < 120; i++) begin
+      background_traffic(i, 14);
+      if (i == 60) begin
+        void'(host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(1, 180, 'h50), 0), 0));
+      end
+      step(1);
+    end
+    // The core reset lands during a core register read, which must end
+    // within the slave's limit, with ERROR or with its data.
+    fork
+      begin
+        logic [31:0] data;
+        bit error;
+        ahb_transfer(0, REG_STATUS, '0, data, error, 30);
+      end
+      begin
+        repeat (3) @(posedge fabric_clk);
+        core_reset_assert();
+      end
+    join
+    core_reset_register_access();
+    step(20);
+    command = l2_read(line_at(0, 181, 'h50), 0);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(2, 181, 'h50), 1), 0);
+    core_reset_release();
+    fork
+      core_first_register_access();
+      wait_link_up();
+    join
+    wait_snoop(snoop, 100, "a snoop waiting through a core reset");
+    wait_command(command, 300, "a READ waiting through a core reset");
+    if (l2_first_command_cycle != l2_first_cmd_credit_cycle + 1) begin
+      fail($sformatf("first L2 command after the core reset at cycle %0d, its credit came at cycle %0d",
+                     l2_first_command_cycle, l2_first_cmd_credit_cycle));
+    end
+    if (snoop.delivered != host_snp_ready_rise) begin
+      fail($sformatf("snoop waiting through the core reset taken at cycle %0d, host_snp_ready rose at %0d",
+                     snoop.delivered, host_snp_ready_rise));
+    end
+    for (int i = 0; i < 200; i++) begin
+      background_traffic(i + 1000, 15);
+      step(1);
+    end
+    own_line(line_at(3, 182, 'h50), 15);
+    l2_store(sector_of(line_at(3, 182, 'h50), 1), next_pattern());
+    flush_scope(15);
+    wait_idle(1000, "traffic after the core reset");
+    fence_scope(15);
+  endtask
+
+  // L5: a fabric reset alone in the middle of core traffic and of a register
+  // write. The core keeps working, and a register access in the first cycle
+  // after the reset is served.
+  task automatic test_fabric_reset();
+    longint fills;
+    fills = 0;
+    fork
+      begin
+        for (int i = 0; i < 700; i++) begin
+          background_traffic(i, 16);
+          if (i == 150) begin
+            fills = l2_fills_in;
+          end
+          if (i == 400) begin
+            fills = l2_fills_in - fills;
+          end
+          step(1);
+        end
+      end
+      begin
+        step(150);
+        fabric_reset_during_write();
+      end
+    join
+    if (fills == 0) begin
+      fail("no fill reached the L2 while the fabric domain was in reset");
+    end
+    wait_idle(1000, "traffic across the fabric reset");
+    fence_scope(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+  // ---------------------------------------------------------------------------
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "snoop":    test_snoop();
+      "review_ordinary": begin
+        start_up();
+        test_partial_on_owned();
+        test_snoop_during_recall();
+        test_grant_then_snoop();
+        test_snoop_meets_writeback();
+        test_flush_then_fence();
+        expect_bench_counters();
+      end
+      "review_limits": begin
+        l2_fill_depth = 200;
+        start_up();
+        test_held_channels_and_snoops();
+        test_table_full_snoops();
+        test_fence_under_writes();
+        test_fence_under_flushes();
+      end
+      "limits": begin
+        start_up();
+        test_recall_entries_full();
+        test_drain_full();
+        test_credits_withheld();
+        test_host_not_ready();
+        test_flush_behind_flush();
+      end
+      "errors": begin
+        start_up();
+        test_unexpected_messages();
+      end
+      "cases": begin
+        start_up();
+        run_case_files();
+        run_model_cases();
+        expect_bench_counters();
+      end
+      "reset_core": begin
+        start_up();
+        test_core_reset();
+      end
+      "reset_fabric": begin
+        start_up();
+        test_fabric_reset();
+      end
+      "random": begin
+        int cycles;
+        cycles = 4000;
+        void'($value$plusargs("cycles=%d", cycles));
+        start_up();
+        test_random(cycles);
+        expect_bench_counters();
+      end
+      default: begin
+        fail($sformatf("no test named %s", name));
+      end
+    endcase
+  endtask
