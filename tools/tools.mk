@@ -6,3 +6,4 @@
 include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/checks.mk
