@@ -292,6 +292,7 @@ Channel       Code   Message         Fields used
 ``l2_cmd``    4      ``INVAL``       tag, scope
 ``l2_cmd``    5      ``FENCE``       tag, scope
 ``l2_cmd``    6      ``WRITE_LINE``  tag, line address, scope, two ``l2_wd`` beats
+``l2_cmd``    7      ``WRITE_BACK``  tag, sector address, scope, one ``l2_wd`` beat
 ``l2_rcd``    0      ``DATA``        id, sector, data, byte enables
 ``l2_rcd``    1      ``ACK``         id, sector
 ``l2_cpl``    0      ``WRITE_DONE``  tag, error
@@ -317,6 +318,9 @@ Every L2 message is answered as listed below.
   5.2 and 5.3).
 - ``WRITE_LINE``: one ``WRITE_DONE`` for the line. Each sector is handled as a
   ``WRITE`` of that sector.
+- ``WRITE_BACK``: ``WRITE_DONE`` when the data has been taken. The host traffic
+  is ``WB``, or none when the sector's data has already reached the converter
+  with a recall answer (section 7.2, row 7).
 - ``FLUSH``: ``FLUSH_DONE``, after a ``RECALL`` of every owned line of the scope.
 - ``INVAL``: ``INVAL_DONE``, after an ``EVICT`` of every owned sector of the scope.
 - ``FENCE``: ``FENCE_DONE``, with no host traffic.
@@ -330,8 +334,8 @@ is the data of ``DATA_S`` or ``DATA_E`` exactly as received.
 4.3 Write data
 --------------
 
-Every ``WRITE`` has exactly one ``l2_wd`` beat and every ``WRITE_LINE`` has
-two, sector 0 first. Beats are paired with the write commands in command
+Every ``WRITE`` and ``WRITE_BACK`` has exactly one ``l2_wd`` beat and every
+``WRITE_LINE`` has two, sector 0 first. Beats are paired with the write commands in command
 order. A beat may arrive before, with or after its command. A beat with every
 byte enable set is a *full* write, and any other is *partial*. ``WRITE_LINE``
 is the command for traffic in whole lines, because ``l2_cmd`` carries one
@@ -342,33 +346,37 @@ command a cycle and a line read and a line write then take half of it each.
 
 The converter relies on the following rules of the L2.
 
-1. A line filled by ``READ_OWN`` is held with write permission per sector. A
-   ``WRITE`` to such a sector gives up the permission on that sector, unless it
-   is refused with error ``0x01``, which changes no permission. The L2 writes
-   the sector with permission again only after a new ``READ_OWN`` of the line.
+1. A line filled by ``READ_OWN`` is held with write permission per sector.
+   The L2 writes such a sector only with ``WRITE_BACK``, which gives up the
+   permission on that sector unless it is refused with error ``0x01``. The L2
+   writes the sector with permission again only after a new ``READ_OWN`` of
+   the line.
 2. ``READ_OWN`` is sent only for a line on which the L2 holds no permission.
-3. A ``WRITE`` to a sector held with permission carries every byte enable and
-   the scope with which the line was read.
-4. The L2 gives up permission only by ``WRITE``, by answering ``RECALL``, by
-   ``INVAL`` of the scope, or by a reset of either side.
-5. The L2 answers a ``RECALL`` with ``DATA`` for a sector that it holds
-   modified with permission, and with ``ACK`` for every other sector (clean,
-   absent or without permission). ``DATA`` carries every byte enable.
-6. The L2 takes ``l2_fill`` and ``l2_rcl`` messages in the order the converter
-   sent them. A ``RECALL`` is answered only after every fill sent before it
-   has been taken, and it never waits for a fill sent after it.
-7. The L2 answers a ``RECALL`` only after it has received ``WRITE_DONE`` for
-   every write that gave up its permission on a sector of that line (rule 1)
-   and that it sent before the ``RECALL`` arrived. It does not wait for other
-   writes to the line.
-8. ``INVAL`` is sent only after the L2 has dropped every line of the scope and
-   sent ``WRITE`` for its modified sectors.
-9. The L2 keeps at most 16 ``FLUSH``, ``INVAL`` and ``FENCE`` commands
-   outstanding (sent and not yet completed). The converter holds that many
-   without holding later commands, and holding a later write behind them can
-   deadlock against rule 7.
-10. The L2 sends no write to a line while a ``READ`` or ``READ_OWN`` fill of
-    that line is outstanding.
+3. A ``WRITE_BACK`` carries every byte enable and the scope with which the line
+   was read. ``WRITE`` and ``WRITE_LINE`` are sent only for sectors held
+   without permission.
+4. The L2 gives up permission only by ``WRITE_BACK``, by answering ``RECALL``,
+   by ``INVAL`` of the scope, or by a reset of either side.
+5. The L2 answers a ``RECALL`` at once, with the state it holds when it takes
+   the ``RECALL``. It answers ``DATA`` for a sector that it holds modified with
+   permission, ``DATA`` with the same data for a sector whose ``WRITE_BACK``
+   has no ``WRITE_DONE`` yet, and ``ACK`` for every other sector (clean, absent
+   or without permission). ``DATA`` carries every byte enable.
+6. The L2 takes ``l2_fill``, ``l2_cpl`` and ``l2_rcl`` messages in the order
+   the converter sent them, so a ``RECALL`` finds every fill sent before it
+   installed and every ``WRITE_DONE`` sent before it received. A fill or
+   ``WRITE_DONE`` sent in the same cycle as a ``RECALL`` is taken first. The
+   converter sends the fill of a granted sector no later than any ``RECALL``
+   that covers it.
+7. ``INVAL`` is sent only after the L2 has dropped every line of the scope and
+   sent ``WRITE_BACK`` for its modified sectors.
+8. The L2 sends no write to a line while a ``READ`` or ``READ_OWN`` fill of
+   that line is outstanding.
+
+A ``WRITE`` or ``WRITE_LINE`` to a sector that the map lists as owned is still
+taken as a write-back, but only ``WRITE_BACK`` is safe against a ``RECALL``
+that crosses it, because the converter can then drop the copy that arrives
+after the recall answer.
 
 5. Operation
 ============
@@ -402,10 +410,12 @@ host sees it. Host visibility is given by ``FENCE``.
 5.3 Writes to owned sectors
 ---------------------------
 
-A full ``WRITE`` to an owned sector is written back with ``WB`` at once, and
-the sector is given up. A partial ``WRITE`` to an owned sector is refused. Its
-``WRITE_DONE`` has ``l2_cpl_error`` set, error ``0x01`` is logged, the data is
-dropped and the sector stays owned, so host memory is unchanged.
+A full ``WRITE_BACK`` to an owned sector is written back with ``WB`` at once,
+and the sector is given up. A partial one is refused. Its ``WRITE_DONE`` has
+``l2_cpl_error`` set, error ``0x01`` is logged, the data is dropped and the
+sector stays owned, so host memory is unchanged. A ``WRITE_BACK`` that meets a
+recall of its line is handled as in section 7.2, rows 5 and 7. A ``WRITE`` or
+``WRITE_LINE`` to a sector that is owned is taken in the same way.
 
 5.4 Flush and invalidate
 ------------------------
@@ -437,7 +447,8 @@ A ``FLUSH`` or ``INVAL`` of a scope whose earlier one has not completed is held
 in the converter without holding later commands, and starts when the earlier
 one completes. Held commands of the same sort and scope that arrived before a
 walk started complete with that walk. The converter holds up to 16 ``FLUSH``,
-``INVAL`` and ``FENCE`` commands in all (rule 9 of section 4.4).
+``INVAL`` and ``FENCE`` commands in all. A further one waits, and holds later
+commands, until a place frees.
 
 5.5 Fences
 ----------
@@ -557,40 +568,43 @@ the following table.
                                                          recall
 5    Full write to a sector that a recall still waits    The write's data becomes
      for                                                 the recall data of that
-                                                         sector. The L2's ``ACK`` for
-                                                         it is ignored.
+                                                         sector. The L2's ``DATA``
+                                                         or ``ACK`` for it is
+                                                         ignored.
 6    Write to a sector whose data was handed to a        The handed data leaves as
      recall as in row 5                                  ``WB`` at once, and the
                                                          write waits for its ``CMP``
-7    Write to a sector that a recall does not carry      Proceeds as a write of a
+7    ``WRITE_BACK`` of a sector whose recall answer      Dropped. ``WRITE_DONE``
+     has been taken, or that is no longer owned          without error.
+8    Write to a sector that a recall does not carry      Proceeds as a write of a
      (not owned when the recall started)                 sector not owned
-8    Write to a sector whose recall ``WB`` or ``EVICT``  Waits until that completes
+9    Write to a sector whose recall ``WB`` or ``EVICT``  Waits until that completes
      is in progress
-9    ``READ`` or ``READ_OWN`` on a line with a recall    Waits until the recall
+10   ``READ`` or ``READ_OWN`` on a line with a recall    Waits until the recall
      in flight                                           completes
-10   ``READ`` or ``READ_OWN`` on a line with an          Waits until that transaction
+11   ``READ`` or ``READ_OWN`` on a line with an          Waits until that transaction
      outstanding host transaction (parked write or       completes. The read then
      read)                                               sees the written data.
-11   Two writes to one sector                            The second waits until the
+12   Two writes to one sector                            The second waits until the
                                                          first has its ``GO_WR`` or
                                                          its ``WB`` has ``CMP``
-12   ``WRITE`` to the other sector of a line with an     Proceeds. A ``WRITE_LINE``
+13   ``WRITE`` to the other sector of a line with an     Proceeds. A ``WRITE_LINE``
      outstanding write                                   waits.
-13   ``FLUSH`` or ``INVAL`` against earlier writes       Waits until every request
+14   ``FLUSH`` or ``INVAL`` against earlier writes       Waits until every request
      and reads                                           entry is free
-14   ``FENCE`` against an earlier ``FLUSH`` of the       Completes after ``FLUSH_DONE``
+15   ``FENCE`` against an earlier ``FLUSH`` of the       Completes after ``FLUSH_DONE``
      scope                                               conditions hold
-15   ``FENCE`` against later writes of the scope         Not delayed by them
-16   Request table full                                  The command that needs an
+16   ``FENCE`` against later writes of the scope         Not delayed by them
+17   Request table full                                  The command that needs an
                                                          entry waits
-17   Recall entries full                                 Snoop lookup waits and
+18   Recall entries full                                 Snoop lookup waits and
                                                          ``host_snp_ready`` falls.
                                                          ``READ_OWN`` needing a
                                                          replacement and walks wait.
-18   Drain buffer with two or fewer free slots           Write beats wait in the L2
+19   Drain buffer with two or fewer free slots           Write beats wait in the L2
                                                          port. The last two slots
                                                          are kept for recall data.
-19   Map set with no replaceable way                     ``READ_OWN`` waits
+20   Map set with no replaceable way                     ``READ_OWN`` waits
 ===  ==================================================  ==========================
 
 8. Protocol errors
@@ -609,14 +623,14 @@ Code    Error                           Action
         owned sector                    stays owned
 0x02    Partial ``DATA`` for an         Taken as ``ACK``. The data is dropped.
         owned sector of a recall
-0x03    Unknown ``l2_cmd`` op           Command dropped without completion
+0x03    Reserved                        Every ``l2_cmd`` op code is defined
 0x04    ``l2_rcd`` for a recall         Beat dropped
         entry or sector that is not
         waiting
 0x05    ``DATA`` for a sector the       Taken as ``ACK``. The data is dropped.
         recall did not ask for
-        (not owned, or already
-        written by ``WRITE``)
+        (not owned when the recall
+        entry was taken)
 0x06    ``host_rsp`` not expected       Dropped
         (unknown op, ID not waiting)
 0x07    ``host_rxd`` not expected       Dropped
@@ -704,8 +718,7 @@ whole lines on lines outside the map, with ``host_txd_ready`` high, at least
 ``TABLE_DEPTH + 16`` fill credits, and a home that answers every request a
 fixed number of cycles after it is sent. The round trip counted at the table is
 the pin round trip plus two. Full rate holds for a round trip at the table of
-up to ``TABLE_DEPTH - 1`` cycles. At a round trip of exactly ``TABLE_DEPTH``
-cycles each direction moves ``TABLE_DEPTH`` lines every ``TABLE_DEPTH + 1``
-cycles (970 sectors per kcycle at 32), because the second sector of a line
-leaves one cycle after the first on its header slot. The derivation is in the
-specification.
+up to ``TABLE_DEPTH - 1`` cycles, because the second sector of a line is
+answered one cycle after the first and the line holds its entry until then. At
+a round trip of exactly ``TABLE_DEPTH`` cycles each direction moves 916
+sectors per kcycle at a depth of 32. The derivation is in the specification.

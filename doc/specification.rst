@@ -104,7 +104,8 @@ and then written into the map as ``OWN`` by a read-modify-write. A snoop treats
 a sector as owned when the map says ``OWN``, or when it says ``PND`` and the
 request entry of the line records the grant. A request entry is freed only
 after its map write has entered the bank's write queue, so the grant is never
-lost between the two. A full ``WRITE`` to an ``OWN`` sector writes it ``INV``.
+lost between the two. A full ``WRITE_BACK`` to an ``OWN`` sector writes it
+``INV``.
 A recall or a walk writes the whole way invalid.
 
 3.2 Replacement
@@ -296,7 +297,8 @@ once.
 
 Write beats are taken from ``l2_wd`` as they arrive, one per cycle, and each is
 written into a free drain slot. The slots wait in an eight-place beat queue in
-command order, and a ``WRITE`` takes one and a ``WRITE_LINE`` two. Commands
+command order, and a ``WRITE`` or ``WRITE_BACK`` takes one and a
+``WRITE_LINE`` two. Commands
 leave the L2 port's receive buffer into a four-place window in the L2 engine
 and pass the same three stages as a snoop: map read with table match,
 registered read data and hit, and decision. A write is issued only when its
@@ -312,14 +314,17 @@ writer and the walker while a command waits.
 
 A ``READ`` or ``READ_OWN`` allocates a request entry, and an empty issue queue
 passes its first request straight to the host port in the same cycle. A
-``WRITE`` or ``WRITE_LINE`` takes its beats' slots, decides each sector on its
-own and sends one ``WRITE_DONE``. Against a recall of its line a write acts as
+write takes its beats' slots, decides each sector on its own and sends one
+``WRITE_DONE``. Against a recall of its line a write acts as
 follows. A full write to a sector in Wait hands its slot to the recall entry.
 A write to a sector in Handed releases the handed data as a ``WB`` and waits
 for it, so every write reaches the host in order. A write to a sector in None
-proceeds. A write to a sector whose recall ``WB`` or ``EVICT`` is in progress
-waits for it. None of these waits depends on the L2. A refused partial write
-returns its slot to the free list.
+proceeds. A ``WRITE_BACK`` to a sector whose recall answer has been taken, or
+that is no longer owned, is the copy of data that already came with the
+answer, so it is dropped with a ``WRITE_DONE`` without error. Any other write
+to a sector whose recall ``WB`` or ``EVICT`` is in progress waits for it. None
+of these waits depends on the L2. A refused or dropped write returns its slot
+to the free list.
 
 A partial write's ``DATA_E`` is merged when it is captured. The drain slot is
 read with the host data as merge data, and the merged sector is written back
@@ -388,11 +393,8 @@ A second ``FENCE`` of a scope must not flip the epoch while the first waits,
 because that would put new writes back on the counter the first one waits for.
 It is held in a queue of 16 places, shared with held ``FLUSH`` and ``INVAL``
 commands, and flips the epoch when the first completes. Holding it in the
-command pipeline instead deadlocks. The L2 holds a ``RECALL`` until earlier
-writes that gave up its permission have their ``WRITE_DONE``, those writes can
-sit behind the held command, and the first ``FENCE`` or walk can wait on that
-recall. For the same reason nothing in the command pipeline waits on a recall
-except a write to a sector that the recall still has to write back. Held
+command pipeline instead would stall every later command of every scope behind
+one slow walk. Held
 commands that arrived before their scope's fence or walk started complete with
 it, one a cycle, so a run of fences or flushes of one scope drains as a group.
 Completions leave one per cycle, walks first, then held commands, then fences,
@@ -400,17 +402,21 @@ lowest scope first.
 
 The rules that the message and pipeline models fixed are part of these
 sections and of the interface: the L2's loss of write permission on a
-``WRITE`` to an owned sector, the L2 holding a ``RECALL`` until its fills have
-arrived and until its earlier writes that gave up permission are complete, the
-hand-over of such a write to the recall entry, the snoop answer with data while
-a ``WB`` waits for ``CMP``, the ``INVAL`` walk holding later commands, and the
-second ``FENCE`` of a scope waiting without flipping. The models and what they
-leave out are described in the model document. Three rules go beyond the
-models, which have one command of each kind in flight: rule 7 covers only
-writes that gave up permission, a held second ``FENCE`` or walk does not hold
-later commands, and the L2 keeps at most 16 of them outstanding (rules 7 and 9
-of the interface's section 4.4). Without the first two the converter's in-order
-command pipeline and the L2's held ``RECALL`` can wait on each other.
+``WRITE_BACK``, the L2 answering a ``RECALL`` at once with the data of a
+``WRITE_BACK`` still in flight, the hand-over of such a write to the recall
+entry and the drop of a copy that arrives after the recall answer, the snoop
+answer with data while a ``WB`` waits for ``CMP``, the ``INVAL`` walk holding
+later commands, the second ``FENCE`` of a scope waiting without flipping, and
+writes bound to a walk. The models and what they leave out are described in
+the model document.
+
+One rule differs from the models. The models let the L2 answer a ``RECALL``
+at once and have the converter hold it until the L2 has returned the credits
+of the line's fills. The converter cannot tell which fill a credit pulse
+returns, because the advertisement at link-up and the later returns share one
+wire. The L2 instead takes ``l2_fill`` and ``l2_rcl`` in the order they were
+sent (rule 6 of the interface's section 4.4), which cannot deadlock, because a
+fill never waits once it has been sent.
 
 9. Clocks, resets and test
 ==========================
@@ -473,6 +479,12 @@ Core at 56% utilization                                           30,341
 
 A core of width W and height 1.5 W holds 30,341 um2 when W is 142 um, so the
 core is about 142 um east to west and 214 um north to south.
+
+The first synthesis at a depth of 32 maps to 131,700 cells, of which 34,300
+are flops, with 19,800 um2 of standard cells as mapped and 22,300 um2 once
+every flop takes its scan size. With 7,338 um2 of macros the core at 56%
+needs about 52,900 um2, so the outline grows to about 188 um east to west and
+282 um north to south, and the floorplan takes its size from the synthesis.
 
 10.2 Placement
 --------------

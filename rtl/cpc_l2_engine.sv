@@ -94,6 +94,7 @@ module cpc_l2_engine
   input  logic [RECALLS-1:0]                     recall_send,
   input  logic [RECALLS-1:0][1:0][2:0]           recall_state,
   input  logic [RECALLS-1:0][1:0]                recall_wait,
+  input  logic [RECALLS-1:0][1:0]                recall_asked,
   input  logic                                   recall_free,
 
   output logic                                   alloc_try,
@@ -285,6 +286,7 @@ module cpc_l2_engine
   function automatic logic [3:0] beats_needed(input logic [2:0] op);
     case (op)
       CMD_WRITE:      return 4'd1;
+      CMD_WRITE_BACK: return 4'd1;
       CMD_WRITE_LINE: return 4'd2;
       default:        return 4'd0;
     endcase
@@ -408,6 +410,7 @@ module cpc_l2_engine
   logic                     entry_available;
   logic [ENTRY_INDEX_W-1:0] entry_index;
   logic                     write_op;
+  logic                     write_back;
   logic [1:0]               write_mask;
   logic [1:0][SLOT_W-1:0]   write_slot;
   logic [1:0]               write_full;
@@ -421,7 +424,9 @@ module cpc_l2_engine
   assign cpl_free        = cpl_ready || !link_up;
   assign entry_available = req_free_valid || reuse_valid;
   assign entry_index     = req_free_valid ? req_free_index : reuse_index;
-  assign write_op        = stage3_command.op == CMD_WRITE || stage3_command.op == CMD_WRITE_LINE;
+  assign write_op        = stage3_command.op == CMD_WRITE || stage3_command.op == CMD_WRITE_LINE
+                           || stage3_command.op == CMD_WRITE_BACK;
+  assign write_back      = stage3_command.op == CMD_WRITE_BACK;
   assign write_mask      = stage3_command.op == CMD_WRITE_LINE ? 2'b11 : (sector ? 2'b10 : 2'b01);
 
   always_comb begin
@@ -455,6 +460,7 @@ module cpc_l2_engine
   map_entry_t  new_entry;
   logic [7:0]  cmd_error;
   logic [1:0]  drop_mask;
+  logic        drop_quiet;
   logic [1:0]  count_mask;
 
   always_comb begin
@@ -469,6 +475,7 @@ module cpc_l2_engine
     new_entry        = ways[hit_way];
     cmd_error        = ERR_NONE;
     drop_mask        = '0;
+    drop_quiet       = 1'b0;
     handed_release   = '0;
     count_mask       = '0;
     beat_use         = '0;
@@ -519,7 +526,7 @@ module cpc_l2_engine
         new_entry = '{tag: line_tag_bits, state1: SECTOR_PND, state0: SECTOR_PND, scope: stage3_command.scope};
       end
 
-      CMD_WRITE, CMD_WRITE_LINE: begin
+      CMD_WRITE, CMD_WRITE_LINE, CMD_WRITE_BACK: begin
         tbl_cmd_kind    = KIND_WRITE;
         tbl_cmd_mask    = '0;
         read_queue_fill = 1'b0;
@@ -548,6 +555,11 @@ module cpc_l2_engine
               cmd_error    = ERR_PARTIAL_WRITE;
             end
           end
+        end else if (match_recall_hit && (write_mask & recall_done) != 2'b00 && write_back) begin
+          // The L2 sent this write-back before it answered the recall, whose
+          // answer carried the same data
+          drop_mask  = write_mask;
+          drop_quiet = 1'b1;
         end else if (match_recall_hit && (write_mask & recall_done) != 2'b00) begin
           // The recall's own write-back of the sector goes first
           wait_needed = 1'b1;
@@ -559,6 +571,11 @@ module cpc_l2_engine
             if (write_mask[s]) begin
               if (write_owned[s] && !write_full[s]) begin
                 drop_mask[s] = 1'b1;
+              end else if (!write_owned[s] && write_back) begin
+                // Its data reached the host with a recall that is already
+                // released
+                drop_mask[s] = 1'b1;
+                drop_quiet   = 1'b1;
               end else if (write_owned[s]) begin
                 tbl_cmd_mask[s]  = 1'b1;
                 tbl_cmd_phase[s] = PHASE_WB_READY;
@@ -595,7 +612,7 @@ module cpc_l2_engine
           end
         end
 
-        if (drop_mask != 2'b00) begin
+        if (drop_mask != 2'b00 && !drop_quiet) begin
           write_done_error = 1'b1;
           cmd_error        = ERR_PARTIAL_WRITE;
         end
@@ -803,7 +820,7 @@ module cpc_l2_engine
     if (rcd_valid && rcd_ready) begin
       if (!answer_expected || rcd_op > RCD_ACK) begin
         rcd_error = ERR_RCD_UNEXPECTED;
-      end else if (rcd_op == RCD_DATA && answer_state != RSTATE_WAIT) begin
+      end else if (rcd_op == RCD_DATA && !recall_asked[rcd_id][rcd_sector]) begin
         rcd_error = ERR_RCD_NOT_OWNED;
       end else if (rcd_op == RCD_DATA && !answer_full) begin
         rcd_error = ERR_PARTIAL_RECALL;
@@ -868,7 +885,7 @@ module cpc_l2_engine
     end else if (rcd_error != ERR_NONE) begin
       error_valid = 1'b1;
       error_code  = rcd_error;
-      error_addr  = {recall_line[rcd_id], rcd_sector};
+      error_addr  = recall_valid[rcd_id] ? {recall_line[rcd_id], rcd_sector} : '0;
     end
   end
 

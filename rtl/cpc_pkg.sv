@@ -60,13 +60,14 @@ package cpc_pkg;
   // ---------------------------------------------------------------------------
   // L2 op codes
   // ---------------------------------------------------------------------------
-  localparam logic [2:0] CMD_READ     = 3'd0;
-  localparam logic [2:0] CMD_READ_OWN = 3'd1;
-  localparam logic [2:0] CMD_WRITE    = 3'd2;
-  localparam logic [2:0] CMD_FLUSH    = 3'd3;
-  localparam logic [2:0] CMD_INVAL    = 3'd4;
-  localparam logic [2:0] CMD_FENCE    = 3'd5;
+  localparam logic [2:0] CMD_READ       = 3'd0;
+  localparam logic [2:0] CMD_READ_OWN   = 3'd1;
+  localparam logic [2:0] CMD_WRITE      = 3'd2;
+  localparam logic [2:0] CMD_FLUSH      = 3'd3;
+  localparam logic [2:0] CMD_INVAL      = 3'd4;
+  localparam logic [2:0] CMD_FENCE      = 3'd5;
   localparam logic [2:0] CMD_WRITE_LINE = 3'd6;
+  localparam logic [2:0] CMD_WRITE_BACK = 3'd7;
 
   localparam logic [1:0] RCD_DATA     = 2'd0;
   localparam logic [1:0] RCD_ACK      = 2'd1;

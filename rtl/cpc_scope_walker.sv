@@ -176,7 +176,6 @@ module cpc_scope_walker
   logic [4:0]      rider_pick;
   logic            rider_valid;
   logic            rider_taken;
-  logic [SCOPES-1:0]               parked_walk;
   logic [SCOPES-1:0]               waiting_q;
   logic [SCOPES-1:0]               walking_q;
   logic [SCOPES-1:0]               draining_q;
@@ -376,13 +375,11 @@ module cpc_scope_walker
   logic [SCOPES-1:0] waiting_walk;
 
   always_comb begin
-    parked_walk  = '0;
     waiting_walk = '0;
     parked_fence = '0;
     parked_inval = 1'b0;
     for (int k = 0; k < PARK; k++) begin
       if (park_valid[k] && !park_fence[k]) begin
-        parked_walk[park_scope[k]] = 1'b1;
         parked_inval = parked_inval || park_inval[k];
         if (!park_ride[k]) begin
           waiting_walk[park_scope[k]] = 1'b1;

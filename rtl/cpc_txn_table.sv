@@ -107,6 +107,7 @@ module cpc_txn_table
   output logic [RECALLS-1:0][1:0][2:0]           recall_state,
   output logic [RECALLS-1:0][1:0][SLOT_W-1:0]    recall_slot,
   output logic [RECALLS-1:0][1:0]                recall_wait,
+  output logic [RECALLS-1:0][1:0]                recall_asked,
   output logic [RECALLS-1:0][1:0][HOST_ID_W-1:0] recall_snoop_id,
   output logic [RECALLS-1:0][1:0]                recall_answer_pending,
   output logic [RECALLS-1:0][1:0]                recall_answer_data,
@@ -457,6 +458,7 @@ module cpc_txn_table
   logic [RECALLS-1:0][1:0][2:0]            rstate_q;
   logic [RECALLS-1:0][1:0][SLOT_W-1:0]     rslot_q;
   logic [RECALLS-1:0][1:0]                 rwait_q;
+  logic [RECALLS-1:0][1:0]                 rasked_q;
   logic [RECALLS-1:0][1:0]                 rsnoop_q;
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]  rsnoop_id_q;
   logic [RECALLS-1:0][1:0]                 ranswer_q;
@@ -625,6 +627,7 @@ module cpc_txn_table
       rvalid_q  <= '0;
       rsend_q   <= '0;
       rwait_q   <= '0;
+      rasked_q  <= '0;
       rsnoop_q  <= '0;
       ranswer_q <= '0;
       for (int r = 0; r < RECALLS; r++) begin
@@ -642,6 +645,7 @@ module cpc_txn_table
           if (alloc_hit[r][k]) begin
             rsend_q[r]   <= alloc_kind[k] != RECALL_INVAL && !link_down;
             rwait_q[r]   <= (alloc_kind[k] != RECALL_INVAL && !link_down) ? 2'b11 : 2'b00;
+            rasked_q[r]  <= (alloc_kind[k] != RECALL_INVAL && !link_down) ? alloc_owned[k] : 2'b00;
             rsnoop_q[r]  <= alloc_hold[k] ? (alloc_hold_sector[k] ? 2'b10 : 2'b01) : 2'b00;
             ranswer_q[r] <= '0;
             for (int s = 0; s < 2; s++) begin
@@ -685,6 +689,7 @@ module cpc_txn_table
   assign recall_state          = rstate_q;
   assign recall_slot           = rslot_q;
   assign recall_wait           = rwait_q;
+  assign recall_asked          = rasked_q;
   assign recall_snoop_id       = rsnoop_id_q;
   assign recall_answer_pending = ranswer_q;
   assign recall_answer_data    = ranswer_data_q;

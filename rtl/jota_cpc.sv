@@ -475,6 +475,7 @@ module jota_cpc
   logic [RECALLS-1:0][1:0][2:0]             recall_state;
   logic [RECALLS-1:0][1:0][SLOT_W-1:0]      recall_slot;
   logic [RECALLS-1:0][1:0]                  recall_wait;
+  logic [RECALLS-1:0][1:0]                  recall_asked;
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]   recall_snoop_id;
   logic [RECALLS-1:0][1:0]                  recall_answer_pending;
   logic [RECALLS-1:0][1:0]                  recall_answer_data;
@@ -615,6 +616,7 @@ module jota_cpc
     .recall_state          (recall_state),
     .recall_slot           (recall_slot),
     .recall_wait           (recall_wait),
+    .recall_asked          (recall_asked),
     .recall_snoop_id       (recall_snoop_id),
     .recall_answer_pending (recall_answer_pending),
     .recall_answer_data    (recall_answer_data),
@@ -1072,6 +1074,7 @@ module jota_cpc
     .recall_send        (recall_send),
     .recall_state       (recall_state),
     .recall_wait        (recall_wait),
+    .recall_asked       (recall_asked),
     .recall_free        (recall_free_valid[1]),
     .alloc_try          (alloc_try[1]),
     .alloc_valid        (alloc_valid[1]),
