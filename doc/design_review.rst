@@ -14,53 +14,53 @@ that covers the finding.
 
 The findings of the plan review are given in the following table.
 
-=====  ==========================================  ========  ==============================================  ====================================
-ID     Failing case                                Severity  Fix                                             Covered by
-=====  ==========================================  ========  ==============================================  ====================================
-O1     Full-rate writes need a request and a       High      Data messages carry their own header. A full    ``test_workload`` (workload)
-       response per sector, so the header                    sector is one ``WR``, answered by ``GO_WR``,
-       channels carry only 500 lines per kcycle              then ``WR_DATA``. ``host_req`` has two header
-                                                             slots
-O2     A partial ``WRITE`` to an owned sector      High      Data for an owned sector must carry every byte  ``test_partial_on_owned``
-       would write 56 unknown bytes back                     enable. A partial mask is a logged protocol     (review_ordinary)
-                                                             error and changes no ownership
-O3     A late recall ``DATA`` is written back      High      A snoop that meets a recall in flight waits in  ``test_snoop_during_recall``
-       after the snoop gave the line up                      the recall's entry and is answered from the     (review_ordinary)
-                                                             recall response, with no ``WB``
-O4     A snoop one cycle after ``DATA_E`` reads    High      Grants are recorded in the table in the         ``test_grant_then_snoop``
-       the map before the grant's write                      capture cycle and joined at the compare. An     (review_ordinary), map pipeline
-                                                             entry is freed only after its map write         model
-O5     ``FENCE_DONE`` leaves before the flush's    High      Every write, recall, ``WB`` and ``EVICT``       ``test_flush_then_fence``
-       recall data reaches the host                          counts against its scope until host             (review_ordinary)
-                                                             completion. The walk stays pending until its
-                                                             last completion
-L1     A snoop answered while ``DATA_E`` or a      High      ``host_rsp`` and ``host_rxd`` are never         ``test_held_channels_and_snoops``
-       ``WB`` is held back gives two owners                  back-pressured. A snoop that meets an unsent    (review_limits),
-                                                             ``WB`` answers ``RSP_I_DATA`` and drops it      ``test_snoop_meets_writeback``
-                                                                                                             (review_ordinary)
-L2     A full request table blocks the recall      High      Eight recall entries are kept apart from the    ``test_table_full_snoops``
-       that would free it                                    request entries                                 (review_limits)
-L3     Continuous writes of a scope hold a         High      Two counters and an epoch bit per scope. A      ``test_fence_under_writes``,
-       ``FENCE`` off forever                                 ``FENCE`` waits only for the old epoch          ``test_fence_under_flushes``
-                                                                                                             (review_limits)
-L4     After a core reset alone the L2 keeps       High      ``l2_cpc_up`` and ``l2_peer_up`` levels.        ``test_core_reset`` (reset_core)
-       stale credits and lines                               Credits cleared while a partner is down and
-                                                             advertised when both are up
-L5     A reset during a register access hangs      High      Each reset synchronized into the other domain.  ``test_core_reset`` (reset_core),
-       the bus or loads a mixed word                         A core-register access during a core reset      ``test_fabric_reset``
-                                                             ends in ERROR                                   (reset_fabric)
-B1     Three snoops to one bank push the third     High      Compare and encode share cycle 3. Snoop reads   ``test_snoop`` (snoop),
-       response to 7 cycles                                  beat pending writes, which wait in a one-set    map pipeline model
-                                                             write buffer under forwarding
-B2     Entries held for the round trip plus 3      High      Round trip counted at the table, entry freed    ``test_workload`` (workload)
-       cycles give 940 lines per kcycle                      and reused in the response cycle
-B3     Drain columns across the die leave only     High      Every macro against the north or south edge,    Floorplan check, placed
-       M6 for the 512-bit buses                              macro-free band between, no M6 straps over      congestion map
-                                                             macros
-B4     50 ps of hold at every macro input costs    Medium    Macro clocks on the register tree, input        First routed run (not yet run)
-       thousands of unbudgeted buffers                       registers at the pin edge, hold buffers in the
-                                                             outline
-=====  ==========================================  ========  ==============================================  ====================================
+=====  ========================================  ========  ============================================  ==================================
+ID     Failing case                              Severity  Fix                                           Covered by
+=====  ========================================  ========  ============================================  ==================================
+O1     Full-rate writes need a request and a     High      Data messages carry their own header. A full  ``test_workload`` (workload)
+       response per sector, so the header                  sector is one ``WR``, answered by ``GO_WR``,
+       channels carry only 500 lines per kcycle            then ``WR_DATA``. ``host_req`` has two
+                                                           header slots
+O2     A partial ``WRITE`` to an owned sector    High      Data for an owned sector must carry every     ``test_partial_on_owned``
+       would write 56 unknown bytes back                   byte enable. A partial mask is a logged       (review_ordinary)
+                                                           protocol error and changes no ownership
+O3     A late recall ``DATA`` is written back    High      A snoop that meets a recall in flight waits   ``test_snoop_during_recall``
+       after the snoop gave the line up                    in the recall's entry and is answered from    (review_ordinary)
+                                                           the recall response, with no ``WB``
+O4     A snoop one cycle after ``DATA_E`` reads  High      Grants are recorded in the table in the       ``test_grant_then_snoop``
+       the map before the grant's write                    capture cycle and joined at the compare. An   (review_ordinary), map pipeline
+                                                           entry is freed only after its map write       model
+O5     ``FENCE_DONE`` leaves before the flush's  High      Every write, recall, ``WB`` and ``EVICT``     ``test_flush_then_fence``
+       recall data reaches the host                        counts against its scope until host           (review_ordinary)
+                                                           completion. The walk stays pending until its
+                                                           last completion
+L1     A snoop answered while ``DATA_E`` or a    High      ``host_rsp`` and ``host_rxd`` are never       ``test_held_channels_and_snoops``
+       ``WB`` is held back gives two owners                back-pressured. A snoop that meets an unsent  (review_limits),
+                                                           ``WB`` answers ``RSP_I_DATA`` and drops it    ``test_snoop_meets_writeback``
+                                                                                                         (review_ordinary)
+L2     A full request table blocks the recall    High      Eight recall entries are kept apart from the  ``test_table_full_snoops``
+       that would free it                                  request entries                               (review_limits)
+L3     Continuous writes of a scope hold a       High      Two counters and an epoch bit per scope. A    ``test_fence_under_writes``,
+       ``FENCE`` off forever                               ``FENCE`` waits only for the old epoch        ``test_fence_under_flushes``
+                                                                                                         (review_limits)
+L4     After a core reset alone the L2 keeps     High      ``l2_cpc_up`` and ``l2_peer_up`` levels.      ``test_core_reset`` (reset_core)
+       stale credits and lines                             Credits are cleared while a partner is down
+                                                           and advertised when both are up
+L5     A reset during a register access hangs    High      Each reset is synchronized into the other     ``test_core_reset`` (reset_core),
+       the bus or loads a mixed word                       domain. A core-register access during a core  ``test_fabric_reset``
+                                                           reset ends in ERROR                           (reset_fabric)
+B1     Three snoops to one bank push the third   High      Compare and encode share cycle 3. Snoop       ``test_snoop`` (snoop), map
+       response to 7 cycles                                reads beat pending writes, which wait in a    pipeline model
+                                                           write buffer under forwarding
+B2     Entries held for the round trip plus 3    High      Round trip counted at the table, entry freed  ``test_workload`` (workload)
+       cycles give 940 lines per kcycle                    and reused in the response cycle
+B3     Drain columns across the die leave only   High      Every macro against the north or south edge,  Floorplan check, global-route
+       M6 for the 512-bit buses                            a macro-free band between, no M6 straps over  congestion map of the first routed
+                                                           macros                                        run
+B4     50 ps of hold at every macro input costs  Medium    Macro clocks on the register tree, input      First routed run: 824 hold cells
+       thousands of unbudgeted buffers                     registers at the pin edge, hold buffers in    at 651 of the 1,216 macro inputs
+                                                           the outline
+=====  ========================================  ========  ============================================  ==================================
 
 2. Later findings
 =================
@@ -69,18 +69,33 @@ The findings made after the plan review are given in the following table.
 The protocol models' own findings and their counterexamples are listed in the
 models document.
 
-=====  ==========================================  ========  ==============================================  ====================================
-ID     Failing case                                Severity  Fix                                             Covered by
-=====  ==========================================  ========  ==============================================  ====================================
-R1     Full rate in both directions needs 1.5      High      ``WRITE_LINE`` writes a whole line with two     ``test_workload`` (workload)
-       ``l2_cmd`` commands a cycle with one-sector           ``l2_wd`` beats, so whole-line traffic needs
-       ``WRITE`` commands                                    one command a cycle
-R2     A fill credit reserved at issue for every   Medium    The core keeps the fill credit count in 8 bits  ``test_workload`` (workload),
-       read sector needs about                               and the L2 advertises up to 255                 ``test_held_channels_and_snoops``
-       ``TABLE_DEPTH + 16`` credits, beyond a                                                                (review_limits)
+=====  ========================================  ========  ============================================  ==================================
+ID     Failing case                              Severity  Fix                                           Covered by
+=====  ========================================  ========  ============================================  ==================================
+R1     Full rate in both directions needs 1.5    High      ``WRITE_LINE`` writes a whole line with two   ``test_workload`` (workload)
+       ``l2_cmd`` commands a cycle with one-               ``l2_wd`` beats, so whole-line traffic needs
+       sector ``WRITE`` commands                           one command a cycle
+R2     A fill credit reserved at issue for       Medium    The core keeps the fill credit count in 8     ``test_workload`` (workload),
+       every read sector needs about                       bits, and the L2 advertises up to 255         ``test_held_channels_and_snoops``
+       ``TABLE_DEPTH + 16`` credits, beyond a                                                            (review_limits)
        4-bit counter
-R3     The second sector of a line returns one     Medium    Stated bound: full rate for a table round trip  ``test_workload`` (workload)
-       cycle after the first on the one data                 of up to ``TABLE_DEPTH - 1`` cycles
-       channel, so an entry lives one cycle
-       longer than the round trip
-=====  ==========================================  ========  ==============================================  ====================================
+R3     The second sector of a line returns one   Medium    None in the plan's terms. The specification   ``test_workload`` (workload),
+       cycle after the first on the one data               states full rate up to a table round trip of  listed as a miss
+       channel, so an entry lives one cycle                ``TABLE_DEPTH - 1``, and the goal at exactly
+       longer than the round trip                          ``TABLE_DEPTH`` stays open
+R4     A ``RECALL`` overtakes the ``READ_OWN``   High      The L2 takes ``l2_fill``, ``l2_cpl`` and      ``case_recall_before_fill``
+       fill of its line, and the L2 answers                ``l2_rcl`` in send order, so a fill sent      (cases)
+       ``ACK`` for a sector it then installs               before the ``RECALL`` is installed first
+       with ownership
+R5     An owned ``WRITE`` waits behind a         High      ``WRITE_BACK`` (op 7) for owned write-backs.  ``case_fence_blocks_owned_write``
+       ``FENCE`` that waits for a recall that              The L2 answers every ``RECALL`` at once, and  (cases), random runs
+       waits for the L2, which waits for the               a write-back that arrives after its recall
+       ``WRITE_DONE``                                      answer is dropped
+R6     At every accepted depth the synthesized   High      None within the function. Depth 32 is taken   Trial synthesis record (cell
+       design is about 2.5 times the planned               as the nearest, and the outline is sized      counts)
+       50,000 cells                                        from the synthesized area
+R7     The first synthesis misses the 1,120 ps   High      Decisions registered ahead of their fan-out,  Placed timing record
+       clock by about 400 ps, with map read,               free entries and slots picked a cycle ahead,
+       compare and recall allocation in one                events registered before the error capture
+       cycle
+=====  ========================================  ========  ============================================  ==================================

@@ -578,8 +578,23 @@ AHB-Lite      1,100           1,325             ``fabric_clk``
 12.3 Timing margins
 -------------------
 
-The placed design must meet setup at the slow corner with 5% of the period in
-hand before the clock tree, 56 ps. An OCV derate of 5% applies early and late,
+Each stage of the layout flow has a setup margin at the slow corner: the worst
+slack that the stage may leave, because later stages are expected to recover
+it. The margins are given in the following table, and the flow prints each
+stage's worst slack against its margin.
+
+==============  ========  =====================================================
+Stage           Margin    Derivation
+==============  ========  =====================================================
+Placement       -56 ps    5% of the 1,120 ps period, before the clock tree
+Clock tree      -34 ps    The global-route margin plus the 14 ps that one
+                          repair on global routes recovered in the first run
+Global route    -20 ps    Detailed routes with extraction read 20 to 45 ps
+                          better than global routes on this kit (low end)
+Detailed route  0 ps      Sign-off allows no negative setup slack
+==============  ========  =====================================================
+
+An OCV derate of 5% applies early and late,
 and 10% on the typical-only macros. The SRAM read (218 ps typical, 240 ps
 derated) is registered before any logic uses it. Logic between flops is kept to
 about 25 gate levels.

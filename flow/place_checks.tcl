@@ -100,12 +100,11 @@ foreach inst $macros {
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         complain "macro $name lies outside the core"
     }
+    # Macros sit on the M4 track grid for pin access, not on the site grid,
+    # so only the manufacturing grid is held here.
     lassign [$inst getLocation] x y
     if {$x % $grid != 0 || $y % $grid != 0} {
         complain "macro $name is off the manufacturing grid"
-    }
-    if {($x - [$core xMin]) % [dbu $site_width] != 0 || ($y - [$core yMin]) % [dbu $row_height] != 0} {
-        complain "macro $name is off the placement grid"
     }
     if {[$inst getOrient] ni {R0 MX MY R180}} {
         complain "macro $name is turned [$inst getOrient]"
