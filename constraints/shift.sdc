@@ -80,6 +80,10 @@ set_input_delay  {*}$fabric_arrival -min 0    $fabric_inputs
 set_output_delay {*}$fabric_arrival -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_arrival -min 0    $fabric_outputs
 
+# A reset edge is asynchronous to both clocks and reaches only the first
+# stage of its own synchronizer, so it has no hold check.
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
 # -----------------------------------------------------------------------------
 # Clock domain crossings
 # -----------------------------------------------------------------------------

@@ -92,10 +92,24 @@ foreach row {north south} {
                 set y $core_ly
             }
             set orient [dict get $orient_table $row $side]
-            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+            # The position is left to snap, which puts the M4 pins on tracks;
+            # placed exactly, no pin has an access point for the router.
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+            # The east macro then abuts the west one at the height it snapped
+            # to, since a gap of a fraction of a site between their blockages
+            # breaks metal spacing.
+            if {$side eq "east"} {
+                set y [um [[$inst getBBox] yMin]]
+                $inst setPlacementStatus PLACED
+                place_macro -macro_name [$inst getName] -location [list $west_edge $y] \
+                    -orientation $orient -exact
+            }
             $inst setPlacementStatus FIRM
-            puts [format "macros: %-48s %-6s %-4s at %8.3f %8.3f" [$inst getName] $row $orient $x $y]
-            set x [expr {$x + $width}]
+            set box [$inst getBBox]
+            puts [format "macros: %-48s %-6s %-4s at %8.3f %8.3f" [$inst getName] $row $orient \
+                [um [$box xMin]] [um [$box yMin]]]
+            set x [um [$box xMax]]
+            set west_edge $x
         }
         set channel_start [snap_up $x $core_lx $site_width]
         set x [expr {$channel_start + $inner_channel}]

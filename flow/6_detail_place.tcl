@@ -9,6 +9,13 @@ open_stage 5_global_place
 run_hook detail_place_start
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every switching port gets its own buffer, so the port sees one known
+# load and the hold padding of an input is shared by all its registers.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement

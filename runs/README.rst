@@ -1,0 +1,22 @@
+=============
+Run records
+=============
+
+1. Runs
+=======
+
+Each run that decided something has a record in this folder, failed runs
+too. The table below gives one row per run, with the figures at the furthest
+stage that it reached. WNS and TNS are setup at SS (0.63 V, 100 C), and hold
+is the worst hold slack at FF. Overflow is that of the last global route,
+DRC the router's markers left after detailed routing, and area the standard
+cells with the macros, without fill, in um2 and as a share of the core.
+
+=== ================================== ============== ======== ======== ========= ======== === ============ =======================================
+Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2)   Decided
+=== ================================== ============== ======== ======== ========= ======== === ============ =======================================
+1   ``cell_counts.rst``                synthesis      -385     n/a      n/a       n/a      n/a 29,206       table depth 32
+2   ``layout_01_macro_clocks.rst``     clock tree     -183.9   -366.8   +5.7      n/a      n/a 31,747 (60%) macro clock gates sized and placed
+3   ``layout_02_macro_pin_access.rst`` detailed route n/a      n/a      n/a       0        16  n/a          macros snapped to tracks, pairs abutted
+4   ``layout_03_first_routed.rst``     GDS            -154.2   -263.4   +5.5      0        0   32,016 (61%) first routed database and GDS; 93+ markers at sign-off
+=== ================================== ============== ======== ======== ========= ======== === ============ =======================================
