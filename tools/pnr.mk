@@ -1,22 +1,26 @@
 # =============================================================================
 # pnr.mk
-# Layout stages from floorplan to placed timing
+# Layout stages from floorplan to GDS
 # =============================================================================
 
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
-PNR_SDC     ?= constraints/func.sdc
+PNR_SDC     ?= constraints/flow.sdc
+PNR_SDC_ALL := $(PNR_SDC) constraints/func.sdc
 PNR_TOOL    ?= laypnr
 PNR_VIEWER  ?= openroad
+PNR_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 PNR_ENV      = BUILD=$(abspath $(BUILD)) PNR_DIR=$(abspath $(PNR_DIR)) \
                NETLIST=$(abspath $(PNR_NETLIST)) SDC=$(abspath $(PNR_SDC)) \
                FLOW_HOOKS=$(abspath tools/hooks)
 
-PNR_STAGES  := 1_floorplan 2_macros 3_pins 4_grid 5_global_place 6_detail_place 7_place_timing
+PNR_STAGES  := 1_floorplan 2_macros 3_pins 4_grid 5_global_place 6_detail_place 7_place_timing \
+               8_clock_tree 9_global_route 10_detail_route 11_finish
 PNR_COMMON  := flow/config.tcl flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
                $(BUILD)/kit/kit.tcl
 
-.PHONY: floorplan place ci-place early-place floorplan-check floorplan-check-negative place-picture grid-ir
+.PHONY: floorplan place ci-place early-place floorplan-check floorplan-check-negative place-picture grid-ir \
+        cts route final gds layout layout-picture congestion-picture
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -30,18 +34,37 @@ $(PNR_DIR)/$(1).odb: flow/$(1).tcl $(2) $(PNR_COMMON)
 	    $(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	        || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
 	    flow/same_inputs.sh record $$@ $$^; \
-	    grep -E '^(floorplan:|macros:|pins:|scan:|placed timing)' $(PNR_DIR)/$(1).log | grep -v 'kept ' || true; }
+	    grep -E '^(floorplan:|macros:|pins:|scan:|placed timing|clock tree|tree timing|global route|detailed route|finish:|final timing)' \
+	        $(PNR_DIR)/$(1).log | grep -v 'kept ' || true; }
 endef
 
-$(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call pnr_stage,1_floorplan,$(PNR_NETLIST) $(PNR_SDC_ALL)))
 $(eval $(call pnr_stage,2_macros,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_pins,$(PNR_DIR)/2_macros.odb))
 $(eval $(call pnr_stage,4_grid,$(PNR_DIR)/3_pins.odb))
 $(eval $(call pnr_stage,5_global_place,$(PNR_DIR)/4_grid.odb))
 $(eval $(call pnr_stage,6_detail_place,$(PNR_DIR)/5_global_place.odb))
 $(eval $(call pnr_stage,7_place_timing,$(PNR_DIR)/6_detail_place.odb))
+$(eval $(call pnr_stage,8_clock_tree,$(PNR_DIR)/7_place_timing.odb flow/hold_cells.tcl tools/hooks/clock_tree_options.tcl))
+$(eval $(call pnr_stage,9_global_route,$(PNR_DIR)/8_clock_tree.odb))
+$(eval $(call pnr_stage,10_detail_route,$(PNR_DIR)/9_global_route.odb))
+$(eval $(call pnr_stage,11_finish,$(PNR_DIR)/10_detail_route.odb flow/hold_cells.tcl tools/hooks/finish_checks.tcl))
+
+# The finish stage writes the final views beside its stage database
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/11_finish.odb
+	@test -f $@ || { echo "$@ is missing after the finish stage"; exit 1; }
 
 floorplan: $(PNR_DIR)/4_grid.odb
+
+cts: $(PNR_DIR)/8_clock_tree.odb
+
+route: $(PNR_DIR)/10_detail_route.odb
+
+final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v
+
+gds: $(PNR_DIR)/final.gds
+
+layout: final gds layout-picture congestion-picture
 
 place: $(PNR_DIR)/7_place_timing.odb place-picture floorplan-check grid-ir
 
@@ -49,6 +72,35 @@ place-picture: $(PNR_DIR)/7_place_timing.odb
 	STAGE=7_place_timing $(PNR_ENV) QT_QPA_PLATFORM=offscreen \
 	    $(PNR_VIEWER) -threads $(THREADS) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+# The routed picture shows the upper signal layers over the cells
+layout-picture: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
+	STAGE=final LAYERS="M5 M6 M7" $(PNR_ENV) QT_QPA_PLATFORM=offscreen \
+	    $(PNR_VIEWER) -threads $(THREADS) -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/final_picture.log; exit 1; }
+
+# The viewer routes the placed design again and writes its congestion map.
+# It runs with its window system, which stays open on an error in the
+# script, so a time limit ends it.
+congestion-picture: $(PNR_DIR)/congestion.png
+
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/9_global_route.def flow/picture.tcl flow/heatmap_png.py
+	rm -f $(PNR_DIR)/congestion.csv
+	STAGE=9_global_route HEATMAP=congestion $(PNR_ENV) QT_QPA_PLATFORM=offscreen \
+	    timeout 1800 $(PNR_VIEWER) -gui -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/congestion_picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/congestion_picture.log; exit 1; }
+	$(PNR_PYTHON) flow/heatmap_png.py --csv $(PNR_DIR)/congestion.csv --out $@
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream_gds.py $(BUILD)/kit/kit.tcl
+	$(PNR_PYTHON) flow/stream_gds.py --def $(PNR_DIR)/final.def --kit $(BUILD)/kit/kit.tcl \
+	    --work $(PNR_DIR)/stream --out $@ > $(PNR_DIR)/stream_gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/stream_gds.log; exit 1; }
+	@grep '^stream:' $(PNR_DIR)/stream_gds.log
 
 # Static drop of the grid at the specification's macro power
 grid-ir: $(PNR_DIR)/7_place_timing.odb flow/grid_ir.tcl
