@@ -50,9 +50,7 @@ and ends with ``BENCH PASS`` or with a ``BENCH FAIL`` line that gives the
 cycle and the reason. A run stops at its first failure unless
 ``+keep_going`` is given. A watchdog ends every run after 60,000 core cycles,
 and every wait in a test has its own limit. ``+trace`` prints every message at
-the ports with its cycle. ``+l2_answers_at_once`` makes the L2 model answer
-every ``RECALL`` at once instead of after its earlier fills and writes, for a
-trial of that ordering, and no listed run uses it.
+the ports with its cycle.
 
 The bench is built by Verilator (``--binary --timing``) for the sign-off
 bench check and by the four-state simulator for ``make bench``. The make
@@ -85,8 +83,11 @@ Ownership                        The L2 holds a sector with permission only
                                  ``WB`` and ``EVICT``.
 Completions                      Each command gets exactly one completion of
                                  its kind with its tag. ``WRITE_DONE`` leaves
-                                 in ``WRITE`` order and has the error flag
-                                 exactly when the write is refused.
+                                 in write order and has the error flag
+                                 exactly when the write is refused, so a
+                                 dropped ``WRITE_BACK`` completes without
+                                 error. ``FENCE_DONE`` messages of one scope
+                                 leave in ``FENCE`` order.
 Fences                           At ``FENCE_DONE`` every write of the scope
                                  accepted before the ``FENCE`` has completed at
                                  the host (``WR_DATA`` sent, or ``WB`` with its
@@ -138,20 +139,22 @@ ones pass.
 ========================================  ================================================  ==============
 Run                                       Tests                                             Covers
 ========================================  ================================================  ==============
-``+test=workload``                        ``READ`` and full ``WRITE_LINE`` of whole lines   O1, B2
-                                          in turn, as fast as ``l2_cmd`` takes them, home
+``+test=workload``                        ``READ`` and full ``WRITE_LINE`` of whole lines   O1, B2,
+                                          in turn, as fast as ``l2_cmd`` takes them, home   R1, R2, R3
                                           round trip ``TABLE_DEPTH - 2`` cycles at the
-                                          pins, a 1,000-cycle window after warm-up
+                                          pins, a 1,000-cycle window after warm-up; then
+                                          the same one cycle shorter
 ``+test=snoop``                           Snoops on absent lines, on lines read shared      B1
                                           and on clean sectors of mapped lines; three
                                           snoops to one bank in consecutive cycles; clean
                                           snoops behind three map-changing snoops to one
                                           bank; owned and absent snoops mixed in one bank
-``+test=review_ordinary``                 Partial ``WRITE`` and partial recall ``DATA`` on  O2, O3, O4,
-                                          owned sectors; snoop during a flush recall;       L1, O5
-                                          snoop 0 to 3 cycles after ``DATA_E``; snoop 0 to
-                                          3 cycles after the ``DATA_E`` of a partial write
-                                          with ``host_txd`` busy; ``FLUSH`` then ``FENCE``
+``+test=review_ordinary``                 Partial ``WRITE_BACK`` and partial recall         O2, O3, O4,
+                                          ``DATA`` on owned sectors; snoop during a flush   L1, O5
+                                          recall; snoop 0 to 3 cycles after ``DATA_E``;
+                                          snoop 0 to 3 cycles after the ``DATA_E`` of a
+                                          partial write with ``host_txd`` busy; ``FLUSH``
+                                          then ``FENCE``
 ``+test=review_limits``                   Snoops with fill credits withheld and with        L1, L2, L3
                                           ``host_req`` and ``host_txd`` held; request
                                           table full with snoops to owned lines;
@@ -161,10 +164,12 @@ Run                                       Tests                                 
                                           recall; fill, completion, write data and recall
                                           credits withheld; host channels held not-ready;
                                           a second ``FLUSH`` of a scope ahead of a
-                                          ``WRITE`` to a line that the first one recalls
-``+test=errors``                          Each logged protocol error (codes 0x01 to 0x09),  limits
-                                          its capture register, the interrupt and the
-                                          error counter
+                                          ``WRITE_BACK`` of a line that the first one
+                                          recalls; 21 ``FLUSH`` and ``FENCE`` commands of
+                                          one scope waiting, with a ``READ`` behind them
+``+test=errors``                          Protocol errors 0x04 to 0x09, among them an       limits
+                                          unknown ``host_rsp`` op, with the capture
+                                          register, the interrupt and the error counter
 ``+test=reset_core``                      Core reset alone in mid-traffic; register         L4, L5
                                           access during it; L2 command, snoop and register
                                           access in the first cycle after it; register
@@ -172,16 +177,21 @@ Run                                       Tests                                 
 ``+test=reset_fabric``                    Fabric reset alone in mid-traffic and during a    L5
                                           register write; register access in the first
                                           cycle after it
-``+test=cases``                           The counterexamples of the protocol models,       models
-                                          one directed test each
+``+test=cases``                           The counterexamples of the protocol models,       models, R4,
+                                          one directed test each, and a ``WRITE_BACK``      R5
+                                          that crosses a ``RECALL`` in both orders
 ``+test=random +seed=1 +cycles=12000``    Random commands, stores and snoops on 16 lines,   all
                                           six in one map set, then a flush and a fence of
                                           every scope, 12,000 cycles
 ``+test=random +seed=2 +cycles=20000``    The same with another seed, 20,000 cycles         all
 ========================================  ================================================  ==============
 
-The plan review findings and the counterexamples of the protocol models are
-covered by the tests given in the following table.
+Error codes 0x01 and 0x02 are checked in the review_ordinary run. Code 0x03
+is reserved, because every ``l2_cmd`` op code is defined, so no run probes
+it.
+
+The findings of the design review are covered by the tests given in the
+following table.
 
 =======  ===============================================  ======================================
 Case     Failing case                                     Test (run)
@@ -209,15 +219,29 @@ L5       Resets during register access                    ``test_core_reset``,
                                                           ``test_fabric_reset`` (reset_fabric)
 B1       Three snoops to one bank                         ``test_snoop`` (snoop)
 B2       Round trip of ``TABLE_DEPTH`` at the table       ``test_workload`` (workload)
+R1       One ``l2_cmd`` command a cycle at full rate      ``test_workload`` (workload)
+R2       Fill credits for the whole round trip            ``test_workload`` (workload),
+                                                          ``test_held_channels_and_snoops``
+                                                          (review_limits)
+R3       Full rate up to a round trip of                  ``test_workload`` (workload)
+         ``TABLE_DEPTH - 1``
+R4       ``RECALL`` overtakes the ``READ_OWN`` fill       ``file_recall_before_fill`` (cases)
+R5       Owned write-back behind a ``FENCE`` that waits   ``file_fence_blocks_owned_write``,
+         for its recall                                   ``case_write_back_meets_recall``
+                                                          (cases), random runs
 =======  ===============================================  ======================================
 
 Each counterexample of the protocol models in ``tests/cases`` is replayed by
 a directed test of the cases run, which builds the same sequence at the ports
-with the bench's home and L2. Where a file has the L2 answer every ``RECALL``
-at once, or the home hold its ``CMP`` answers, the test sets the L2 model or
-the home the same way. The map files count cycles inside the map pipeline, so
-their tests build the same pattern of snoops around the grants from the ports
-and hold every snoop answered without a recall to 6 cycles. The files and
+with the bench's home and L2. Where a file has the home hold its ``CMP``
+answers or the L2 return its fill credits late, the test sets the home or the
+L2 model the same way. Where a file has the L2 write an owned sector with
+``WRITE``, the L2 model sends ``WRITE_BACK``, and where the file then has it
+answer the crossing ``RECALL`` with ``ACK``, the L2 model answers ``DATA``
+with the same data, as rule 5 of the interface's section 4.4 requires. The
+map files count cycles inside the map pipeline, so their tests build the
+same pattern of snoops around the grants from the ports and hold every snoop
+answered without a recall to 6 cycles. The files and
 their tests are given in the following table.
 
 ================================  =====================================================  =================================
@@ -225,27 +249,44 @@ File                              Failing case                                  
 ================================  =====================================================  =================================
 ``msg_snoop_not_held``            Snoop meets a flush recall in flight                   ``file_snoop_not_held``
 ``msg_snoop_meets_sent_wb``       Snoop after a ``WB`` left, before its ``CMP``          ``file_snoop_meets_sent_wb``
-``msg_rcd_before_write``          Recall answer overtakes an owned ``WRITE``             ``file_rcd_before_write``
+``msg_rcd_before_write``          Recall answer overtakes a ``WRITE_BACK``               ``file_rcd_before_write``
 ``msg_recall_before_fill``        ``RECALL`` overtakes the ``READ_OWN`` fill             ``file_recall_before_fill``
-``msg_recall_held_by_l2``         L2 answers at once, ``WRITE`` and ``READ_OWN`` follow  ``file_recall_held_by_l2``
-``msg_fence_blocks_owned_write``  Two ``FENCE`` commands ahead of an owned ``WRITE``     ``file_fence_blocks_owned_write``
+``msg_recall_held_by_l2``         L2 answers at once, ``WRITE_BACK`` and ``READ_OWN``    ``file_recall_held_by_l2``
+                                  follow
+``msg_fence_blocks_owned_write``  Two ``FENCE`` commands ahead of a ``WRITE_BACK``       ``file_fence_blocks_owned_write``
 ``msg_walk_ends_early``           Walk ends at its last ``RECALL``                       ``file_walk_ends_early``
 ``msg_walk_skips_recall``         Walk meets a snoop recall                              ``file_walk_skips_recall``
 ``msg_write_outside_walk``        L2 writes its dirty sector after ``FLUSH``             ``file_write_outside_walk``
 ``msg_write_races_fill``          ``WRITE`` races its own ``READ_OWN`` fill              ``file_write_races_fill``
-``msg_l2_keeps_permission``       Second ``WRITE`` after a ``WB``                        ``file_l2_keeps_permission``
+``msg_l2_keeps_permission``       ``WRITE`` after the ``WB`` of a ``WRITE_BACK``         ``file_l2_keeps_permission``
 ``map_bound_six``                 Worst snoop response around grants                     ``file_map_snoops_around_grants``
 ``map_buffer_full``               Snoops with the write queue full                       ``file_map_snoops_around_grants``
 ``map_grant_not_joined``          Snoop 0 to 3 cycles after ``DATA_E``                   ``file_map_snoops_around_grants``
 ``map_drained_write``             Snoop after the grant's map write                      ``file_map_drained_write``
 ================================  =====================================================  =================================
 
+The file ``msg_recall_before_fill`` shows the converter holding the
+``RECALL`` until the fill credits of the line return. The converter cannot
+do that, because one credit wire carries both the advertisement and the
+returns, so the test checks the case under rule 6 of the interface's section
+4.4 instead. The home delays the ``DATA_E`` of sector 1 by 0 to 9 cycles
+after a snoop of sector 0 at its grant, which places the fill of sector 1
+before, with and after the ``RECALL``. A sector granted by the cycle of the
+snoop must leave with ``EVICT`` and must not stay with the L2. Every sector
+that either side still holds afterwards is snooped, and the ownership check
+fails on a second owner. The test runs last in the cases run, so that its
+failure hides no other test.
+
 The cases run also holds one directed test for each further finding of the
-message model that has no file: a ``WRITE`` that gives up ownership, a
-``RECALL`` that crosses a ``WRITE``, a ``READ_OWN`` after an ``INVAL`` of its
-scope, two ``FENCE`` commands of one scope, and an ``INVAL`` that meets a
-recall. Rules of the L2 that the models fixed are kept by the L2 model, so
-the ownership check covers them in every run.
+message model that has no file: a ``WRITE_BACK`` that gives up ownership, a
+``RECALL`` that crosses a ``WRITE_BACK``, a ``READ_OWN`` after an ``INVAL`` of
+its scope, two ``FENCE`` commands of one scope, and an ``INVAL`` that meets a
+recall. One more test withholds the write beat of a ``WRITE_BACK`` that a
+``RECALL`` crosses. With the recall answer first, the ``WRITE_BACK`` must be
+dropped with a ``WRITE_DONE`` without error. With the beat first, its data
+becomes the recall data. In both orders the data reaches the host exactly
+once. Rules of the L2 that the models fixed are kept by the L2 model, so the
+ownership check covers them in every run.
 
 The resets of the bench follow the register map. The first register access
 after a fabric reset has its address phase at the fourth rising edge of
@@ -276,18 +317,38 @@ Figure                            Measurement
 Only snoops on clean or absent lines are timed. A timed snoop answered after
 more than 6 cycles fails the run. The workload's home answers every request
 ``TABLE_DEPTH - 2`` cycles after it is on the pins, which is a round trip of
-exactly ``TABLE_DEPTH`` cycles counted at the table. ``+host_latency=N``
-changes it for a trial, and no listed run uses it.
+exactly ``TABLE_DEPTH`` cycles counted at the table. Either figure below the
+rate that the interface states for that round trip fails the run. A second
+window follows at a round trip one cycle shorter, where anything below 1,000
+sectors per kcycle each way fails the run. ``+host_latency=N`` changes the
+round trip of the first window for a trial, and no listed run uses it.
 
 5. Limits of the bench
 ======================
 
 The home answers every request a fixed number of cycles after it is sent and
 delays a snoop only to keep one snoop per sector in flight. It orders a snoop
-before every grant of the same sector that it delivers later. The L2 model
-follows the L2 rules of the interface. It holds a ``RECALL`` only for the
-fills of an earlier ``READ_OWN`` of the line and for the ``WRITE_DONE`` of an
-earlier write that gave up permission on one of its sectors, because a write
-to a sector without permission waits for the recall at the converter. It
-breaks a rule only where a test injects a protocol error. Scan shift,
-gate-level runs and power are checked by other scripts.
+before every grant of the same sector that it delivers later. The home can
+delay the answer to one sector's read for a directed test.
+
+The L2 model follows the L2 rules of the interface. It takes the fills and
+completions of a cycle before that cycle's ``RECALL`` and answers every
+``RECALL`` from the state it holds when it takes it. A write of a sector
+that it holds with permission when the command leaves is sent as
+``WRITE_BACK``. Some tests hold back the delivery of a recall answer, which
+the converter cannot tell from a slow ``l2_rcd`` channel, and some withhold
+credits or write beats. The L2 model breaks a rule only where a test injects
+a protocol error, and the tests keep rule 8 (no write while a fill of the
+line is due) by what they send. Scan shift, gate-level runs and power are
+checked by other scripts.
+
+6. Open failures
+================
+
+One run fails on the present RTL. In the cases run, ``file_recall_before_fill``
+shows two owners when the ``DATA_E`` of sector 1 arrives after the
+``RECALL`` of its line has left. The converter then gives sector 1 up with
+``EVICT`` on the L2's ``ACK``, while its fill reaches the L2 after the
+``RECALL`` and installs the sector with permission. This breaks rule 6 of the
+interface's section 4.4 and row 5 of its section 6.1. The run stays in the
+list, and ``tb/pending`` names it.

@@ -20,7 +20,8 @@ package cpc_ref_pkg;
     OP_WRITE,
     OP_FLUSH,
     OP_INVAL,
-    OP_FENCE
+    OP_FENCE,
+    OP_WRITE_BACK
   } command_e;
 
   typedef enum int {
@@ -43,7 +44,8 @@ package cpc_ref_pkg;
       OP_WRITE:    return "WRITE";
       OP_FLUSH:    return "FLUSH";
       OP_INVAL:    return "INVAL";
-      default:      return "FENCE";
+      OP_WRITE_BACK: return "WRITE_BACK";
+      default:     return "FENCE";
     endcase
   endfunction
 
@@ -58,10 +60,11 @@ package cpc_ref_pkg;
 
   function automatic done_e done_for(command_e op);
     case (op)
-      OP_WRITE: return OP_WRITE_DONE;
-      OP_FLUSH: return OP_FLUSH_DONE;
-      OP_INVAL: return OP_INVAL_DONE;
-      default:   return OP_FENCE_DONE;
+      OP_WRITE:      return OP_WRITE_DONE;
+      OP_WRITE_BACK: return OP_WRITE_DONE;
+      OP_FLUSH:      return OP_FLUSH_DONE;
+      OP_INVAL:      return OP_INVAL_DONE;
+      default:       return OP_FENCE_DONE;
     endcase
   endfunction
 
@@ -93,7 +96,7 @@ package cpc_ref_pkg;
   // Records
   // ---------------------------------------------------------------------------
 
-  // One predicted write of a sector into host memory. A WRITE command, an L2
+  // One predicted write of a sector into host memory. A write command, an L2
   // store to an owned line (seen only when recalled) and another host agent's
   // store all make one.
   class cpc_write;
@@ -270,8 +273,10 @@ package cpc_ref_pkg;
       return command;
     endfunction
 
-    // A WRITE changes the coherent value in L2 command order. A partial mask
-    // on an owned sector is a protocol error and leaves memory unchanged.
+    // A write changes the coherent value in L2 command order. A partial
+    // WRITE_BACK of an owned sector is a protocol error and leaves memory
+    // unchanged. A WRITE_BACK whose data already left with a recall answer is
+    // dropped by the converter, so its predicted write lands exactly once.
     function void write_issued(cpc_command command, data_t data, mask_t mask, bit owned);
       cpc_write write;
       command.data = data;

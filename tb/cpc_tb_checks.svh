@@ -147,7 +147,7 @@
 
   function automatic bit bench_idle();
     return l2_cmd_queue.size() == 0 && l2_wd_queue.size() == 0 && l2_outstanding.size() == 0
-        && l2_rcd_queue.size() == 0 && l2_recalls.size() == 0
+        && l2_rcd_queue.size() == 0 && l2_rcd_held.size() == 0 && l2_recalls.size() == 0
         && host_ids.size() == 0 && host_wr_waiting.size() == 0 && host_snoops.size() == 0 && host_snoop_queue.size() == 0
         && host_rsp_queue.size() == 0 && host_rxd_queue.size() == 0
         && host_rsp_current == null && host_rxd_current == null && host_snoop_current == null

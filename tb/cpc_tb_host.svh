@@ -32,6 +32,7 @@
 
   int           host_op_count[4];
   int           host_cmp_delay;
+  int           host_read_delay[sector_t];
   longint       host_event_cycle[string];
   int           host_event_count[string];
   int           host_writebacks[sector_t];
@@ -180,6 +181,10 @@
     answer.id = id;
     answer.sector = sector;
     answer.due = cycle + host_latency;
+    if (host_read_delay.exists(sector) && op != cpc_pkg::REQ_WR && op != cpc_pkg::REQ_EVICT) begin
+      answer.due += host_read_delay[sector];
+      host_read_delay.delete(sector);
+    end
     case (op)
       cpc_pkg::REQ_RD_SHR: begin
         answer.op = host_exclusive_reads ? cpc_pkg::RXD_DATA_E : cpc_pkg::RXD_DATA_S;

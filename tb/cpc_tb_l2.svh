@@ -37,13 +37,8 @@
   bit           l2_cpl_withhold;
   bit           l2_wd_withhold;
   bit           l2_recall_hold;
-  bit           l2_recall_at_once;
   int           l2_fill_credit_delay;
-  bit           l2_recall_after_fill_credits;
   longint       l2_fill_return_due[$];
-  line_t        l2_fill_return_line[$];
-  int           l2_fill_credits_back[line_t];
-  int           l2_fills_of_line[line_t];
   line_t        l2_partial_recall[$];
   line_t        l2_data_for_clean[$];
 
@@ -56,12 +51,12 @@
   l2_state_e    l2_state[sector_t];
   data_t        l2_data[sector_t];
   longint       l2_line_read_at[line_t];
+  longint       l2_fill_seen_at[sector_t];
 
   l2_recall_beat l2_rcd_queue[$];
+  l2_recall_beat l2_rcd_held[$];
   line_t        l2_recalls[int];
-  line_t        l2_recalls_held[$];
-  int           l2_recall_ids_held[$];
-  longint       l2_recall_arrivals_held[$];
+  int           l2_fence_order[int][$];
 
   longint       l2_fills_in;
   int           l2_writes_done;
@@ -69,6 +64,7 @@
   longint       l2_commands_out;
   longint       l2_recalls_in;
   int           l2_completions_seen[int];
+  int           l2_recall_data_again;
 
   task automatic l2_reset_agent();
     l2_up = 1;
@@ -84,15 +80,14 @@
     l2_cpl_withhold = 0;
     l2_wd_withhold = 0;
     l2_recall_hold = 0;
-    l2_recall_at_once = $test$plusargs("l2_answers_at_once");
     l2_fill_credit_delay = 0;
-    l2_recall_after_fill_credits = 0;
     l2_next_tag = 0;
     l2_fills_in = 0;
     l2_writes_done = 0;
     l2_fences_seen = 0;
     l2_commands_out = 0;
     l2_recalls_in = 0;
+    l2_recall_data_again = 0;
     l2_clear_link();
     l2_peer_up = 1;
     l2_cmd_valid = 0;
@@ -125,7 +120,6 @@
     l2_fill_return = 0;
     l2_cpl_return = 0;
     l2_fill_return_due.delete();
-    l2_fill_return_line.delete();
   endfunction
 
   // The converter's reset fails every command of this link, and the L2 gives
@@ -139,10 +133,9 @@
     l2_data.delete();
     l2_line_read_at.delete();
     l2_rcd_queue.delete();
+    l2_rcd_held.delete();
     l2_recalls.delete();
-    l2_recalls_held.delete();
-    l2_recall_ids_held.delete();
-    l2_recall_arrivals_held.delete();
+    l2_fence_order.delete();
   endfunction
 
   function automatic l2_state_e l2_state_of(sector_t sector);
@@ -172,13 +165,13 @@
   function automatic bit l2_line_busy(line_t line);
     foreach (l2_cmd_queue[i]) begin
       if (l2_cmd_queue[i].sector[33:1] == line
-          && (l2_cmd_queue[i].op <= cpc_pkg::CMD_WRITE || l2_cmd_queue[i].op == cpc_pkg::CMD_WRITE_LINE)) begin
+          && (l2_cmd_queue[i].op <= cpc_pkg::CMD_WRITE || l2_cmd_queue[i].op >= cpc_pkg::CMD_WRITE_LINE)) begin
         return 1;
       end
     end
     foreach (l2_outstanding[tag]) begin
       if (l2_outstanding[tag].sector[33:1] == line
-          && (l2_outstanding[tag].op <= cpc_pkg::CMD_WRITE || l2_outstanding[tag].op == cpc_pkg::CMD_WRITE_LINE)) begin
+          && (l2_outstanding[tag].op <= cpc_pkg::CMD_WRITE || l2_outstanding[tag].op >= cpc_pkg::CMD_WRITE_LINE)) begin
         return 1;
       end
     end
@@ -203,6 +196,8 @@
     return command;
   endfunction
 
+  // A write of a sector that the L2 still holds with permission when the
+  // command leaves is sent as WRITE_BACK.
   function automatic l2_command l2_write(sector_t sector, data_t data, mask_t mask, int scope = 0);
     l2_command command;
     command = l2_command_new(cpc_pkg::CMD_WRITE, sector, scope);
@@ -269,11 +264,12 @@
     case (op)
       cpc_pkg::CMD_READ:     return OP_READ;
       cpc_pkg::CMD_READ_OWN: return OP_READ_OWN;
-      cpc_pkg::CMD_WRITE:    return OP_WRITE;
+      cpc_pkg::CMD_WRITE:      return OP_WRITE;
       cpc_pkg::CMD_WRITE_LINE: return OP_WRITE;
-      cpc_pkg::CMD_FLUSH:    return OP_FLUSH;
-      cpc_pkg::CMD_INVAL:    return OP_INVAL;
-      default:               return OP_FENCE;
+      cpc_pkg::CMD_WRITE_BACK: return OP_WRITE_BACK;
+      cpc_pkg::CMD_FLUSH:      return OP_FLUSH;
+      cpc_pkg::CMD_INVAL:      return OP_INVAL;
+      default:                 return OP_FENCE;
     endcase
   endfunction
 
@@ -284,9 +280,6 @@
     if (trace) begin
       $display("%0d l2_cmd op %0d tag %0d sector %s scope %0d mask %h", cycle + 1, command.op, command.tag,
                sector_text(command.sector), command.scope, command.mask);
-    end
-    if (command.probe) begin
-      return;
     end
     line = command.sector[33:1];
     command.record = ref_model.command_issued(l2_command_kind(command.op), command.tag, command.sector, command.scope);
@@ -299,20 +292,21 @@
         l2_line_read_at[line] = cycle;
       end
       cpc_pkg::CMD_WRITE: begin
-        bit owned;
-        owned = l2_owns(command.sector);
-        command.owned_write = owned;
-        ref_model.write_issued(command.record, command.data, command.mask, owned);
+        ref_model.write_issued(command.record, command.data, command.mask, 0);
+        l2_write_order.push_back(command.tag);
+      end
+      cpc_pkg::CMD_WRITE_BACK: begin
+        ref_model.write_issued(command.record, command.data, command.mask, 1);
         l2_write_order.push_back(command.tag);
         l2_write_gives_up(command.sector, command.data, command.mask);
       end
       cpc_pkg::CMD_WRITE_LINE: begin
-        command.owned_write = l2_owns({line, 1'b0}) || l2_owns({line, 1'b1});
-        ref_model.line_write_issued(command.record, command.data, command.mask, l2_owns({line, 1'b0}),
-                                    command.data_high, command.mask_high, l2_owns({line, 1'b1}));
+        ref_model.line_write_issued(command.record, command.data, command.mask, 0,
+                                    command.data_high, command.mask_high, 0);
         l2_write_order.push_back(command.tag);
-        l2_write_gives_up({line, 1'b0}, command.data, command.mask);
-        l2_write_gives_up({line, 1'b1}, command.data_high, command.mask_high);
+      end
+      cpc_pkg::CMD_FENCE: begin
+        l2_fence_order[command.scope].push_back(command.tag);
       end
       cpc_pkg::CMD_INVAL: begin
         foreach (l2_state[sector]) begin
@@ -330,45 +324,44 @@
     endcase
   endfunction
 
-  // A write to a sector held with permission gives the permission up, and
-  // the L2 keeps the data as a plain copy.
+  // A full WRITE_BACK gives the permission up, and the L2 keeps the data as
+  // a plain copy. A partial one is refused, so the sector stays as it was.
   function automatic void l2_write_gives_up(sector_t sector, data_t data, mask_t mask);
-    if (l2_owns(sector)) begin
-      l2_data[sector] = merge(l2_data[sector], data, mask);
-      l2_set_state(sector, L2_SHARED, "WRITE to an owned sector");
+    if (mask != '1) begin
+      return;
     end
+    l2_data[sector] = data;
+    l2_set_state(sector, L2_SHARED, "WRITE_BACK");
+  endfunction
+
+  // The newest full WRITE_BACK of a sector that has no WRITE_DONE yet
+  function automatic l2_command l2_open_write_back(sector_t sector);
+    l2_command newest;
+    newest = null;
+    foreach (l2_outstanding[tag]) begin
+      if (l2_outstanding[tag].op == cpc_pkg::CMD_WRITE_BACK && l2_outstanding[tag].sector == sector
+          && l2_outstanding[tag].mask == '1
+          && (newest == null || l2_outstanding[tag].record.issued > newest.record.issued)) begin
+        newest = l2_outstanding[tag];
+      end
+    end
+    return newest;
   endfunction
 
   // ---------------------------------------------------------------------------
   // Recalls
   // ---------------------------------------------------------------------------
 
-  // A recall waits for the fills of a READ_OWN of its line and for the
-  // WRITE_DONE of every write that gave up permission on a sector of its
-  // line, of those sent before the RECALL arrived. A write to a sector
-  // without permission waits for the recall at the converter, so waiting
-  // for it here would deadlock.
-  function automatic bit l2_recall_must_wait(line_t line, longint arrival);
-    if (l2_recall_hold) begin
-      return 1;
-    end
-    if (l2_recall_at_once) begin
-      return 0;
-    end
-    foreach (l2_outstanding[tag]) begin
-      if (l2_outstanding[tag].sector[33:1] == line && l2_outstanding[tag].record.issued < arrival
-          && (l2_outstanding[tag].op == cpc_pkg::CMD_READ_OWN || l2_outstanding[tag].owned_write)) begin
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
-
+  // The answer is fixed when the RECALL is taken. A sector whose
+  // WRITE_BACK has no WRITE_DONE yet is answered with that data again, so the
+  // converter gets it whichever of the two it takes first.
   function automatic void l2_recall_answer(int id, line_t line);
     for (int sector_bit = 0; sector_bit < 2; sector_bit++) begin
       l2_recall_beat beat;
+      l2_command write_back;
       sector_t sector;
       sector = {line, 1'(sector_bit)};
+      write_back = l2_open_write_back(sector);
       beat = new();
       beat.id = id;
       beat.sector_bit = 1'(sector_bit);
@@ -381,6 +374,11 @@
             beat.mask = mask_t'({32{2'b01}});
           end
         end
+      end else if (write_back != null && !l2_owns(sector)) begin
+        beat.op = cpc_pkg::RCD_DATA;
+        beat.data = write_back.data;
+        beat.mask = '1;
+        l2_recall_data_again++;
       end else if (l2_listed(l2_data_for_clean, line) && l2_state_of(sector) != L2_OWNED) begin
         beat.op = cpc_pkg::RCD_DATA;
         beat.data = ~ref_model.value(sector);
@@ -393,7 +391,11 @@
       if (l2_state.exists(sector)) begin
         l2_set_state(sector, L2_INVALID, "RECALL");
       end
-      l2_rcd_queue.push_back(beat);
+      if (l2_recall_hold) begin
+        l2_rcd_held.push_back(beat);
+      end else begin
+        l2_rcd_queue.push_back(beat);
+      end
     end
   endfunction
 
@@ -417,38 +419,7 @@
     end
     l2_recalls[id] = line;
     l2_recall_seen[line] = cycle;
-    if (l2_recall_after_fill_credits && l2_fills_of_line.exists(line)
-        && (!l2_fill_credits_back.exists(line) || l2_fill_credits_back[line] < l2_fills_of_line[line])) begin
-      fail($sformatf("RECALL of line %s before the L2 returned the fill credits of that line",
-                     sector_text({line, 1'b0})));
-    end
-    if (l2_recall_must_wait(line, cycle)) begin
-      if (trace) begin
-        $display("%0d l2 holds RECALL id %0d for its earlier commands on the line", cycle, id);
-        foreach (l2_outstanding[tag]) begin
-          if (l2_outstanding[tag].sector[33:1] == line) begin
-            $display("      tag %0d op %0d sent at %0d", tag, l2_outstanding[tag].op, l2_outstanding[tag].record.issued);
-          end
-        end
-      end
-      l2_recalls_held.push_back(line);
-      l2_recall_ids_held.push_back(id);
-      l2_recall_arrivals_held.push_back(cycle);
-    end else begin
-      l2_recall_answer(id, line);
-    end
-  endfunction
-
-  function automatic void l2_recalls_retry();
-    for (int i = 0; i < l2_recalls_held.size(); i++) begin
-      if (!l2_recall_must_wait(l2_recalls_held[i], l2_recall_arrivals_held[i])) begin
-        l2_recall_answer(l2_recall_ids_held[i], l2_recalls_held[i]);
-        l2_recalls_held.delete(i);
-        l2_recall_ids_held.delete(i);
-        l2_recall_arrivals_held.delete(i);
-        i--;
-      end
-    end
+    l2_recall_answer(id, line);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -459,16 +430,7 @@
     l2_command command;
     sector_t sector;
     l2_fills_in++;
-    if (l2_outstanding.exists(tag)) begin
-      line_t line;
-      line = l2_outstanding[tag].sector[33:1];
-      l2_fill_return_due.push_back(cycle + l2_fill_credit_delay);
-      l2_fill_return_line.push_back(line);
-      l2_fills_of_line[line] = l2_fills_of_line.exists(line) ? l2_fills_of_line[line] + 1 : 1;
-    end else begin
-      l2_fill_return_due.push_back(cycle);
-      l2_fill_return_line.push_back('0);
-    end
+    l2_fill_return_due.push_back(cycle + l2_fill_credit_delay);
     if (trace) begin
       $display("%0d l2_fill tag %0d sector %0d data %h", cycle, tag, sector_bit, data[511:480]);
     end
@@ -482,6 +444,7 @@
     end
     command = l2_outstanding[tag];
     sector = {command.sector[33:1], sector_bit};
+    l2_fill_seen_at[sector] = cycle;
     l2_data[sector] = data;
     if (command.op == cpc_pkg::CMD_READ_OWN) begin
       l2_set_state(sector, L2_OWNED, "READ_OWN fill");
@@ -491,7 +454,6 @@
     if (ref_model.fills_complete(tag)) begin
       ref_model.read_retired(tag);
       l2_outstanding.delete(tag);
-      l2_recalls_retry();
     end
   endfunction
 
@@ -510,6 +472,7 @@
          : op == cpc_pkg::CPL_INVAL_DONE ? OP_INVAL_DONE : OP_FENCE_DONE;
     if (kind == OP_FENCE_DONE) begin
       l2_fences_seen++;
+      l2_fence_done_order(tag);
     end
     if (kind == OP_WRITE_DONE) begin
       l2_writes_done++;
@@ -532,7 +495,22 @@
     if (kind == OP_INVAL_DONE) begin
       l2_inval_check(command);
     end
-    l2_recalls_retry();
+  endfunction
+
+  // FENCE_DONE messages of one scope leave in FENCE order
+  function automatic void l2_fence_done_order(int tag);
+    foreach (l2_fence_order[scope]) begin
+      foreach (l2_fence_order[scope][i]) begin
+        if (l2_fence_order[scope][i] == tag) begin
+          if (i != 0) begin
+            fail($sformatf("FENCE_DONE for tag %0d of scope %0d ahead of the earlier FENCE tag %0d", tag, scope,
+                           l2_fence_order[scope][0]));
+          end
+          l2_fence_order[scope].delete(i);
+          return;
+        end
+      end
+    end
   endfunction
 
   // Every line of the scope read with ownership before the FLUSH must have
@@ -571,18 +549,9 @@
     end
   endfunction
 
+  // Fills and completions of a cycle are taken before its RECALL, so a
+  // RECALL finds everything sent with it or earlier.
   function automatic void l2_receive(bit link_up);
-    if (l2_rcl_valid === 1'b1) begin
-      if (!link_up) begin
-        fail("RECALL sent while the L2 link is down");
-      end else if (l2_rcl_held == 0) begin
-        fail("RECALL sent without a recall credit");
-      end else begin
-        l2_rcl_held--;
-        l2_rcl_return++;
-        l2_recall_in(l2_rcl_id, l2_rcl_addr);
-      end
-    end
     if (l2_fill_valid === 1'b1) begin
       if (!link_up) begin
         fail("fill sent while the L2 link is down");
@@ -604,11 +573,35 @@
         l2_completion_in(l2_cpl_op, l2_cpl_tag, l2_cpl_error);
       end
     end
+    if (l2_rcl_valid === 1'b1) begin
+      if (!link_up) begin
+        fail("RECALL sent while the L2 link is down");
+      end else if (l2_rcl_held == 0) begin
+        fail("RECALL sent without a recall credit");
+      end else begin
+        l2_rcl_held--;
+        l2_rcl_return++;
+        l2_recall_in(l2_rcl_id, l2_rcl_addr);
+      end
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
   // Step
   // ---------------------------------------------------------------------------
+
+  // The op of a write is chosen as it leaves, from the permission the L2
+  // holds then.
+  function automatic void l2_choose_write_op(l2_command command);
+    line_t line;
+    line = command.sector[33:1];
+    if (command.op == cpc_pkg::CMD_WRITE && l2_owns(command.sector)) begin
+      command.op = cpc_pkg::CMD_WRITE_BACK;
+    end
+    if (command.op == cpc_pkg::CMD_WRITE_LINE && (l2_owns({line, 1'b0}) || l2_owns({line, 1'b1}))) begin
+      fail($sformatf("bench: WRITE_LINE of line %s, which the L2 holds with permission", sector_text({line, 1'b0})));
+    end
+  endfunction
 
   task automatic l2_step();
     bit link_up;
@@ -672,12 +665,9 @@
       l2_fill_return--;
       l2_fill_held++;
     end else if (link_up && l2_fill_return_due.size() != 0 && l2_fill_return_due[0] <= cycle && !l2_fill_withhold) begin
-      line_t line;
       l2_fill_credit <= 1;
       l2_fill_held++;
       void'(l2_fill_return_due.pop_front());
-      line = l2_fill_return_line.pop_front();
-      l2_fill_credits_back[line] = l2_fill_credits_back.exists(line) ? l2_fill_credits_back[line] + 1 : 1;
     end
     if (link_up && l2_cpl_return > 0 && !l2_cpl_withhold) begin
       l2_cpl_credit <= 1;
@@ -700,12 +690,13 @@
       l2_command command;
       int tag;
       command = l2_cmd_queue[0];
-      tag = command.probe ? (command.tag < 0 ? 0 : command.tag) : l2_free_tag();
+      tag = l2_free_tag();
       if (tag < 0 && trace) begin
         $display("%0d l2 has no free tag (%0d outstanding)", cycle, l2_outstanding.size());
       end
       if (tag >= 0) begin
         void'(l2_cmd_queue.pop_front());
+        l2_choose_write_op(command);
         command.tag = tag;
         l2_cmd_credits--;
         if (l2_first_command_cycle < 0) begin
@@ -726,6 +717,11 @@
       l2_wd_valid <= 1;
       l2_wd_data <= beat.data;
       l2_wd_be <= beat.mask;
+    end
+    if (!l2_recall_hold) begin
+      while (l2_rcd_held.size() != 0) begin
+        l2_rcd_queue.push_back(l2_rcd_held.pop_front());
+      end
     end
     if (link_up && l2_rcd_credits > 0 && l2_rcd_queue.size() != 0) begin
       l2_recall_beat beat;

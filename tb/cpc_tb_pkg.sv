@@ -59,8 +59,6 @@ package cpc_tb_pkg;
     mask_t   mask;
     data_t   data_high;
     mask_t   mask_high;
-    bit      probe;
-    bit      owned_write;
     longint  due;
     cpc_command record;
   endclass

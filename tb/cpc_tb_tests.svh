@@ -94,35 +94,26 @@
 
   // Both directions at once in whole lines, a READ and a full WRITE_LINE in
   // turn, as fast as l2_cmd takes them.
-  task automatic test_workload();
-    int latency;
+  int workload_reads = 0;
+  int workload_writes = 0;
+
+  task automatic workload_window(int latency, int window, output longint host_count, output longint fill_count);
     int warm_up;
-    int window;
-    int writes;
-    int reads;
     int issued;
     longint host_before;
     longint fills_before;
-    longint host_count;
-    longint fill_count;
-    latency = HOST_ROUND_TRIP;
-    void'($value$plusargs("host_latency=%d", latency));
     warm_up = 4 * latency + 100;
-    window = 1000;
-    start_up();
     host_latency = latency;
-    writes = 0;
-    reads = 0;
     issued = 0;
     for (int i = 0; i < warm_up + window; i++) begin
       while (l2_cmd_queue.size() < 3) begin
         if (issued % 2 == 1) begin
-          void'(l2_read(line_at(reads % 4, reads / 4 % 256, 'h200 + reads / 1024), 0));
-          reads++;
+          void'(l2_read(line_at(workload_reads % 4, workload_reads / 4 % 256, 'h200 + workload_reads / 1024), 0));
+          workload_reads++;
         end else begin
-          void'(l2_write_line(line_at(writes % 4, writes / 4 % 256, 'h100 + writes / 1024), next_pattern(), '1,
-                              next_pattern(), '1, 0));
-          writes++;
+          void'(l2_write_line(line_at(workload_writes % 4, workload_writes / 4 % 256, 'h100 + workload_writes / 1024),
+                              next_pattern(), '1, next_pattern(), '1, 0));
+          workload_writes++;
         end
         issued++;
       end
@@ -135,11 +126,36 @@
     host_count = host_sectors_out - host_before;
     fill_count = l2_fills_in - fills_before;
     wait_idle(2000, "workload drain");
-    fence_scope(0);
     $display("workload: host round trip %0d cycles at the pins, %0d sectors to the host and %0d to the L2 in %0d cycles",
              latency, host_count, fill_count, window);
+  endtask
+
+  // The figures are taken at a round trip of exactly TABLE_DEPTH at the
+  // table. One cycle shorter must give full rate.
+  task automatic test_workload();
+    int latency;
+    int window;
+    longint host_count;
+    longint fill_count;
+    longint host_full;
+    longint fill_full;
+    latency = HOST_ROUND_TRIP;
+    void'($value$plusargs("host_latency=%d", latency));
+    window = 1000;
+    start_up();
+    workload_window(latency, window, host_count, fill_count);
+    workload_window(HOST_ROUND_TRIP - 1, window, host_full, fill_full);
+    fence_scope(0);
     expect_bench_counters();
     expect_no_error("ERROR_INFO after the workload");
+    if (latency == HOST_ROUND_TRIP && (host_count < WORKLOAD_AT_DEPTH || fill_count < WORKLOAD_AT_DEPTH)) begin
+      fail($sformatf("workload at a table round trip of %0d: %0d and %0d sectors per kcycle, %0d stated",
+                     TABLE_DEPTH, host_count, fill_count, WORKLOAD_AT_DEPTH));
+    end
+    if (host_full < window || fill_full < window) begin
+      fail($sformatf("workload at a table round trip of %0d: %0d and %0d sectors per kcycle, full rate stated",
+                     TABLE_DEPTH - 1, host_full, fill_full));
+    end
     $display("FIGURE to_host_lines_per_kcycle %0d", host_count * 1000 / window);
     $display("FIGURE to_l2_lines_per_kcycle %0d", fill_count * 1000 / window);
   endtask
@@ -176,13 +192,13 @@
     end
     host_exclusive_reads = 0;
 
-    // Clean sector of a mapped line, given up by a full WRITE
+    // Clean sector of a mapped line, given up by a full WRITE_BACK
     line = line_at(2, 17, 3);
     own_line(line, 1);
     begin
       l2_command command;
       command = l2_write(sector_of(line, 1), next_pattern(), '1, 1);
-      wait_command(command, 300, "WRITE to an owned sector");
+      wait_command(command, 300, "WRITE_BACK of an owned sector");
       wait_idle(400, "write-back");
     end
     begin
@@ -257,7 +273,7 @@
   endtask
 
   // A partial mask on an owned sector is refused and host memory keeps
-  // its value, for a WRITE and for recall data.
+  // its value, for a WRITE_BACK and for recall data.
   task automatic test_partial_on_owned();
     line_t line;
     data_t original;
@@ -267,13 +283,13 @@
     own_line(line, 3);
     original = ref_model.host_value(sector_of(line, 0));
     command = l2_write(sector_of(line, 0), next_pattern(), mask_bytes(8, 8), 3);
-    wait_command(command, 300, "partial WRITE to an owned sector");
-    expect_error_logged(cpc_pkg::ERR_PARTIAL_WRITE, sector_of(line, 0), "partial WRITE to an owned sector");
+    wait_command(command, 300, "partial WRITE_BACK of an owned sector");
+    expect_error_logged(cpc_pkg::ERR_PARTIAL_WRITE, sector_of(line, 0), "partial WRITE_BACK of an owned sector");
     snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
-    wait_snoop(snoop, 200, "a sector after a refused WRITE");
-    expect_answer(snoop, cpc_pkg::SRSP_I, "refused WRITE");
-    wait_idle(400, "refused WRITE");
-    expect_host_unchanged(sector_of(line, 0), original, "refused WRITE");
+    wait_snoop(snoop, 200, "a sector after a refused WRITE_BACK");
+    expect_answer(snoop, cpc_pkg::SRSP_I, "refused WRITE_BACK");
+    wait_idle(400, "refused WRITE_BACK");
+    expect_host_unchanged(sector_of(line, 0), original, "refused WRITE_BACK");
 
     line = line_at(2, 21, 'h31);
     own_line(line, 3);
@@ -318,7 +334,6 @@
       fail("snoop of a line under recall answered original the L2 answered the recall");
     end
     l2_recall_hold = 0;
-    l2_recalls_retry();
     wait_snoop(snoop, 100, "a sector under recall");
     expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "snoop during recall");
     wait_command(flush, 600, "FLUSH");
@@ -595,7 +610,6 @@
       fail("host_snp_ready stayed high with every recall entry in use");
     end
     l2_recall_hold = 0;
-    l2_recalls_retry();
     foreach (snoops[i]) begin
       wait_snoop(snoops[i], 400, "snoops after recall entries freed");
     end
@@ -716,10 +730,9 @@
     wait_idle(1000, "host not ready");
   endtask
 
-  // A second FLUSH of a scope holds every later command until the first
-  // completes. A WRITE to an owned line sent behind it must still let the
-  // first FLUSH's recall of that line complete, because the L2 answers the
-  // RECALL only after that WRITE's WRITE_DONE.
+  // A second FLUSH of a scope waits for the first without holding later
+  // commands. A WRITE_BACK of the line that the first one recalls, sent
+  // behind it, meets the recall and must still complete.
   task automatic test_flush_behind_flush();
     line_t line;
     l2_command first;
@@ -731,29 +744,56 @@
     first = l2_scoped(cpc_pkg::CMD_FLUSH, 17);
     second = l2_scoped(cpc_pkg::CMD_FLUSH, 17);
     write = l2_write(sector_of(line, 0), next_pattern(), '1, 17);
-    wait_command(first, 1500, "FLUSH with a WRITE to its line queued behind a second FLUSH");
+    wait_command(first, 1500, "FLUSH with a WRITE_BACK of its line behind a second FLUSH");
     wait_command(second, 1500, "second FLUSH of one scope");
-    wait_command(write, 300, "WRITE behind a second FLUSH");
+    wait_command(write, 300, "WRITE_BACK behind a second FLUSH");
     wait_idle(600, "FLUSH behind FLUSH");
+  endtask
+
+  // More than 16 FLUSH and FENCE commands of one scope wait behind a walk
+  // whose recall answer the L2 holds back. The converter holds 16 of them and
+  // the rest hold every later command, so a READ sent behind them gets no
+  // fill until the answer comes. Then everything completes, each scope's
+  // FENCE_DONE in order.
+  task automatic test_many_held_commands();
+    line_t line;
+    line_t other;
+    l2_command read;
+    l2_command commands[$];
+    longint start;
+    line = line_at(1, 246, 'h3e);
+    other = line_at(2, 246, 'h3e);
+    own_line(line, 19);
+    l2_store(sector_of(line, 0), next_pattern());
+    l2_recall_hold = 1;
+    start = cycle;
+    commands.push_back(l2_scoped(cpc_pkg::CMD_FLUSH, 19));
+    for (int i = 0; i < 20; i++) begin
+      commands.push_back(l2_scoped(i % 4 == 3 ? cpc_pkg::CMD_FLUSH : cpc_pkg::CMD_FENCE, 19));
+    end
+    read = l2_read(other, 0);
+    wait_recall(line, start, 800, "FLUSH ahead of 20 held commands");
+    step(40);
+    if (l2_fill_seen_at.exists(sector_of(other, 0)) || l2_fill_seen_at.exists(sector_of(other, 1))) begin
+      fail("a READ behind more than 16 held FLUSH and FENCE commands was served while they wait");
+    end
+    l2_recall_hold = 0;
+    foreach (commands[i]) begin
+      wait_command(commands[i], 2000, "FLUSH and FENCE commands beyond the 16 held");
+    end
+    wait_command(read, 400, "READ behind the held commands");
+    wait_idle(600, "many held commands");
   endtask
 
   // Messages that the converter must log and drop or answer plainly
   task automatic test_unexpected_messages();
     line_t line;
     host_snoop snoop;
-    l2_command probe;
     l2_recall_beat beat;
     bit error;
     ahb_write(REG_IRQ_ENABLE, 32'h1, error);
     irq_enabled = 1;
     ahb_expect_read(REG_IRQ_ENABLE, 32'h1, '1, "IRQ_ENABLE");
-
-    probe = l2_command_new(7, '0, 0);
-    probe.probe = 1;
-    probe.tag = 200;
-    l2_cmd_queue.push_back(probe);
-    step(40);
-    expect_error_logged(cpc_pkg::ERR_CMD_OP, '0, "unknown l2_cmd op");
 
     beat = new();
     beat.op = cpc_pkg::RCD_ACK;
@@ -766,7 +806,7 @@
     line = line_at(1, 70, 'h41);
     own_line(line, 13);
     void'(l2_write(sector_of(line, 1), next_pattern(), '1, 13));
-    wait_idle(300, "WRITE to an owned sector");
+    wait_idle(300, "WRITE_BACK of an owned sector");
     l2_data_for_clean.push_back(line);
     snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
     wait_snoop(snoop, 200, "a line whose recall answer carries data not asked for");
@@ -778,6 +818,9 @@
     host_probe(0, cpc_pkg::RSP_CMP, 8'hfe);
     step(40);
     expect_error_logged(cpc_pkg::ERR_RSP_UNEXPECTED, '0, "CMP for no request");
+    host_probe(0, 2'd2, 8'hfd);
+    step(40);
+    expect_error_logged(cpc_pkg::ERR_RSP_UNEXPECTED, '0, "unknown host_rsp op");
     host_probe(1, cpc_pkg::RXD_DATA_S, 8'hfc);
     step(40);
     expect_error_logged(cpc_pkg::ERR_RXD_UNEXPECTED, '0, "DATA_S for no request");
@@ -798,8 +841,8 @@
   // Protocol model counterexamples
   // ---------------------------------------------------------------------------
 
-  // A full WRITE to an owned sector gives the sector up, and a snoop after
-  // it finds the written data at the host or in the answer.
+  // A full WRITE_BACK gives the sector up, and a snoop after it finds the
+  // written data at the host or in the answer.
   task automatic case_write_gives_up_ownership();
     line_t line;
     data_t data;
@@ -810,16 +853,16 @@
     void'(l2_write(sector_of(line, 0), data, '1, 20));
     step(12);
     snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 0);
-    wait_snoop(snoop, 200, "a sector given up by a WRITE");
-    wait_idle(400, "WRITE gives up ownership");
+    wait_snoop(snoop, 200, "a sector given up by a WRITE_BACK");
+    wait_idle(400, "WRITE_BACK gives up ownership");
     if (ref_model.host_value(sector_of(line, 0)) !== data) begin
-      fail("host memory lost the WRITE to an owned sector");
+      fail("host memory lost the WRITE_BACK of an owned sector");
     end
   endtask
 
-  // The L2 writes an owned dirty sector and a RECALL of the line crosses
-  // the WRITE, so the L2 answers ACK for it. The WRITE's data must become
-  // the recall data.
+  // The L2 writes back an owned dirty sector and a RECALL of the line
+  // crosses the WRITE_BACK. The L2 answers the RECALL with the same data,
+  // and that data must reach the host once.
   task automatic case_recall_crosses_write();
     line_t line;
     data_t data;
@@ -830,10 +873,63 @@
     data = next_pattern();
     snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0);
     void'(l2_write(sector_of(line, 0), data, '1, 20));
-    wait_snoop(snoop, 300, "a line whose RECALL crosses a WRITE");
-    wait_idle(400, "RECALL crossing a WRITE");
+    wait_snoop(snoop, 300, "a line whose RECALL crosses a WRITE_BACK");
+    wait_idle(400, "RECALL crossing a WRITE_BACK");
     if (ref_model.host_value(sector_of(line, 0)) !== data) begin
-      fail("host memory lost a WRITE that crossed the RECALL of its line");
+      fail("host memory lost a WRITE_BACK that crossed the RECALL of its line");
+    end
+  endtask
+
+  // A WRITE_BACK crosses a RECALL of its line, and its write beat is
+  // withheld so that the converter takes the RECALL first. When the recall
+  // answer arrives before the beat, the WRITE_BACK must be dropped with a
+  // WRITE_DONE without error. When the beat arrives first, its data becomes
+  // the recall data and the L2's DATA is ignored. Either way the data
+  // reaches the host exactly once.
+  task automatic case_write_back_meets_recall();
+    for (int order = 0; order < 2; order++) begin
+      line_t line;
+      data_t data;
+      host_snoop snoop;
+      l2_command write;
+      longint start;
+      line = line_at(2 + order, 141, 'h51);
+      own_line(line, 20);
+      l2_store(sector_of(line, 0), next_pattern());
+      data = next_pattern();
+      l2_wd_withhold = 1;
+      l2_recall_hold = order == 1;
+      write = l2_write(sector_of(line, 0), data, '1, 20);
+      step(4);
+      start = cycle;
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0);
+      if (order == 0) begin
+        wait_snoop(snoop, 300, "a line whose recall answer passes a WRITE_BACK");
+        expect_seen("WB", sector_of(line, 0), "recall answer before WRITE_BACK");
+        l2_wd_withhold = 0;
+      end else begin
+        wait_recall(line, start, 300, "WRITE_BACK beat before the recall answer");
+        step(10);
+        l2_wd_withhold = 0;
+        step(30);
+        if (snoop.answer_seen) begin
+          fail("WRITE_BACK beat before the recall answer: snoop answered before the L2 answered the recall");
+        end
+        l2_recall_hold = 0;
+        wait_snoop(snoop, 300, "a line whose WRITE_BACK passes the recall answer");
+      end
+      expect_answer(snoop, cpc_pkg::SRSP_I, "WRITE_BACK meeting a recall");
+      wait_command(write, 300, "WRITE_BACK meeting a recall");
+      wait_idle(400, "WRITE_BACK meeting a recall");
+      if (write.op != cpc_pkg::CMD_WRITE_BACK) begin
+        fail("bench: the write of an owned sector did not leave as WRITE_BACK");
+      end
+      expect_host_value(sector_of(line, 0), data, "WRITE_BACK meeting a recall");
+      if (host_seen("WB", sector_of(line, 0)) != 1 || host_seen("WR", sector_of(line, 0)) != 0) begin
+        fail($sformatf("WRITE_BACK meeting a recall (order %0d): sector %s written %0d times by WB and %0d by WR",
+                       order, sector_text(sector_of(line, 0)), host_seen("WB", sector_of(line, 0)),
+                       host_seen("WR", sector_of(line, 0))));
+      end
     end
   endtask
 
@@ -952,7 +1048,6 @@
     write = l2_write(sector_of(line, 1), data, '1, 25);
     step(10);
     l2_recall_hold = 0;
-    l2_recalls_retry();
     wait_snoop(snoop, 400, "a sector recalled across an INVAL");
     wait_command(inval, 1500, "INVAL during a recall");
     wait_command(write, 600, "WRITE after INVAL during a recall");
@@ -969,6 +1064,9 @@
   // Each task below replays one file of tests/cases with the bench's own
   // home and L2, which answer in the order the file gives. Lines A, B, X and
   // Y of a file get lines of their own here, and D0, D1 and D2 fresh data.
+  // Where a file writes an owned sector with WRITE, the L2 sends WRITE_BACK,
+  // and it answers a RECALL of such a sector with the same data until the
+  // WRITE_DONE arrives.
 
   task automatic expect_seen(string kind, sector_t sector, string what, int limit = 200);
     longint start;
@@ -1036,7 +1134,6 @@
       fail("msg_snoop_not_held: snoop answered before the recall answer");
     end
     l2_recall_hold = 0;
-    l2_recalls_retry();
     wait_snoop(snoop, 200, "msg_snoop_not_held");
     expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "msg_snoop_not_held");
     wait_command(flush, 1000, "msg_snoop_not_held FLUSH");
@@ -1091,44 +1188,79 @@
     expect_host_value(sector_of(line, 0), data, "msg_rcd_before_write");
   endtask
 
-  // Case msg_recall_before_fill. The L2 returns each fill credit 20 cycles late,
-  // and the converter holds the RECALL until both are back.
+  // Case msg_recall_before_fill. A snoop at the grant of sector 0 recalls
+  // the line while the fill of sector 1 is on its way. The home delays the
+  // DATA_E of sector 1 by 0 to 9 cycles, so that fill leaves before, with or
+  // after the RECALL, and the L2 returns each fill credit 20 cycles late.
+  // The L2 takes fills and RECALL in send order. A sector granted by the
+  // time of the snoop must be given up with the line. Afterwards every
+  // sector that either side still holds is snooped, and the model's
+  // ownership check fails on a second owner.
   task automatic file_recall_before_fill();
-    bit answers_at_once;
-    line_t line;
-    l2_command read;
-    host_snoop snoop;
-    longint start;
-    line = line_at(3, 160, 'h52);
+    int fill_first;
+    int fill_later;
+    fill_first = 0;
+    fill_later = 0;
     l2_fill_credit_delay = 20;
-    l2_recall_after_fill_credits = 1;
-    answers_at_once = l2_recall_at_once;
-    l2_recall_at_once = 1;
-    host_grant_snoops.delete();
-    host_snoop_on_grant[sector_of(line, 0)] = 0;
-    read = l2_read(line, 1, 5);
-    start = cycle;
-    while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
-      step(1);
+    for (int delay = 0; delay < 10; delay++) begin
+      line_t line;
+      l2_command read;
+      host_snoop snoop;
+      longint start;
+      longint recall_at;
+      longint fill_at;
+      line = line_at(3, 170 + delay, 'h52);
+      host_grant_snoops.delete();
+      host_snoop_on_grant[sector_of(line, 0)] = 0;
+      host_read_delay[sector_of(line, 1)] = delay;
+      read = l2_read(line, 1, 5);
+      start = cycle;
+      while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
+        step(1);
+      end
+      if (host_grant_snoops.size() == 0) begin
+        fail("msg_recall_before_fill: no DATA_E");
+        return;
+      end
+      snoop = host_grant_snoops.pop_front();
+      wait_snoop(snoop, 300, "msg_recall_before_fill");
+      expect_answer(snoop, cpc_pkg::SRSP_I, "msg_recall_before_fill");
+      wait_command(read, 300, "msg_recall_before_fill READ_OWN");
+      wait_idle(400, "msg_recall_before_fill");
+      recall_at = l2_recall_seen.exists(line) ? l2_recall_seen[line] : -1;
+      fill_at = l2_fill_seen_at.exists(sector_of(line, 1)) ? l2_fill_seen_at[sector_of(line, 1)] : -1;
+      if (recall_at < 0) begin
+        fail("msg_recall_before_fill: no RECALL of the snooped line");
+      end else if (fill_at <= recall_at) begin
+        fill_first++;
+      end else begin
+        fill_later++;
+      end
+      if (host_grant_cycle.exists(sector_of(line, 1)) && host_grant_cycle[sector_of(line, 1)] <= snoop.delivered) begin
+        expect_seen("EVICT", sector_of(line, 1), "msg_recall_before_fill");
+        if (l2_owns(sector_of(line, 1))) begin
+          fail($sformatf("msg_recall_before_fill: the L2 keeps sector %s, granted before the snoop of its line",
+                         sector_text(sector_of(line, 1))));
+        end
+      end
+      for (int sector_bit = 0; sector_bit < 2; sector_bit++) begin
+        if (l2_owns(sector_of(line, sector_bit)) || ref_model.home_view(sector_of(line, sector_bit)) == GRANT_OWNED) begin
+          snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, sector_bit), 0);
+          wait_snoop(snoop, 300, "msg_recall_before_fill, final snoop");
+        end
+      end
+      wait_idle(400, "msg_recall_before_fill, final snoops");
     end
-    if (host_grant_snoops.size() == 0) begin
-      fail("msg_recall_before_fill: no DATA_E");
-      return;
-    end
-    snoop = host_grant_snoops.pop_front();
-    wait_snoop(snoop, 300, "msg_recall_before_fill");
-    expect_answer(snoop, cpc_pkg::SRSP_I, "msg_recall_before_fill");
-    wait_command(read, 300, "msg_recall_before_fill READ_OWN");
-    wait_idle(400, "msg_recall_before_fill");
-    expect_seen("EVICT", sector_of(line, 1), "msg_recall_before_fill");
     l2_fill_credit_delay = 0;
-    l2_recall_after_fill_credits = 0;
-    l2_recall_at_once = answers_at_once;
+    $display("msg_recall_before_fill: fill of sector 1 no later than the RECALL in %0d runs, after it in %0d",
+             fill_first, fill_later);
+    if (fill_first == 0 || fill_later == 0) begin
+      fail("msg_recall_before_fill: the delays did not place the fill on both sides of the RECALL");
+    end
   endtask
 
-  // Case msg_recall_held_by_l2, with the L2 answering every RECALL at once
+  // Case msg_recall_held_by_l2
   task automatic file_recall_held_by_l2();
-    bit answers_at_once;
     line_t line;
     host_snoop snoop;
     data_t data;
@@ -1136,8 +1268,6 @@
     l2_command read;
     line = line_at(0, 161, 'h52);
     own_line(line, 5);
-    answers_at_once = l2_recall_at_once;
-    l2_recall_at_once = 1;
     data = next_pattern();
     snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 1);
     writes[0] = l2_write(sector_of(line, 0), data, '1, 5);
@@ -1145,18 +1275,16 @@
     read = l2_read(line, 1, 5);
     wait_snoop(snoop, 2000, "msg_recall_held_by_l2");
     expect_answer(snoop, cpc_pkg::SRSP_I_DATA, "msg_recall_held_by_l2");
-    wait_command(writes[0], 2000, "msg_recall_held_by_l2 WRITE");
-    wait_command(writes[1], 2000, "msg_recall_held_by_l2 WRITE");
+    wait_command(writes[0], 2000, "msg_recall_held_by_l2 WRITE_BACK");
+    wait_command(writes[1], 2000, "msg_recall_held_by_l2 WRITE_BACK");
     wait_command(read, 2000, "msg_recall_held_by_l2 READ_OWN");
     wait_idle(600, "msg_recall_held_by_l2");
     expect_host_value(sector_of(line, 0), data, "msg_recall_held_by_l2");
-    l2_recall_at_once = answers_at_once;
   endtask
 
-  // Case msg_fence_blocks_owned_write. Two FENCEs hold the command order while a
-  // WRITE to an owned line waits behind them and the line is recalled.
+  // Case msg_fence_blocks_owned_write. A WRITE_BACK follows two FENCE
+  // commands while a snoop recalls its line.
   task automatic file_fence_blocks_owned_write();
-    bit answers_at_once;
     line_t line;
     host_snoop snoop;
     data_t data;
@@ -1164,8 +1292,6 @@
     l2_command write;
     line = line_at(1, 161, 'h52);
     own_line(line, 5);
-    answers_at_once = l2_recall_at_once;
-    l2_recall_at_once = 1;
     data = next_pattern();
     snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 1), 0);
     fences[0] = l2_scoped(cpc_pkg::CMD_FENCE, 5);
@@ -1175,10 +1301,9 @@
     expect_answer(snoop, cpc_pkg::SRSP_I, "msg_fence_blocks_owned_write");
     wait_command(fences[0], 1000, "msg_fence_blocks_owned_write FENCE");
     wait_command(fences[1], 1000, "msg_fence_blocks_owned_write FENCE");
-    wait_command(write, 1000, "msg_fence_blocks_owned_write WRITE");
+    wait_command(write, 1000, "msg_fence_blocks_owned_write WRITE_BACK");
     wait_idle(600, "msg_fence_blocks_owned_write");
     expect_host_value(sector_of(line, 0), data, "msg_fence_blocks_owned_write");
-    l2_recall_at_once = answers_at_once;
   endtask
 
   // Case msg_walk_ends_early, with the home holding each CMP 40 cycles
@@ -1345,7 +1470,6 @@
       fail("map_drained_write: snoop of a granted sector answered before its recall");
     end
     l2_recall_hold = 0;
-    l2_recalls_retry();
     wait_snoop(late, 200, "map_drained_write");
     wait_idle(400, "map_drained_write");
   endtask
@@ -1365,12 +1489,12 @@
       file_map_snoops_around_grants(gap);
     end
     file_map_drained_write();
-    file_recall_before_fill();
   endtask
 
   task automatic run_model_cases();
     case_write_gives_up_ownership();
     case_recall_crosses_write();
+    case_write_back_meets_recall();
     case_snoop_after_writeback_sent();
     case_read_own_after_inval();
     case_two_fences();
@@ -1435,7 +1559,8 @@
           bit read_pending;
           read_pending = 0;
           foreach (l2_outstanding[tag]) begin
-            if (l2_outstanding[tag].sector[33:1] == line && l2_outstanding[tag].op != cpc_pkg::CMD_WRITE) begin
+            if (l2_outstanding[tag].sector[33:1] == line && l2_outstanding[tag].op != cpc_pkg::CMD_WRITE
+                && l2_outstanding[tag].op != cpc_pkg::CMD_WRITE_BACK) begin
               read_pending = 1;
             end
           end
@@ -1472,6 +1597,7 @@
       void'(l2_scoped(cpc_pkg::CMD_FENCE, scope));
     end
     wait_idle(3000, "final flush");
+    $display("random: %0d recall answers repeated the data of a WRITE_BACK", l2_recall_data_again);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1603,6 +1729,7 @@
         test_credits_withheld();
         test_host_not_ready();
         test_flush_behind_flush();
+        test_many_held_commands();
       end
       "errors": begin
         start_up();
@@ -1612,6 +1739,7 @@
         start_up();
         run_case_files();
         run_model_cases();
+        file_recall_before_fill();
         expect_bench_counters();
       end
       "reset_core": begin

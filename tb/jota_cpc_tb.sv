@@ -16,9 +16,12 @@ module jota_cpc_tb;
   // The bench keeps its own table depth, because it may not read the design's
   // parameter. The home answers every request HOST_ROUND_TRIP cycles after
   // it is on the pins, which is a round trip of TABLE_DEPTH cycles counted at
-  // the table (one port register each way).
+  // the table (one port register each way). WORKLOAD_AT_DEPTH is the rate
+  // in sectors per kcycle that the interface states for that round trip at
+  // a depth of 32.
   localparam int TABLE_DEPTH = 32;
   localparam int HOST_ROUND_TRIP = TABLE_DEPTH - 2;
+  localparam int WORKLOAD_AT_DEPTH = 916;
 
   // ---------------------------------------------------------------------------
   // Design ports
