@@ -40,39 +40,82 @@ module cpc_drain_buffer (
     // -------------------------------------------------------------------------
     // Free list
     // -------------------------------------------------------------------------
-    logic [SLOTS-1:0] free_map;
-    logic [SLOTS-1:0] free_map_next;
-    logic [SLOTS-1:0] take_onehot;
+    // The free slots other than the one offered are kept in a map of their own.
+    // After a take the next offer is searched in that map, and without a
+    // take it is the current offer or the returned slot, whichever is lower.
+    // The two results differ in form, so synthesis cannot merge them into
+    // one search behind the late take.
+    logic [SLOTS-1:0] rest_map;
+    logic [SLOTS-1:0] alloc_onehot;
     logic [SLOTS-1:0] return_onehot;
-    logic [5:0]       first_free;
-    logic             any_free;
+    logic [SLOTS-1:0] free_map;
+    logic [SLOTS-1:0] take_map;
+    logic             return_first;
+    logic [SLOTS-1:0] keep_rest;
+    logic [SLOTS-1:0] take_first;
+    logic [5:0]       keep_slot;
+    logic [5:0]       take_slot;
+    logic [6:0]       keep_count;
 
-    assign take_onehot   = alloc_take ? (SLOTS'(1) << alloc_slot) : '0;
-    assign return_onehot = free_valid ? (SLOTS'(1) << free_slot) : '0;
-    assign free_map_next = (free_map & ~take_onehot) | return_onehot;
+    function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] bits);
+        logic [7:0]       group_any;
+        logic [7:0]       group_first;
+        logic [SLOTS-1:0] first;
 
-    always_comb begin
-        first_free = '0;
-        for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-            if (free_map_next[slot]) begin
-                first_free = 6'(slot);
-            end
+        for (int group = 0; group < 8; group++) begin
+            group_any[group] = |bits[group*8 +: 8];
         end
-    end
+        group_first = group_any & ~(group_any - 8'd1);
+        for (int group = 0; group < 8; group++) begin
+            first[group*8 +: 8] = group_first[group]
+                                  ? bits[group*8 +: 8] & ~(bits[group*8 +: 8] - 8'd1)
+                                  : 8'd0;
+        end
+        return first;
+    endfunction
 
-    assign any_free = |free_map_next;
+    function automatic logic [5:0] one_index(input logic [SLOTS-1:0] onehot);
+        logic [5:0] index;
+
+        index = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            index = index | (onehot[slot] ? 6'(slot) : 6'd0);
+        end
+        return index;
+    endfunction
+
+    // Only the rest map and the offered slot wait for the late take
+    assign alloc_onehot  = alloc_valid ? (SLOTS'(1) << alloc_slot) : '0;
+    assign return_onehot = free_valid ? (SLOTS'(1) << free_slot) : '0;
+    assign free_map      = rest_map | alloc_onehot;
+    assign take_map      = rest_map | return_onehot;
+    assign keep_count    = free_count + 7'(free_valid);
+
+    // Without a take
+    assign return_first = free_valid && (!alloc_valid || free_slot < alloc_slot);
+    assign keep_rest    = return_first ? rest_map | alloc_onehot : rest_map | return_onehot;
+    assign keep_slot    = return_first ? free_slot : alloc_slot;
+
+    // With a take
+    assign take_first = lowest_one(take_map);
+    assign take_slot  = one_index(take_first);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            free_map    <= '1;
-            alloc_valid <= 1'b1;
-            alloc_slot  <= '0;
-            free_count  <= 7'(SLOTS);
+            rest_map     <= ~SLOTS'(1);
+            alloc_slot   <= '0;
+            alloc_valid  <= 1'b1;
+            free_count   <= 7'(SLOTS);
+        end else if (alloc_take) begin
+            rest_map     <= take_map & ~take_first;
+            alloc_slot   <= take_slot;
+            alloc_valid  <= keep_count != 7'd1;
+            free_count   <= keep_count - 7'd1;
         end else begin
-            free_map    <= free_map_next;
-            alloc_valid <= any_free;
-            alloc_slot  <= first_free;
-            free_count  <= free_count - 7'(alloc_take) + 7'(free_valid);
+            rest_map     <= keep_rest;
+            alloc_slot   <= keep_slot;
+            alloc_valid  <= keep_count != 7'd0;
+            free_count   <= keep_count;
         end
     end
 
@@ -98,11 +141,30 @@ module cpc_drain_buffer (
     // -------------------------------------------------------------------------
     // Byte-enable store
     // -------------------------------------------------------------------------
+    // The store is written one cycle after the macro and read one cycle after
+    // the read request, so neither port decodes a late slot. A slot is never
+    // read and written in one cycle, so the shifted ports still agree.
     logic [63:0] be_store [SLOTS];
+    logic        be_write_valid;
+    logic [5:0]  be_write_slot;
+    logic [63:0] be_write_data;
 
     always_ff @(posedge clk) begin
-        if (write_valid) begin
-            be_store[write_slot] <= write_be;
+        if (!rst_n) begin
+            be_write_valid <= 1'b0;
+        end else begin
+            be_write_valid <= write_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        be_write_slot <= write_slot;
+        be_write_data <= write_be;
+    end
+
+    always_ff @(posedge clk) begin
+        if (be_write_valid) begin
+            be_store[be_write_slot] <= be_write_data;
         end
     end
 
@@ -112,6 +174,7 @@ module cpc_drain_buffer (
     logic         read_pending;
     logic         read_merge_q;
     logic [7:0]   read_tag_q;
+    logic [5:0]   read_slot_q;
     logic [63:0]  read_be_q;
     logic [511:0] merge_data_q;
     logic         merge_clk;
@@ -124,13 +187,14 @@ module cpc_drain_buffer (
         end
     end
 
+    // Loaded every cycle and used only behind read_pending
     always_ff @(posedge clk) begin
-        if (read_valid) begin
-            read_merge_q <= read_merge;
-            read_tag_q   <= read_tag;
-            read_be_q    <= be_store[read_slot];
-        end
+        read_merge_q <= read_merge;
+        read_tag_q   <= read_tag;
+        read_slot_q  <= read_slot;
     end
+
+    assign read_be_q = be_store[read_slot_q];
 
     cpc_clock_gate u_merge_gate (
         .clk         (clk),

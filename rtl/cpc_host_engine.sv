@@ -245,13 +245,20 @@ module cpc_host_engine
   // Every read that fills the L2 takes a credit when it is sent, so read data
   // is never held on host_rxd.
   logic [FILL_CREDIT_W-1:0] fill_credits;
+  logic [FILL_CREDIT_W-1:0] fill_credits_kept;
+  logic                     fill_credit_ok;
   logic                     fill_reserve;
+
+  assign fill_credits_kept = fill_credits + FILL_CREDIT_W'(fill_credit_pulse);
+  assign fill_credit_ok    = fill_credits != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       fill_credits <= '0;
+    end else if (fill_reserve) begin
+      fill_credits <= fill_credits_kept - FILL_CREDIT_W'(1);
     end else begin
-      fill_credits <= fill_credits + FILL_CREDIT_W'(fill_credit_pulse) - FILL_CREDIT_W'(fill_reserve);
+      fill_credits <= fill_credits_kept;
     end
   end
 
@@ -270,17 +277,17 @@ module cpc_host_engine
   logic                                rq_bypass;
   logic [ENTRY_INDEX_W-1:0]            rq_entry;
   logic [1:0]                          rq_head_mask;
-  logic                                rq_head_fill;
   logic                                rq_sector;
-  logic                                rq_available;
+  logic [1:0]                          rq_tail;
+  logic                                rq_queued_credit;
 
-  assign read_queue_room = rq_count < 3'(QUEUE);
-  assign rq_bypass       = rq_count == 3'd0;
-  assign rq_entry        = rq_bypass ? read_queue_index : rq_index[rq_head];
-  assign rq_head_mask    = rq_bypass ? read_queue_mask : rq_mask[rq_head];
-  assign rq_head_fill    = rq_bypass ? read_queue_fill : rq_fill[rq_head];
-  assign rq_available    = rq_bypass ? read_queue_push : 1'b1;
-  assign rq_sector       = !rq_head_mask[0];
+  assign read_queue_room  = rq_count < 3'(QUEUE);
+  assign rq_bypass        = rq_count == 3'd0;
+  assign rq_tail          = rq_head + rq_count[1:0];
+  assign rq_entry         = rq_bypass ? read_queue_index : rq_index[rq_head];
+  assign rq_head_mask     = rq_bypass ? read_queue_mask : rq_mask[rq_head];
+  assign rq_sector        = !rq_head_mask[0];
+  assign rq_queued_credit = rq_fill[rq_head] && !req_orphan[rq_index[rq_head]];
 
   // ---------------------------------------------------------------------------
   // Slot 0 selection
@@ -314,10 +321,10 @@ module cpc_host_engine
   logic [RECALL_ID_W-1:0] slot0_evict_index;
   logic                   slot0_evict_sector;
   logic                   slot0_read_ok;
-  logic                   rq_needs_credit;
 
-  assign rq_needs_credit = rq_head_fill && (rq_bypass || !req_orphan[rq_entry]);
-  assign slot0_read_ok   = rq_available && (!rq_needs_credit || fill_credits != '0);
+  // The late push from the L2 engine enters only in the bypass terms
+  assign slot0_read_ok = rq_bypass ? read_queue_push && (!read_queue_fill || fill_credit_ok)
+                                   : !rq_queued_credit || fill_credit_ok;
 
   always_comb begin
     if (slot0_lock_q) begin
@@ -354,7 +361,9 @@ module cpc_host_engine
   assign rq_split     = rq_done && rq_head_mask == 2'b11;
   assign rq_pop       = rq_done && !rq_split && !rq_bypass;
   assign rq_enqueue   = read_queue_push && !(rq_bypass && rq_done && !rq_split);
-  assign fill_reserve = rq_done && rq_needs_credit;
+  assign fill_reserve = !slot0_use_evict && req_ready[0]
+                        && (rq_bypass ? read_queue_push && read_queue_fill && fill_credit_ok
+                                      : rq_queued_credit && (slot0_lock_q || fill_credit_ok));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -381,16 +390,18 @@ module cpc_host_engine
     end
   end
 
+  // The tail place is never live below a full queue, so it is written
+  // every cycle and only the count waits for the push
   always_ff @(posedge clk) begin
     if (rq_split && !rq_bypass) begin
       rq_mask[rq_head] <= 2'b10;
     end
-    if (rq_enqueue) begin
-      rq_index[rq_head + rq_count[1:0]] <= read_queue_index;
-      rq_line[rq_head + rq_count[1:0]]  <= queue_line;
-      rq_kind[rq_head + rq_count[1:0]]  <= read_queue_kind;
-      rq_mask[rq_head + rq_count[1:0]]  <= (rq_bypass && rq_split) ? 2'b10 : read_queue_mask;
-      rq_fill[rq_head + rq_count[1:0]]  <= read_queue_fill;
+    if (read_queue_room) begin
+      rq_index[rq_tail] <= read_queue_index;
+      rq_line[rq_tail]  <= queue_line;
+      rq_kind[rq_tail]  <= read_queue_kind;
+      rq_mask[rq_tail]  <= (rq_bypass && rq_split) ? 2'b10 : read_queue_mask;
+      rq_fill[rq_tail]  <= read_queue_fill;
     end
   end
 
@@ -414,8 +425,10 @@ module cpc_host_engine
   logic                                wq_split;
   logic                                wq_pop;
   logic                                wq_enqueue;
+  logic [1:0]                          wq_tail;
 
   assign write_queue_room = wq_count < 3'(QUEUE);
+  assign wq_tail          = wq_head + wq_count[1:0];
   assign wq_bypass        = wq_count == 3'd0;
   assign wq_entry         = wq_bypass ? write_queue_index : wq_index[wq_head];
   assign wq_head_mask     = wq_bypass ? write_queue_mask : wq_mask[wq_head];
@@ -445,10 +458,10 @@ module cpc_host_engine
     if (wq_split && !wq_bypass) begin
       wq_mask[wq_head] <= 2'b10;
     end
-    if (wq_enqueue) begin
-      wq_index[wq_head + wq_count[1:0]] <= write_queue_index;
-      wq_line[wq_head + wq_count[1:0]]  <= queue_line;
-      wq_mask[wq_head + wq_count[1:0]]  <= (wq_bypass && wq_split) ? 2'b10 : write_queue_mask;
+    if (write_queue_room) begin
+      wq_index[wq_tail] <= write_queue_index;
+      wq_line[wq_tail]  <= queue_line;
+      wq_mask[wq_tail]  <= (wq_bypass && wq_split) ? 2'b10 : write_queue_mask;
     end
   end
 
@@ -467,10 +480,11 @@ module cpc_host_engine
   logic [ENTRY_INDEX_W-1:0] rsp_entry;
   logic [RECALL_ID_W-1:0]   rsp_recall_index;
   logic                     rsp_sector;
-  logic [3:0]               rsp_phase;
   logic [2:0]               rsp_recall_state;
-  logic                     rsp_entry_ok;
   logic                     rsp_error;
+  logic [2*ENTRY_SPACE-1:0] go_expected;
+  logic [2*ENTRY_SPACE-1:0] cmp_expected;
+  logic [2*ENTRY_SPACE-1:0] cmp_frees;
   logic                     cmp_free;
   logic [SLOT_W-1:0]        cmp_free_slot;
 
@@ -478,9 +492,20 @@ module cpc_host_engine
   assign rsp_entry        = rsp_id[6:1];
   assign rsp_recall_index = rsp_id[3:1];
   assign rsp_sector       = rsp_id[0];
-  assign rsp_entry_ok     = req_valid_entry[rsp_entry];
-  assign rsp_phase        = rsp_entry_ok ? req_phase[rsp_entry][rsp_sector] : PHASE_IDLE;
   assign rsp_recall_state = recall_valid[rsp_recall_index] ? recall_state[rsp_recall_index][rsp_sector] : RSTATE_NONE;
+
+  // The answer each sector expects is decoded from the table's registers,
+  // so the response ID selects one bit
+  always_comb begin
+    for (int e = 0; e < ENTRY_SPACE; e++) begin
+      for (int s = 0; s < 2; s++) begin
+        go_expected[2*e+s]  = req_valid_entry[e] && req_phase[e][s] == PHASE_SENT
+                              && req_kind[e] == KIND_WRITE && !req_partial[e][s];
+        cmp_expected[2*e+s] = req_valid_entry[e] && (req_phase[e][s] == PHASE_WB_SENT || req_phase[e][s] == PHASE_CMP_WAIT);
+        cmp_frees[2*e+s]    = req_phase[e][s] == PHASE_WB_SENT;
+      end
+    end
+  end
 
   always_comb begin
     go_valid         = 1'b0;
@@ -488,36 +513,35 @@ module cpc_host_engine
     recall_cmp_valid = 1'b0;
     rsp_error        = 1'b0;
     cmp_free         = 1'b0;
-    cmp_free_slot    = req_slot[rsp_entry][rsp_sector];
     if (rsp_valid) begin
-      if (rsp_op == RSP_GO_WR && !rsp_recall && rsp_phase == PHASE_SENT
-          && req_kind[rsp_entry] == KIND_WRITE && !req_partial[rsp_entry][rsp_sector]) begin
+      if (rsp_op == RSP_GO_WR && !rsp_recall && go_expected[rsp_id[6:0]]) begin
         go_valid = 1'b1;
-      end else if (rsp_op == RSP_CMP && !rsp_recall
-                   && (rsp_phase == PHASE_WB_SENT || rsp_phase == PHASE_CMP_WAIT)) begin
+      end else if (rsp_op == RSP_CMP && !rsp_recall && cmp_expected[rsp_id[6:0]]) begin
         cmp_valid = 1'b1;
-        cmp_free  = rsp_phase == PHASE_WB_SENT;
+        cmp_free  = cmp_frees[rsp_id[6:0]];
       end else if (rsp_op == RSP_CMP && rsp_recall && rsp_id[6:4] == 3'd0
                    && (rsp_recall_state == RSTATE_WB_SENT || rsp_recall_state == RSTATE_CMP_WAIT
                        || rsp_recall_state == RSTATE_EVICT_SENT)) begin
         recall_cmp_valid = 1'b1;
         cmp_free         = rsp_recall_state == RSTATE_WB_SENT;
-        cmp_free_slot    = recall_slot[rsp_recall_index][rsp_sector];
       end else begin
         rsp_error = 1'b1;
       end
     end
   end
 
+  assign cmp_free_slot = rsp_recall ? recall_slot[rsp_recall_index][rsp_sector] : req_slot[rsp_entry][rsp_sector];
+
   // ---------------------------------------------------------------------------
   // WR_DATA queue
   // ---------------------------------------------------------------------------
   // GO_WR frees its sector at once, so the read-out carries the ID, address
   // and fence scope. Every queued item holds its own drain slot, so the queue
-  // never holds more items than there are slots.
+  // never holds more items than there are slots. The ID is rebuilt from the
+  // entry and the sector bit of the address.
   typedef struct packed {
     logic [SLOT_W-1:0]        slot;
-    logic [HOST_ID_W-1:0]     id;
+    logic [ENTRY_INDEX_W-1:0] entry;
     logic [SECTOR_ADDR_W-1:0] addr;
     logic [SCOPE_W-1:0]       scope;
     logic                     epoch;
@@ -542,9 +566,11 @@ module cpc_host_engine
     end
   end
 
+  // The tail place is never live below a full queue, so only the count
+  // waits for the response decode
   always_ff @(posedge clk) begin
-    if (go_valid) begin
-      go_q[go_head + go_count[SLOT_W-1:0]] <= '{slot: req_slot[rsp_entry][rsp_sector], id: rsp_id,
+    if (!go_count[SLOT_W]) begin
+      go_q[go_head + go_count[SLOT_W-1:0]] <= '{slot: req_slot[rsp_entry][rsp_sector], entry: rsp_entry,
                                                addr: {req_line[rsp_entry], rsp_sector},
                                                scope: req_scope[rsp_entry][rsp_sector],
                                                epoch: req_epoch[rsp_entry][rsp_sector],
@@ -565,7 +591,9 @@ module cpc_host_engine
   logic                     rxd_recall;
   logic [ENTRY_INDEX_W-1:0] rxd_entry;
   logic                     rxd_sector;
-  logic                     rxd_entry_ok;
+  logic [2*ENTRY_SPACE-1:0] rxd_fill_expected;
+  logic [2*ENTRY_SPACE-1:0] rxd_merge_expected;
+  logic [2*ENTRY_SPACE-1:0] rxd_own_expected;
   logic                     rxd_expected;
   logic                     rxd_fill;
   logic                     rxd_merge;
@@ -575,13 +603,27 @@ module cpc_host_engine
   assign rxd_recall     = rxd_id[7];
   assign rxd_entry      = rxd_id[6:1];
   assign rxd_sector     = rxd_id[0];
-  assign rxd_entry_ok   = req_valid_entry[rxd_entry];
-  assign rxd_expected   = rxd_valid && !rxd_recall && rxd_entry_ok && req_phase[rxd_entry][rxd_sector] == PHASE_SENT
-                          && (req_kind[rxd_entry] != KIND_WRITE || req_partial[rxd_entry][rxd_sector]);
-  assign rxd_fill       = rxd_expected && req_kind[rxd_entry] != KIND_WRITE;
-  assign rxd_merge      = rxd_expected && req_kind[rxd_entry] == KIND_WRITE;
+  // Sectors waiting for data are decoded from the table's registers, so
+  // the data's ID selects one bit
+  always_comb begin
+    for (int e = 0; e < ENTRY_SPACE; e++) begin
+      for (int s = 0; s < 2; s++) begin
+        logic sent;
+
+        sent                       = req_valid_entry[e] && req_phase[e][s] == PHASE_SENT;
+        rxd_fill_expected[2*e+s]   = sent && req_kind[e] != KIND_WRITE;
+        rxd_merge_expected[2*e+s]  = sent && req_kind[e] == KIND_WRITE && req_partial[e][s];
+        rxd_own_expected[2*e+s]    = sent && req_kind[e] != KIND_READ
+                                     && (req_kind[e] != KIND_WRITE || req_partial[e][s]);
+      end
+    end
+  end
+
+  assign rxd_fill       = rxd_valid && !rxd_recall && rxd_fill_expected[rxd_id[6:0]];
+  assign rxd_merge      = rxd_valid && !rxd_recall && rxd_merge_expected[rxd_id[6:0]];
+  assign rxd_expected   = rxd_fill || rxd_merge;
   assign rxd_error      = rxd_valid && (!rxd_expected || rxd_op > RXD_DATA_E);
-  assign rxd_shared_own = rxd_expected && rxd_op == RXD_DATA_S && req_kind[rxd_entry] != KIND_READ;
+  assign rxd_shared_own = rxd_valid && !rxd_recall && rxd_own_expected[rxd_id[6:0]] && rxd_op == RXD_DATA_S;
 
   assign tbl_rxd_valid  = rxd_expected;
   assign tbl_rxd_index  = rxd_entry;
@@ -720,19 +762,28 @@ module cpc_host_engine
   assign match_line        = sn_next.addr[SECTOR_ADDR_W-1:1];
   assign sn_issue          = map_read_valid[0] && map_read_grant[0] && !sn_replay;
 
+  // Counts are formed without the decision, which only selects
+  logic [2:0] sn_count_kept;
+  logic [2:0] sn_issued_kept;
+
+  assign sn_count_kept  = sn_count + 3'(snp_valid && snp_ready);
+  assign sn_issued_kept = sn_issued + 3'(map_read_valid[0] && map_read_grant[0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sn_head   <= '0;
       sn_count  <= '0;
       sn_issued <= '0;
+    end else if (sn_replay) begin
+      sn_count  <= sn_count_kept;
+      sn_issued <= '0;
+    end else if (sn_retire) begin
+      sn_head   <= sn_head + 2'd1;
+      sn_count  <= sn_count_kept - 3'd1;
+      sn_issued <= sn_issued_kept - 3'd1;
     end else begin
-      sn_head  <= sn_head + 2'(sn_retire);
-      sn_count <= sn_count + 3'(snp_valid && snp_ready) - 3'(sn_retire);
-      if (sn_replay) begin
-        sn_issued <= '0;
-      end else begin
-        sn_issued <= sn_issued + 3'(sn_issue) - 3'(sn_retire);
-      end
+      sn_count  <= sn_count_kept;
+      sn_issued <= sn_issued_kept;
     end
   end
 
@@ -773,9 +824,7 @@ module cpc_host_engine
   logic [LINE_ADDR_W-1:0]   sn_line;
   logic                     sn_sector;
   map_entry_t [WAYS-1:0]    sn_ways;
-  logic                     sn_way_found;
   logic [1:0]               sn_way;
-  logic [1:0]               sn_state;
   logic [1:0]               sn_other_state;
   logic [3:0]               sn_phase;
   logic [3:0]               sn_other_phase;
@@ -789,18 +838,40 @@ module cpc_host_engine
   assign sn_entry  = match_req_index;
   assign sn_recall = match_recall_index;
 
+  // Way hits are kept one-hot, so the owned test is an AND-OR after the
+  // tag compare
+  logic [WAYS-1:0] sn_way_hit;
+  logic [WAYS-1:0] sn_way_first;
+  logic [WAYS-1:0] sn_way_owned;
+  logic [WAYS-1:0] sn_way_epoch;
+  logic            sn_grant_seen;
+
+  assign sn_grant_seen = match_req_hit && sn_phase == PHASE_GRANT;
+
   always_comb begin
-    sn_way_found = 1'b0;
-    sn_way       = '0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if ((sn_ways[w].state0 != SECTOR_INV || sn_ways[w].state1 != SECTOR_INV) && sn_ways[w].tag == line_tag(sn_line)) begin
-        sn_way_found = 1'b1;
-        sn_way       = 2'(w);
-      end
+    for (int w = 0; w < WAYS; w++) begin
+      logic [1:0] state;
+
+      state           = sn_sector ? sn_ways[w].state1 : sn_ways[w].state0;
+      sn_way_hit[w]   = (sn_ways[w].state0 != SECTOR_INV || sn_ways[w].state1 != SECTOR_INV)
+                        && sn_ways[w].tag == line_tag(sn_line);
+      sn_way_owned[w] = state == SECTOR_OWN || (state == SECTOR_PND && sn_grant_seen);
+      sn_way_epoch[w] = epoch[sn_ways[w].scope];
     end
   end
 
-  assign sn_state        = sn_sector ? sn_ways[sn_way].state1 : sn_ways[sn_way].state0;
+  assign sn_way_first[0] = sn_way_hit[0];
+  assign sn_way_first[1] = sn_way_hit[1] && !sn_way_hit[0];
+  assign sn_way_first[2] = sn_way_hit[2] && sn_way_hit[1:0] == 2'b00;
+  assign sn_way_first[3] = sn_way_hit[3] && sn_way_hit[2:0] == 3'b000;
+
+  always_comb begin
+    sn_way = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      sn_way = sn_way | (sn_way_first[w] ? 2'(w) : 2'd0);
+    end
+  end
+
   assign sn_other_state  = sn_sector ? sn_ways[sn_way].state0 : sn_ways[sn_way].state1;
   assign sn_phase        = match_req_hit ? req_phase[sn_entry][sn_sector] : PHASE_IDLE;
   assign sn_other_phase  = match_req_hit ? req_phase[sn_entry][!sn_sector] : PHASE_IDLE;
@@ -816,7 +887,7 @@ module cpc_host_engine
   logic       sn_owned;
   logic [1:0] sn_owned_mask;
 
-  assign sn_owned = sn_way_found && (sn_state == SECTOR_OWN || (sn_state == SECTOR_PND && match_req_hit && sn_phase == PHASE_GRANT));
+  assign sn_owned = |(sn_way_first & sn_way_owned);
 
   assign sn_owned_mask[0] = !sn_sector || sector_owned(sn_other_state, sn_other_phase, match_req_hit);
   assign sn_owned_mask[1] = sn_sector || sector_owned(sn_other_state, sn_other_phase, match_req_hit);
@@ -826,44 +897,66 @@ module cpc_host_engine
     ACT_DATA_REQ,
     ACT_DATA_RECALL,
     ACT_HOLD,
-    ACT_NEW_RECALL,
     ACT_WAIT
   } snoop_action_t;
 
-  snoop_action_t sn_action;
+  // ---------------------------------------------------------------------------
+  // Decision without the map
+  // ---------------------------------------------------------------------------
+  // Every case but a line found only in the map is decided from the table.
+  // The map's owned bit enters last.
+  snoop_action_t sn_early_action;
+  logic          sn_early;
+  logic          sn_early_answer;
+  logic          sn_early_accept;
+  logic          sn_req_data;
+  logic          sn_recall_data;
+  logic          sn_data_source;
   logic          sn_answer;
   logic          sn_push_data;
   logic          snp_queue_room;
 
   always_comb begin
-    sn_action = ACT_RSP_I;
+    sn_early        = 1'b1;
+    sn_early_action = ACT_RSP_I;
     if (sn3.op > SNP_SHR) begin
-      sn_action = ACT_RSP_I;
+      sn_early_action = ACT_RSP_I;
     end else if (match_req_hit && sn_phase == PHASE_WB_SENT && cmp_valid && cmp_index == sn_entry && cmp_sector == sn_sector) begin
       // The CMP of this write-back arrives now, so the home has the data
-      sn_action = ACT_RSP_I;
+      sn_early_action = ACT_RSP_I;
     end else if (match_req_hit && (sn_phase == PHASE_WB_READY || sn_phase == PHASE_WB_SENT)) begin
-      sn_action = ACT_DATA_REQ;
+      sn_early_action = ACT_DATA_REQ;
     end else if (match_req_hit && sn_phase == PHASE_MERGE) begin
-      sn_action = ACT_WAIT;
+      sn_early_action = ACT_WAIT;
     end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT
                                    || sn_phase == PHASE_CMP_WAIT)) begin
-      sn_action = ACT_RSP_I;
+      sn_early_action = ACT_RSP_I;
     end else if (match_recall_hit) begin
       case (sn_recall_state)
-        RSTATE_WAIT, RSTATE_HANDED:        sn_action = ACT_HOLD;
-        RSTATE_WB_READY:                   sn_action = ACT_DATA_RECALL;
-        RSTATE_WB_SENT:                    sn_action = (recall_cmp_valid && recall_cmp_index == sn_recall
-                                                        && recall_cmp_sector == sn_sector) ? ACT_RSP_I : ACT_DATA_RECALL;
-        default:                           sn_action = ACT_RSP_I;
+        RSTATE_WAIT, RSTATE_HANDED:        sn_early_action = ACT_HOLD;
+        RSTATE_WB_READY:                   sn_early_action = ACT_DATA_RECALL;
+        RSTATE_WB_SENT:                    sn_early_action = (recall_cmp_valid && recall_cmp_index == sn_recall
+                                                              && recall_cmp_sector == sn_sector) ? ACT_RSP_I : ACT_DATA_RECALL;
+        default:                           sn_early_action = ACT_RSP_I;
       endcase
-    end else if (sn_owned) begin
-      sn_action = recall_free ? ACT_NEW_RECALL : ACT_WAIT;
+    end else begin
+      sn_early = 1'b0;
     end
   end
 
-  assign sn_answer    = sn_action == ACT_RSP_I || sn_action == ACT_DATA_REQ || sn_action == ACT_DATA_RECALL;
-  assign sn_push_data = sn_action == ACT_DATA_REQ || sn_action == ACT_DATA_RECALL;
+  assign sn_push_data    = sn_early && (sn_early_action == ACT_DATA_REQ || sn_early_action == ACT_DATA_RECALL);
+  assign sn_early_answer = sn_early_action == ACT_RSP_I || sn_push_data;
+  assign sn_early_accept = sn_early_action != ACT_WAIT && (!sn_early_answer || srsp_ready)
+                           && (!sn_push_data || snp_queue_room);
+  assign sn_answer       = sn_early ? sn_early_answer : !sn_owned;
+
+  // Snoop data may come from the snoop only where these hold, and then the
+  // snoop always answers, so the queue's source is chosen without the map
+  assign sn_req_data    = match_req_hit && (sn_phase == PHASE_WB_READY || sn_phase == PHASE_WB_SENT);
+  assign sn_recall_data = match_recall_hit && (sn_recall_state == RSTATE_WB_READY || sn_recall_state == RSTATE_WB_SENT)
+                          && !(match_req_hit && sn_phase == PHASE_MERGE);
+  assign sn_data_source = sn3_valid && (sn_req_data || sn_recall_data);
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!sn3_valid || map_result_valid[0])
@@ -873,33 +966,33 @@ module cpc_host_engine
     end
   end
 
-  assign sn_accept    = sn3_valid && sn_action != ACT_WAIT && (!sn_answer || srsp_ready)
-                        && (!sn_push_data || snp_queue_room);
+  assign sn_accept    = sn3_valid && (sn_early ? sn_early_accept : (sn_owned ? recall_free : srsp_ready));
   assign sn_replay    = sn3_valid && !sn_accept;
   assign sn_retire    = sn_accept;
 
-  assign snoop_take_valid  = sn_accept && sn_action == ACT_DATA_REQ;
+  assign snoop_take_valid  = sn3_valid && sn_early && sn_early_accept && sn_early_action == ACT_DATA_REQ;
   assign snoop_take_index  = sn_entry;
   assign snoop_take_sector = sn_sector;
 
-  assign snoop_recall_valid  = sn_accept && (sn_action == ACT_HOLD || sn_action == ACT_DATA_RECALL
-                                            || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
+  assign snoop_recall_valid  = sn3_valid && sn_early && sn_early_accept
+                               && (sn_early_action == ACT_HOLD || sn_early_action == ACT_DATA_RECALL
+                                   || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
   assign snoop_recall_index  = sn_recall;
   assign snoop_recall_sector = sn_sector;
   assign snoop_recall_id     = sn3.id;
 
   assign alloc_try         = sn3_valid;
   assign snoop_recall_try  = sn3_valid;
-  assign alloc_valid       = sn_accept && sn_action == ACT_NEW_RECALL;
+  assign alloc_valid       = sn3_valid && !sn_early && sn_owned && recall_free;
   assign alloc_line        = sn_line;
   assign alloc_scope       = sn_ways[sn_way].scope;
-  assign alloc_epoch       = epoch[sn_ways[sn_way].scope];
+  assign alloc_epoch       = |(sn_way_first & sn_way_epoch);
   assign alloc_owned       = sn_owned_mask;
   assign alloc_hold_sector = sn_sector;
   assign alloc_hold_id     = sn3.id;
 
   always_comb begin
-    map_update_valid[0] = sn_accept && sn_action == ACT_NEW_RECALL;
+    map_update_valid[0] = alloc_valid;
     map_update_data[0]  = map_result_data[0];
     map_update_data[0][ENTRY_W*sn_way +: ENTRY_W] = '0;
   end
@@ -963,8 +1056,8 @@ module cpc_host_engine
   assign sd_push        = (sn_accept && sn_push_data) || (answer_take && recall_answer_data[answer_index][answer_sector]);
 
   always_comb begin
-    if (sn3_valid && sn_answer) begin
-      sd_new.slot  = sn_action == ACT_DATA_REQ ? req_slot[sn_entry][sn_sector] : recall_slot[sn_recall][sn_sector];
+    if (sn_data_source) begin
+      sd_new.slot  = sn_req_data ? req_slot[sn_entry][sn_sector] : recall_slot[sn_recall][sn_sector];
       sd_new.id    = sn3.id;
       sd_new.addr  = sn3.addr;
     end else begin
@@ -974,21 +1067,53 @@ module cpc_host_engine
     end
   end
 
+  logic [2:0] sd_count_kept;
+
+  assign sd_count_kept = sd_count - 3'(sd_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sd_head  <= '0;
       sd_count <= '0;
     end else begin
       sd_head  <= sd_head + 2'(sd_pop);
-      sd_count <= sd_count + 3'(sd_push) - 3'(sd_pop);
+      sd_count <= sd_push ? sd_count_kept + 3'd1 : sd_count_kept;
+    end
+  end
+
+  // The tail place is never live while there is room, so it is written
+  // every cycle and only the count waits for the decision. The slot comes
+  // last from the table lookup, so it is written a cycle later, and a pick
+  // in that cycle takes it from its register.
+  logic              sd_slot_pending_q;
+  logic [1:0]        sd_slot_place_q;
+  logic [SLOT_W-1:0] sd_slot_q;
+  logic [SLOT_W-1:0] sd_head_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sd_slot_pending_q <= 1'b0;
+    end else begin
+      sd_slot_pending_q <= sd_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sd_push) begin
-      sd_q[sd_head + sd_count[1:0]] <= sd_new;
+    sd_slot_place_q <= sd_head + sd_count[1:0];
+    sd_slot_q       <= sd_new.slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_queue_room) begin
+      sd_q[sd_head + sd_count[1:0]].id   <= sd_new.id;
+      sd_q[sd_head + sd_count[1:0]].addr <= sd_new.addr;
+    end
+    if (sd_slot_pending_q) begin
+      sd_q[sd_slot_place_q].slot <= sd_slot_q;
     end
   end
+
+  assign sd_head_slot = (sd_slot_pending_q && sd_slot_place_q == sd_head) ? sd_slot_q : sd_q[sd_head].slot;
 
   // ===========================================================================
   // Outgoing data
@@ -1031,16 +1156,29 @@ module cpc_host_engine
     end
   end
 
+  // Each entry's sector and readiness are decoded from the table's
+  // registers, so the candidate index selects them
   logic [ENTRY_INDEX_W-1:0] cand_entry;
   logic                     cand_sector;
   logic                     cand_found;
+  logic [ENTRY_SPACE-1:0]   wb_sector;
+  logic [ENTRY_SPACE-1:0]   wb_ready;
+
+  always_comb begin
+    for (int e = 0; e < ENTRY_SPACE; e++) begin
+      logic sector;
+
+      sector       = req_phase[e][0] != PHASE_WB_READY;
+      wb_sector[e] = sector;
+      wb_ready[e]  = req_valid_entry[e] && req_phase[e][sector] == PHASE_WB_READY
+                     && !(snoop_lock && lock_req_valid && lock_req_index == ENTRY_INDEX_W'(e) && snoop_lock_sector == sector)
+                     && !(snoop_early && lock_req_early[e] && snoop_early_sector == sector);
+    end
+  end
 
   assign cand_entry  = txd_candidate_index;
-  assign cand_sector = req_phase[cand_entry][0] != PHASE_WB_READY;
-  assign cand_found  = txd_candidate_valid && req_valid_entry[cand_entry]
-                       && req_phase[cand_entry][cand_sector] == PHASE_WB_READY
-                       && !(snoop_lock && lock_req_valid && lock_req_index == cand_entry && snoop_lock_sector == cand_sector)
-                       && !(snoop_early && lock_req_early[cand_entry] && snoop_early_sector == cand_sector);
+  assign cand_sector = wb_sector[cand_entry];
+  assign cand_found  = txd_candidate_valid && wb_ready[cand_entry];
 
   // ---------------------------------------------------------------------------
   // Pick
@@ -1052,6 +1190,9 @@ module cpc_host_engine
   logic [1:0] inflight;
   logic       room;
   logic       free_busy;
+  logic       select_sd;
+  logic       select_rwb;
+  logic       select_go;
   logic       pick_sd;
   logic       pick_rwb;
   logic       pick_go;
@@ -1066,14 +1207,18 @@ module cpc_host_engine
   logic              cmp_pending_q;
   logic [SLOT_W-1:0] cmp_pending_slot_q;
 
-  assign free_busy = free_pending_q && cmp_pending_q;
-  assign room      = 3'(skid_count) + 3'(inflight) < 3'(SKID) && !merge_read;
-  assign pick_sd   = room && sd_count != 3'd0 && !free_busy;
-  assign pick_rwb  = room && !pick_sd && rwb_found;
-  assign pick_go   = room && !pick_sd && !pick_rwb && go_count != '0 && !free_busy;
-  assign pick_req  = room && !pick_sd && !pick_rwb && !pick_go && cand_found;
-  assign sd_pop    = pick_sd;
-  assign go_pop    = pick_go;
+  // The head and slot are chosen without the merge test, which only cancels
+  assign free_busy  = free_pending_q && cmp_pending_q;
+  assign room       = 3'(skid_count) + 3'(inflight) < 3'(SKID);
+  assign select_sd  = sd_count != 3'd0 && !free_busy;
+  assign select_rwb = !select_sd && rwb_found;
+  assign select_go  = !select_sd && !select_rwb && go_count != '0 && !free_busy;
+  assign pick_sd    = room && !merge_read && select_sd;
+  assign pick_rwb   = room && !merge_read && select_rwb;
+  assign pick_go    = room && !merge_read && select_go;
+  assign pick_req   = room && !merge_read && !select_sd && !select_rwb && !select_go && cand_found;
+  assign sd_pop     = pick_sd;
+  assign go_pop     = pick_go;
 
   assign pick_frees      = pick_sd || pick_go;
   assign drop_free_taken = drop_free_valid && !cmp_pending_q && !free_pending_q;
@@ -1089,14 +1234,14 @@ module cpc_host_engine
   logic [SLOT_W-1:0] pick_slot;
 
   always_comb begin
-    if (pick_sd) begin
+    if (select_sd) begin
       pick_head = '{op: TXD_SNP_DATA, id: sd_q[sd_head].id, addr: sd_q[sd_head].addr};
-      pick_slot = sd_q[sd_head].slot;
-    end else if (pick_rwb) begin
+      pick_slot = sd_head_slot;
+    end else if (select_rwb) begin
       pick_head = '{op: TXD_WB, id: recall_host_id(rwb_index, rwb_sector), addr: {recall_line[rwb_index], rwb_sector}};
       pick_slot = recall_slot[rwb_index][rwb_sector];
-    end else if (pick_go) begin
-      pick_head = '{op: TXD_WR_DATA, id: go_first.id, addr: go_first.addr};
+    end else if (select_go) begin
+      pick_head = '{op: TXD_WR_DATA, id: request_id(go_first.entry, go_first.addr[0]), addr: go_first.addr};
       pick_slot = go_first.slot;
     end else begin
       pick_head = '{op: TXD_WB, id: request_id(cand_entry, cand_sector), addr: {req_line[cand_entry], cand_sector}};
@@ -1126,9 +1271,11 @@ module cpc_host_engine
     end
   end
 
+  // Without a busy free port the pending register is empty or empties now,
+  // so it loads the pick's slot whether or not the pick frees it
   always_ff @(posedge clk) begin
     cmp_pending_slot_q <= cmp_free_slot;
-    if (pick_frees) begin
+    if (!free_busy) begin
       free_pending_slot_q <= pick_slot;
     end
   end
@@ -1290,7 +1437,7 @@ module cpc_host_engine
     end else if (rxd_shared_own) begin
       error_valid = 1'b1;
       error_code  = ERR_RXD_SHARED_OWN;
-    end else if (sn_accept && sn3.op > SNP_SHR) begin
+    end else if (sn3_valid && sn_early_accept && sn3.op > SNP_SHR) begin
       error_valid = 1'b1;
       error_code  = ERR_SNP_OP;
       error_addr  = sn3.addr;

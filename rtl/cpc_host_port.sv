@@ -113,14 +113,16 @@ module cpc_host_port (
             end
         end
 
+        // Payloads load without the late request valid. A register that
+        // loads a header it does not keep is left marked empty.
         always_ff @(posedge clk) begin
-            if (out_load && (skid_valid || push)) begin
+            if (out_load) begin
                 out_payload <= skid_valid ? skid_payload : core_payload;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (push && !out_load) begin
+            if (!skid_valid && !out_load) begin
                 skid_payload <= core_payload;
             end
         end
@@ -276,13 +278,13 @@ module cpc_host_port (
     end
 
     always_ff @(posedge clk) begin
-        if (snp_load && (snp_skid_valid || snp_push)) begin
+        if (snp_load) begin
             snp_payload <= snp_skid_valid ? snp_skid_payload : snp_pin_payload;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (snp_push && !snp_load) begin
+        if (!snp_skid_valid) begin
             snp_skid_payload <= snp_pin_payload;
         end
     end
@@ -318,13 +320,13 @@ module cpc_host_port (
     end
 
     always_ff @(posedge clk) begin
-        if (srsp_out_load && (srsp_skid_valid || srsp_push)) begin
+        if (srsp_out_load) begin
             srsp_out_payload <= srsp_skid_valid ? srsp_skid_payload : srsp_core_payload;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (srsp_push && !srsp_out_load) begin
+        if (!srsp_skid_valid && !srsp_out_load) begin
             srsp_skid_payload <= srsp_core_payload;
         end
     end

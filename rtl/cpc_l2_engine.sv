@@ -24,6 +24,7 @@ module cpc_l2_engine
   output logic                                   wd_ready,
   input  logic [DATA_W-1:0]                      wd_data,
   input  logic [BE_W-1:0]                        wd_be,
+  input  logic                                   wd_be_full,
 
   output logic                                   rcl_valid,
   input  logic                                   rcl_ready,
@@ -37,6 +38,7 @@ module cpc_l2_engine
   input  logic                                   rcd_sector,
   input  logic [DATA_W-1:0]                      rcd_data,
   input  logic [BE_W-1:0]                        rcd_be,
+  input  logic                                   rcd_be_full,
 
   output logic                                   cpl_valid,
   input  logic                                   cpl_ready,
@@ -236,18 +238,38 @@ module cpc_l2_engine
   assign map_read_line  = issue_command.addr[SECTOR_ADDR_W-1:1];
   assign match_line     = issue_command.addr[SECTOR_ADDR_W-1:1];
 
+  // Counts for each outcome of the grant and of stage 3, so the late
+  // decisions only select
+  logic [2:0] count_entered;
+  logic [2:0] count_retired;
+  logic       sent;
+  logic [2:0] issued_sent;
+  logic [2:0] issued_retired;
+
+  assign count_entered  = count_q + 3'(cmd_valid && cmd_ready);
+  assign count_retired  = count_entered - 3'd1;
+  assign sent           = map_read_valid && map_read_grant;
+  assign issued_sent    = sent ? issued_q + 3'd1 : issued_q;
+  assign issued_retired = sent ? issued_q : issued_q - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q   <= '0;
       count_q  <= '0;
       issued_q <= '0;
     end else begin
-      head_q  <= head_q + 2'(retire);
-      count_q <= count_q + 3'(cmd_valid && cmd_ready) - 3'(retire);
+      if (retire) begin
+        head_q  <= head_q + 2'd1;
+        count_q <= count_retired;
+      end else begin
+        count_q <= count_entered;
+      end
       if (replay) begin
         issued_q <= '0;
+      end else if (retire) begin
+        issued_q <= issued_retired;
       end else begin
-        issued_q <= issued_q + 3'(issue) - 3'(retire);
+        issued_q <= issued_sent;
       end
     end
   end
@@ -292,9 +314,20 @@ module cpc_l2_engine
     endcase
   endfunction
 
-  assign beats_ready = beat_count >= beats_needed(issue_command.op)
-                                     + (stage2_valid ? beats_needed(stage2_command.op) : 4'd0)
-                                     + (stage3_valid ? beats_needed(stage3_command.op) : 4'd0);
+  // Compared for each size of the issued command, which only selects
+  logic [3:0] beats_pending;
+  logic [2:0] beats_ready_for;
+
+  assign beats_pending = (stage2_valid ? beats_needed(stage2_command.op) : 4'd0)
+                         + (stage3_valid ? beats_needed(stage3_command.op) : 4'd0);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      beats_ready_for[k] = beat_count >= beats_pending + 4'(k);
+    end
+  end
+
+  assign beats_ready = beats_ready_for[2'(beats_needed(issue_command.op))];
 
   // ---------------------------------------------------------------------------
   // Write data intake
@@ -309,26 +342,40 @@ module cpc_l2_engine
   logic [2:0]                   beat_head;
   logic                         beat_take;
   logic [1:0]                   beat_use;
+  logic                         beat_release;
   logic                         rcd_take_data;
 
   assign beat_take = wd_valid && beat_count < 4'(BEATS) && drain_alloc_valid
                      && drain_free_count > 7'(SLOT_RESERVE) && !merge_write_valid && !rcd_take_data;
   assign wd_ready  = beat_take;
 
+  // Both outcomes of the decision are counted ahead, so accept only selects
+  logic [3:0] beat_count_taken;
+  logic [3:0] beat_count_used;
+  logic [2:0] beat_head_used;
+
+  assign beat_count_taken = beat_count + 4'(beat_take);
+  assign beat_count_used  = beat_count_taken - 4'(beat_use);
+  assign beat_head_used   = beat_head + 3'(beat_use);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_head  <= '0;
       beat_count <= '0;
+    end else if (beat_release) begin
+      beat_head  <= beat_head_used;
+      beat_count <= beat_count_used;
     end else begin
-      beat_head  <= beat_head + 3'(beat_use);
-      beat_count <= beat_count + 4'(beat_take) - 4'(beat_use);
+      beat_count <= beat_count_taken;
     end
   end
 
+  // The free place after the last beat is written every cycle, so the take
+  // only moves the count and stays off the slot registers' enables
   always_ff @(posedge clk) begin
-    if (beat_take) begin
+    if (!beat_count[3]) begin
       beat_slot[beat_head + beat_count[2:0]] <= drain_alloc_slot;
-      beat_full[beat_head + beat_count[2:0]] <= &wd_be;
+      beat_full[beat_head + beat_count[2:0]] <= wd_be_full;
     end
   end
 
@@ -342,6 +389,7 @@ module cpc_l2_engine
   logic [WAYS-1:0]        way_valid;
   logic [WAYS-1:0]        way_hit;
   logic [WAYS-1:0]        way_replaceable;
+  logic [1:0][WAYS-1:0]   way_owned;
   logic                   hit_found;
   logic [1:0]             hit_way;
   logic                   free_found;
@@ -360,6 +408,8 @@ module cpc_l2_engine
       way_valid[w]       = ways[w].state0 != SECTOR_INV || ways[w].state1 != SECTOR_INV;
       way_hit[w]         = way_valid[w] && ways[w].tag == line_tag_bits;
       way_replaceable[w] = way_valid[w] && ways[w].state0 != SECTOR_PND && ways[w].state1 != SECTOR_PND;
+      way_owned[0][w]    = ways[w].state0 == SECTOR_OWN;
+      way_owned[1][w]    = ways[w].state1 == SECTOR_OWN;
     end
   end
 
@@ -383,10 +433,10 @@ module cpc_l2_engine
     // Random owned way: the first replaceable way at or after the random start
     for (int k = WAYS - 1; k >= 0; k--) begin
       if (way_replaceable[random_q + 2'(k)]) begin
-        victim_found = 1'b1;
-        victim_way   = random_q + 2'(k);
+        victim_way = random_q + 2'(k);
       end
     end
+    victim_found = |way_replaceable;
   end
 
   // Free-running 2-bit sequence from a 5-bit linear feedback register
@@ -415,8 +465,6 @@ module cpc_l2_engine
   logic [1:0][SLOT_W-1:0]   write_slot;
   logic [1:0]               write_full;
   logic [1:0]               write_owned;
-  logic [1:0][3:0]          write_phase;
-  logic [1:0][2:0]          write_recall_state;
   logic [1:0]               recall_carries;
   logic [1:0]               recall_done;
   logic                     drop_busy;
@@ -429,11 +477,35 @@ module cpc_l2_engine
   assign write_back      = stage3_command.op == CMD_WRITE_BACK;
   assign write_mask      = stage3_command.op == CMD_WRITE_LINE ? 2'b11 : (sector ? 2'b10 : 2'b01);
 
+  // The table state is decoded per entry ahead of the match, so the late
+  // match index only selects single bits
+  logic [RECALLS-1:0][1:0]  recall_entry_carries;
+  logic [RECALLS-1:0][1:0]  recall_entry_done;
+  logic [RECALLS-1:0][1:0]  recall_entry_handed;
+  logic [ENTRY_SPACE-1:0]   req_entry_busy;
+  logic [1:0]               recall_handed;
+  logic                     req_busy;
+
+  always_comb begin
+    for (int r = 0; r < RECALLS; r++) begin
+      for (int s = 0; s < 2; s++) begin
+        recall_entry_carries[r][s] = recall_state[r][s] == RSTATE_WAIT || recall_state[r][s] == RSTATE_HANDED;
+        recall_entry_done[r][s]    = recall_state[r][s] != RSTATE_NONE && !recall_entry_carries[r][s];
+        recall_entry_handed[r][s]  = recall_state[r][s] == RSTATE_HANDED;
+      end
+    end
+    for (int e = 0; e < ENTRY_SPACE; e++) begin
+      req_entry_busy[e] = req_kind[e] != KIND_WRITE || req_phase[e][sector] != PHASE_IDLE;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      recall_carries[s] = write_recall_state[s] == RSTATE_WAIT || write_recall_state[s] == RSTATE_HANDED;
-      recall_done[s]    = write_recall_state[s] != RSTATE_NONE && !recall_carries[s];
+      recall_carries[s] = match_recall_hit && recall_entry_carries[match_recall_index][s];
+      recall_done[s]    = match_recall_hit && recall_entry_done[match_recall_index][s];
+      recall_handed[s]  = match_recall_hit && recall_entry_handed[match_recall_index][s];
     end
+    req_busy = req_entry_busy[match_req_index];
   end
 
   // A single WRITE takes the first beat, a line write sector 0 then sector 1
@@ -443,9 +515,7 @@ module cpc_l2_engine
       beat                 = (stage3_command.op == CMD_WRITE_LINE && s == 1) ? beat_head + 3'd1 : beat_head;
       write_slot[s]        = beat_slot[beat];
       write_full[s]        = beat_full[beat];
-      write_owned[s]       = hit_found && (s == 0 ? ways[hit_way].state0 : ways[hit_way].state1) == SECTOR_OWN;
-      write_phase[s]       = req_phase[match_req_index][s];
-      write_recall_state[s] = match_recall_hit ? recall_state[match_recall_index][s] : RSTATE_NONE;
+      write_owned[s]       = |(way_hit & way_owned[s]);
     end
   end
 
@@ -478,7 +548,6 @@ module cpc_l2_engine
     drop_quiet       = 1'b0;
     handed_release   = '0;
     count_mask       = '0;
-    beat_use         = '0;
 
     tbl_cmd_valid    = 1'b0;
     tbl_cmd_alloc    = 1'b0;
@@ -532,7 +601,6 @@ module cpc_l2_engine
         read_queue_fill = 1'b0;
         read_queue_mask = '0;
         send_write_done = 1'b1;
-        beat_use        = stage3_command.op == CMD_WRITE_LINE ? 2'd2 : 2'd1;
         new_entry       = ways[hit_way];
 
         if (beat_count < 4'(beat_use)) begin
@@ -545,7 +613,7 @@ module cpc_l2_engine
           for (int s = 0; s < 2; s++) begin
             if (write_mask[s] && !recall_carries[s]) begin
               wait_needed = 1'b1;
-            end else if (write_mask[s] && write_recall_state[s] == RSTATE_HANDED) begin
+            end else if (write_mask[s] && recall_handed[s]) begin
               wait_needed    = 1'b1;
               handed_release[s] = 1'b1;
             end else if (write_mask[s] && write_full[s]) begin
@@ -563,8 +631,7 @@ module cpc_l2_engine
         end else if (match_recall_hit && (write_mask & recall_done) != 2'b00) begin
           // The recall's own write-back of the sector goes first
           wait_needed = 1'b1;
-        end else if (match_req_hit && (stage3_command.op == CMD_WRITE_LINE || req_kind[match_req_index] != KIND_WRITE
-                                       || write_phase[sector] != PHASE_IDLE)) begin
+        end else if (match_req_hit && (stage3_command.op == CMD_WRITE_LINE || req_busy)) begin
           wait_needed = 1'b1;
         end else begin
           for (int s = 0; s < 2; s++) begin
@@ -667,13 +734,13 @@ module cpc_l2_engine
       start_recall     = 1'b0;
       map_write        = 1'b0;
       send_write_done  = 1'b0;
-      beat_use         = '0;
-      drop_mask        = '0;
       count_mask       = '0;
     end
   end
 
-  assign retire = accept;
+  assign retire       = accept;
+  assign beat_use     = stage3_command.op == CMD_WRITE_LINE ? 2'd2 : 2'd1;
+  assign beat_release = accept && write_op;
 
   // Early forms of the table writes, decided by the op alone
   assign tbl_cmd_try       = stage3_valid && (stage3_command.op == CMD_READ || stage3_command.op == CMD_READ_OWN || write_op);
@@ -753,21 +820,28 @@ module cpc_l2_engine
   assign drop_free_valid = drop_busy || rcd_drop_q;
   assign drop_free_slot  = !drop_busy ? rcd_drop_slot_q : (drop_q[0] ? drop_slot_q[0] : drop_slot_q[1]);
 
+  // The drop decided in stage 3 is taken only by the final accept select
+  logic [1:0] drop_kept;
+  logic [1:0] drop_accepted;
+
+  assign drop_kept     = drop_free_taken ? (drop_q[0] ? {drop_q[1], 1'b0} : 2'b00) : drop_q;
+  assign drop_accepted = drop_mask != 2'b00 ? drop_mask : drop_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_q <= '0;
-    end else if (drop_mask != 2'b00) begin
-      drop_q <= drop_mask;
-    end else if (drop_free_taken) begin
-      drop_q <= drop_q[0] ? {drop_q[1], 1'b0} : 2'b00;
+    end else if (accept) begin
+      drop_q <= drop_accepted;
+    end else begin
+      drop_q <= drop_kept;
     end
   end
 
+  // A drop is never decided while one is pending, so the slots are loaded
+  // whenever none is pending and the decision stays off their enables
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (drop_mask[s]) begin
-        drop_slot_q[s] <= write_slot[s];
-      end
+    if (!drop_busy) begin
+      drop_slot_q <= write_slot;
     end
   end
 
@@ -781,7 +855,7 @@ module cpc_l2_engine
 
   assign answer_state    = recall_state[rcd_id][rcd_sector];
   assign answer_expected = recall_valid[rcd_id] && recall_wait[rcd_id][rcd_sector];
-  assign answer_full     = &rcd_be;
+  assign answer_full     = rcd_be_full;
   assign answer_data_ok  = rcd_op == RCD_DATA && answer_state == RSTATE_WAIT;
 
   // Data needs a slot and the drain write port, which a merge write-back owns.
@@ -874,18 +948,22 @@ module cpc_l2_engine
   // ---------------------------------------------------------------------------
   // Errors
   // ---------------------------------------------------------------------------
+  // The address is read only with error_valid, so the recall answer's
+  // address is given whenever no command error is, and the late answer
+  // checks reach only the valid bit and the code
+  logic command_error;
+
+  assign command_error = accept && cmd_error != ERR_NONE;
+  assign error_valid   = command_error || rcd_error != ERR_NONE;
+  assign error_code    = command_error ? cmd_error : rcd_error;
+
   always_comb begin
-    error_valid = 1'b0;
-    error_code  = ERR_NONE;
-    error_addr  = '0;
-    if (accept && cmd_error != ERR_NONE) begin
-      error_valid = 1'b1;
-      error_code  = cmd_error;
-      error_addr  = stage3_command.addr;
-    end else if (rcd_error != ERR_NONE) begin
-      error_valid = 1'b1;
-      error_code  = rcd_error;
-      error_addr  = recall_valid[rcd_id] ? {recall_line[rcd_id], rcd_sector} : '0;
+    if (command_error) begin
+      error_addr = stage3_command.addr;
+    end else if (recall_valid[rcd_id]) begin
+      error_addr = {recall_line[rcd_id], rcd_sector};
+    end else begin
+      error_addr = '0;
     end
   end
 

@@ -68,6 +68,7 @@ module cpc_l2_port #(
     input  logic         wd_ready,
     output logic [511:0] wd_data,
     output logic [63:0]  wd_be,
+    output logic         wd_be_full,
 
     input  logic         rcl_valid,
     output logic         rcl_ready,
@@ -81,6 +82,7 @@ module cpc_l2_port #(
     output logic         rcd_sector,
     output logic [511:0] rcd_data,
     output logic [63:0]  rcd_be,
+    output logic         rcd_be_full,
 
     input  logic         fill_valid,
     output logic         fill_ready,
@@ -133,7 +135,6 @@ module cpc_l2_port #(
     logic [3:0]             cmd_count;
     logic [3:0]             cmd_count_next;
     logic [3:0]             cmd_owed;
-    logic [3:0]             cmd_owed_total;
     logic                   cmd_push;
     logic                   cmd_pop;
     logic [49:0]            cmd_head;
@@ -141,7 +142,6 @@ module cpc_l2_port #(
     assign cmd_push       = l2_cmd_valid & link_up;
     assign cmd_pop        = cmd_valid & cmd_ready;
     assign cmd_count_next = cmd_count + 4'(cmd_push) - 4'(cmd_pop);
-    assign cmd_owed_total = cmd_owed + 4'(cmd_pop);
 
     always_ff @(posedge clk) begin
         if (cmd_push) begin
@@ -176,9 +176,12 @@ module cpc_l2_port #(
         end else if (!link_up) begin
             cmd_owed      <= 4'(CMD_DEPTH);
             l2_cmd_credit <= 1'b0;
+        end else if (cmd_pop) begin
+            cmd_owed      <= cmd_owed;
+            l2_cmd_credit <= 1'b1;
         end else begin
-            cmd_owed      <= cmd_owed_total - 4'(cmd_owed_total != 0);
-            l2_cmd_credit <= cmd_owed_total != 0;
+            cmd_owed      <= cmd_owed - 4'(cmd_owed != 0);
+            l2_cmd_credit <= cmd_owed != 0;
         end
     end
 
@@ -199,19 +202,20 @@ module cpc_l2_port #(
     logic [3:0]            wd_count;
     logic [3:0]            wd_count_next;
     logic [3:0]            wd_owed;
-    logic [3:0]            wd_owed_total;
     logic                  wd_push;
     logic                  wd_pop;
     logic [575:0]          wd_head;
+    logic [WD_DEPTH-1:0]   wd_full;
+    logic [WD_POINTER-1:0] wd_read_next;
 
     assign wd_push       = l2_wd_valid & link_up;
     assign wd_pop        = wd_valid & wd_ready;
     assign wd_count_next = wd_count + 4'(wd_push) - 4'(wd_pop);
-    assign wd_owed_total = wd_owed + 4'(wd_pop);
 
     for (genvar entry = 0; entry < WD_DEPTH; entry++) begin : g_wd_entry
         logic         entry_clk;
         logic [575:0] entry_data;
+        logic         entry_full;
 
         cpc_clock_gate u_gate (
             .clk         (clk),
@@ -222,9 +226,11 @@ module cpc_l2_port #(
 
         always_ff @(posedge entry_clk) begin
             entry_data <= {l2_wd_be, l2_wd_data};
+            entry_full <= &l2_wd_be;
         end
 
         assign wd_entry[entry] = entry_data;
+        assign wd_full[entry]  = entry_full;
     end
 
     always_ff @(posedge clk) begin
@@ -238,7 +244,7 @@ module cpc_l2_port #(
                 wd_write_pointer <= (32'(wd_write_pointer) == WD_DEPTH - 1) ? '0 : wd_write_pointer + 1'b1;
             end
             if (wd_pop) begin
-                wd_read_pointer <= (32'(wd_read_pointer) == WD_DEPTH - 1) ? '0 : wd_read_pointer + 1'b1;
+                wd_read_pointer <= wd_read_next;
             end
             wd_count <= wd_count_next;
             wd_valid <= wd_count_next != 0;
@@ -252,9 +258,23 @@ module cpc_l2_port #(
         end else if (!link_up) begin
             wd_owed      <= 4'(WD_DEPTH);
             l2_wd_credit <= 1'b0;
+        end else if (wd_pop) begin
+            wd_owed      <= wd_owed;
+            l2_wd_credit <= 1'b1;
         end else begin
-            wd_owed      <= wd_owed_total - 4'(wd_owed_total != 0);
-            l2_wd_credit <= wd_owed_total != 0;
+            wd_owed      <= wd_owed - 4'(wd_owed != 0);
+            l2_wd_credit <= wd_owed != 0;
+        end
+    end
+
+    assign wd_read_next = (32'(wd_read_pointer) == WD_DEPTH - 1) ? '0 : wd_read_pointer + 1'b1;
+
+    // Head flag kept in a register, so the beat decision reads no pointer
+    always_ff @(posedge clk) begin
+        if (wd_pop) begin
+            wd_be_full <= (wd_push && wd_write_pointer == wd_read_next) ? &l2_wd_be : wd_full[wd_read_next];
+        end else if (wd_push && wd_write_pointer == wd_read_pointer) begin
+            wd_be_full <= &l2_wd_be;
         end
     end
 
@@ -267,25 +287,30 @@ module cpc_l2_port #(
     // -------------------------------------------------------------------------
     // Recall data receive buffer
     // -------------------------------------------------------------------------
-    logic [581:0]           rcd_entry [RCD_DEPTH];
+    logic [575:0]           rcd_entry [RCD_DEPTH];
     logic [RCD_POINTER-1:0] rcd_write_pointer;
     logic [RCD_POINTER-1:0] rcd_read_pointer;
     logic [3:0]             rcd_count;
     logic [3:0]             rcd_count_next;
     logic [3:0]             rcd_owed;
-    logic [3:0]             rcd_owed_total;
     logic                   rcd_push;
     logic                   rcd_pop;
-    logic [581:0]           rcd_head;
+    logic [575:0]           rcd_head;
+    logic [6:0]             rcd_control [RCD_DEPTH];
+    logic [6:0]             rcd_pin_control;
+    logic [6:0]             rcd_head_control;
+    logic [RCD_POINTER-1:0] rcd_read_next;
+
+    assign rcd_pin_control = {l2_rcd_op, l2_rcd_id, l2_rcd_sector, &l2_rcd_be};
 
     assign rcd_push       = l2_rcd_valid & link_up;
     assign rcd_pop        = rcd_valid & rcd_ready;
     assign rcd_count_next = rcd_count + 4'(rcd_push) - 4'(rcd_pop);
-    assign rcd_owed_total = rcd_owed + 4'(rcd_pop);
 
     for (genvar entry = 0; entry < RCD_DEPTH; entry++) begin : g_rcd_entry
         logic         entry_clk;
-        logic [581:0] entry_data;
+        logic [575:0] entry_data;
+        logic [6:0]   entry_control;
 
         cpc_clock_gate u_gate (
             .clk         (clk),
@@ -295,10 +320,12 @@ module cpc_l2_port #(
         );
 
         always_ff @(posedge entry_clk) begin
-            entry_data <= {l2_rcd_op, l2_rcd_id, l2_rcd_sector, l2_rcd_be, l2_rcd_data};
+            entry_data    <= {l2_rcd_be, l2_rcd_data};
+            entry_control <= rcd_pin_control;
         end
 
-        assign rcd_entry[entry] = entry_data;
+        assign rcd_entry[entry]   = entry_data;
+        assign rcd_control[entry] = entry_control;
     end
 
     always_ff @(posedge clk) begin
@@ -312,7 +339,7 @@ module cpc_l2_port #(
                 rcd_write_pointer <= (32'(rcd_write_pointer) == RCD_DEPTH - 1) ? '0 : rcd_write_pointer + 1'b1;
             end
             if (rcd_pop) begin
-                rcd_read_pointer <= (32'(rcd_read_pointer) == RCD_DEPTH - 1) ? '0 : rcd_read_pointer + 1'b1;
+                rcd_read_pointer <= rcd_read_next;
             end
             rcd_count <= rcd_count_next;
             rcd_valid <= rcd_count_next != 0;
@@ -326,18 +353,35 @@ module cpc_l2_port #(
         end else if (!link_up) begin
             rcd_owed      <= 4'(RCD_DEPTH);
             l2_rcd_credit <= 1'b0;
+        end else if (rcd_pop) begin
+            rcd_owed      <= rcd_owed;
+            l2_rcd_credit <= 1'b1;
         end else begin
-            rcd_owed      <= rcd_owed_total - 4'(rcd_owed_total != 0);
-            l2_rcd_credit <= rcd_owed_total != 0;
+            rcd_owed      <= rcd_owed - 4'(rcd_owed != 0);
+            l2_rcd_credit <= rcd_owed != 0;
         end
     end
 
-    assign rcd_head   = rcd_entry[rcd_read_pointer];
-    assign rcd_op     = rcd_head[581:580];
-    assign rcd_id     = rcd_head[579:577];
-    assign rcd_sector = rcd_head[576];
-    assign rcd_be     = rcd_head[575:512];
-    assign rcd_data   = rcd_head[511:0];
+    assign rcd_read_next = (32'(rcd_read_pointer) == RCD_DEPTH - 1) ? '0 : rcd_read_pointer + 1'b1;
+
+    // Head op, ID, sector and full flag kept in a register, so the answer
+    // decision reads no pointer
+    always_ff @(posedge clk) begin
+        if (rcd_pop) begin
+            rcd_head_control <= (rcd_push && rcd_write_pointer == rcd_read_next) ? rcd_pin_control
+                                                                                 : rcd_control[rcd_read_next];
+        end else if (rcd_push && rcd_write_pointer == rcd_read_pointer) begin
+            rcd_head_control <= rcd_pin_control;
+        end
+    end
+
+    assign rcd_head    = rcd_entry[rcd_read_pointer];
+    assign rcd_op      = rcd_head_control[6:5];
+    assign rcd_id      = rcd_head_control[4:2];
+    assign rcd_sector  = rcd_head_control[1];
+    assign rcd_be_full = rcd_head_control[0];
+    assign rcd_be      = rcd_head[575:512];
+    assign rcd_data    = rcd_head[511:0];
 
     assert property (@(posedge clk) disable iff (!rst_n) rcd_push |-> 32'(rcd_count) < RCD_DEPTH);
 
@@ -425,8 +469,12 @@ module cpc_l2_port #(
     logic [3:0] cpl_credits_next;
     logic       cpl_push;
 
+    // The counts with and without a send are formed ahead of the late valid
+    logic [3:0] cpl_credits_kept;
+
     assign cpl_push         = cpl_valid & cpl_ready;
-    assign cpl_credits_next = link_up ? cpl_credits + 4'(cpl_credit_in) - 4'(cpl_push) : '0;
+    assign cpl_credits_kept = link_up ? cpl_credits + 4'(cpl_credit_in) : '0;
+    assign cpl_credits_next = cpl_push ? cpl_credits_kept - 4'd1 : cpl_credits_kept;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -437,13 +485,15 @@ module cpc_l2_port #(
         end else begin
             cpl_credit_in <= l2_cpl_credit;
             cpl_credits   <= cpl_credits_next;
-            cpl_ready     <= link_up_next & (cpl_credits_next != 0);
+            cpl_ready     <= link_up_next & (cpl_push ? cpl_credits_kept > 4'd1 : cpl_credits_kept != 4'd0);
             l2_cpl_valid  <= cpl_push;
         end
     end
 
+    // The payload loads whenever a send is possible and is shown only with
+    // l2_cpl_valid
     always_ff @(posedge clk) begin
-        if (cpl_push) begin
+        if (cpl_ready) begin
             l2_cpl_op    <= cpl_op;
             l2_cpl_tag   <= cpl_tag;
             l2_cpl_error <= cpl_error;

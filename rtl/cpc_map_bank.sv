@@ -19,7 +19,6 @@ module cpc_map_bank
   input  logic [REQUESTERS-1:0][SET_W-1:0] read_set,
   output logic [REQUESTERS-1:0]         read_grant,
 
-  output logic                          result_valid,
   output logic [REQUESTERS-1:0]         result_owner,
   output logic [SET_DATA_W-1:0]         result_data,
 
@@ -50,26 +49,28 @@ module cpc_map_bank
   // ---------------------------------------------------------------------------
   // Write queue
   // ---------------------------------------------------------------------------
-  // Three places, oldest at 0, and only place 0 is written to the macros.
-  // Three map-changing snoops in a row fill it without delaying a later snoop
-  // by more than one cycle.
+  // Three places in a ring. Only the head, the oldest, is written to the
+  // macros. Three map-changing snoops in a row fill it without delaying a
+  // later snoop by more than one cycle. Places never shift, so the late
+  // arbitration result moves only the head and the valid bits.
   localparam int QUEUE = 3;
 
   logic [QUEUE-1:0]                  queue_valid;
   logic [QUEUE-1:0][SET_W-1:0]       queue_set;
   logic [QUEUE-1:0][SET_DATA_W-1:0]  queue_data;
+  logic [1:0]                        queue_head;
+  logic [1:0]                        queue_tail;
 
-  logic                              push;
-  logic [QUEUE-1:0]                  shifted_valid;
-  logic [QUEUE-1:0][SET_W-1:0]       shifted_set;
-  logic [QUEUE-1:0][SET_DATA_W-1:0]  shifted_data;
-  logic [QUEUE-1:0]                  push_here;
   logic                        incoming_valid;
   logic [SET_W-1:0]            incoming_set;
   logic [SET_DATA_W-1:0]       incoming_data;
   logic                        write_now;
   logic                        read_now;
   logic [REQUESTERS-1:0]       grant;
+
+  function automatic logic [1:0] next_place(input logic [1:0] place);
+    return place == 2'(QUEUE - 1) ? 2'd0 : place + 2'd1;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Arbitration
@@ -82,11 +83,11 @@ module cpc_map_bank
     write_now = 1'b0;
     if (init_active) begin
       write_now = 1'b0;
-    end else if (queue_valid[QUEUE-1] && incoming_valid) begin
+    end else if (&queue_valid && incoming_valid) begin
       write_now = 1'b1;
     end else if (read_valid[0]) begin
       grant[0] = 1'b1;
-    end else if (queue_valid[0]) begin
+    end else if (|queue_valid) begin
       write_now = 1'b1;
     end else begin
       for (int r = REQUESTERS - 1; r >= 1; r--) begin
@@ -123,8 +124,8 @@ module cpc_map_bank
 
   assign ram_enable = init_active || write_now || read_now;
   assign ram_write  = init_active || write_now;
-  assign ram_addr   = init_active ? init_set : (write_now ? queue_set[0] : grant_set);
-  assign ram_wdata  = init_active ? '0 : queue_data[0];
+  assign ram_addr   = init_active ? init_set : (write_now ? queue_set[queue_head] : grant_set);
+  assign ram_wdata  = init_active ? '0 : queue_data[queue_head];
 
   for (genvar m = 0; m < 2; m++) begin : g_ram
     cpc_map_ram u_ram (
@@ -142,86 +143,125 @@ module cpc_map_bank
   // ---------------------------------------------------------------------------
   // Read pipeline
   // ---------------------------------------------------------------------------
-  logic                  read1_valid;
+  // The owner vectors are zero without a read, so they also serve as valid
   logic [REQUESTERS-1:0] read1_owner;
   logic [SET_W-1:0]      read1_set;
-  logic                  read2_valid;
   logic [REQUESTERS-1:0] read2_owner;
+  logic                  read2_valid;
   logic [SET_W-1:0]      read2_set;
   logic [SET_DATA_W-1:0] read2_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read1_valid <= 1'b0;
-      read2_valid <= 1'b0;
+      read1_owner <= '0;
+      read2_owner <= '0;
     end else begin
-      read1_valid <= read_now;
-      read2_valid <= read1_valid;
+      read1_owner <= grant;
+      read2_owner <= read1_owner;
     end
   end
 
   always_ff @(posedge clk) begin
-    read1_owner <= grant;
-    read1_set   <= grant_set;
-    read2_owner <= read1_owner;
-    read2_set   <= read1_set;
-    read2_data  <= ram_rdata;
+    read1_set <= grant_set;
+    read2_set <= read1_set;
   end
+
+  assign read2_valid = |read2_owner;
 
   // ---------------------------------------------------------------------------
   // Forwarding
   // ---------------------------------------------------------------------------
-  // The macro read in stage 1 misses exactly the held write, the queued writes
-  // and the write done in stage 2. Their set compares are made in stage 2,
-  // against the places those writes will hold in stage 3, and registered, so
-  // stage 3 only selects data.
-  logic                  last_valid;
-  logic [SET_DATA_W-1:0] last_data;
-  logic                  hit_incoming_q;
-  logic [QUEUE-1:0]      hit_queue_q;
-  logic                  hit_last_q;
-  logic [QUEUE-1:0]      hit_queue_d;
+  // The macro read in stage 1 misses exactly the writes that are held or
+  // queued in stage 2 and the write decided in stage 2. The first are merged
+  // into the read data as it is registered, newest first, and the last is
+  // selected in stage 3 by a register of its own.
+  logic                  hit_incoming;
+  logic [QUEUE-1:0]      hit_queue;
+  logic                  pick_incoming;
+  logic [QUEUE-1:0]      pick_queue;
+  logic                  pick_ram;
+  logic [SET_DATA_W-1:0] read1_data;
+  logic [WAYS-1:0]       forward_incoming_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
-    end else begin
-      last_valid <= write_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    last_data <= queue_data[0];
-  end
+  // The set compares are made in stage 1 against the sets those places will
+  // hold in stage 2, and only the valid bits are joined in stage 2. Every
+  // requester's set is compared, so the late grant only selects a result.
+  logic [QUEUE-1:0][SET_W-1:0] candidate_set;
+  logic [SET_W-1:0]            candidate_incoming;
+  logic [QUEUE-1:0]            same_set_queue_d;
+  logic                        same_set_incoming_d;
+  logic [QUEUE-1:0]            same_set_queue_q;
+  logic                        same_set_incoming_q;
 
   always_comb begin
     for (int q = 0; q < QUEUE; q++) begin
-      hit_queue_d[q] = push_here[q] ? incoming_set == read1_set : shifted_set[q] == read1_set;
+      candidate_set[q] = (incoming_valid && queue_tail == 2'(q)) ? incoming_set : queue_set[q];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    hit_incoming_q <= read2_set == read1_set;
-    hit_queue_q    <= hit_queue_d;
-    hit_last_q     <= queue_set[0] == read1_set;
+    candidate_incoming = read2_valid ? read2_set : incoming_set;
   end
 
   always_comb begin
-    result_data = read2_data;
-    if (last_valid && hit_last_q) begin
-      result_data = last_data;
-    end
-    for (int q = 0; q < QUEUE; q++) begin
-      if (queue_valid[q] && hit_queue_q[q]) begin
-        result_data = queue_data[q];
+    same_set_queue_d    = '0;
+    same_set_incoming_d = 1'b0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      for (int q = 0; q < QUEUE; q++) begin
+        same_set_queue_d[q] = same_set_queue_d[q] | (grant[r] && read_set[r] == candidate_set[q]);
       end
-    end
-    if (incoming_valid && hit_incoming_q) begin
-      result_data = incoming_data;
+      same_set_incoming_d = same_set_incoming_d | (grant[r] && read_set[r] == candidate_incoming);
     end
   end
 
-  assign result_valid = read2_valid;
+  always_ff @(posedge clk) begin
+    same_set_queue_q    <= same_set_queue_d;
+    same_set_incoming_q <= same_set_incoming_d;
+  end
+
+  always_comb begin
+    hit_incoming = incoming_valid && same_set_incoming_q;
+    for (int q = 0; q < QUEUE; q++) begin
+      hit_queue[q] = queue_valid[q] && same_set_queue_q[q];
+    end
+  end
+
+  // Newest first: the held write, then the queue from its tail back
+  always_comb begin
+    logic [1:0] place;
+    pick_incoming = hit_incoming;
+    pick_queue    = '0;
+    place         = queue_head;
+    for (int k = 0; k < QUEUE; k++) begin
+      if (hit_queue[place]) begin
+        pick_queue        = '0;
+        pick_queue[place] = !hit_incoming;
+      end
+      place = next_place(place);
+    end
+    pick_ram = !hit_incoming && hit_queue == '0;
+  end
+
+  always_comb begin
+    read1_data = {SET_DATA_W{pick_ram}} & ram_rdata;
+    read1_data = read1_data | ({SET_DATA_W{pick_incoming}} & incoming_data);
+    for (int q = 0; q < QUEUE; q++) begin
+      read1_data = read1_data | ({SET_DATA_W{pick_queue[q]}} & queue_data[q]);
+    end
+  end
+
+  // One copy of the held-write select per way keeps its load low
+  always_ff @(posedge clk) begin
+    read2_data <= read1_data;
+    for (int w = 0; w < WAYS; w++) begin
+      forward_incoming_q[w] <= update_valid && read2_valid && read2_set == read1_set;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      result_data[ENTRY_W*w +: ENTRY_W] = forward_incoming_q[w] ? incoming_data[ENTRY_W*w +: ENTRY_W]
+                                                                : read2_data[ENTRY_W*w +: ENTRY_W];
+    end
+  end
+
   assign result_owner = read2_owner;
 
   // ---------------------------------------------------------------------------
@@ -229,7 +269,7 @@ module cpc_map_bank
   // ---------------------------------------------------------------------------
   // A write from stage 3 is first held in its own register, loaded whenever
   // stage 3 holds a read, so the late write decision only sets a valid bit.
-  // The next cycle it enters the first free place after the write done then.
+  // The next cycle it enters the queue at the tail.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,42 +286,29 @@ module cpc_map_bank
     end
   end
 
-  assign push = incoming_valid;
-
-  always_comb begin
-    for (int q = 0; q < QUEUE; q++) begin
-      if (write_now) begin
-        shifted_valid[q] = q < QUEUE - 1 ? queue_valid[(q + 1) % QUEUE] : 1'b0;
-        shifted_set[q]   = queue_set[(q + 1) % QUEUE];
-        shifted_data[q]  = queue_data[(q + 1) % QUEUE];
-      end else begin
-        shifted_valid[q] = queue_valid[q];
-        shifted_set[q]   = queue_set[q];
-        shifted_data[q]  = queue_data[q];
-      end
-    end
-    for (int q = 0; q < QUEUE; q++) begin
-      push_here[q] = push && !shifted_valid[q] && (q == 0 || shifted_valid[(q + QUEUE - 1) % QUEUE]);
-    end
-  end
-
+  // In a forced write the head and the tail are the same place. The macro
+  // takes the old contents in this cycle and the held write replaces them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
     end else begin
-      queue_valid <= shifted_valid | push_here;
+      if (write_now) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head              <= next_place(queue_head);
+      end
+      if (incoming_valid) begin
+        queue_valid[queue_tail] <= 1'b1;
+        queue_tail              <= next_place(queue_tail);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE; q++) begin
-      if (push_here[q]) begin
-        queue_set[q]  <= incoming_set;
-        queue_data[q] <= incoming_data;
-      end else begin
-        queue_set[q]  <= shifted_set[q];
-        queue_data[q] <= shifted_data[q];
-      end
+    if (incoming_valid) begin
+      queue_set[queue_tail]  <= incoming_set;
+      queue_data[queue_tail] <= incoming_data;
     end
   end
 

@@ -228,6 +228,43 @@ module cpc_reg_cdc (
     end
 
     // -------------------------------------------------------------------------
+    // Event registers
+    // -------------------------------------------------------------------------
+    // The events leave the engines' deepest decisions, so they are registered
+    // once more before the capture and the counters.
+    logic        event_to_host_sector;
+    logic        event_to_l2_sector;
+    logic        event_snoop;
+    logic        event_recall;
+    logic        event_fence;
+    logic        event_error;
+    logic [7:0]  event_error_code;
+    logic [33:0] event_error_addr;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            event_to_host_sector <= 1'b0;
+            event_to_l2_sector   <= 1'b0;
+            event_snoop          <= 1'b0;
+            event_recall         <= 1'b0;
+            event_fence          <= 1'b0;
+            event_error          <= 1'b0;
+        end else begin
+            event_to_host_sector <= evt_to_host_sector;
+            event_to_l2_sector   <= evt_to_l2_sector;
+            event_snoop          <= evt_snoop;
+            event_recall         <= evt_recall;
+            event_fence          <= evt_fence;
+            event_error          <= evt_error;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        event_error_code <= evt_error_code;
+        event_error_addr <= evt_error_addr;
+    end
+
+    // -------------------------------------------------------------------------
     // First-error capture
     // -------------------------------------------------------------------------
     logic        error_overflow;
@@ -241,17 +278,17 @@ module cpc_reg_cdc (
             error_code     <= '0;
             error_addr     <= '0;
         end else if (cfg_error_clear) begin
-            error_valid    <= evt_error;
+            error_valid    <= event_error;
             error_overflow <= 1'b0;
-            error_code     <= evt_error ? evt_error_code : 8'h00;
-            error_addr     <= evt_error ? evt_error_addr : 34'h0;
-        end else if (evt_error) begin
+            error_code     <= event_error ? event_error_code : 8'h00;
+            error_addr     <= event_error ? event_error_addr : 34'h0;
+        end else if (event_error) begin
             if (error_valid) begin
                 error_overflow <= 1'b1;
             end else begin
                 error_valid <= 1'b1;
-                error_code  <= evt_error_code;
-                error_addr  <= evt_error_addr;
+                error_code  <= event_error_code;
+                error_addr  <= event_error_addr;
             end
         end
     end
@@ -259,28 +296,55 @@ module cpc_reg_cdc (
     // -------------------------------------------------------------------------
     // Traffic counters
     // -------------------------------------------------------------------------
+    // Each counter keeps a flag per nibble that is set while the nibble is all
+    // ones, and a nibble's carry is the AND of the flags below it. A plain
+    // 32-bit increment is built as one ripple chain that does not fit the
+    // core cycle.
+    function automatic logic [39:0] count_step(input logic [31:0] count, input logic [7:0] full, input logic enable);
+        logic [31:0] count_next;
+        logic [7:0]  full_next;
+        logic        carry;
+        count_next = count;
+        full_next  = full;
+        carry      = enable;
+        for (int n = 0; n < 8; n++) begin
+            if (carry) begin
+                count_next[4*n +: 4] = count[4*n +: 4] + 4'd1;
+                full_next[n]         = count[4*n +: 4] == 4'hE;
+            end
+            carry = carry && full[n];
+        end
+        return {full_next, count_next};
+    endfunction
+
     logic [31:0] count_to_host_sectors;
     logic [31:0] count_to_l2_sectors;
     logic [31:0] count_snoops;
     logic [31:0] count_recalls;
     logic [31:0] count_fences;
     logic [31:0] count_errors;
+    logic [7:0]  full_to_host_sectors;
+    logic [7:0]  full_to_l2_sectors;
+    logic [7:0]  full_snoops;
+    logic [7:0]  full_recalls;
+    logic [7:0]  full_fences;
+    logic [7:0]  full_errors;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n || cfg_counter_clear) begin
-            count_to_host_sectors <= '0;
-            count_to_l2_sectors   <= '0;
-            count_snoops          <= '0;
-            count_recalls         <= '0;
-            count_fences          <= '0;
-            count_errors          <= '0;
+            {full_to_host_sectors, count_to_host_sectors} <= '0;
+            {full_to_l2_sectors, count_to_l2_sectors}     <= '0;
+            {full_snoops, count_snoops}                   <= '0;
+            {full_recalls, count_recalls}                 <= '0;
+            {full_fences, count_fences}                   <= '0;
+            {full_errors, count_errors}                   <= '0;
         end else begin
-            count_to_host_sectors <= count_to_host_sectors + 32'(evt_to_host_sector);
-            count_to_l2_sectors   <= count_to_l2_sectors + 32'(evt_to_l2_sector);
-            count_snoops          <= count_snoops + 32'(evt_snoop);
-            count_recalls         <= count_recalls + 32'(evt_recall);
-            count_fences          <= count_fences + 32'(evt_fence);
-            count_errors          <= count_errors + 32'(evt_error);
+            {full_to_host_sectors, count_to_host_sectors} <= count_step(count_to_host_sectors, full_to_host_sectors, event_to_host_sector);
+            {full_to_l2_sectors, count_to_l2_sectors}     <= count_step(count_to_l2_sectors, full_to_l2_sectors, event_to_l2_sector);
+            {full_snoops, count_snoops}                   <= count_step(count_snoops, full_snoops, event_snoop);
+            {full_recalls, count_recalls}                 <= count_step(count_recalls, full_recalls, event_recall);
+            {full_fences, count_fences}                   <= count_step(count_fences, full_fences, event_fence);
+            {full_errors, count_errors}                   <= count_step(count_errors, full_errors, event_error);
         end
     end
 

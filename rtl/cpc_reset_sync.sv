@@ -1,12 +1,11 @@
 // =============================================================================
 // cpc_reset_sync.sv
-// Reset synchronizer with scan bypass
+// Reset synchronizer
 // =============================================================================
 
 module cpc_reset_sync (
     input  logic clk,
     input  logic rst_n_in,
-    input  logic test_mode,
     output logic rst_n_out
 );
 
@@ -32,7 +31,8 @@ module cpc_reset_sync (
         end
     end
 
-    // Scan bypass
-    assign rst_n_out = test_mode ? rst_n_in : sync_rest[1];
+    // No scan bypass: the later stages are scan flops, so scan sets the reset
+    // that the logic sees, and the raw pin reaches only this chain.
+    assign rst_n_out = sync_rest[1];
 
 endmodule

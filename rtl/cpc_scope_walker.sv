@@ -26,15 +26,13 @@ module cpc_scope_walker
   input  logic [INCS-1:0]                      inc_bound,
   input  logic [DECS-1:0]                      dec_bound,
   output logic [SCOPES-1:0]                    walk_active,
-  input  logic                                 fence_valid,
-  input  logic [SCOPE_W-1:0]                   fence_scope,
-  input  logic [L2_TAG_W-1:0]                  fence_tag,
   output logic                                 park_full,
 
   // ---------------------------------------------------------------------------
-  // Walks
+  // Commands and walks
   // ---------------------------------------------------------------------------
   input  logic                                 walk_valid,
+  input  logic                                 fence_valid,
   input  logic                                 walk_inval,
   input  logic [SCOPE_W-1:0]                   walk_scope,
   input  logic [L2_TAG_W-1:0]                  walk_tag,
@@ -70,6 +68,36 @@ module cpc_scope_walker
   output logic [L2_TAG_W-1:0]                  cpl_tag,
   input  logic                                 cpl_taken
 );
+
+  // ---------------------------------------------------------------------------
+  // Command register
+  // ---------------------------------------------------------------------------
+  // Flush, invalidate and fence commands are taken one cycle after their
+  // accept, so the command pipeline's accept decision stops at this register.
+  // Until then walk_block, walk_active and park_full count the registered
+  // command as started. A write accepted in that cycle still reads the old
+  // epoch, so the fence waits for it as well.
+  logic                cmd_walk;
+  logic                cmd_fence;
+  logic                cmd_inval;
+  logic [SCOPE_W-1:0]  cmd_scope;
+  logic [L2_TAG_W-1:0] cmd_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_walk  <= 1'b0;
+      cmd_fence <= 1'b0;
+    end else begin
+      cmd_walk  <= walk_valid;
+      cmd_fence <= fence_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_inval <= walk_inval;
+    cmd_scope <= walk_scope;
+    cmd_tag   <= walk_tag;
+  end
 
   // ---------------------------------------------------------------------------
   // Fence counters
@@ -165,15 +193,17 @@ module cpc_scope_walker
   logic [SCOPES-1:0][6:0]        bound_q;
   logic [INCS-1:0]               inc_bound_q;
   logic [DECS-1:0]               dec_bound_q;
-  logic [SCOPES-1:0]             walk_started;
+  logic [SCOPES-1:0]             walk_busy;
+  logic [SCOPES-1:0]             walk_promote_bit;
   logic [PARK-1:0]               park_ride;
   logic [PARK-1:0]               park_go;
   logic                          parked_inval;
-  logic [SCOPES-1:0]             parked_fence;
+  logic                          parked_walk_cmd;
+  logic                          parked_fence_cmd;
+  logic                          walk_block_q;
   logic            walk_taken;
   logic            fence_taken;
   logic [PARK-1:0] go_vector;
-  logic [4:0]      rider_pick;
   logic            rider_valid;
   logic            rider_taken;
   logic [SCOPES-1:0]               waiting_q;
@@ -185,8 +215,18 @@ module cpc_scope_walker
   logic                            pass_start;
   logic                            pass_end;
 
-  assign walk_block   = |((waiting_q | walking_q) & inval_q) || parked_inval;
-  assign pass_start   = !pass_active_q && waiting_q != '0;
+  // The command pipeline sees the block from a register, so it ends one cycle
+  // late. A new invalidate is added from the command register at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_block_q <= 1'b0;
+    end else begin
+      walk_block_q <= |((waiting_q | walking_q) & inval_q) || parked_inval || (cmd_walk && cmd_inval);
+    end
+  end
+
+  assign walk_block   = walk_block_q || (cmd_walk && cmd_inval);
+  assign pass_start   = !pass_active_q && (waiting_q | walk_promote_bit) != '0;
 
   // Recalls of each scope not yet released, whoever started them, because a
   // snoop or a replacement may have taken a line before the walk reached it
@@ -226,7 +266,7 @@ module cpc_scope_walker
   // the walk.
   logic [SCOPES-1:0] bound_live;
 
-  assign walk_active = waiting_q | walking_q;
+  assign walk_active = waiting_q | walking_q | walk_promote_bit | (cmd_walk ? SCOPES'(1) << cmd_scope : '0);
 
   always_ff @(posedge clk) begin
     inc_bound_q <= inc_bound;
@@ -269,11 +309,17 @@ module cpc_scope_walker
   // Completion pick
   // ---------------------------------------------------------------------------
   logic [SCOPES-1:0]  walk_done_q;
+  logic               fence_handoff_q;
+  logic [PARK-1:0]    fence_handoff_entry;
+  logic [SCOPES-1:0]  fence_handoff_bit;
+  logic [SCOPE_W-1:0] fence_handoff_scope;
   logic [SCOPES-1:0]  fence_ready_q;
   logic               walk_pick_valid;
   logic [SCOPE_W-1:0] walk_pick;
+  logic [SCOPES-1:0]  walk_pick_bit;
   logic               fence_pick_valid;
   logic [SCOPE_W-1:0] fence_pick;
+  logic [SCOPES-1:0]  fence_pick_bit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,80 +329,161 @@ module cpc_scope_walker
       walk_done_q <= snoop_data_pending ? '0 : draining_q & ~recalls_live & ~bound_live;
       for (int c = 0; c < SCOPES; c++) begin
         fence_ready_q[c] <= fence_q[c] && count_q[c][!epoch_q[c]] == 8'd0 && !in_flight[c][!epoch_q[c]]
-                            && !walk_before[c][!epoch_q[c]] && !(fence_taken && fence_pick == SCOPE_W'(c))
+                            && !walk_before[c][!epoch_q[c]] && !(fence_taken && fence_pick_bit[c])
+                            && !(fence_handoff_q && fence_handoff_bit[c])
                             && !snoop_data_pending;
       end
     end
   end
 
-  // The picks are registered. Each search leaves out the item taken in this
+  // The picks are registered, in one-hot form for the per-scope updates and
+  // encoded for the compares. Each search leaves out the item taken in this
   // cycle, and a registered pick is used only while its item is still ready.
+  // Both searches run and the take selects between them at the end.
   logic [SCOPES-1:0]  walk_vector;
   logic [SCOPES-1:0]  fence_vector;
-  logic               walk_pick_q_valid;
   logic [SCOPE_W-1:0] walk_pick_q;
-  logic               fence_pick_q_valid;
   logic [SCOPE_W-1:0] fence_pick_q;
-  logic               rider_pick_q_valid;
-  logic [3:0]         rider_pick_q;
+  logic [PARK-1:0]    rider_pick_bit;
 
   assign walk_vector  = walk_done_q & draining_q;
   assign fence_vector = fence_ready_q & fence_q;
 
-  function automatic logic [SCOPE_W:0] first_scope(input logic [SCOPES-1:0] vector);
-    logic [SCOPE_W:0] result;
-    result = '0;
-    for (int c = SCOPES - 1; c >= 0; c--) begin
-      if (vector[c]) begin
-        result = {1'b1, SCOPE_W'(c)};
-      end
+  function automatic logic [SCOPES-1:0] first_bit(input logic [SCOPES-1:0] vector);
+    logic [SCOPES-1:0] result;
+    for (int c = 0; c < SCOPES; c++) begin
+      result[c] = vector[c] && (vector & ((SCOPES'(1) << c) - SCOPES'(1))) == '0;
     end
     return result;
   endfunction
 
+  function automatic logic [SCOPE_W-1:0] encode(input logic [SCOPES-1:0] vector);
+    logic [SCOPE_W-1:0] result;
+    result = '0;
+    for (int c = 0; c < SCOPES; c++) begin
+      result = result | (vector[c] ? SCOPE_W'(c) : '0);
+    end
+    return result;
+  endfunction
+
+  // The candidate that no other candidate arrived before
+  function automatic logic [PARK-1:0] oldest(input logic [PARK-1:0] candidates, input logic [PARK-1:0][PARK-1:0] order);
+    logic [PARK-1:0] result;
+    for (int k = 0; k < PARK; k++) begin
+      result[k] = candidates[k] && (candidates & order[k]) == '0;
+    end
+    return result;
+  endfunction
+
+  logic [SCOPES-1:0] walk_next_bit;
+  logic [SCOPES-1:0] fence_next_bit;
+  logic [PARK-1:0]   rider_next_bit;
+
+  assign walk_next_bit  = walk_taken ? first_bit(walk_vector & ~walk_pick_bit) : first_bit(walk_vector);
+  assign fence_next_bit = fence_taken ? first_bit(fence_vector & ~fence_pick_bit) : first_bit(fence_vector);
+  assign rider_next_bit = rider_taken ? oldest(go_vector & ~rider_pick_bit, park_before) : oldest(go_vector, park_before);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_pick_q_valid  <= 1'b0;
-      fence_pick_q_valid <= 1'b0;
-      rider_pick_q_valid <= 1'b0;
-      walk_pick_q        <= '0;
-      fence_pick_q       <= '0;
-      rider_pick_q       <= '0;
+      walk_pick_bit  <= '0;
+      fence_pick_bit <= '0;
+      rider_pick_bit <= '0;
+      walk_pick_q    <= '0;
+      fence_pick_q   <= '0;
     end else begin
-      {walk_pick_q_valid, walk_pick_q}   <= first_scope(walk_vector & ~(walk_taken ? SCOPES'(1) << walk_pick : '0));
-      {fence_pick_q_valid, fence_pick_q} <= first_scope(fence_vector & ~(fence_taken ? SCOPES'(1) << fence_pick : '0));
-      begin
-        logic [4:0] next_rider;
-        next_rider = oldest(go_vector & ~(rider_taken ? PARK'(1) << rider_pick[3:0] : '0), park_before);
-        rider_pick_q_valid <= !next_rider[4];
-        rider_pick_q       <= next_rider[3:0];
+      walk_pick_bit  <= walk_next_bit;
+      fence_pick_bit <= fence_next_bit;
+      rider_pick_bit <= rider_next_bit;
+      walk_pick_q    <= encode(walk_next_bit);
+      fence_pick_q   <= encode(fence_next_bit);
+    end
+  end
+
+  assign walk_pick_valid  = (walk_pick_bit & walk_vector) != '0;
+  assign walk_pick        = walk_pick_q;
+  assign fence_pick_valid = (fence_pick_bit & fence_vector) != '0;
+  assign fence_pick       = fence_pick_q;
+
+  logic                offer_valid;
+  logic                offer_taken;
+  logic [1:0]          offer_op;
+  logic [L2_TAG_W-1:0] offer_tag;
+
+  assign offer_valid = walk_pick_valid || rider_valid || fence_pick_valid;
+
+  function automatic logic [L2_TAG_W-1:0] pick_tag(input logic [SCOPES-1:0] pick, input logic [SCOPES-1:0][L2_TAG_W-1:0] tags);
+    logic [L2_TAG_W-1:0] result;
+    result = '0;
+    for (int c = 0; c < SCOPES; c++) begin
+      result = result | (pick[c] ? tags[c] : '0);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [L2_TAG_W-1:0] park_pick_tag(input logic [PARK-1:0] pick, input logic [PARK-1:0][L2_TAG_W-1:0] tags);
+    logic [L2_TAG_W-1:0] result;
+    result = '0;
+    for (int k = 0; k < PARK; k++) begin
+      result = result | (pick[k] ? tags[k] : '0);
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    if (walk_pick_valid) begin
+      offer_op  = (walk_pick_bit & inval_q) != '0 ? CPL_INVAL_DONE : CPL_FLUSH_DONE;
+      offer_tag = pick_tag(walk_pick_bit, walk_tag_q);
+    end else if (rider_valid) begin
+      offer_op  = (rider_pick_bit & park_fence) != '0 ? CPL_FENCE_DONE
+                  : (rider_pick_bit & park_inval) != '0 ? CPL_INVAL_DONE : CPL_FLUSH_DONE;
+      offer_tag = park_pick_tag(rider_pick_bit, park_tag);
+    end else begin
+      offer_op  = CPL_FENCE_DONE;
+      offer_tag = pick_tag(fence_pick_bit, fence_tag_q);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Completion queue
+  // ---------------------------------------------------------------------------
+  // Two places, so the scope state is updated from the registered room alone
+  // and never from cpl_taken, and one completion a cycle still leaves.
+  logic [1:0]               out_valid;
+  logic [1:0][1:0]          out_op;
+  logic [1:0][L2_TAG_W-1:0] out_tag;
+  logic                     out_pop;
+
+  assign offer_taken = offer_valid && !out_valid[1];
+  assign out_pop     = out_valid[0] && cpl_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+    end else begin
+      if (!out_valid[0] || out_pop) begin
+        out_valid[0] <= out_valid[1] || offer_taken;
+        out_valid[1] <= 1'b0;
+      end else begin
+        out_valid[1] <= out_valid[1] || offer_taken;
       end
     end
   end
 
-  assign walk_pick_valid  = walk_pick_q_valid && walk_vector[walk_pick_q];
-  assign walk_pick        = walk_pick_q;
-  assign fence_pick_valid = fence_pick_q_valid && fence_vector[fence_pick_q];
-  assign fence_pick       = fence_pick_q;
-
-  assign cpl_valid = walk_pick_valid || rider_valid || fence_pick_valid;
-
-  always_comb begin
-    if (walk_pick_valid) begin
-      cpl_op  = inval_q[walk_pick] ? CPL_INVAL_DONE : CPL_FLUSH_DONE;
-      cpl_tag = walk_tag_q[walk_pick];
-    end else if (rider_valid) begin
-      cpl_op  = park_fence[rider_pick[3:0]] ? CPL_FENCE_DONE : (park_inval[rider_pick[3:0]] ? CPL_INVAL_DONE : CPL_FLUSH_DONE);
-      cpl_tag = park_tag[rider_pick[3:0]];
-    end else begin
-      cpl_op  = CPL_FENCE_DONE;
-      cpl_tag = fence_tag_q[fence_pick];
+  always_ff @(posedge clk) begin
+    if (!out_valid[0] || out_pop) begin
+      out_op[0]  <= out_valid[1] ? out_op[1] : offer_op;
+      out_tag[0] <= out_valid[1] ? out_tag[1] : offer_tag;
+    end
+    if (!out_valid[1]) begin
+      out_op[1]  <= offer_op;
+      out_tag[1] <= offer_tag;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Scope state
-  // ---------------------------------------------------------------------------
+  assign cpl_valid = out_valid[0];
+  assign cpl_op    = out_op[0];
+  assign cpl_tag   = out_tag[0];
+
   // ---------------------------------------------------------------------------
   // Parked commands
   // ---------------------------------------------------------------------------
@@ -365,48 +492,30 @@ module cpc_scope_walker
   // recall, because the L2 holds a recall for its own earlier writes, which may
   // be behind in the pipeline. When a scope's fence or walk completes, its
   // oldest parked one of the same sort starts.
+  assign walk_taken  = offer_taken && walk_pick_valid;
+  assign fence_taken = offer_taken && !walk_pick_valid && !rider_valid && fence_pick_valid;
 
-
-
-  assign walk_taken  = cpl_taken && walk_pick_valid;
-  assign fence_taken = cpl_taken && !walk_pick_valid && !rider_valid && fence_pick_valid;
-
-  // Parked entries that wait for a start, as opposed to riders
-  logic [SCOPES-1:0] waiting_walk;
-
+  // Parked walks and fences of the command's scope that wait for a start, as
+  // opposed to riders
   always_comb begin
-    waiting_walk = '0;
-    parked_fence = '0;
-    parked_inval = 1'b0;
+    parked_walk_cmd  = 1'b0;
+    parked_fence_cmd = 1'b0;
+    parked_inval     = 1'b0;
     for (int k = 0; k < PARK; k++) begin
       if (park_valid[k] && !park_fence[k]) begin
         parked_inval = parked_inval || park_inval[k];
-        if (!park_ride[k]) begin
-          waiting_walk[park_scope[k]] = 1'b1;
-        end
       end
-      if (park_valid[k] && park_fence[k] && !park_ride[k]) begin
-        parked_fence[park_scope[k]] = 1'b1;
+      if (park_valid[k] && !park_ride[k] && park_scope[k] == cmd_scope) begin
+        parked_walk_cmd  = parked_walk_cmd || !park_fence[k];
+        parked_fence_cmd = parked_fence_cmd || park_fence[k];
       end
     end
   end
 
-  // The candidate that no other candidate arrived before
-  function automatic logic [4:0] oldest(input logic [PARK-1:0] candidates, input logic [PARK-1:0][PARK-1:0] order);
-    logic [4:0] result;
-    result = 5'd16;
-    for (int k = PARK - 1; k >= 0; k--) begin
-      if (candidates[k] && (candidates & order[k]) == '0) begin
-        result = 5'(k);
-      end
-    end
-    return result;
-  endfunction
-
   logic [PARK-1:0] walk_next_vector;
   logic [PARK-1:0] fence_next_vector;
-  logic [4:0]      walk_next;
-  logic [4:0]      fence_next;
+  logic [PARK-1:0] walk_next;
+  logic [PARK-1:0] fence_next;
   logic            walk_promote;
   logic            fence_promote;
 
@@ -419,49 +528,83 @@ module cpc_scope_walker
 
   assign walk_next     = oldest(walk_next_vector, park_before);
   assign fence_next    = oldest(fence_next_vector, park_before);
-  assign walk_promote  = walk_taken && !walk_next[4];
-  assign fence_promote = fence_taken && !fence_next[4];
+  assign walk_promote  = walk_taken && walk_next_vector != '0;
+  assign fence_promote = fence_taken && fence_next_vector != '0;
+
+  // A parked walk or fence that follows a completed one starts a cycle after
+  // the completion, from registered picks. Meanwhile it stays parked, so its
+  // scope stays busy. A fence's scope also stays out of the ready check in
+  // that cycle, because the epoch flips only as it starts.
+  logic               walk_handoff_q;
+  logic [PARK-1:0]    walk_handoff_entry;
+  logic [SCOPES-1:0]  walk_handoff_bit;
+  logic [SCOPE_W-1:0] walk_handoff_scope;
+  logic               walk_handoff_inval;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_handoff_q  <= 1'b0;
+      fence_handoff_q <= 1'b0;
+    end else begin
+      walk_handoff_q  <= walk_promote;
+      fence_handoff_q <= fence_promote;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_handoff_entry  <= walk_next;
+    walk_handoff_bit    <= walk_pick_bit;
+    walk_handoff_scope  <= walk_pick;
+    fence_handoff_entry <= fence_next;
+    fence_handoff_bit   <= fence_pick_bit;
+    fence_handoff_scope <= fence_pick;
+  end
+
+  assign walk_handoff_inval = (walk_handoff_entry & park_inval) != '0;
 
   // Riders: parked commands of the same scope and sort that arrived before
   // the active one started. They complete with it, one a cycle after it.
   assign go_vector = park_valid & park_go;
 
-  assign rider_pick  = {1'b0, rider_pick_q};
-  assign rider_valid = rider_pick_q_valid && go_vector[rider_pick_q];
-  assign rider_taken = cpl_taken && !walk_pick_valid && rider_valid;
+  assign rider_valid = (rider_pick_bit & go_vector) != '0;
+  assign rider_taken = offer_taken && !walk_pick_valid && rider_valid;
 
   // A new command parks when its scope is still busy after this cycle
   logic            walk_stays;
   logic            fence_stays;
   logic            park_new;
   logic [PARK-1:0] park_leave;
-  logic [4:0]      park_slot;
   logic [PARK-1:0] park_slot_vector;
 
-  assign walk_started = waiting_q | walking_q | draining_q | waiting_walk;
-  assign walk_stays   = walk_started[walk_scope] && !(walk_taken && walk_pick == walk_scope && !walk_promote);
-  assign fence_stays = parked_fence[fence_scope]
-                       || (fence_q[fence_scope] && !(fence_taken && fence_pick == fence_scope && !fence_promote));
-  assign park_new    = (walk_valid && walk_stays) || (fence_valid && fence_stays);
-  assign park_full   = park_valid == '1;
+  assign walk_busy   = waiting_q | walking_q | draining_q;
+  // A parked command of the scope keeps the scope busy whatever completes in
+  // this cycle, so the promotions need not be known here
+  assign walk_stays  = parked_walk_cmd || (walk_busy[cmd_scope] && !(walk_taken && walk_pick == cmd_scope));
+  assign fence_stays = parked_fence_cmd || (fence_q[cmd_scope] && !(fence_taken && fence_pick == cmd_scope));
+  assign park_new    = (cmd_walk && walk_stays) || (cmd_fence && fence_stays);
+
+  // Full also with one place left while a command waits in its register
+  logic park_last;
 
   always_comb begin
+    park_last = 1'b0;
     for (int k = 0; k < PARK; k++) begin
-      park_leave[k] = (walk_promote && walk_next == 5'(k)) || (fence_promote && fence_next == 5'(k))
-                      || (rider_taken && rider_pick == 5'(k));
+      park_last = park_last || (park_valid | PARK'(1) << k) == '1;
     end
   end
 
+  assign park_full = park_valid == '1 || ((cmd_walk || cmd_fence) && park_last);
+
   always_comb begin
-    park_slot = 5'd16;
-    for (int k = PARK - 1; k >= 0; k--) begin
-      if (!park_valid[k]) begin
-        park_slot = 5'(k);
-      end
-    end
-    park_slot_vector = '0;
     for (int k = 0; k < PARK; k++) begin
-      park_slot_vector[k] = park_new && park_slot == 5'(k);
+      park_leave[k] = (walk_handoff_q && walk_handoff_entry[k]) || (fence_handoff_q && fence_handoff_entry[k]) || (rider_taken && rider_pick_bit[k]);
+    end
+  end
+
+  // First free place
+  always_comb begin
+    for (int k = 0; k < PARK; k++) begin
+      park_slot_vector[k] = park_new && !park_valid[k] && (~park_valid & ((PARK'(1) << k) - PARK'(1))) == '0;
     end
   end
 
@@ -476,7 +619,8 @@ module cpc_scope_walker
         if (park_slot_vector[k]) begin
           park_valid[k]  <= 1'b1;
           park_before[k] <= park_valid & ~park_leave;
-          park_ride[k]   <= walk_valid && walk_stays && waiting_q[walk_scope] && inval_q[walk_scope] == walk_inval;
+          park_ride[k]   <= cmd_walk && ((waiting_q[cmd_scope] && inval_q[cmd_scope] == cmd_inval)
+                                         || (walk_promote_bit[cmd_scope] && walk_handoff_inval == cmd_inval));
           park_go[k]     <= 1'b0;
         end else begin
           if (park_leave[k]) begin
@@ -484,11 +628,11 @@ module cpc_scope_walker
           end
           park_before[k] <= park_before[k] & ~park_leave;
           // Entries parked before a start ride on it
-          if (park_valid[k] && !park_fence[k] && walk_promote && park_scope[k] == walk_pick
-              && park_inval[k] == park_inval[walk_next[3:0]]) begin
+          if (park_valid[k] && !park_fence[k] && walk_handoff_q && park_scope[k] == walk_handoff_scope
+              && park_inval[k] == walk_handoff_inval) begin
             park_ride[k] <= 1'b1;
           end
-          if (park_valid[k] && park_fence[k] && fence_promote && park_scope[k] == fence_pick) begin
+          if (park_valid[k] && park_fence[k] && fence_handoff_q && park_scope[k] == fence_handoff_scope) begin
             park_ride[k] <= 1'b1;
           end
           // Riders go when the one they ride on completes
@@ -506,14 +650,33 @@ module cpc_scope_walker
   always_ff @(posedge clk) begin
     for (int k = 0; k < PARK; k++) begin
       if (park_slot_vector[k]) begin
-        park_fence[k] <= fence_valid && fence_stays;
-        park_inval[k] <= walk_inval;
-        park_scope[k] <= (fence_valid && fence_stays) ? fence_scope : walk_scope;
-        park_tag[k]   <= (fence_valid && fence_stays) ? fence_tag : walk_tag;
-        park_epoch[k] <= epoch_q[walk_scope];
+        park_fence[k] <= cmd_fence && fence_stays;
+        park_inval[k] <= cmd_inval;
+        park_scope[k] <= cmd_scope;
+        park_tag[k]   <= cmd_tag;
+        park_epoch[k] <= epoch_q[cmd_scope];
       end
     end
   end
+
+  logic [SCOPES-1:0] cmd_bit;
+  logic [SCOPES-1:0] walk_take_bit;
+  logic [SCOPES-1:0] walk_start_bit;
+  logic [SCOPES-1:0] fence_clear_bit;
+  logic [SCOPES-1:0] fence_promote_bit;
+  logic [SCOPES-1:0] fence_start_bit;
+  logic [L2_TAG_W-1:0] walk_handoff_tag;
+  logic [L2_TAG_W-1:0] fence_handoff_tag;
+
+  assign cmd_bit           = SCOPES'(1) << cmd_scope;
+  assign walk_take_bit     = walk_taken ? walk_pick_bit : '0;
+  assign walk_promote_bit  = walk_handoff_q ? walk_handoff_bit : '0;
+  assign walk_start_bit    = (cmd_walk && !walk_stays) ? cmd_bit : '0;
+  assign fence_clear_bit   = (fence_taken && !fence_promote) ? fence_pick_bit : '0;
+  assign fence_promote_bit = fence_handoff_q ? fence_handoff_bit : '0;
+  assign fence_start_bit   = (cmd_fence && !fence_stays) ? cmd_bit : '0;
+  assign walk_handoff_tag  = park_pick_tag(walk_handoff_entry, park_tag);
+  assign fence_handoff_tag = park_pick_tag(fence_handoff_entry, park_tag);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -525,55 +688,38 @@ module cpc_scope_walker
       pass_active_q <= 1'b0;
     end else begin
       if (pass_start) begin
-        walking_q     <= waiting_q;
-        waiting_q     <= '0;
+        walking_q     <= waiting_q | walk_promote_bit;
         pass_active_q <= 1'b1;
       end
       if (pass_end) begin
-        draining_q    <= draining_q | walking_q;
         walking_q     <= '0;
         pass_active_q <= 1'b0;
       end
-      if (walk_taken) begin
-        draining_q[walk_pick] <= 1'b0;
-      end
-      if (walk_promote) begin
-        waiting_q[walk_pick] <= 1'b1;
-      end
-      if (walk_valid && !walk_stays) begin
-        waiting_q[walk_scope] <= 1'b1;
-      end
-
-      if (fence_taken) begin
-        if (fence_promote) begin
-          epoch_q[fence_pick] <= !epoch_q[fence_pick];
-        end else begin
-          fence_q[fence_pick] <= 1'b0;
-        end
-      end
-      if (fence_valid && !fence_stays) begin
-        epoch_q[fence_scope] <= !epoch_q[fence_scope];
-        fence_q[fence_scope] <= 1'b1;
-      end
+      waiting_q  <= (pass_start ? '0 : waiting_q | walk_promote_bit) | walk_start_bit;
+      draining_q <= (draining_q | (pass_end ? walking_q : '0)) & ~walk_take_bit;
+      epoch_q    <= epoch_q ^ fence_promote_bit ^ fence_start_bit;
+      fence_q    <= (fence_q & ~fence_clear_bit) | fence_start_bit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_valid && !walk_stays) begin
-      inval_q[walk_scope]      <= walk_inval;
-      walk_tag_q[walk_scope]   <= walk_tag;
-      walk_epoch_q[walk_scope] <= epoch_q[walk_scope];
-    end
-    if (walk_promote) begin
-      inval_q[walk_pick]      <= park_inval[walk_next[3:0]];
-      walk_tag_q[walk_pick]   <= park_tag[walk_next[3:0]];
-      walk_epoch_q[walk_pick] <= park_epoch[walk_next[3:0]];
-    end
-    if (fence_valid && !fence_stays) begin
-      fence_tag_q[fence_scope] <= fence_tag;
-    end
-    if (fence_promote) begin
-      fence_tag_q[fence_pick] <= park_tag[fence_next[3:0]];
+    for (int c = 0; c < SCOPES; c++) begin
+      if (walk_start_bit[c]) begin
+        inval_q[c]      <= cmd_inval;
+        walk_tag_q[c]   <= cmd_tag;
+        walk_epoch_q[c] <= epoch_q[c];
+      end
+      if (walk_promote_bit[c]) begin
+        inval_q[c]      <= walk_handoff_inval;
+        walk_tag_q[c]   <= walk_handoff_tag;
+        walk_epoch_q[c] <= (walk_handoff_entry & park_epoch) != '0;
+      end
+      if (fence_start_bit[c]) begin
+        fence_tag_q[c] <= cmd_tag;
+      end
+      if (fence_promote_bit[c]) begin
+        fence_tag_q[c] <= fence_handoff_tag;
+      end
     end
   end
 
@@ -586,22 +732,28 @@ module cpc_scope_walker
   // walked scope that still has an owned sector takes a recall entry for that
   // way, and the bank then reads the same set again, dropping the two reads
   // behind it. Only one bank takes a recall entry in a cycle.
+  //
+  // Every way is checked on its own and the lowest matching bank and way are
+  // picked in one-hot form, so the allocation fields are a single AND-OR of
+  // the map data. The pick leaves recall_free out, because the table takes
+  // the fields only when it offers a free entry.
   logic [BANKS-1:0]            bank_done;
   logic [BANKS-1:0]            bank_match;
+  logic [BANKS-1:0]            bank_first;
   logic [BANKS-1:0]            bank_take;
-  logic [BANKS-1:0][1:0]       bank_way;
-  logic [BANKS-1:0][1:0]       bank_owned;
+  logic [BANKS-1:0][WAYS-1:0]  way_hit;
+  logic [BANKS-1:0][WAYS-1:0]  way_first;
+  logic [BANKS-1:0][WAYS-1:0]  way_inval;
+  logic [BANKS-1:0][WAYS-1:0]  way_epoch;
   logic [BANKS-1:0][SET_W-1:0] bank_set;
 
   always_comb begin
-    bank_take = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      if (bank_match[b] && recall_free) begin
-        bank_take    = '0;
-        bank_take[b] = 1'b1;
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_first[b] = bank_match[b] && (bank_match & ((BANKS'(1) << b) - BANKS'(1))) == '0;
     end
   end
+
+  assign bank_take = recall_free ? bank_first : '0;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [SET_W:0]     position_q;
@@ -616,17 +768,17 @@ module cpc_scope_walker
     assign ways = map_result_data[b];
 
     always_comb begin
-      bank_match[b] = 1'b0;
-      bank_way[b]   = '0;
-      bank_owned[b] = '0;
-      for (int w = WAYS - 1; w >= 0; w--) begin
-        if (walking_q[ways[w].scope] && (ways[w].state0 == SECTOR_OWN || ways[w].state1 == SECTOR_OWN)) begin
-          bank_match[b] = read3_valid;
-          bank_way[b]   = 2'(w);
-          bank_owned[b] = {ways[w].state1 == SECTOR_OWN, ways[w].state0 == SECTOR_OWN};
-        end
+      for (int w = 0; w < WAYS; w++) begin
+        way_hit[b][w]   = walking_q[ways[w].scope] && (ways[w].state0 == SECTOR_OWN || ways[w].state1 == SECTOR_OWN);
+        way_inval[b][w] = inval_q[ways[w].scope];
+        way_epoch[b][w] = epoch_q[ways[w].scope];
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        way_first[b][w] = way_hit[b][w] && (way_hit[b] & ((WAYS'(1) << w) - WAYS'(1))) == '0;
       end
     end
+
+    assign bank_match[b] = read3_valid && way_hit[b] != '0;
 
     assign rewind   = bank_match[b];
     assign issue    = map_read_valid[b] && map_read_grant[b] && !rewind;
@@ -643,11 +795,11 @@ module cpc_scope_walker
       end else begin
         read2_valid <= issue;
         read3_valid <= read2_valid && !rewind;
-        if (pass_start) begin
-          position_q <= '0;
-        end else if (rewind) begin
+        if (rewind) begin
           position_q <= {1'b0, read3_set};
-        end else if (issue) begin
+        end else if (pass_start) begin
+          position_q <= '0;
+        end else if (map_read_valid[b] && map_read_grant[b]) begin
           position_q <= position_q + 1'b1;
         end
       end
@@ -661,8 +813,9 @@ module cpc_scope_walker
     assign bank_done[b] = position_q[SET_W] && !read2_valid && !read3_valid;
 
     always_comb begin
-      map_update_data[b] = map_result_data[b];
-      map_update_data[b][ENTRY_W*bank_way[b] +: ENTRY_W] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        map_update_data[b][ENTRY_W*w +: ENTRY_W] = way_first[b][w] ? '0 : map_result_data[b][ENTRY_W*w +: ENTRY_W];
+      end
     end
 
     assign map_update_valid[b] = bank_take[b];
@@ -680,27 +833,45 @@ module cpc_scope_walker
   // ---------------------------------------------------------------------------
   // Recall allocation
   // ---------------------------------------------------------------------------
-  map_entry_t [WAYS-1:0] take_ways;
-  logic [1:0]            take_bank;
-  logic [1:0]            take_way;
+  logic [TAG_W-1:0]   take_tag;
+  logic [SET_W-1:0]   take_set;
+  logic [1:0]         take_bank;
+  logic [SCOPE_W-1:0] take_scope;
+  logic [1:0]         take_owned;
+  logic               take_inval;
+  logic               take_epoch;
 
   always_comb begin
-    take_bank = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      if (bank_take[b]) begin
-        take_bank = 2'(b);
+    take_tag   = '0;
+    take_set   = '0;
+    take_bank  = '0;
+    take_scope = '0;
+    take_owned = '0;
+    take_inval = 1'b0;
+    take_epoch = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      map_entry_t [WAYS-1:0] ways;
+      ways = map_result_data[b];
+      take_set  = take_set | (bank_first[b] ? bank_set[b] : '0);
+      take_bank = take_bank | (bank_first[b] ? 2'(b) : 2'd0);
+      for (int w = 0; w < WAYS; w++) begin
+        if (bank_first[b] && way_first[b][w]) begin
+          take_tag   = take_tag | ways[w].tag;
+          take_scope = take_scope | ways[w].scope;
+          take_owned = take_owned | {ways[w].state1 == SECTOR_OWN, ways[w].state0 == SECTOR_OWN};
+          take_inval = take_inval | way_inval[b][w];
+          take_epoch = take_epoch | way_epoch[b][w];
+        end
       end
     end
   end
 
-  assign take_ways   = map_result_data[take_bank];
-  assign take_way    = bank_way[take_bank];
   assign alloc_valid = |bank_take;
   assign alloc_try   = |bank_match;
-  assign alloc_line  = {take_ways[take_way].tag, bank_set[take_bank], take_bank};
-  assign alloc_scope = take_ways[take_way].scope;
-  assign alloc_kind  = inval_q[take_ways[take_way].scope] ? RECALL_INVAL : RECALL_FLUSH;
-  assign alloc_epoch = epoch_q[take_ways[take_way].scope];
-  assign alloc_owned = bank_owned[take_bank];
+  assign alloc_line  = {take_tag, take_set, take_bank};
+  assign alloc_scope = take_scope;
+  assign alloc_kind  = take_inval ? RECALL_INVAL : RECALL_FLUSH;
+  assign alloc_epoch = take_epoch;
+  assign alloc_owned = take_owned;
 
 endmodule

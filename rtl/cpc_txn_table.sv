@@ -178,7 +178,6 @@ module cpc_txn_table
   logic [DEPTH-1:0]                     grant_busy_q;
 
   logic [DEPTH-1:0]                     valid_d;
-  logic [DEPTH-1:0][1:0][3:0]           phase_event;
   logic [DEPTH-1:0][1:0][3:0]           phase_d;
   logic [DEPTH-1:0]                     grant_busy_d;
 
@@ -191,69 +190,107 @@ module cpc_txn_table
   // ---------------------------------------------------------------------------
   // Events of the current occupant apply first, then the command pipeline's
   // write, then request issue, so an entry freed in this cycle can be taken
-  // again and its first request sent in the same cycle.
+  // again and its first request sent in the same cycle. Each event acts on
+  // one registered phase only, so the events are selected by that phase. The
+  // snoop's take comes late, so the phase is formed with and without it.
+  logic [DEPTH-1:0][1:0]      taken;
+  logic [DEPTH-1:0][1:0][3:0] phase_kept;
+  logic [DEPTH-1:0][1:0][3:0] phase_taken;
+
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      phase_event[e] = phase_q[e];
-
       for (int s = 0; s < 2; s++) begin
-        if (hit_entry(rxd_valid, rxd_index, e) && rxd_sector == s[0] && phase_q[e][s] == PHASE_SENT) begin
-          if (kind_q[e] == KIND_READ) begin
-            phase_event[e][s] = PHASE_IDLE;
-          end else if (kind_q[e] == KIND_READ_OWN) begin
-            phase_event[e][s] = PHASE_GRANT;
-          end else begin
-            phase_event[e][s] = PHASE_MERGE;
+        logic picked;
+        picked      = hit_entry(txd_pick_valid, txd_pick_index, e) && txd_pick_sector == s[0];
+        taken[e][s] = hit_entry(snoop_take_valid, snoop_take_index, e) && snoop_take_sector == s[0];
+
+        phase_kept[e][s]  = phase_q[e][s];
+        phase_taken[e][s] = phase_q[e][s];
+        case (phase_q[e][s])
+          PHASE_SENT: begin
+            if (hit_entry(go_valid, go_index, e) && go_sector == s[0]) begin
+              phase_kept[e][s] = PHASE_IDLE;
+            end else if (hit_entry(rxd_valid, rxd_index, e) && rxd_sector == s[0]) begin
+              if (kind_q[e] == KIND_READ) begin
+                phase_kept[e][s] = PHASE_IDLE;
+              end else if (kind_q[e] == KIND_READ_OWN) begin
+                phase_kept[e][s] = PHASE_GRANT;
+              end else begin
+                phase_kept[e][s] = PHASE_MERGE;
+              end
+            end
+            phase_taken[e][s] = phase_kept[e][s];
           end
-        end
-
-        if (hit_entry(go_valid, go_index, e) && go_sector == s[0] && phase_q[e][s] == PHASE_SENT) begin
-          phase_event[e][s] = PHASE_IDLE;
-        end
-
-        if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]
-            && (phase_q[e][s] == PHASE_WB_SENT || phase_q[e][s] == PHASE_CMP_WAIT)) begin
-          phase_event[e][s] = PHASE_IDLE;
-        end
-
-        if (hit_entry(grant_done_valid, grant_done_index, e) && grant_done_mask[s] && phase_q[e][s] == PHASE_GRANT) begin
-          phase_event[e][s] = PHASE_IDLE;
-        end
-
-        if (hit_entry(merge_done_valid, merge_done_index, e) && merge_done_sector == s[0] && phase_q[e][s] == PHASE_MERGE) begin
-          phase_event[e][s] = PHASE_WB_READY;
-        end
-
-        // A snoop that takes a write-back in the cycle it is picked leaves it
-        // to complete by CMP, and its data goes to the snoop as well
-        if (hit_entry(txd_pick_valid, txd_pick_index, e) && txd_pick_sector == s[0] && phase_q[e][s] == PHASE_WB_READY) begin
-          phase_event[e][s] = PHASE_WB_SENT;
-        end
-
-        if (hit_entry(snoop_take_valid, snoop_take_index, e) && snoop_take_sector == s[0]) begin
-          if (phase_event[e][s] == PHASE_WB_READY) begin
-            phase_event[e][s] = PHASE_IDLE;
-          end else if (phase_event[e][s] == PHASE_WB_SENT) begin
-            phase_event[e][s] = PHASE_CMP_WAIT;
+          PHASE_WB_SENT, PHASE_CMP_WAIT: begin
+            if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]) begin
+              phase_kept[e][s]  = PHASE_IDLE;
+              phase_taken[e][s] = PHASE_IDLE;
+            end else begin
+              phase_taken[e][s] = PHASE_CMP_WAIT;
+            end
           end
-        end
+          PHASE_GRANT: begin
+            if (hit_entry(grant_done_valid, grant_done_index, e) && grant_done_mask[s]) begin
+              phase_kept[e][s] = PHASE_IDLE;
+            end
+            phase_taken[e][s] = phase_kept[e][s];
+          end
+          PHASE_MERGE: begin
+            if (hit_entry(merge_done_valid, merge_done_index, e) && merge_done_sector == s[0]) begin
+              phase_kept[e][s]  = PHASE_WB_READY;
+              phase_taken[e][s] = PHASE_IDLE;
+            end
+          end
+          // A snoop that takes a write-back in the cycle it is picked leaves
+          // it to complete by CMP, and its data goes to the snoop as well
+          PHASE_WB_READY: begin
+            if (picked) begin
+              phase_kept[e][s]  = PHASE_WB_SENT;
+              phase_taken[e][s] = PHASE_CMP_WAIT;
+            end else begin
+              phase_taken[e][s] = PHASE_IDLE;
+            end
+          end
+          default: begin
+          end
+        endcase
       end
     end
   end
 
+  // The command pipeline's write and the issue arrive late, so each selects
+  // between next states that are formed without them
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      phase_d[e]      = phase_event[e];
-      grant_busy_d[e] = grant_busy_q[e];
+      logic       command;
+      logic [1:0] command_busy;
+      logic [1:0] event_busy;
+      command         = hit_entry(cmd_valid, cmd_index, e);
+
+      // The busy bit of a freed entry is dropped while the entry is free,
+      // not in the cycle it frees, to keep the late valid_d off this flop
+      grant_busy_d[e] = grant_busy_q[e] && valid_q[e];
 
       for (int s = 0; s < 2; s++) begin
-        if (hit_entry(cmd_valid, cmd_index, e) && cmd_mask[s]) begin
-          phase_d[e][s] = cmd_phase[s];
-        end
+        logic       issued;
+        logic [3:0] from_cmd;
+        logic [3:0] from_kept;
+        logic [3:0] from_taken;
+        issued = 1'b0;
         for (int p = 0; p < 2; p++) begin
-          if (hit_entry(issue_valid[p], issue_index[p], e) && issue_sector[p] == s[0] && phase_d[e][s] == PHASE_REQ) begin
-            phase_d[e][s] = PHASE_SENT;
+          if (hit_entry(issue_valid[p], issue_index[p], e) && issue_sector[p] == s[0]) begin
+            issued = 1'b1;
           end
+        end
+        from_cmd        = (issued && cmd_phase[s] == PHASE_REQ) ? PHASE_SENT : cmd_phase[s];
+        from_kept       = (issued && phase_q[e][s] == PHASE_REQ) ? PHASE_SENT : phase_kept[e][s];
+        from_taken      = (issued && phase_q[e][s] == PHASE_REQ) ? PHASE_SENT : phase_taken[e][s];
+        event_busy[s]   = taken[e][s] ? phase_taken[e][s] != PHASE_IDLE : phase_kept[e][s] != PHASE_IDLE;
+        command_busy[s] = cmd_mask[s] ? cmd_phase[s] != PHASE_IDLE : event_busy[s];
+        if (command && cmd_mask[s]) begin
+          phase_d[e][s] = from_cmd;
+        end else begin
+          phase_d[e][s] = taken[e][s] ? from_taken : from_kept;
         end
       end
 
@@ -264,13 +301,39 @@ module cpc_txn_table
         grant_busy_d[e] = 1'b0;
       end
 
-      valid_d[e] = (valid_q[e] || hit_entry(cmd_valid && cmd_alloc, cmd_index, e))
-                   && (phase_d[e][0] != PHASE_IDLE || phase_d[e][1] != PHASE_IDLE);
+      // Issue never idles a sector, so the valid bit skips it
+      if (command) begin
+        valid_d[e] = (valid_q[e] || cmd_alloc) && command_busy != 2'b00;
+      end else begin
+        valid_d[e] = valid_q[e] && event_busy != 2'b00;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response decodes
+  // ---------------------------------------------------------------------------
+  // One flag per sector is formed from the registered state, so a response
+  // index selects a single bit instead of a whole entry.
+  logic [ENTRY_SPACE-1:0][1:0] read_last;
+  logic [ENTRY_SPACE-1:0][1:0] write_last;
+  logic [ENTRY_SPACE-1:0][1:0] wb_ready;
+
+  always_comb begin
+    read_last  = '0;
+    write_last = '0;
+    wb_ready   = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int s = 0; s < 2; s++) begin
+        write_last[e][s] = valid_q[e] && phase_q[e][s] == PHASE_SENT && phase_q[e][1 - s] == PHASE_IDLE;
+        read_last[e][s]  = write_last[e][s] && kind_q[e] == KIND_READ;
+        wb_ready[e][s]   = phase_q[e][s] == PHASE_WB_READY;
+      end
     end
   end
 
   // A write-back dropped for a snoop completes with the snoop's data
-  assign drop_valid = snoop_take_valid && req_phase[snoop_take_index][snoop_take_sector] == PHASE_WB_READY
+  assign drop_valid = snoop_take_valid && wb_ready[snoop_take_index][snoop_take_sector]
                       && !(txd_pick_valid && txd_pick_index == snoop_take_index && txd_pick_sector == snoop_take_sector);
   assign drop_scope = req_scope[snoop_take_index][snoop_take_sector];
   assign drop_epoch = req_epoch[snoop_take_index][snoop_take_sector];
@@ -282,10 +345,8 @@ module cpc_txn_table
   logic rxd_frees;
   logic go_frees;
 
-  assign rxd_frees = rxd_valid && req_valid[rxd_index] && req_kind[rxd_index] == KIND_READ
-                     && req_phase[rxd_index][rxd_sector] == PHASE_SENT && req_phase[rxd_index][!rxd_sector] == PHASE_IDLE;
-  assign go_frees  = go_valid && req_valid[go_index]
-                     && req_phase[go_index][go_sector] == PHASE_SENT && req_phase[go_index][!go_sector] == PHASE_IDLE;
+  assign rxd_frees = rxd_valid && read_last[rxd_index][rxd_sector];
+  assign go_frees  = go_valid && write_last[go_index][go_sector];
 
   always_comb begin
     reuse_valid = rxd_frees || go_frees;
@@ -303,7 +364,7 @@ module cpc_txn_table
     end else begin
       valid_q      <= valid_d;
       phase_q      <= phase_d;
-      grant_busy_q <= grant_busy_d & valid_d;
+      grant_busy_q <= grant_busy_d;
       for (int e = 0; e < DEPTH; e++) begin
         if (hit_entry(cmd_valid && cmd_alloc, cmd_index, e)) begin
           orphan_q[e] <= 1'b0;
@@ -464,6 +525,18 @@ module cpc_txn_table
   logic [RECALLS-1:0][1:0]                 ranswer_q;
   logic [RECALLS-1:0][1:0]                 ranswer_data_q;
 
+  logic [RECALLS-1:0]                      rvalid_v;
+  logic [RECALLS-1:0][LINE_ADDR_W-1:0]     rline_v;
+  logic [RECALLS-1:0][SCOPE_W-1:0]         rscope_v;
+  logic [RECALLS-1:0]                      repoch_v;
+  logic [RECALLS-1:0]                      rsend_v;
+  logic [RECALLS-1:0][1:0][2:0]            rstate_v;
+  logic [RECALLS-1:0][1:0]                 rwait_v;
+  logic [RECALLS-1:0][1:0]                 rasked_v;
+  logic [RECALLS-1:0][1:0]                 rsnoop_v;
+  logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]  rsnoop_id_v;
+  logic [RECALLS-1:0][1:0]                 ranswer_v;
+
   logic [RECALLS-1:0]                      rvalid_d;
   logic [RECALLS-1:0]                      rsend_d;
   logic [RECALLS-1:0][1:0][2:0]            rstate_d;
@@ -473,13 +546,112 @@ module cpc_txn_table
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]  rsnoop_id_d;
   logic [RECALLS-1:0][1:0]                 ranswer_d;
   logic [RECALLS-1:0][1:0]                 ranswer_data_d;
-  logic [RECALLS-1:0]                      rdone;
   logic [RECALLS-1:0]                      rrelease;
   logic [2:0][RECALL_ID_W-1:0]             recall_free_index;
 
   function automatic logic hit_recall(input logic event_valid, input logic [RECALL_ID_W-1:0] index, input int entry);
     return event_valid && (index == RECALL_ID_W'(entry));
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Recall allocation
+  // ---------------------------------------------------------------------------
+  // The allocators decide late in the cycle, so their requests are only
+  // registered here and merged into the entry state one cycle later. The
+  // merged view is what every output and every next-state term sees, so the
+  // ports behave as if the entry had been written at once.
+  logic [2:0][RECALLS-1:0]      offer_hot_q;
+  logic [2:0][RECALLS-1:0]      take_hot_q;
+  logic [2:0][RECALLS-1:0]      try_hot_q;
+  logic [2:0]                   take_send_q;
+  logic [2:0][1:0]              take_owned_q;
+  logic [2:0][1:0]              take_snoop_q;
+  logic [2:0][SCOPE_W-1:0]      take_scope_q;
+  logic [2:0]                   take_epoch_q;
+  logic [2:0][HOST_ID_W-1:0]    take_hold_id_q;
+  logic [2:0][LINE_ADDR_W-1:0]  last_recall_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_hot_q <= '0;
+      try_hot_q  <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        take_hot_q[k] <= alloc_valid[k] ? offer_hot_q[k] : '0;
+        try_hot_q[k]  <= alloc_try[k] ? offer_hot_q[k] : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      take_send_q[k]    <= alloc_kind[k] != RECALL_INVAL && !link_down;
+      take_owned_q[k]   <= alloc_owned[k];
+      take_snoop_q[k]   <= alloc_hold[k] ? (alloc_hold_sector[k] ? 2'b10 : 2'b01) : 2'b00;
+      take_scope_q[k]   <= alloc_scope[k];
+      take_epoch_q[k]   <= alloc_epoch[k];
+      take_hold_id_q[k] <= alloc_hold_id[k];
+    end
+    last_recall_line <= alloc_line;
+  end
+
+  // Merged view
+  always_comb begin
+    for (int r = 0; r < RECALLS; r++) begin
+      logic                   fresh;
+      logic                   tried;
+      logic                   send;
+      logic [1:0]             owned;
+      logic [1:0]             snoop;
+      logic [LINE_ADDR_W-1:0] line;
+      logic [SCOPE_W-1:0]     scope;
+      logic                   epoch;
+      logic [HOST_ID_W-1:0]   hold_id;
+
+      fresh   = 1'b0;
+      tried   = 1'b0;
+      send    = 1'b0;
+      owned   = '0;
+      snoop   = '0;
+      line    = '0;
+      scope   = '0;
+      epoch   = 1'b0;
+      hold_id = '0;
+      for (int k = 0; k < 3; k++) begin
+        fresh   = fresh | take_hot_q[k][r];
+        tried   = tried | try_hot_q[k][r];
+        send    = send | (take_hot_q[k][r] & take_send_q[k]);
+        owned   = owned | ({2{take_hot_q[k][r]}} & take_owned_q[k]);
+        snoop   = snoop | ({2{take_hot_q[k][r]}} & take_snoop_q[k]);
+        line    = line | ({LINE_ADDR_W{try_hot_q[k][r]}} & last_recall_line[k]);
+        scope   = scope | ({SCOPE_W{try_hot_q[k][r]}} & take_scope_q[k]);
+        epoch   = epoch | (try_hot_q[k][r] & take_epoch_q[k]);
+        hold_id = hold_id | ({HOST_ID_W{try_hot_q[k][r]}} & take_hold_id_q[k]);
+      end
+
+      rvalid_v[r]  = rvalid_q[r] || fresh;
+      rsend_v[r]   = fresh ? send : rsend_q[r];
+      rwait_v[r]   = fresh ? {send, send} : rwait_q[r];
+      rasked_v[r]  = fresh ? (send ? owned : 2'b00) : rasked_q[r];
+      rsnoop_v[r]  = fresh ? snoop : rsnoop_q[r];
+      ranswer_v[r] = fresh ? 2'b00 : ranswer_q[r];
+      rline_v[r]   = tried ? line : rline_q[r];
+      rscope_v[r]  = tried ? scope : rscope_q[r];
+      repoch_v[r]  = tried ? epoch : repoch_q[r];
+      for (int s = 0; s < 2; s++) begin
+        if (!fresh) begin
+          rstate_v[r][s] = rstate_q[r][s];
+        end else if (!owned[s]) begin
+          rstate_v[r][s] = RSTATE_NONE;
+        end else if (send) begin
+          rstate_v[r][s] = RSTATE_WAIT;
+        end else begin
+          rstate_v[r][s] = RSTATE_EVICT_READY;
+        end
+        rsnoop_id_v[r][s] = tried ? hold_id : rsnoop_id_q[r][s];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Recall entry next state
@@ -490,135 +662,198 @@ module cpc_txn_table
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
       for (int s = 0; s < 2; s++) begin
-        handed_now[r][s] = rstate_q[r][s] == RSTATE_HANDED
-                           || (hit_recall(handover_valid[s], handover_index, r) && rstate_q[r][s] == RSTATE_WAIT);
+        handed_now[r][s] = rstate_v[r][s] == RSTATE_HANDED
+                           || (hit_recall(handover_valid[s], handover_index, r) && rstate_v[r][s] == RSTATE_WAIT);
       end
     end
   end
 
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
-      rsend_d[r]        = rsend_q[r];
-      rstate_d[r]       = rstate_q[r];
-      rslot_d[r]        = rslot_q[r];
-      rwait_d[r]        = rwait_q[r];
-      rsnoop_d[r]       = rsnoop_q[r];
-      rsnoop_id_d[r]    = rsnoop_id_q[r];
-      ranswer_d[r]      = ranswer_q[r];
-      ranswer_data_d[r] = ranswer_data_q[r];
+      rsend_d[r] = rsend_v[r] && !hit_recall(recall_sent_valid, recall_sent_index, r) && !link_down;
+    end
+  end
 
-      if (hit_recall(recall_sent_valid, recall_sent_index, r)) begin
-        rsend_d[r] = 1'b0;
-      end
+  // The snoop decision comes last, so the next state is formed for both of
+  // its values and it only selects
+  logic [1:0][RECALLS-1:0][1:0][2:0]           state_case;
+  logic [1:0][RECALLS-1:0][1:0][SLOT_W-1:0]    slot_case;
+  logic [1:0][RECALLS-1:0][1:0]                wait_case;
+  logic [1:0][RECALLS-1:0][1:0]                snoop_case;
+  logic [1:0][RECALLS-1:0][1:0][HOST_ID_W-1:0] snoop_id_case;
+  logic [1:0][RECALLS-1:0][1:0]                answer_case;
+  logic [1:0][RECALLS-1:0][1:0]                answer_data_case;
 
-      for (int s = 0; s < 2; s++) begin
-        // Snoop first, so a recall answer in the same cycle finds it held
-        if (hit_recall(snoop_recall_try, snoop_recall_index, r) && snoop_recall_sector == s[0] && !rsnoop_q[r][s]) begin
-          rsnoop_id_d[r][s] = snoop_recall_id;
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int r = 0; r < RECALLS; r++) begin
+        state_case[v][r]       = rstate_v[r];
+        slot_case[v][r]        = rslot_q[r];
+        wait_case[v][r]        = rwait_v[r];
+        snoop_case[v][r]       = rsnoop_v[r];
+        snoop_id_case[v][r]    = rsnoop_id_v[r];
+        answer_case[v][r]      = ranswer_v[r];
+        answer_data_case[v][r] = ranswer_data_q[r];
+
+        for (int s = 0; s < 2; s++) begin
+          // Snoop first, so a recall answer in the same cycle finds it held
+          if (hit_recall(snoop_recall_try, snoop_recall_index, r) && snoop_recall_sector == s[0] && !rsnoop_v[r][s]) begin
+            snoop_id_case[v][r][s] = snoop_recall_id;
+          end
+          if (hit_recall(v == 1, snoop_recall_index, r) && snoop_recall_sector == s[0]) begin
+            case (rstate_v[r][s])
+              RSTATE_WAIT, RSTATE_HANDED: begin
+                snoop_case[v][r][s] = 1'b1;
+              end
+              RSTATE_WB_READY, RSTATE_EVICT_READY: begin
+                state_case[v][r][s] = RSTATE_NONE;
+              end
+              RSTATE_WB_SENT: begin
+                state_case[v][r][s] = RSTATE_CMP_WAIT;
+              end
+              default: begin
+              end
+            endcase
+          end
+
+          if (hit_recall(handover_valid[s], handover_index, r) && rstate_v[r][s] == RSTATE_WAIT) begin
+            state_case[v][r][s] = RSTATE_HANDED;
+            slot_case[v][r][s]  = handover_slot[s];
+          end
+
+          // A handed-over sector released early leaves as if the L2 had answered
+          if (hit_recall(handed_release[s], handover_index, r) && rstate_v[r][s] == RSTATE_HANDED) begin
+            if (snoop_case[v][r][s]) begin
+              state_case[v][r][s]       = RSTATE_NONE;
+              answer_case[v][r][s]      = 1'b1;
+              answer_data_case[v][r][s] = 1'b1;
+            end else begin
+              state_case[v][r][s] = RSTATE_WB_READY;
+            end
+          end
+
+          // An answer in the cycle of a hand-over finds the handed data
+          if ((hit_recall(rcd_valid, rcd_index, r) && rcd_sector == s[0]) || (link_down && rwait_v[r][s])) begin
+            wait_case[v][r][s] = 1'b0;
+            if (rstate_v[r][s] == RSTATE_WAIT || rstate_v[r][s] == RSTATE_HANDED) begin
+              if (!handed_now[r][s] && rcd_data && !link_down) begin
+                slot_case[v][r][s] = rcd_slot;
+              end
+              if (snoop_case[v][r][s]) begin
+                state_case[v][r][s]       = RSTATE_NONE;
+                answer_case[v][r][s]      = 1'b1;
+                answer_data_case[v][r][s] = handed_now[r][s] || (rcd_data && !link_down);
+              end else if (handed_now[r][s] || (rcd_data && !link_down)) begin
+                state_case[v][r][s] = RSTATE_WB_READY;
+              end else begin
+                state_case[v][r][s] = RSTATE_EVICT_READY;
+              end
+            end
+          end
+
+          if (hit_recall(answer_taken_valid, answer_taken_index, r) && answer_taken_sector == s[0]) begin
+            answer_case[v][r][s] = 1'b0;
+            snoop_case[v][r][s]  = 1'b0;
+          end
+
+          // A snoop that takes a write-back in the cycle it is picked leaves it
+          // to complete by CMP
+          if (hit_recall(recall_pick_valid, recall_pick_index, r) && recall_pick_sector == s[0] && rstate_v[r][s] == RSTATE_WB_READY) begin
+            state_case[v][r][s] = state_case[v][r][s] == RSTATE_NONE ? RSTATE_CMP_WAIT : RSTATE_WB_SENT;
+          end
+
+          if (hit_recall(evict_sent_valid, evict_sent_index, r) && evict_sent_sector == s[0] && rstate_v[r][s] == RSTATE_EVICT_READY) begin
+            state_case[v][r][s] = RSTATE_EVICT_SENT;
+          end
+
+          if (hit_recall(recall_cmp_valid, recall_cmp_index, r) && recall_cmp_sector == s[0]
+              && (rstate_v[r][s] == RSTATE_WB_SENT || rstate_v[r][s] == RSTATE_CMP_WAIT || rstate_v[r][s] == RSTATE_EVICT_SENT)) begin
+            state_case[v][r][s] = RSTATE_NONE;
+          end
         end
-        if (hit_recall(snoop_recall_valid, snoop_recall_index, r) && snoop_recall_sector == s[0]) begin
-          case (rstate_q[r][s])
+      end
+    end
+  end
+
+  assign rslot_d        = snoop_recall_valid ? slot_case[1] : slot_case[0];
+  assign rwait_d        = snoop_recall_valid ? wait_case[1] : wait_case[0];
+  assign rsnoop_id_d    = snoop_recall_valid ? snoop_id_case[1] : snoop_id_case[0];
+  assign rstate_d       = snoop_recall_valid ? state_case[1] : state_case[0];
+  assign rsnoop_d       = snoop_recall_valid ? snoop_case[1] : snoop_case[0];
+  assign ranswer_d      = snoop_recall_valid ? answer_case[1] : answer_case[0];
+  assign ranswer_data_d = snoop_recall_valid ? answer_data_case[1] : answer_data_case[0];
+
+  // Completion is formed from the events directly, not from the next state,
+  // and must stay equal to: valid, nothing to send, and per sector no wait,
+  // no answer and state None after the events. The snoop decision and the
+  // recall answer come last, so the release is formed for each of their four
+  // values and they only select.
+  logic [3:0][RECALLS-1:0] rdone_case;
+  logic [3:0][RECALLS-1:0] rrelease_case;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      for (int r = 0; r < RECALLS; r++) begin
+        logic [1:0] sector_done;
+        for (int s = 0; s < 2; s++) begin
+          logic [2:0] state;
+          logic       answer;
+          logic       snoop;
+          logic       to_snoop;
+          logic       none;
+          logic       collected;
+          state     = rstate_v[r][s];
+          answer    = (hit_recall(v[1], rcd_index, r) && rcd_sector == s[0]) || (link_down && rwait_v[r][s]);
+          snoop     = hit_recall(v[0], snoop_recall_index, r) && snoop_recall_sector == s[0];
+          collected = hit_recall(answer_taken_valid, answer_taken_index, r) && answer_taken_sector == s[0];
+          to_snoop  = (state == RSTATE_WAIT || state == RSTATE_HANDED)
+                      && (rsnoop_v[r][s] || snoop)
+                      && (answer || (state == RSTATE_HANDED && hit_recall(handed_release[s], handover_index, r)));
+
+          case (state)
+            RSTATE_NONE: begin
+              none = 1'b1;
+            end
             RSTATE_WAIT, RSTATE_HANDED: begin
-              rsnoop_d[r][s] = 1'b1;
+              none = to_snoop;
             end
-            RSTATE_WB_READY, RSTATE_EVICT_READY: begin
-              rstate_d[r][s] = RSTATE_NONE;
+            RSTATE_WB_READY: begin
+              none = snoop && !(hit_recall(recall_pick_valid, recall_pick_index, r) && recall_pick_sector == s[0]);
             end
-            RSTATE_WB_SENT: begin
-              rstate_d[r][s] = RSTATE_CMP_WAIT;
+            RSTATE_EVICT_READY: begin
+              none = snoop && !(hit_recall(evict_sent_valid, evict_sent_index, r) && evict_sent_sector == s[0]);
             end
             default: begin
+              none = hit_recall(recall_cmp_valid, recall_cmp_index, r) && recall_cmp_sector == s[0];
             end
           endcase
+
+          sector_done[s] = none && !(rwait_v[r][s] && !answer) && (collected || (!ranswer_v[r][s] && !to_snoop));
         end
 
-        if (hit_recall(handover_valid[s], handover_index, r) && rstate_q[r][s] == RSTATE_WAIT) begin
-          rstate_d[r][s] = RSTATE_HANDED;
-          rslot_d[r][s]  = handover_slot[s];
-        end
-
-        // A handed-over sector released early leaves as if the L2 had answered
-        if (hit_recall(handed_release[s], handover_index, r) && rstate_q[r][s] == RSTATE_HANDED) begin
-          if (rsnoop_d[r][s]) begin
-            rstate_d[r][s]       = RSTATE_NONE;
-            ranswer_d[r][s]      = 1'b1;
-            ranswer_data_d[r][s] = 1'b1;
-          end else begin
-            rstate_d[r][s] = RSTATE_WB_READY;
-          end
-        end
-
-        // An answer in the cycle of a hand-over finds the handed data
-        if ((hit_recall(rcd_valid, rcd_index, r) && rcd_sector == s[0]) || (link_down && rwait_q[r][s])) begin
-          rwait_d[r][s] = 1'b0;
-          if (rstate_q[r][s] == RSTATE_WAIT || rstate_q[r][s] == RSTATE_HANDED) begin
-            if (!handed_now[r][s] && rcd_data && !link_down) begin
-              rslot_d[r][s] = rcd_slot;
-            end
-            if (rsnoop_d[r][s]) begin
-              rstate_d[r][s]       = RSTATE_NONE;
-              ranswer_d[r][s]      = 1'b1;
-              ranswer_data_d[r][s] = handed_now[r][s] || (rcd_data && !link_down);
-            end else if (handed_now[r][s] || (rcd_data && !link_down)) begin
-              rstate_d[r][s] = RSTATE_WB_READY;
-            end else begin
-              rstate_d[r][s] = RSTATE_EVICT_READY;
-            end
-          end
-        end
-
-        if (hit_recall(answer_taken_valid, answer_taken_index, r) && answer_taken_sector == s[0]) begin
-          ranswer_d[r][s] = 1'b0;
-          rsnoop_d[r][s]  = 1'b0;
-        end
-
-        // A snoop that takes a write-back in the cycle it is picked leaves it
-        // to complete by CMP
-        if (hit_recall(recall_pick_valid, recall_pick_index, r) && recall_pick_sector == s[0] && rstate_q[r][s] == RSTATE_WB_READY) begin
-          rstate_d[r][s] = rstate_d[r][s] == RSTATE_NONE ? RSTATE_CMP_WAIT : RSTATE_WB_SENT;
-        end
-
-        if (hit_recall(evict_sent_valid, evict_sent_index, r) && evict_sent_sector == s[0] && rstate_q[r][s] == RSTATE_EVICT_READY) begin
-          rstate_d[r][s] = RSTATE_EVICT_SENT;
-        end
-
-        if (hit_recall(recall_cmp_valid, recall_cmp_index, r) && recall_cmp_sector == s[0]
-            && (rstate_q[r][s] == RSTATE_WB_SENT || rstate_q[r][s] == RSTATE_CMP_WAIT || rstate_q[r][s] == RSTATE_EVICT_SENT)) begin
-          rstate_d[r][s] = RSTATE_NONE;
-        end
+        rdone_case[v][r] = rvalid_v[r] && !rsend_d[r] && sector_done == 2'b11;
       end
-
-      if (link_down) begin
-        rsend_d[r] = 1'b0;
-      end
-
-      rdone[r] = rvalid_q[r] && !rsend_d[r] && rwait_d[r] == 2'b00 && ranswer_d[r] == 2'b00
-                 && rstate_d[r][0] == RSTATE_NONE && rstate_d[r][1] == RSTATE_NONE;
     end
   end
 
   // One entry is released a cycle
   always_comb begin
-    rrelease = '0;
-    for (int r = RECALLS - 1; r >= 0; r--) begin
-      if (rdone[r]) begin
-        rrelease    = '0;
-        rrelease[r] = 1'b1;
+    rrelease_case = '0;
+    for (int v = 0; v < 4; v++) begin
+      for (int r = RECALLS - 1; r >= 0; r--) begin
+        if (rdone_case[v][r]) begin
+          rrelease_case[v]    = '0;
+          rrelease_case[v][r] = 1'b1;
+        end
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Recall allocation
-  // ---------------------------------------------------------------------------
-  logic [RECALLS-1:0][2:0] alloc_hit;
+  assign rrelease = rrelease_case[{rcd_valid, snoop_recall_valid}];
 
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
-      for (int k = 0; k < 3; k++) begin
-        alloc_hit[r][k] = alloc_valid[k] && recall_free_valid[k] && recall_free_index[k] == RECALL_ID_W'(r);
-      end
-      rvalid_d[r] = (rvalid_q[r] && !rrelease[r]) || (|alloc_hit[r]);
+      rvalid_d[r] = rvalid_v[r] && !rrelease[r];
     end
   end
 
@@ -638,96 +873,68 @@ module cpc_txn_table
       rsend_q   <= rsend_d;
       rstate_q  <= rstate_d;
       rwait_q   <= rwait_d;
+      rasked_q  <= rasked_v;
       rsnoop_q  <= rsnoop_d;
       ranswer_q <= ranswer_d;
-      for (int r = 0; r < RECALLS; r++) begin
-        for (int k = 0; k < 3; k++) begin
-          if (alloc_hit[r][k]) begin
-            rsend_q[r]   <= alloc_kind[k] != RECALL_INVAL && !link_down;
-            rwait_q[r]   <= (alloc_kind[k] != RECALL_INVAL && !link_down) ? 2'b11 : 2'b00;
-            rasked_q[r]  <= (alloc_kind[k] != RECALL_INVAL && !link_down) ? alloc_owned[k] : 2'b00;
-            rsnoop_q[r]  <= alloc_hold[k] ? (alloc_hold_sector[k] ? 2'b10 : 2'b01) : 2'b00;
-            ranswer_q[r] <= '0;
-            for (int s = 0; s < 2; s++) begin
-              if (!alloc_owned[k][s]) begin
-                rstate_q[r][s] <= RSTATE_NONE;
-              end else if (alloc_kind[k] == RECALL_INVAL || link_down) begin
-                rstate_q[r][s] <= RSTATE_EVICT_READY;
-              end else begin
-                rstate_q[r][s] <= RSTATE_WAIT;
-              end
-            end
-          end
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
+    rline_q        <= rline_v;
+    rscope_q       <= rscope_v;
+    repoch_q       <= repoch_v;
     rslot_q        <= rslot_d;
     rsnoop_id_q    <= rsnoop_id_d;
     ranswer_data_q <= ranswer_data_d;
-    for (int r = 0; r < RECALLS; r++) begin
-      for (int k = 0; k < 3; k++) begin
-        if (alloc_try[k] && recall_free_valid[k] && recall_free_index[k] == RECALL_ID_W'(r)) begin
-          rline_q[r]  <= alloc_line[k];
-          rscope_q[r] <= alloc_scope[k];
-          repoch_q[r] <= alloc_epoch[k];
-          for (int s = 0; s < 2; s++) begin
-            rsnoop_id_q[r][s] <= alloc_hold_id[k];
-          end
-        end
-      end
-    end
   end
 
-  assign recall_valid          = rvalid_q;
-  assign recall_line           = rline_q;
-  assign recall_scope          = rscope_q;
-  assign recall_epoch          = repoch_q;
-  assign recall_send           = rsend_q;
-  assign recall_state          = rstate_q;
+  assign recall_valid          = rvalid_v;
+  assign recall_line           = rline_v;
+  assign recall_scope          = rscope_v;
+  assign recall_epoch          = repoch_v;
+  assign recall_send           = rsend_v;
+  assign recall_state          = rstate_v;
   assign recall_slot           = rslot_q;
-  assign recall_wait           = rwait_q;
-  assign recall_asked          = rasked_q;
-  assign recall_snoop_id       = rsnoop_id_q;
-  assign recall_answer_pending = ranswer_q;
+  assign recall_wait           = rwait_v;
+  assign recall_asked          = rasked_v;
+  assign recall_snoop_id       = rsnoop_id_v;
+  assign recall_answer_pending = ranswer_v;
   assign recall_answer_data    = ranswer_data_q;
 
   // ---------------------------------------------------------------------------
   // Recall free picks
   // ---------------------------------------------------------------------------
   // Three allocators take the first, second and third free entry, so no
-  // allocator waits on another's decision in the same cycle.
-  logic [2:0]                  rfree_found;
-  logic [2:0][RECALL_ID_W-1:0] rfree_index;
-
-  // The picks search the registered state and skip the entries offered in
-  // this cycle, so no allocation decision reaches them. An entry that was
-  // offered and not taken is offered again a cycle later.
-  logic [RECALLS-1:0] offered;
+  // allocator waits on another's decision in the same cycle. The picks skip
+  // the entries offered in this cycle, so no allocation decision reaches
+  // them, and an entry offered and not taken is offered again a cycle later.
+  logic [RECALLS-1:0]          offered;
+  logic [RECALLS-1:0]          available;
+  logic [2:0][RECALLS-1:0]     pick_hot;
+  logic [2:0][RECALL_ID_W-1:0] pick_index;
 
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
-      offered[r] = 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        if (recall_free_valid[k] && recall_free_index[k] == RECALL_ID_W'(r)) begin
-          offered[r] = 1'b1;
-        end
-      end
+      offered[r]   = offer_hot_q[0][r] || offer_hot_q[1][r] || offer_hot_q[2][r];
+      available[r] = !rvalid_v[r] && !offered[r];
     end
   end
 
+  // Rank of each free entry among the free entries below it
   always_comb begin
-    logic [1:0] taken;
-    rfree_found = '0;
-    rfree_index = '0;
-    taken       = '0;
+    pick_hot   = '0;
+    pick_index = '0;
     for (int r = 0; r < RECALLS; r++) begin
-      if (!rvalid_q[r] && !offered[r] && taken < 2'd3) begin
-        rfree_found[taken] = 1'b1;
-        rfree_index[taken] = RECALL_ID_W'(r);
-        taken              = taken + 1'b1;
+      logic [RECALL_ID_W-1:0] below;
+      below = '0;
+      for (int q = 0; q < r; q++) begin
+        below = below + RECALL_ID_W'(available[q]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        pick_hot[k][r] = available[r] && below == RECALL_ID_W'(k);
+        if (pick_hot[k][r]) begin
+          pick_index[k] = pick_index[k] | RECALL_ID_W'(r);
+        end
       end
     end
   end
@@ -735,20 +942,24 @@ module cpc_txn_table
   always_comb begin
     recall_count = '0;
     for (int r = 0; r < RECALLS; r++) begin
-      recall_count = recall_count + 4'(rvalid_q[r]);
+      recall_count = recall_count + 4'(rvalid_v[r]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      offer_hot_q       <= '0;
       recall_free_valid <= '0;
     end else begin
-      recall_free_valid <= rfree_found;
+      offer_hot_q <= pick_hot;
+      for (int k = 0; k < 3; k++) begin
+        recall_free_valid[k] <= |pick_hot[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    recall_free_index <= rfree_index;
+    recall_free_index <= pick_index;
   end
 
   // ---------------------------------------------------------------------------
@@ -759,29 +970,38 @@ module cpc_txn_table
   // an allocation of that cycle for the same line, and encodes. Stage 3 does
   // the same for the allocation of the stage 2 cycle and drops an entry freed
   // since stage 1. At most one entry of each kind holds a line.
+  localparam int GROUPS = (LINE_ADDR_W + 1) / 2;
+
   logic [1:0][DEPTH-1:0]         hit1_req;
   logic [1:0][RECALLS-1:0]       hit1_recall;
   logic [1:0][LINE_ADDR_W-1:0]   line1;
-  logic [1:0]                    hit2_req;
+  logic                          hit2_req;
+  logic [1:0][DEPTH-1:0]         vector2_req;
+  logic [1:0][RECALLS-1:0]       vector2_recall;
   logic [1:0][ENTRY_INDEX_W-1:0] index2_req;
-  logic [1:0]                    hit2_recall;
+  logic                          hit2_recall;
   logic [1:0][RECALL_ID_W-1:0]   index2_recall;
-  logic [1:0][LINE_ADDR_W-1:0]   line2;
 
   // Allocations of the previous cycle
   logic                          last_req_valid;
+  logic [DEPTH-1:0]              last_req_hot;
   logic [ENTRY_INDEX_W-1:0]      last_req_index;
   logic [LINE_ADDR_W-1:0]        last_req_line;
+  logic [1:0]                    last_req_same;
+  logic [2:0][1:0][GROUPS-1:0]   last_recall_same;
   logic [2:0]                    last_recall_valid;
   logic [2:0][RECALL_ID_W-1:0]   last_recall_index;
-  logic [2:0][LINE_ADDR_W-1:0]   last_recall_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_req_valid    <= 1'b0;
+      last_req_hot      <= '0;
       last_recall_valid <= '0;
     end else begin
       last_req_valid <= cmd_valid && cmd_alloc;
+      for (int e = 0; e < DEPTH; e++) begin
+        last_req_hot[e] <= hit_entry(cmd_valid && cmd_alloc, cmd_index, e);
+      end
       for (int k = 0; k < 3; k++) begin
         last_recall_valid[k] <= alloc_valid[k] && recall_free_valid[k];
       end
@@ -792,18 +1012,35 @@ module cpc_txn_table
     last_req_index    <= cmd_index;
     last_req_line     <= cmd_line;
     last_recall_index <= recall_free_index;
-    last_recall_line  <= alloc_line;
+  end
+
+  // The stage 3 compares with the allocations of the stage 2 cycle are made
+  // in stage 2. The command line is known early and is compared whole. The
+  // recall lines arrive late, so only pairs of bits are compared there.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      last_req_same[m] <= cmd_line == line1[m];
+      for (int k = 0; k < 3; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          logic same;
+          same = 1'b1;
+          for (int b = 2 * g; b < 2 * g + 2 && b < LINE_ADDR_W; b++) begin
+            same = same && alloc_line[k][b] == line1[m][b];
+          end
+          last_recall_same[k][m][g] <= same;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       line1[m] <= match_line[m];
-      line2[m] <= line1[m];
       for (int e = 0; e < DEPTH; e++) begin
         hit1_req[m][e] <= valid_q[e] && line_q[e] == match_line[m];
       end
       for (int r = 0; r < RECALLS; r++) begin
-        hit1_recall[m][r] <= rvalid_q[r] && rline_q[r] == match_line[m];
+        hit1_recall[m][r] <= rvalid_v[r] && rline_v[r] == match_line[m];
       end
     end
   end
@@ -817,13 +1054,13 @@ module cpc_txn_table
       req_vector    = hit1_req[m];
       recall_vector = hit1_recall[m];
       for (int e = 0; e < DEPTH; e++) begin
-        if (last_req_valid && last_req_index == ENTRY_INDEX_W'(e)) begin
+        if (last_req_hot[e]) begin
           req_vector[e] = last_req_line == line1[m];
         end
       end
       for (int k = 0; k < 3; k++) begin
         for (int r = 0; r < RECALLS; r++) begin
-          if (last_recall_valid[k] && last_recall_index[k] == RECALL_ID_W'(r)) begin
+          if (take_hot_q[k][r]) begin
             recall_vector[r] = last_recall_line[k] == line1[m];
           end
         end
@@ -840,19 +1077,23 @@ module cpc_txn_table
           rindex_or = rindex_or | RECALL_ID_W'(r);
         end
       end
-      hit2_req[m]      <= |req_vector;
-      index2_req[m]    <= index_or;
-      hit2_recall[m]   <= |recall_vector;
-      index2_recall[m] <= rindex_or;
+      vector2_req[m]    <= req_vector;
+      vector2_recall[m] <= recall_vector;
+      if (m == 0) begin
+        hit2_req    <= |req_vector;
+        hit2_recall <= |recall_vector;
+      end
+      index2_req[m]     <= index_or;
+      index2_recall[m]  <= rindex_or;
     end
   end
 
   // The stage 2 result of port 0 names the entries that the snoop in stage 3
   // may take. Only an entry taken in the last cycle can be added in stage 3,
   // and such an entry cannot be offered for a pick yet.
-  assign lock_req_valid    = hit2_req[0];
+  assign lock_req_valid    = hit2_req;
   assign lock_req_index    = index2_req[0];
-  assign lock_recall_valid = hit2_recall[0];
+  assign lock_recall_valid = hit2_recall;
   assign lock_recall_index = index2_recall[0];
 
   // The stage 1 hits of port 0, for the snoop in stage 2
@@ -867,22 +1108,16 @@ module cpc_txn_table
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      match_req_hit[m]      = hit2_req[m] && req_valid[index2_req[m]]
-                              && !(last_req_valid && last_req_index == index2_req[m]);
+      match_req_hit[m]      = |(vector2_req[m] & valid_q & ~last_req_hot);
       match_req_index[m]    = index2_req[m];
-      match_recall_hit[m]   = hit2_recall[m] && rvalid_q[index2_recall[m]];
+      match_recall_hit[m]   = |(vector2_recall[m] & rvalid_q & ~take_hot_q[0] & ~take_hot_q[1] & ~take_hot_q[2]);
       match_recall_index[m] = index2_recall[m];
-      for (int k = 0; k < 3; k++) begin
-        if (last_recall_valid[k] && last_recall_index[k] == index2_recall[m]) begin
-          match_recall_hit[m] = 1'b0;
-        end
-      end
-      if (last_req_valid && last_req_line == line2[m]) begin
+      if (last_req_valid && last_req_same[m]) begin
         match_req_hit[m]   = 1'b1;
         match_req_index[m] = last_req_index;
       end
       for (int k = 0; k < 3; k++) begin
-        if (last_recall_valid[k] && last_recall_line[k] == line2[m]) begin
+        if (last_recall_valid[k] && &last_recall_same[k][m]) begin
           match_recall_hit[m]   = 1'b1;
           match_recall_index[m] = last_recall_index[k];
         end

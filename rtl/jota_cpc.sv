@@ -108,14 +108,12 @@ module jota_cpc
   cpc_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_sync_n)
   );
 
   cpc_reset_sync u_fabric_reset (
     .clk       (fabric_clk),
     .rst_n_in  (fabric_rst_n),
-    .test_mode (test_mode),
     .rst_n_out (fabric_rst_sync_n)
   );
 
@@ -163,6 +161,7 @@ module jota_cpc
   logic                         wd_ready;
   logic [DATA_W-1:0]            wd_data;
   logic [BE_W-1:0]              wd_be;
+  logic                         wd_be_full;
   logic                         rcl_valid;
   logic                         rcl_ready;
   logic [RECALL_ID_W-1:0]       rcl_id;
@@ -174,6 +173,7 @@ module jota_cpc
   logic                         rcd_sector;
   logic [DATA_W-1:0]            rcd_data;
   logic [BE_W-1:0]              rcd_be;
+  logic                         rcd_be_full;
   logic                         fill_valid;
   logic                         fill_ready;
   logic [L2_TAG_W-1:0]          fill_tag;
@@ -319,6 +319,7 @@ module jota_cpc
     .wd_ready           (wd_ready),
     .wd_data            (wd_data),
     .wd_be              (wd_be),
+    .wd_be_full         (wd_be_full),
     .rcl_valid          (rcl_valid),
     .rcl_ready          (rcl_ready),
     .rcl_id             (rcl_id),
@@ -330,6 +331,7 @@ module jota_cpc
     .rcd_sector         (rcd_sector),
     .rcd_data           (rcd_data),
     .rcd_be             (rcd_be),
+    .rcd_be_full        (rcd_be_full),
     .fill_valid         (fill_valid),
     .fill_ready         (fill_ready),
     .fill_tag           (fill_tag),
@@ -773,8 +775,6 @@ module jota_cpc
     .dec_bound        (dec_bound),
     .walk_active      (walk_active),
     .fence_valid      (fence_valid),
-    .fence_scope      (walk_scope),
-    .fence_tag        (walk_tag),
     .park_full        (park_full),
     .walk_valid       (walk_valid),
     .walk_inval       (walk_inval),
@@ -1018,6 +1018,7 @@ module jota_cpc
     .wd_ready           (wd_ready),
     .wd_data            (wd_data),
     .wd_be              (wd_be),
+    .wd_be_full         (wd_be_full),
     .rcl_valid          (rcl_valid),
     .rcl_ready          (rcl_ready),
     .rcl_id             (rcl_id),
@@ -1029,6 +1030,7 @@ module jota_cpc
     .rcd_sector         (rcd_sector),
     .rcd_data           (rcd_data),
     .rcd_be             (rcd_be),
+    .rcd_be_full        (rcd_be_full),
     .cpl_valid          (cpl_valid),
     .cpl_ready          (cpl_ready),
     .cpl_op             (cpl_op),
@@ -1162,10 +1164,35 @@ module jota_cpc
   logic                     raw_error;
   logic [7:0]               raw_error_code;
 
-  // CONTROL bit n masks error code n. The event is registered here, because
-  // the error decode sits at the end of the engines' longest decisions.
-  assign raw_error      = host_error_valid || l2_error_valid;
-  assign raw_error_code = l2_error_valid ? l2_error_code : host_error_code;
+  // The engines' error outputs are registered as they come, because the
+  // error decode sits at the end of their longest decisions. CONTROL bit n
+  // masks error code n in the second register.
+  logic                     host_error_q;
+  logic                     l2_error_q;
+  logic [7:0]               host_error_code_q;
+  logic [7:0]               l2_error_code_q;
+  logic [SECTOR_ADDR_W-1:0] host_error_addr_q;
+  logic [SECTOR_ADDR_W-1:0] l2_error_addr_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      host_error_q <= 1'b0;
+      l2_error_q   <= 1'b0;
+    end else begin
+      host_error_q <= host_error_valid;
+      l2_error_q   <= l2_error_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    host_error_code_q <= host_error_code;
+    l2_error_code_q   <= l2_error_code;
+    host_error_addr_q <= host_error_addr;
+    l2_error_addr_q   <= l2_error_addr;
+  end
+
+  assign raw_error      = host_error_q || l2_error_q;
+  assign raw_error_code = l2_error_q ? l2_error_code_q : host_error_code_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
@@ -1177,7 +1204,7 @@ module jota_cpc
 
   always_ff @(posedge core_clk) begin
     evt_error_code <= raw_error_code;
-    evt_error_addr <= l2_error_valid ? l2_error_addr : host_error_addr;
+    evt_error_addr <= l2_error_q ? l2_error_addr_q : host_error_addr_q;
   end
 
   cpc_regs u_regs (
