@@ -83,11 +83,11 @@ R3     The second sector of a line returns one   Medium    None in the plan's te
        cycle after the first on the one data               states full rate up to a table round trip of  listed as a miss
        channel, so an entry lives one cycle                ``TABLE_DEPTH - 1``, and the goal at exactly
        longer than the round trip                          ``TABLE_DEPTH`` stays open
-R4     A ``RECALL`` overtakes the ``READ_OWN``   High      The L2 takes ``l2_fill``, ``l2_cpl`` and      ``case_recall_before_fill``
+R4     A ``RECALL`` overtakes the ``READ_OWN``   High      The L2 takes ``l2_fill``, ``l2_cpl`` and      ``file_recall_before_fill``
        fill of its line, and the L2 answers                ``l2_rcl`` in send order, so a fill sent      (cases)
        ``ACK`` for a sector it then installs               before the ``RECALL`` is installed first
        with ownership
-R5     An owned ``WRITE`` waits behind a         High      ``WRITE_BACK`` (op 7) for owned write-backs.  ``case_fence_blocks_owned_write``
+R5     An owned ``WRITE`` waits behind a         High      ``WRITE_BACK`` (op 7) for owned write-backs.  ``file_fence_blocks_owned_write``
        ``FENCE`` that waits for a recall that              The L2 answers every ``RECALL`` at once, and  (cases), random runs
        waits for the L2, which waits for the               a write-back that arrives after its recall
        ``WRITE_DONE``                                      answer is dropped

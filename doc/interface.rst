@@ -43,7 +43,7 @@ Port                Dir    Width  Description
 ``core_rst_n``      in     1      Core reset, active low, asynchronous assertion
 ``fabric_clk``      in     1      Register clock, 400 MHz, asynchronous to core
 ``fabric_rst_n``    in     1      Register reset, active low
-``test_mode``       in     1      High in scan test. Bypasses reset synchronizers
+``test_mode``       in     1      High in scan test. Opens every clock gate
 ``scan_en``         in     1      Scan shift enable
 ``scan_in``         in     16     Scan chain inputs
 ``scan_out``        out    16     Scan chain outputs, low in functional mode
@@ -508,12 +508,22 @@ top, and the first row that applies decides.
 
 A sector counts as owned from the cycle its ``DATA_E`` is captured. A snoop
 captured in the same cycle as that ``DATA_E`` finds the sector owned. A line
-that is recalled leaves the map when the recall is taken. ``SNP_DATA`` leaves
+that is recalled leaves the map when the recall is taken, except for a sector
+whose ``RD_OWN`` is still outstanding. ``SNP_DATA`` leaves
 on ``host_txd`` after its ``RSP_I_DATA`` is sent or in the same cycle. A ``WB``
 or ``EVICT`` of a sector is not started while a snoop of that sector is in the
 lookup, so a snoop's answer never reaches the pins ahead of a write-back of
 the same sector that the snoop found unsent. A snoop whose lookup meets the
 ``CMP`` of the sector's ``WB`` in the same cycle is answered ``RSP_I``.
+
+The other sector of a recalled line may still wait for its ``DATA_E`` when the
+snoop is looked up. If that ``DATA_E`` is captured no later than the cycle in
+which the ``RECALL`` is sent, the fill leaves no later than the ``RECALL`` and
+the sector leaves with the line as in row 5. If it is captured later, the fill
+reaches the L2 after the ``RECALL``, so the L2's answer for that sector is
+ignored and the sector stays owned, with no ``EVICT``. A snoop of such a
+sector is held until the recall has completed, and then recalls the line
+again.
 
 6.2 Snoop response time
 -----------------------

@@ -95,6 +95,8 @@ module cpc_host_engine
   input  logic [ENTRY_SPACE-1:0][1:0]                  req_epoch,
   input  logic [ENTRY_SPACE-1:0][1:0]                  req_bound,
   input  logic [ENTRY_SPACE-1:0][1:0][SLOT_W-1:0]      req_slot,
+  input  logic [ENTRY_SPACE-1:0][1:0]                  req_held,
+  input  logic [ENTRY_SPACE-1:0][1:0]                  req_recalled,
   input  logic                                   txd_candidate_valid,
   input  logic [ENTRY_INDEX_W-1:0]               txd_candidate_index,
   input  logic                                   grant_candidate_valid,
@@ -128,6 +130,7 @@ module cpc_host_engine
   output logic                                   snoop_take_sector,
 
   input  logic [RECALLS-1:0]                     recall_valid,
+  input  logic [RECALLS-1:0][1:0]                recall_pending,
   input  logic [RECALLS-1:0][LINE_ADDR_W-1:0]    recall_line,
   input  logic [RECALLS-1:0][1:0][2:0]           recall_state,
   input  logic [RECALLS-1:0][1:0][SLOT_W-1:0]    recall_slot,
@@ -145,6 +148,8 @@ module cpc_host_engine
   output logic [1:0]                             alloc_owned,
   output logic                                   alloc_hold_sector,
   output logic [HOST_ID_W-1:0]                   alloc_hold_id,
+  output logic [1:0]                             alloc_pending,
+  output logic [ENTRY_INDEX_W-1:0]               alloc_entry,
 
   output logic                                   snoop_recall_try,
   output logic                                   snoop_recall_valid,
@@ -682,10 +687,18 @@ module cpc_host_engine
   map_entry_t [WAYS-1:0] grant_ways;
   logic [TAG_W-1:0]      grant_tag;
   logic [1:0]            grant_mask;
+  logic [1:0]            grant_state [2];
 
   assign grant_ways = map_result_data[1];
   assign grant_tag  = grant2_tag;
-  assign grant_mask = {req_phase[grant2_index][1] == PHASE_GRANT, req_phase[grant2_index][0] == PHASE_GRANT};
+
+  // A grant that joined a recall is written invalid, and a held one waits
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      grant_mask[s]  = req_phase[grant2_index][s] == PHASE_GRANT && !req_held[grant2_index][s];
+      grant_state[s] = req_recalled[grant2_index][s] ? SECTOR_INV : SECTOR_OWN;
+    end
+  end
 
   // A line recalled since its request has no way left to update
   always_comb begin
@@ -695,10 +708,10 @@ module cpc_host_engine
       if (grant_ways[w].tag == grant_tag && (grant_ways[w].state0 == SECTOR_PND || grant_ways[w].state1 == SECTOR_PND)) begin
         map_update_valid[1] = grant2_valid;
         if (grant_mask[0] && grant_ways[w].state0 == SECTOR_PND) begin
-          map_update_data[1][ENTRY_W*w + 5 +: 2] = SECTOR_OWN;
+          map_update_data[1][ENTRY_W*w + 5 +: 2] = grant_state[0];
         end
         if (grant_mask[1] && grant_ways[w].state1 == SECTOR_PND) begin
-          map_update_data[1][ENTRY_W*w + 7 +: 2] = SECTOR_OWN;
+          map_update_data[1][ENTRY_W*w + 7 +: 2] = grant_state[1];
         end
       end
     end
@@ -831,6 +844,7 @@ module cpc_host_engine
   logic [2:0]               sn_recall_state;
   logic [ENTRY_INDEX_W-1:0] sn_entry;
   logic [RECALL_ID_W-1:0]   sn_recall;
+  logic                     sn_recall_pending;
 
   assign sn_line   = sn3.addr[SECTOR_ADDR_W-1:1];
   assign sn_sector = sn3.addr[0];
@@ -876,21 +890,28 @@ module cpc_host_engine
   assign sn_phase        = match_req_hit ? req_phase[sn_entry][sn_sector] : PHASE_IDLE;
   assign sn_other_phase  = match_req_hit ? req_phase[sn_entry][!sn_sector] : PHASE_IDLE;
   assign sn_recall_state = match_recall_hit ? recall_state[sn_recall][sn_sector] : RSTATE_NONE;
+  assign sn_recall_pending = recall_pending[sn_recall][sn_sector];
 
-  // A PND sector counts as owned once its grant is recorded, and as a sector
-  // to recall while its RD_OWN is out, because the L2 answers after its fill
+  // The other sector leaves with the line only if its grant is recorded. One
+  // whose RD_OWN is still out stays PND in the map, because its fill may reach
+  // the L2 after the RECALL.
   function automatic logic sector_owned(input logic [1:0] state, input logic [3:0] phase, input logic entry_hit);
-    return state == SECTOR_OWN
-           || (state == SECTOR_PND && entry_hit && (phase == PHASE_GRANT || phase == PHASE_SENT || phase == PHASE_REQ));
+    return state == SECTOR_OWN || (state == SECTOR_PND && entry_hit && phase == PHASE_GRANT);
+  endfunction
+
+  function automatic logic sector_pending(input logic [1:0] state, input logic [3:0] phase, input logic entry_hit);
+    return state == SECTOR_PND && entry_hit && (phase == PHASE_REQ || phase == PHASE_SENT);
   endfunction
 
   logic       sn_owned;
   logic [1:0] sn_owned_mask;
+  logic       sn_other_pending;
 
   assign sn_owned = |(sn_way_first & sn_way_owned);
 
   assign sn_owned_mask[0] = !sn_sector || sector_owned(sn_other_state, sn_other_phase, match_req_hit);
   assign sn_owned_mask[1] = sn_sector || sector_owned(sn_other_state, sn_other_phase, match_req_hit);
+  assign sn_other_pending = sector_pending(sn_other_state, sn_other_phase, match_req_hit);
 
   typedef enum logic [2:0] {
     ACT_RSP_I,
@@ -932,11 +953,14 @@ module cpc_host_engine
                                    || sn_phase == PHASE_CMP_WAIT)) begin
       sn_early_action = ACT_RSP_I;
     end else if (match_recall_hit) begin
+      // A sector granted after the RECALL left stays with the L2, so its snoop
+      // waits for the recall entry to be freed and then recalls the line again
       case (sn_recall_state)
         RSTATE_WAIT, RSTATE_HANDED:        sn_early_action = ACT_HOLD;
         RSTATE_WB_READY:                   sn_early_action = ACT_DATA_RECALL;
         RSTATE_WB_SENT:                    sn_early_action = (recall_cmp_valid && recall_cmp_index == sn_recall
                                                               && recall_cmp_sector == sn_sector) ? ACT_RSP_I : ACT_DATA_RECALL;
+        RSTATE_NONE:                       sn_early_action = sn_recall_pending ? ACT_WAIT : ACT_RSP_I;
         default:                           sn_early_action = ACT_RSP_I;
       endcase
     end else begin
@@ -990,11 +1014,27 @@ module cpc_host_engine
   assign alloc_owned       = sn_owned_mask;
   assign alloc_hold_sector = sn_sector;
   assign alloc_hold_id     = sn3.id;
+  assign alloc_pending     = sn_sector ? {1'b0, sn_other_pending} : {sn_other_pending, 1'b0};
+  assign alloc_entry       = sn_entry;
+
+  // The recalled way is written invalid but for a sector still pending
+  map_entry_t [WAYS-1:0] sn_kept;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      sn_kept[w] = '0;
+      if (sector_pending(sn_sector ? sn_ways[w].state0 : sn_ways[w].state1, sn_other_phase, match_req_hit)) begin
+        sn_kept[w]        = sn_ways[w];
+        sn_kept[w].state0 = sn_sector ? SECTOR_PND : SECTOR_INV;
+        sn_kept[w].state1 = sn_sector ? SECTOR_INV : SECTOR_PND;
+      end
+    end
+  end
 
   always_comb begin
     map_update_valid[0] = alloc_valid;
     map_update_data[0]  = map_result_data[0];
-    map_update_data[0][ENTRY_W*sn_way +: ENTRY_W] = '0;
+    map_update_data[0][ENTRY_W*sn_way +: ENTRY_W] = sn_kept[sn_way];
   end
 
   // ===========================================================================

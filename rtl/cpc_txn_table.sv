@@ -41,6 +41,8 @@ module cpc_txn_table
   output logic [ENTRY_SPACE-1:0][1:0]                  req_epoch,
   output logic [ENTRY_SPACE-1:0][1:0]                  req_bound,
   output logic [ENTRY_SPACE-1:0][1:0][SLOT_W-1:0]      req_slot,
+  output logic [ENTRY_SPACE-1:0][1:0]                  req_held,
+  output logic [ENTRY_SPACE-1:0][1:0]                  req_recalled,
 
   output logic                                   req_free_valid,
   output logic [ENTRY_INDEX_W-1:0]               req_free_index,
@@ -111,6 +113,7 @@ module cpc_txn_table
   output logic [RECALLS-1:0][1:0][HOST_ID_W-1:0] recall_snoop_id,
   output logic [RECALLS-1:0][1:0]                recall_answer_pending,
   output logic [RECALLS-1:0][1:0]                recall_answer_data,
+  output logic [RECALLS-1:0][1:0]                recall_pending,
 
   output logic [2:0]                             recall_free_valid,
   output logic [3:0]                             recall_count,
@@ -125,6 +128,8 @@ module cpc_txn_table
   input  logic [2:0]                             alloc_hold,
   input  logic [2:0]                             alloc_hold_sector,
   input  logic [2:0][HOST_ID_W-1:0]              alloc_hold_id,
+  input  logic [1:0]                             snoop_alloc_pending,
+  input  logic [ENTRY_INDEX_W-1:0]               snoop_alloc_entry,
 
   input  logic                                   recall_sent_valid,
   input  logic [RECALL_ID_W-1:0]                 recall_sent_index,
@@ -176,6 +181,8 @@ module cpc_txn_table
   logic [DEPTH-1:0][1:0]                bound_q;
   logic [DEPTH-1:0][1:0][SLOT_W-1:0]    slot_q;
   logic [DEPTH-1:0]                     grant_busy_q;
+  logic [DEPTH-1:0][1:0]                held_q;
+  logic [DEPTH-1:0][1:0]                recalled_q;
 
   logic [DEPTH-1:0]                     valid_d;
   logic [DEPTH-1:0][1:0][3:0]           phase_d;
@@ -458,7 +465,8 @@ module cpc_txn_table
     for (int e = 0; e < DEPTH; e++) begin
       free_vector[e]      = !valid_q[e];
       txd_vector[e]       = valid_q[e] && (phase_q[e][0] == PHASE_WB_READY || phase_q[e][1] == PHASE_WB_READY);
-      grant_vector[e]     = valid_q[e] && !grant_busy_q[e] && (phase_q[e][0] == PHASE_GRANT || phase_q[e][1] == PHASE_GRANT);
+      grant_vector[e]     = valid_q[e] && !grant_busy_q[e] && ((phase_q[e][0] == PHASE_GRANT && !held_q[e][0])
+                                                            || (phase_q[e][1] == PHASE_GRANT && !held_q[e][1]));
       free_offer_mask[e]  = !(req_free_valid && req_free_index == ENTRY_INDEX_W'(e));
       txd_offer_mask[e]   = !(txd_candidate_valid && txd_candidate_index == ENTRY_INDEX_W'(e));
       grant_offer_mask[e] = !(grant_candidate_valid && grant_candidate_index == ENTRY_INDEX_W'(e));
@@ -524,6 +532,10 @@ module cpc_txn_table
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]  rsnoop_id_q;
   logic [RECALLS-1:0][1:0]                 ranswer_q;
   logic [RECALLS-1:0][1:0]                 ranswer_data_q;
+  logic [RECALLS-1:0][1:0]                 rpend_q;
+  logic [RECALLS-1:0][ENTRY_INDEX_W-1:0]   rentry_q;
+  logic [RECALLS-1:0]                      rsend_last_q;
+  logic [RECALLS-1:0][1:0]                 rgrant_q;
 
   logic [RECALLS-1:0]                      rvalid_v;
   logic [RECALLS-1:0][LINE_ADDR_W-1:0]     rline_v;
@@ -536,6 +548,8 @@ module cpc_txn_table
   logic [RECALLS-1:0][1:0]                 rsnoop_v;
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]  rsnoop_id_v;
   logic [RECALLS-1:0][1:0]                 ranswer_v;
+  logic [RECALLS-1:0][1:0]                 rpend_v;
+  logic [RECALLS-1:0][ENTRY_INDEX_W-1:0]   rentry_v;
 
   logic [RECALLS-1:0]                      rvalid_d;
   logic [RECALLS-1:0]                      rsend_d;
@@ -569,6 +583,8 @@ module cpc_txn_table
   logic [2:0][SCOPE_W-1:0]      take_scope_q;
   logic [2:0]                   take_epoch_q;
   logic [2:0][HOST_ID_W-1:0]    take_hold_id_q;
+  logic [1:0]                   take_pending_q;
+  logic [ENTRY_INDEX_W-1:0]     take_entry_q;
   logic [2:0][LINE_ADDR_W-1:0]  last_recall_line;
 
   always_ff @(posedge clk) begin
@@ -592,6 +608,8 @@ module cpc_txn_table
       take_epoch_q[k]   <= alloc_epoch[k];
       take_hold_id_q[k] <= alloc_hold_id[k];
     end
+    take_pending_q   <= snoop_alloc_pending;
+    take_entry_q     <= snoop_alloc_entry;
     last_recall_line <= alloc_line;
   end
 
@@ -635,6 +653,8 @@ module cpc_txn_table
       rasked_v[r]  = fresh ? (send ? owned : 2'b00) : rasked_q[r];
       rsnoop_v[r]  = fresh ? snoop : rsnoop_q[r];
       ranswer_v[r] = fresh ? 2'b00 : ranswer_q[r];
+      rpend_v[r]   = fresh ? ({2{take_hot_q[0][r]}} & take_pending_q) : rpend_q[r];
+      rentry_v[r]  = take_hot_q[0][r] ? take_entry_q : rentry_q[r];
       rline_v[r]   = tried ? line : rline_q[r];
       rscope_v[r]  = tried ? scope : rscope_q[r];
       repoch_v[r]  = tried ? epoch : repoch_q[r];
@@ -649,6 +669,65 @@ module cpc_txn_table
           rstate_v[r][s] = RSTATE_EVICT_READY;
         end
         rsnoop_id_v[r][s] = tried ? hold_id : rsnoop_id_q[r][s];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grants of sectors left out of a snoop recall
+  // ---------------------------------------------------------------------------
+  // A sector whose RD_OWN is out at the snoop is left out of the recall. Its
+  // DATA_E joins the recall only while the fill can still leave no later than
+  // the RECALL, because the L2 takes the two in send order. A fill leaves in
+  // the cycle its DATA_E is captured, so a capture in the cycle the RECALL
+  // leaves still joins. A later grant stays with the L2, and its request
+  // entry keeps it out of the map until the recall entry has been freed.
+  logic                     capture_valid_q;
+  logic [ENTRY_INDEX_W-1:0] capture_index_q;
+  logic                     capture_sector_q;
+  logic [RECALLS-1:0]       rvalid_last_q;
+  logic [RECALLS-1:0][1:0]  joins;
+  logic                     joins_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid_q <= 1'b0;
+      rvalid_last_q   <= '0;
+      rsend_last_q    <= '0;
+    end else begin
+      capture_valid_q <= rxd_valid;
+      rvalid_last_q   <= rvalid_v;
+      rsend_last_q    <= rsend_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_index_q  <= rxd_index;
+    capture_sector_q <= rxd_sector;
+  end
+
+  always_comb begin
+    for (int r = 0; r < RECALLS; r++) begin
+      for (int s = 0; s < 2; s++) begin
+        joins[r][s] = capture_valid_q && capture_sector_q == s[0] && rvalid_v[r] && rpend_v[r][s]
+                      && rentry_v[r] == capture_index_q && (rsend_v[r] || rsend_last_q[r]);
+      end
+    end
+  end
+
+  assign joins_seen = |joins;
+
+  // A joined grant is written invalid into the map before its recall entry
+  // is freed, so a snoop never finds it granted without the recall
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rgrant_q <= '0;
+    end else begin
+      for (int r = 0; r < RECALLS; r++) begin
+        for (int s = 0; s < 2; s++) begin
+          rgrant_q[r][s] <= (rgrant_q[r][s] || joins[r][s])
+                            && !(grant_done_valid && grant_done_index == rentry_q[r] && grant_done_mask[s]);
+        end
       end
     end
   end
@@ -696,6 +775,10 @@ module cpc_txn_table
         answer_data_case[v][r] = ranswer_data_q[r];
 
         for (int s = 0; s < 2; s++) begin
+          if (joins[r][s]) begin
+            state_case[v][r][s] = RSTATE_WAIT;
+          end
+
           // Snoop first, so a recall answer in the same cycle finds it held
           if (hit_recall(snoop_recall_try, snoop_recall_index, r) && snoop_recall_sector == s[0] && !rsnoop_v[r][s]) begin
             snoop_id_case[v][r][s] = snoop_recall_id;
@@ -831,7 +914,7 @@ module cpc_txn_table
           sector_done[s] = none && !(rwait_v[r][s] && !answer) && (collected || (!ranswer_v[r][s] && !to_snoop));
         end
 
-        rdone_case[v][r] = rvalid_v[r] && !rsend_d[r] && sector_done == 2'b11;
+        rdone_case[v][r] = rvalid_v[r] && !rsend_d[r] && sector_done == 2'b11 && rgrant_q[r] == 2'b00;
       end
     end
   end
@@ -863,6 +946,7 @@ module cpc_txn_table
       rsend_q   <= '0;
       rwait_q   <= '0;
       rasked_q  <= '0;
+      rpend_q   <= '0;
       rsnoop_q  <= '0;
       ranswer_q <= '0;
       for (int r = 0; r < RECALLS; r++) begin
@@ -873,7 +957,8 @@ module cpc_txn_table
       rsend_q   <= rsend_d;
       rstate_q  <= rstate_d;
       rwait_q   <= rwait_d;
-      rasked_q  <= rasked_v;
+      rasked_q  <= rasked_v | joins;
+      rpend_q   <= rpend_v & ~joins;
       rsnoop_q  <= rsnoop_d;
       ranswer_q <= ranswer_d;
     end
@@ -881,6 +966,7 @@ module cpc_txn_table
 
   always_ff @(posedge clk) begin
     rline_q        <= rline_v;
+    rentry_q       <= rentry_v;
     rscope_q       <= rscope_v;
     repoch_q       <= repoch_v;
     rslot_q        <= rslot_d;
@@ -900,6 +986,54 @@ module cpc_txn_table
   assign recall_snoop_id       = rsnoop_id_v;
   assign recall_answer_pending = ranswer_v;
   assign recall_answer_data    = ranswer_data_q;
+  assign recall_pending        = rpend_v;
+
+  // ---------------------------------------------------------------------------
+  // Request entries held by a recall
+  // ---------------------------------------------------------------------------
+  // A held grant is neither written into the map nor answered by a snoop. The
+  // hold is set from the snoop's registered allocation and ends when the
+  // sector joins the recall, or a cycle after the recall entry is freed.
+  logic [DEPTH-1:0][1:0] held_v;
+  logic [DEPTH-1:0][1:0] held_d;
+  logic [DEPTH-1:0][1:0] recalled_d;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int s = 0; s < 2; s++) begin
+        logic freed;
+        logic joined;
+        freed = 1'b0;
+        for (int r = 0; r < RECALLS; r++) begin
+          freed = freed | (rvalid_last_q[r] && !rvalid_q[r] && rpend_q[r][s] && rentry_q[r] == ENTRY_INDEX_W'(e));
+        end
+        joined           = joins_seen && capture_index_q == ENTRY_INDEX_W'(e) && capture_sector_q == s[0];
+        held_v[e][s]     = held_q[e][s] || (|take_hot_q[0] && take_pending_q[s] && take_entry_q == ENTRY_INDEX_W'(e));
+        held_d[e][s]     = held_v[e][s] && !freed && !joined;
+        recalled_d[e][s] = (recalled_q[e][s] || joined)
+                           && !(hit_entry(grant_done_valid, grant_done_index, e) && grant_done_mask[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q     <= '0;
+      recalled_q <= '0;
+    end else begin
+      held_q     <= held_d;
+      recalled_q <= recalled_d;
+    end
+  end
+
+  always_comb begin
+    req_held     = '0;
+    req_recalled = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      req_held[e]     = held_v[e];
+      req_recalled[e] = recalled_q[e];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Recall free picks

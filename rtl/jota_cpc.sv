@@ -416,6 +416,8 @@ module jota_cpc
   logic [ENTRY_SPACE-1:0][1:0]                req_epoch;
   logic [ENTRY_SPACE-1:0][1:0]                req_bound;
   logic [ENTRY_SPACE-1:0][1:0][SLOT_W-1:0]    req_slot;
+  logic [ENTRY_SPACE-1:0][1:0]                req_held;
+  logic [ENTRY_SPACE-1:0][1:0]                req_recalled;
   logic                                 req_free_valid;
   logic [ENTRY_INDEX_W-1:0]             req_free_index;
   logic                                 reuse_valid;
@@ -478,6 +480,7 @@ module jota_cpc
   logic [RECALLS-1:0][1:0][SLOT_W-1:0]      recall_slot;
   logic [RECALLS-1:0][1:0]                  recall_wait;
   logic [RECALLS-1:0][1:0]                  recall_asked;
+  logic [RECALLS-1:0][1:0]                  recall_pending;
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]   recall_snoop_id;
   logic [RECALLS-1:0][1:0]                  recall_answer_pending;
   logic [RECALLS-1:0][1:0]                  recall_answer_data;
@@ -493,6 +496,8 @@ module jota_cpc
   logic [2:0][1:0]                          alloc_owned;
   logic                                     alloc_hold_sector;
   logic [HOST_ID_W-1:0]                     alloc_hold_id;
+  logic [1:0]                               alloc_pending;
+  logic [ENTRY_INDEX_W-1:0]                 alloc_entry;
 
   logic                                     recall_sent_valid;
   logic [RECALL_ID_W-1:0]                   recall_sent_index;
@@ -559,6 +564,8 @@ module jota_cpc
     .req_epoch             (req_epoch),
     .req_bound             (req_bound),
     .req_slot              (req_slot),
+    .req_held              (req_held),
+    .req_recalled          (req_recalled),
     .req_free_valid        (req_free_valid),
     .req_free_index        (req_free_index),
     .reuse_valid           (reuse_valid),
@@ -622,6 +629,7 @@ module jota_cpc
     .recall_snoop_id       (recall_snoop_id),
     .recall_answer_pending (recall_answer_pending),
     .recall_answer_data    (recall_answer_data),
+    .recall_pending        (recall_pending),
     .recall_free_valid     (recall_free_valid),
     .recall_count          (recall_count),
     .alloc_try             (alloc_try),
@@ -634,6 +642,8 @@ module jota_cpc
     .alloc_hold            (3'b001),
     .alloc_hold_sector     ({2'b00, alloc_hold_sector}),
     .alloc_hold_id         ({16'd0, alloc_hold_id}),
+    .snoop_alloc_pending   (alloc_pending),
+    .snoop_alloc_entry     (alloc_entry),
     .recall_sent_valid     (recall_sent_valid),
     .recall_sent_index     (recall_sent_index),
     .rcd_valid             (tbl_rcd_valid),
@@ -901,6 +911,8 @@ module jota_cpc
     .req_epoch             (req_epoch),
     .req_bound             (req_bound),
     .req_slot              (req_slot),
+    .req_held              (req_held),
+    .req_recalled          (req_recalled),
     .txd_candidate_valid   (txd_candidate_valid),
     .txd_candidate_index   (txd_candidate_index),
     .grant_candidate_valid (grant_candidate_valid),
@@ -938,6 +950,7 @@ module jota_cpc
     .recall_snoop_id       (recall_snoop_id),
     .recall_answer_pending (recall_answer_pending),
     .recall_answer_data    (recall_answer_data),
+    .recall_pending        (recall_pending),
     .recall_free           (recall_free_valid[0]),
     .recall_count          (recall_count),
     .alloc_try             (alloc_try[0]),
@@ -948,6 +961,8 @@ module jota_cpc
     .alloc_owned           (alloc_owned[0]),
     .alloc_hold_sector     (alloc_hold_sector),
     .alloc_hold_id         (alloc_hold_id),
+    .alloc_pending         (alloc_pending),
+    .alloc_entry           (alloc_entry),
     .snoop_recall_try      (snoop_recall_try),
     .snoop_recall_valid    (snoop_recall_valid),
     .snoop_recall_index    (snoop_recall_index),
