@@ -10,7 +10,7 @@ THREADS     ?= 8
 SIGNOFF     ?= signoff
 CONFIG      := signoff/$(TOP).toml
 
-.PHONY: all ci ci-function ci-equivalence ci-early signoff clean
+.PHONY: all ci ci-function ci-equivalence ci-early signoff readme-picture clean
 
 all: place
 
@@ -42,6 +42,13 @@ ci-early: ci-place
 # -----------------------------------------------------------------------------
 signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP)
+
+# -----------------------------------------------------------------------------
+# Picture for the README
+# -----------------------------------------------------------------------------
+# A reduced copy of the placed layout's picture, committed with this rule.
+readme-picture: $(BUILD)/pnr/7_place_timing.png
+	convert $< -resize 360x -colors 16 -strip doc/layout.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -106,7 +106,8 @@ request entry of the line records the grant. A request entry is freed only
 after its map write has entered the bank's write queue, so the grant is never
 lost between the two. A full ``WRITE_BACK`` to an ``OWN`` sector writes it
 ``INV``.
-A recall or a walk writes the whole way invalid.
+A recall or a walk writes the way invalid, except a sector whose ``RD_OWN`` is
+still out, which keeps its pending state.
 
 3.2 Replacement
 ---------------
@@ -229,6 +230,15 @@ answer is queued for the snoop instead (data for ``DATA`` or a handed sector,
 ``RSP_I`` otherwise). An answer in the same cycle as a hand-over finds the
 handed data. An entry is freed when both sectors are complete, no answer is
 due and no snoop answer waits, one entry a cycle.
+
+A sector whose ``RD_OWN`` is still out when the recall starts is recorded as
+pending in the entry, with its request entry. If its ``DATA_E`` is captured no
+later than the cycle in which the ``RECALL`` is sent, the grant joins the
+recall, its fill leaves no later than the ``RECALL``, and the sector leaves
+with the line. If the ``DATA_E`` comes later, the L2's answer for that sector
+is ignored and the sector stays owned. A snoop of it waits until the entry is
+freed and then recalls the line again. The entry is not freed before a joined
+grant has been written to the map.
 
 Three allocators take entries: the snoop lookup, the command pipeline (for a
 replaced line) and the walker. Each is offered its own entry, the first,
@@ -451,8 +461,10 @@ the ports.
 
 Scan replaces every flop except the first stage of each synchronizer. There are
 16 chains, and the fabric domain's flops sit on chains of their own, so no
-chain crosses a domain. In scan test ``test_mode`` bypasses the reset
-synchronizers and opens every clock gate. Clock gates (``ICGx1`` through
+chain crosses a domain. In scan test ``test_mode`` opens every clock gate.
+The reset synchronizers have no scan bypass. Their later stages are scan
+flops, so scan loads the reset that the logic sees, and the raw reset pins
+reach only the synchronizers. Clock gates (``ICGx1`` through
 ``cpc_clock_gate``) gate the macros' clocks by their enables. Scan inputs and
 outputs are tied in the RTL and connected by chain insertion.
 

@@ -19,4 +19,7 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 2   ``layout_01_macro_clocks.rst``     clock tree     -183.9   -366.8   +5.7      n/a      n/a 31,747 (60%) macro clock gates sized and placed
 3   ``layout_02_macro_pin_access.rst`` detailed route n/a      n/a      n/a       0        16  n/a          macros snapped to tracks, pairs abutted
 4   ``layout_03_first_routed.rst``     GDS            -154.2   -263.4   +5.5      0        0   32,016 (61%) first routed database and GDS; 93+ markers at sign-off
+5   ``layout_04_route_repair.rst``     detailed route n/a      n/a      n/a       0        373 n/a          open checker reproduces sign-off markers
+6   ``layout_05_timing_closed.rst``    GDS            +52.7    0.0      +5.6      0        0   32,317 (60%) RTL timing closure holds every stage
+7   ``layout_06_final.rst``            GDS            +17.3    0.0      +3.0      0        0   32,349 (59%) layout of the fixed RTL; own checks
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
