@@ -8,6 +8,11 @@ BUILD       ?= build
 TABLE_DEPTH ?= 32
 THREADS     ?= 8
 SIGNOFF     ?= signoff
+
+# Installed kit and flow locations, where the environment does not give them
+export FLOW_HOME  ?= /opt/orfs/flow
+export PDK_ROOT   ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG      := signoff/$(TOP).toml
 
 .PHONY: all ci ci-function ci-equivalence ci-early signoff readme-picture clean

@@ -81,7 +81,9 @@ set_output_delay {*}$fabric_arrival -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_arrival -min 0    $fabric_outputs
 
 # A reset edge is asynchronous to both clocks and reaches only the first
-# stage of its own synchronizer, so it has no hold check.
+# stage of its own synchronizer. Its wire is bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# Asynchronous to both clocks, so a hold check means nothing
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # -----------------------------------------------------------------------------

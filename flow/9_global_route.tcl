@@ -68,6 +68,10 @@ global_route -start_incremental
 repair_design -max_utilization 75
 repair_timing -setup -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 75
+# Hold repair can leave a weak delay cell driving a macro input, whose pin
+# load breaks the cell's slew and capacitance limits, so the design rules are
+# repaired once more after it.
+repair_design -max_utilization 75
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
