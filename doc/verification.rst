@@ -31,7 +31,6 @@ File                       Contents
 ``tb/cpc_tb_regs.svh``     Register and error-capture checks
 ``tb/cpc_tb_checks.svh``   Port rules around resets, watchdog, reset sequences
 ``tb/cpc_tb_tests.svh``    Test sequences and run selection
-``tb/pending``             Runs that fail, with the reason
 ``tb/models/``             Simulation models of the macros and the ICG cell
 =========================  ====================================================
 
@@ -148,13 +147,17 @@ Run                                       Tests                                 
                                           and on clean sectors of mapped lines; three
                                           snoops to one bank in consecutive cycles; clean
                                           snoops behind three map-changing snoops to one
-                                          bank; owned and absent snoops mixed in one bank
+                                          bank; owned and absent snoops mixed in one
+                                          bank; owned lines in every way of one set of
+                                          each bank
 ``+test=review_ordinary``                 Partial ``WRITE_BACK`` and partial recall         O2, O3, O4,
                                           ``DATA`` on owned sectors; snoop during a flush   L1, O5
                                           recall; snoop 0 to 3 cycles after ``DATA_E``;
-                                          snoop 0 to 3 cycles after the ``DATA_E`` of a
+                                          snoop 0 to 5 cycles after the ``DATA_E`` of a
                                           partial write with ``host_txd`` busy; ``FLUSH``
-                                          then ``FENCE``
+                                          then ``FENCE``; ``FLUSH`` of lines with one
+                                          sector given up, in every way of one set of
+                                          each bank
 ``+test=review_limits``                   Snoops with fill credits withheld and with        L1, L2, L3
                                           ``host_req`` and ``host_txd`` held; request
                                           table full with snoops to owned lines;
@@ -269,13 +272,17 @@ The file ``msg_recall_before_fill`` shows the converter holding the
 ``RECALL`` until the fill credits of the line return. The converter cannot
 do that, because one credit wire carries both the advertisement and the
 returns, so the test checks the case under rule 6 of the interface's section
-4.4 instead. The home delays the ``DATA_E`` of sector 1 by 0 to 9 cycles
-after a snoop of sector 0 at its grant, which places the fill of sector 1
-before, with and after the ``RECALL``. A sector granted by the cycle of the
-snoop must leave with ``EVICT`` and must not stay with the L2. Every sector
-that either side still holds afterwards is snooped, and the ownership check
-fails on a second owner. The test runs last in the cases run, so that its
-failure hides no other test.
+4.4 and its section 6.1 instead. The home delays the ``DATA_E`` of sector 1
+by 0 to 9 cycles after a snoop of sector 0 at its grant, so that ``DATA_E``
+is captured before, with and after the ``RECALL``, and both outcomes must
+occur. A grant captured before the cycle of the ``RECALL`` must have its fill
+sent no later than the ``RECALL`` and must leave with ``EVICT``. A later one
+must stay owned on both sides, with no ``EVICT``. Every sector that either
+side still holds afterwards is snooped, and the ownership check fails on a
+second owner. The bench takes a ``DATA_E`` as captured in the cycle after its
+transfer, as a snoop is. Section 6.1 of the interface lets a grant captured
+in the cycle of the ``RECALL`` leave with the line, but its fill follows one
+cycle later (section 5.1), so the bench expects such a grant to stay owned.
 
 The cases run also holds one directed test for each further finding of the
 message model that has no file: a ``WRITE_BACK`` that gives up ownership, a
@@ -345,10 +352,13 @@ checked by other scripts.
 6. Open failures
 ================
 
-One run fails on the present RTL. In the cases run, ``file_recall_before_fill``
-shows two owners when the ``DATA_E`` of sector 1 arrives after the
-``RECALL`` of its line has left. The converter then gives sector 1 up with
-``EVICT`` on the L2's ``ACK``, while its fill reaches the L2 after the
-``RECALL`` and installs the sector with permission. This breaks rule 6 of the
-interface's section 4.4 and row 5 of its section 6.1. The run stays in the
-list, and ``tb/pending`` names it.
+Every run passes on the present RTL in both simulators. A run that fails is
+listed in ``tb/pending`` under its key (``jota_cpc:bench:test=NAME``) with
+the reason, until it passes.
+
+The mutant check of the sign-off command needs every run to pass on the RTL
+as the command's own front end reads it. On that reading the snoop,
+review_ordinary and random runs fail, with two owners of a sector and
+``WRITE_BACK`` data that never reaches the host, while the same sources pass
+in both simulators. The difference follows ``cpc_l2_engine`` alone, so the
+mutant figures stay open until the two readings agree.

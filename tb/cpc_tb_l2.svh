@@ -132,6 +132,7 @@
     l2_state.delete();
     l2_data.delete();
     l2_line_read_at.delete();
+    l2_fill_seen_at.delete();
     l2_rcd_queue.delete();
     l2_rcd_held.delete();
     l2_recalls.delete();

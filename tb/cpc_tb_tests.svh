@@ -4,7 +4,7 @@
 // =============================================================================
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Common tasks
   // ---------------------------------------------------------------------------
 
   int unsigned pattern_seq = 0;
@@ -246,6 +246,8 @@
     end
     snoops.delete();
 
+    test_snoop_full_sets();
+
     wait_idle(400, "snoop run");
     if (snoop_timed_count == 0) begin
       fail("no timed snoop was answered");
@@ -253,6 +255,34 @@
     expect_bench_counters();
     $display("snoop: %0d timed snoops, worst %0d cycles", snoop_timed_count, snoop_worst_cycles);
     $display("FIGURE snoop_response_cycles %0d", snoop_worst_cycles);
+  endtask
+
+  // Every way of one set in each bank holds an owned line, and a snoop of
+  // each must recall it.
+  task automatic test_snoop_full_sets();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        own_line(line_at(bank, 200, 'h20 + way), 3);
+        if (way == bank) begin
+          l2_store(sector_of(line_at(bank, 200, 'h20 + way), way % 2), next_pattern());
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        line_t line;
+        host_snoop snoop;
+        longint start;
+        line = line_at(bank, 200, 'h20 + way);
+        start = cycle;
+        snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, way % 2), 0);
+        wait_snoop(snoop, 200, "an owned line in a full set");
+        if (!(l2_recall_seen.exists(line) && l2_recall_seen[line] >= start)) begin
+          fail($sformatf("snoop of owned sector %s in a full set answered without a RECALL",
+                         sector_text(sector_of(line, way % 2))));
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -385,12 +415,12 @@
   task automatic test_snoop_meets_writeback();
     int lines;
     lines = 0;
-    for (int gap = 0; gap < 4; gap++) begin
+    for (int gap = 0; gap < 6; gap++) begin
       sector_t sector;
       l2_command command;
       host_snoop snoop;
       longint start;
-      sector = sector_of(line_at(gap, 120, 'h34), gap % 2);
+      sector = sector_of(line_at(gap % 4, 120 + gap / 4, 'h34), gap % 2);
       host_grant_snoops.delete();
       host_snoop_on_grant[sector] = gap;
       for (int i = 0; i < 60; i++) begin
@@ -438,6 +468,33 @@
     wait_command(flush, 1500, "FLUSH");
     wait_idle(1000, "flush then fence");
     host_latency = HOST_ROUND_TRIP;
+  endtask
+
+  // A FLUSH recalls every line of its scope of which one sector is still
+  // owned, the other having been given up by WRITE_BACK. The lines fill
+  // every way of one set in each bank, and the kept sector alternates.
+  task automatic test_flush_half_owned();
+    l2_command flush;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        line_t line;
+        int kept;
+        line = line_at(bank, 42, 'h40 + way);
+        kept = (bank + way) % 2;
+        own_line(line, 8);
+        void'(l2_write(sector_of(line, 1 - kept), next_pattern(), '1, 8));
+        l2_store(sector_of(line, kept), next_pattern());
+      end
+    end
+    wait_idle(400, "write-backs before a flush");
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 8);
+    wait_command(flush, 1500, "FLUSH of half-owned lines");
+    wait_idle(600, "flush of half-owned lines");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        expect_seen("WB", sector_of(line_at(bank, 42, 'h40 + way), (bank + way) % 2), "FLUSH of a half-owned line");
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -750,7 +807,7 @@
     wait_idle(600, "FLUSH behind FLUSH");
   endtask
 
-  // More than 16 FLUSH and FENCE commands of one scope wait behind a walk
+  // More than 16 FENCE and FLUSH commands of one scope wait behind a walk
   // whose recall answer the L2 holds back. The converter holds 16 of them and
   // the rest hold every later command, so a READ sent behind them gets no
   // fill until the answer comes. Then everything completes, each scope's
@@ -763,13 +820,13 @@
     longint start;
     line = line_at(1, 246, 'h3e);
     other = line_at(2, 246, 'h3e);
-    own_line(line, 19);
+    own_line(line, 3);
     l2_store(sector_of(line, 0), next_pattern());
     l2_recall_hold = 1;
     start = cycle;
-    commands.push_back(l2_scoped(cpc_pkg::CMD_FLUSH, 19));
+    commands.push_back(l2_scoped(cpc_pkg::CMD_FLUSH, 3));
     for (int i = 0; i < 20; i++) begin
-      commands.push_back(l2_scoped(i % 4 == 3 ? cpc_pkg::CMD_FLUSH : cpc_pkg::CMD_FENCE, 19));
+      commands.push_back(l2_scoped(i % 5 == 4 ? cpc_pkg::CMD_FLUSH : cpc_pkg::CMD_FENCE, 3));
     end
     read = l2_read(other, 0);
     wait_recall(line, start, 800, "FLUSH ahead of 20 held commands");
@@ -1189,30 +1246,35 @@
   endtask
 
   // Case msg_recall_before_fill. A snoop at the grant of sector 0 recalls
-  // the line while the fill of sector 1 is on its way. The home delays the
-  // DATA_E of sector 1 by 0 to 9 cycles, so that fill leaves before, with or
-  // after the RECALL, and the L2 returns each fill credit 20 cycles late.
-  // The L2 takes fills and RECALL in send order. A sector granted by the
-  // time of the snoop must be given up with the line. Afterwards every
-  // sector that either side still holds is snooped, and the model's
-  // ownership check fails on a second owner.
+  // the line while the DATA_E of sector 1 is still due. The home delays that
+  // DATA_E by 0 to 9 cycles, so it is captured before, with or after the
+  // RECALL, and the L2 returns each fill credit 20 cycles late. A DATA_E is
+  // captured in the cycle after its transfer and filled in the cycle after
+  // that, so only a grant captured before the RECALL's cycle can have its
+  // fill sent no later than the RECALL. Such a grant leaves with the line by
+  // EVICT. A later one stays owned, with no EVICT, and the L2 installs it.
+  // Afterwards every sector that either side still holds is snooped, and
+  // the model's ownership check fails on a second owner.
   task automatic file_recall_before_fill();
-    int fill_first;
-    int fill_later;
-    fill_first = 0;
-    fill_later = 0;
+    int joined;
+    int kept;
+    joined = 0;
+    kept = 0;
     l2_fill_credit_delay = 20;
     for (int delay = 0; delay < 10; delay++) begin
       line_t line;
+      sector_t other;
       l2_command read;
       host_snoop snoop;
       longint start;
       longint recall_at;
       longint fill_at;
+      longint grant_at;
       line = line_at(3, 170 + delay, 'h52);
+      other = sector_of(line, 1);
       host_grant_snoops.delete();
       host_snoop_on_grant[sector_of(line, 0)] = 0;
-      host_read_delay[sector_of(line, 1)] = delay;
+      host_read_delay[other] = delay;
       read = l2_read(line, 1, 5);
       start = cycle;
       while (host_grant_snoops.size() == 0 && cycle - start < 300) begin
@@ -1227,20 +1289,29 @@
       expect_answer(snoop, cpc_pkg::SRSP_I, "msg_recall_before_fill");
       wait_command(read, 300, "msg_recall_before_fill READ_OWN");
       wait_idle(400, "msg_recall_before_fill");
-      recall_at = l2_recall_seen.exists(line) ? l2_recall_seen[line] : -1;
-      fill_at = l2_fill_seen_at.exists(sector_of(line, 1)) ? l2_fill_seen_at[sector_of(line, 1)] : -1;
-      if (recall_at < 0) begin
-        fail("msg_recall_before_fill: no RECALL of the snooped line");
-      end else if (fill_at <= recall_at) begin
-        fill_first++;
+      recall_at = l2_recall_seen.exists(line) && l2_recall_seen[line] >= start ? l2_recall_seen[line] : -1;
+      fill_at = l2_fill_seen_at.exists(other) ? l2_fill_seen_at[other] : -1;
+      grant_at = host_grant_cycle.exists(other) ? host_grant_cycle[other] : -1;
+      if (recall_at < 0 || fill_at < 0 || grant_at < 0) begin
+        fail($sformatf("msg_recall_before_fill: RECALL at %0d, DATA_E of sector 1 at %0d, its fill at %0d",
+                       recall_at, grant_at, fill_at));
+      end else if (grant_at + 1 < recall_at) begin
+        joined++;
+        if (fill_at > recall_at) begin
+          fail($sformatf("msg_recall_before_fill: fill of sector %s at %0d, after the RECALL at %0d that covers it",
+                         sector_text(other), fill_at, recall_at));
+        end
+        expect_seen("EVICT", other, "msg_recall_before_fill, sector granted by the RECALL");
+        if (l2_owns(other)) begin
+          fail($sformatf("msg_recall_before_fill: the L2 keeps sector %s, granted by the RECALL of its line",
+                         sector_text(other)));
+        end
       end else begin
-        fill_later++;
-      end
-      if (host_grant_cycle.exists(sector_of(line, 1)) && host_grant_cycle[sector_of(line, 1)] <= snoop.delivered) begin
-        expect_seen("EVICT", sector_of(line, 1), "msg_recall_before_fill");
-        if (l2_owns(sector_of(line, 1))) begin
-          fail($sformatf("msg_recall_before_fill: the L2 keeps sector %s, granted before the snoop of its line",
-                         sector_text(sector_of(line, 1))));
+        kept++;
+        expect_not_seen("EVICT", other, "msg_recall_before_fill, sector granted after the RECALL");
+        if (!l2_owns(other) || ref_model.home_view(other) != GRANT_OWNED) begin
+          fail($sformatf("msg_recall_before_fill: sector %s, granted after the RECALL, is not owned on both sides",
+                         sector_text(other)));
         end
       end
       for (int sector_bit = 0; sector_bit < 2; sector_bit++) begin
@@ -1252,10 +1323,9 @@
       wait_idle(400, "msg_recall_before_fill, final snoops");
     end
     l2_fill_credit_delay = 0;
-    $display("msg_recall_before_fill: fill of sector 1 no later than the RECALL in %0d runs, after it in %0d",
-             fill_first, fill_later);
-    if (fill_first == 0 || fill_later == 0) begin
-      fail("msg_recall_before_fill: the delays did not place the fill on both sides of the RECALL");
+    $display("msg_recall_before_fill: sector 1 granted by the RECALL in %0d runs, after it in %0d", joined, kept);
+    if (joined == 0 || kept == 0) begin
+      fail("msg_recall_before_fill: the delays did not place the grant on both sides of the RECALL");
     end
   endtask
 
@@ -1712,6 +1782,7 @@
         test_grant_then_snoop();
         test_snoop_meets_writeback();
         test_flush_then_fence();
+        test_flush_half_owned();
         expect_bench_counters();
       end
       "review_limits": begin
