@@ -1033,8 +1033,9 @@ module cpc_host_engine
 
   always_comb begin
     map_update_valid[0] = alloc_valid;
-    map_update_data[0]  = map_result_data[0];
-    map_update_data[0][ENTRY_W*sn_way +: ENTRY_W] = sn_kept[sn_way];
+    for (int w = 0; w < WAYS; w++) begin
+      map_update_data[0][ENTRY_W*w +: ENTRY_W] = sn_way == 2'(w) ? sn_kept[w] : map_result_data[0][ENTRY_W*w +: ENTRY_W];
+    end
   end
 
   // ===========================================================================

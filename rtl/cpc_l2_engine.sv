@@ -784,9 +784,13 @@ module cpc_l2_engine
 
   assign map_update_valid = map_write;
 
+  // Select each way with a constant slice. A write at a variable offset is
+  // read back from the synthesized netlist as an out-of-range select, which
+  // the simulator takes as zero, so the new entry would be lost.
   always_comb begin
-    map_update_data = map_result_data;
-    map_update_data[ENTRY_W*chosen_way +: ENTRY_W] = new_entry;
+    for (int w = 0; w < WAYS; w++) begin
+      map_update_data[ENTRY_W*w +: ENTRY_W] = chosen_way == 2'(w) ? new_entry : map_result_data[ENTRY_W*w +: ENTRY_W];
+    end
   end
 
   assign alloc_valid = start_recall;
