@@ -70,8 +70,11 @@ repair_timing -setup -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization 75
 # Hold repair can leave a weak delay cell driving a macro input, whose pin
 # load breaks the cell's slew and capacitance limits, so the design rules are
-# repaired once more after it.
+# repaired once more after it, and hold again after the resized cells.
 repair_design -max_utilization 75
+# Detailed routes read up to 7 ps less hold than global routes on this kit
+# (run 8), so the last pass keeps twice the margin.
+repair_timing -hold -hold_margin [expr {2 * $hold_margin_ps}] -max_utilization 75
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
