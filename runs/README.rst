@@ -22,4 +22,5 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 5   ``layout_04_route_repair.rst``     detailed route n/a      n/a      n/a       0        373 n/a          open checker reproduces sign-off markers
 6   ``layout_05_timing_closed.rst``    GDS            +52.7    0.0      +5.6      0        0   32,317 (60%) RTL timing closure holds every stage
 7   ``layout_06_final.rst``            GDS            +17.3    0.0      +3.0      0        0   32,349 (59%) layout of the fixed RTL; own checks
+8   ``layout_07_hold_and_rules.rst``   GDS            +19.1    0.0      +1.7      0        0   32,545 (60%) design rules and hold after hold repair
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
