@@ -172,7 +172,10 @@ Run                                       Tests                                 
                                           one scope waiting, with a ``READ`` behind them
 ``+test=errors``                          Protocol errors 0x04 to 0x09, among them an       limits
                                           unknown ``host_rsp`` op, with the capture
-                                          register, the interrupt and the error counter
+                                          register, the interrupt and the error counter;
+                                          every core register read when idle, and a
+                                          ``CONTROL`` write read back, each with OKAY
+                                          within 9 wait states
 ``+test=reset_core``                      Core reset alone in mid-traffic; register         L4, L5
                                           access during it; L2 command, snoop and register
                                           access in the first cycle after it; register

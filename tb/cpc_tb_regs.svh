@@ -24,12 +24,44 @@
   // writes a value with only the top bit set and checks only its read-back.
   localparam logic [31:0] CONTROL_PATTERN     = 32'h8000_0000;
 
+  // With both domains out of reset a core register access takes 5 to 9 wait
+  // states, so it ends within 11 fabric cycles of its address phase.
+  localparam int          CORE_ACCESS_CYCLES  = 11;
+
+  localparam int          DRAIN_SLOTS         = 64;
+
   bit           irq_enabled;
   int           errors_logged;
 
   task automatic regs_reset_agent();
     irq_enabled = 0;
     errors_logged = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core register access
+  // ---------------------------------------------------------------------------
+
+  task automatic core_expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                  input string what);
+    logic [31:0] data;
+    bit error;
+    ahb_transfer(0, address, '0, data, error, CORE_ACCESS_CYCLES + 1);
+    if (error) begin
+      fail($sformatf("core register read of %s (%03h) ended in ERROR", what, address));
+    end else if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("core register %s (%03h) reads %08h, expected %08h under mask %08h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic core_write(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(1, address, data, unused, error, CORE_ACCESS_CYCLES + 1);
+    if (error) begin
+      fail($sformatf("core register write of %s (%03h) ended in ERROR", what, address));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -894,6 +894,30 @@
     expect_bench_counters();
   endtask
 
+  // Every core register with a known value, read with both domains long out
+  // of reset and the bench idle. Each access must end with OKAY within the
+  // slave's wait-state bound.
+  task automatic test_core_registers();
+    wait_idle(300, "core register reads");
+    step(20);
+    core_expect_read(REG_STATUS, {1'b0, 7'(DRAIN_SLOTS), 4'h0, 4'h0, 1'b0, 7'h0, 6'h0, 2'b11}, 32'h7f0f_7f03,
+                     "STATUS when idle");
+    core_expect_read(REG_ERROR_INFO, 32'h0, '1, "ERROR_INFO after ERROR_CLEAR");
+    core_expect_read(REG_ERROR_ADDR, 32'h0, '1, "ERROR_ADDR after ERROR_CLEAR");
+    core_expect_read(REG_COMMAND, 32'h0, '1, "COMMAND");
+    core_expect_read(REG_TO_HOST_SECTORS, 32'(host_sectors_out), '1, "TO_HOST_SECTORS");
+    core_expect_read(REG_TO_L2_SECTORS, 32'(l2_fills_in), '1, "TO_L2_SECTORS");
+    core_expect_read(REG_SNOOPS, 32'(host_snoops_answered), '1, "SNOOPS");
+    core_expect_read(REG_RECALLS, 32'(l2_recalls_in), '1, "RECALLS");
+    core_expect_read(REG_FENCES, 32'(l2_fences_seen), '1, "FENCES");
+    core_expect_read(REG_ERRORS, 32'(errors_logged), '1, "ERRORS");
+    core_expect_read(REG_CONTROL, 32'h0, '1, "CONTROL at its reset value");
+    core_write(REG_CONTROL, CONTROL_PATTERN, "CONTROL");
+    core_expect_read(REG_CONTROL, CONTROL_PATTERN, '1, "CONTROL after a write");
+    core_write(REG_CONTROL, 32'h0, "CONTROL");
+    core_expect_read(REG_CONTROL, 32'h0, '1, "CONTROL after a write of zero");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Protocol model counterexamples
   // ---------------------------------------------------------------------------
@@ -1805,6 +1829,7 @@
       "errors": begin
         start_up();
         test_unexpected_messages();
+        test_core_registers();
       end
       "cases": begin
         start_up();
