@@ -3,7 +3,7 @@
 # Kit set-up, synthesis, counts and equivalence
 # =============================================================================
 
-.PHONY: kit synth counts eqcheck synth-sweep
+.PHONY: kit synth counts eqcheck equivalence synth-sweep
 
 KIT_DIR      := $(BUILD)/kit
 SYNTH_DIR    ?= $(BUILD)/synth
@@ -72,6 +72,9 @@ EQ_REFERENCE := $(EQ_DIR)/scanless/reference.v
 else
 EQ_REFERENCE := $(SYNTH_DIR)/reference.v
 endif
+
+# The tool-neutral name that the Makefile uses
+equivalence: eqcheck
 
 eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQ_DIR)
