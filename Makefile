@@ -37,7 +37,7 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 ci-equivalence: ci-place
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/pnr/5_global_place.v EQ_NAME=placed EQ_SCAN=1
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/pnr/5_global_place.v EQ_NAME=placed EQ_SCAN=1
 
 ci-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/5_global_place.def -j $(THREADS) --out $(BUILD)/signoff/ci-early
