@@ -9,6 +9,8 @@ module cpc_l2_engine
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   link_up,
+  input  logic                                   link_lost,
+  output logic                                   release_done,
 
   // ---------------------------------------------------------------------------
   // L2 port, core side
@@ -163,6 +165,8 @@ module cpc_l2_engine
   output logic                                   walk_inval,
   output logic [SCOPE_W-1:0]                     walk_scope,
   output logic [L2_TAG_W-1:0]                    walk_tag,
+  input  logic                                   walk_idle,
+  output logic                                   release_valid,
   output logic [1:0]                             inc_valid,
   output logic [1:0][SCOPE_W-1:0]                inc_scope,
   output logic [1:0]                             inc_epoch,
@@ -252,8 +256,10 @@ module cpc_l2_engine
   assign issued_sent    = sent ? issued_q + 3'd1 : issued_q;
   assign issued_retired = sent ? issued_q : issued_q - 3'd1;
 
+  // Commands not yet accepted when the link goes down are dropped with the
+  // receive buffers, because the L2 that sent them has reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !link_up) begin
       head_q   <= '0;
       count_q  <= '0;
       issued_q <= '0;
@@ -342,10 +348,13 @@ module cpc_l2_engine
   logic [2:0]                   beat_head;
   logic                         beat_take;
   logic [1:0]                   beat_use;
+  logic [1:0]                   beat_pop;
+  logic                         beat_purge;
   logic                         beat_release;
   logic                         rcd_take_data;
+  logic                         drop_busy;
 
-  assign beat_take = wd_valid && beat_count < 4'(BEATS) && drain_alloc_valid
+  assign beat_take = wd_valid && link_up && beat_count < 4'(BEATS) && drain_alloc_valid
                      && drain_free_count > 7'(SLOT_RESERVE) && !merge_write_valid && !rcd_take_data;
   assign wd_ready  = beat_take;
 
@@ -355,8 +364,8 @@ module cpc_l2_engine
   logic [2:0] beat_head_used;
 
   assign beat_count_taken = beat_count + 4'(beat_take);
-  assign beat_count_used  = beat_count_taken - 4'(beat_use);
-  assign beat_head_used   = beat_head + 3'(beat_use);
+  assign beat_count_used  = beat_count_taken - 4'(beat_pop);
+  assign beat_head_used   = beat_head + 3'(beat_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -467,7 +476,6 @@ module cpc_l2_engine
   logic [1:0]               write_owned;
   logic [1:0]               recall_carries;
   logic [1:0]               recall_done;
-  logic                     drop_busy;
 
   assign cpl_free        = cpl_ready || !link_up;
   assign entry_available = req_free_valid || reuse_valid;
@@ -708,7 +716,7 @@ module cpc_l2_engine
       end
     endcase
 
-    if (walk_block) begin
+    if (walk_block || !link_up) begin
       wait_needed = 1'b1;
     end
 
@@ -740,7 +748,12 @@ module cpc_l2_engine
 
   assign retire       = accept;
   assign beat_use     = stage3_command.op == CMD_WRITE_LINE ? 2'd2 : 2'd1;
-  assign beat_release = accept && write_op;
+  assign beat_release = (accept && write_op) || beat_purge;
+  assign beat_pop     = beat_purge ? 2'd1 : beat_use;
+
+  // Beats whose commands were dropped with the link give their slots back
+  // through the refused-write path, one at a time
+  assign beat_purge = !link_up && beat_count != 4'd0 && !drop_busy;
 
   // Early forms of the table writes, decided by the op alone
   assign tbl_cmd_try       = stage3_valid && (stage3_command.op == CMD_READ || stage3_command.op == CMD_READ_OWN || write_op);
@@ -836,6 +849,8 @@ module cpc_l2_engine
       drop_q <= '0;
     end else if (accept) begin
       drop_q <= drop_accepted;
+    end else if (beat_purge) begin
+      drop_q <= 2'b01;
     end else begin
       drop_q <= drop_kept;
     end
@@ -865,11 +880,13 @@ module cpc_l2_engine
   // Data needs a slot and the drain write port, which a merge write-back owns.
   // The slot is taken before the byte enables are checked, and a partial beat
   // gives it back, so the 64-bit check stays off the drain's path.
-  assign rcd_take_data = rcd_valid && answer_expected && answer_data_ok && !merge_write_valid && drain_alloc_valid
+  assign rcd_take_data = rcd_valid && link_up && answer_expected && answer_data_ok && !merge_write_valid && drain_alloc_valid
                          && !rcd_drop_q;
-  assign rcd_ready     = rcd_valid && (!answer_expected || !answer_data_ok || rcd_take_data);
+  assign rcd_ready     = rcd_valid && (!link_up || !answer_expected || !answer_data_ok || rcd_take_data);
 
-  assign tbl_rcd_valid  = rcd_valid && rcd_ready && answer_expected;
+  // An answer still buffered when the link goes down is dropped. The table
+  // takes every recall that waits for the L2 as answered while it is down.
+  assign tbl_rcd_valid  = rcd_valid && link_up && rcd_ready && answer_expected;
   assign tbl_rcd_index  = rcd_id;
   assign tbl_rcd_sector = rcd_sector;
   assign tbl_rcd_data   = rcd_take_data && answer_full;
@@ -895,7 +912,7 @@ module cpc_l2_engine
 
   always_comb begin
     rcd_error = ERR_NONE;
-    if (rcd_valid && rcd_ready) begin
+    if (rcd_valid && link_up && rcd_ready) begin
       if (!answer_expected || rcd_op > RCD_ACK) begin
         rcd_error = ERR_RCD_UNEXPECTED;
       end else if (rcd_op == RCD_DATA && !recall_asked[rcd_id][rcd_sector]) begin
@@ -948,6 +965,29 @@ module cpc_l2_engine
   assign cpl_error        = !walker_cpl_valid && write_done_error;
   assign walker_cpl_taken = walker_cpl_valid && cpl_free;
   assign evt_fence        = walker_cpl_taken && link_up && walker_cpl_op == CPL_FENCE_DONE;
+
+  // ---------------------------------------------------------------------------
+  // Release after a link loss
+  // ---------------------------------------------------------------------------
+  // Once every request entry is free and no walk is left, every scope is
+  // walked as by INVAL, so each owned sector is given up with EVICT. The
+  // release ends when those walks have completed, and l2_cpc_up then rises.
+  logic release_walk_q;
+  logic release_quiet;
+
+  assign release_quiet = req_count == 7'd0 && !allocated_q && count_q == 3'd0 && !stage2_valid && !stage3_valid
+                         && walk_idle;
+  assign release_valid = link_lost && !release_walk_q && !release_done && release_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_walk_q <= 1'b0;
+      release_done   <= 1'b0;
+    end else begin
+      release_walk_q <= (release_walk_q || release_valid) && !(release_walk_q && walk_idle);
+      release_done   <= release_walk_q && walk_idle;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Errors

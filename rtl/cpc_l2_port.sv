@@ -13,7 +13,9 @@ module cpc_l2_port #(
     input  logic         test_mode,
     input  logic         scan_en,
     input  logic         port_enable,
+    input  logic         release_done,
     output logic         link_up,
+    output logic         link_lost,
 
     // L2 pins
     output logic         l2_cpc_up,
@@ -112,17 +114,25 @@ module cpc_l2_port #(
     // link_up equals the registered l2_cpc_up and the registered l2_peer_up.
     // Credit pulses from the L2 are registered alike, so one that arrives with
     // or after the rising l2_peer_up is counted.
+    //
+    // A loss of the link while the converter is up holds l2_cpc_up low until
+    // the core has released every line that the L2 held, because the L2 lost
+    // them with its reset and the map must not list them when it returns.
+    logic lost_next;
     logic link_up_next;
 
-    assign link_up_next = port_enable & l2_peer_up;
+    assign lost_next    = (link_lost || (link_up && !l2_peer_up)) && !release_done;
+    assign link_up_next = port_enable & l2_peer_up & !lost_next;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             l2_cpc_up <= 1'b0;
             link_up   <= 1'b0;
+            link_lost <= 1'b0;
         end else begin
-            l2_cpc_up <= port_enable;
+            l2_cpc_up <= port_enable & !lost_next;
             link_up   <= link_up_next;
+            link_lost <= lost_next;
         end
     end
 

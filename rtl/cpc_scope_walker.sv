@@ -37,6 +37,8 @@ module cpc_scope_walker
   input  logic [SCOPE_W-1:0]                   walk_scope,
   input  logic [L2_TAG_W-1:0]                  walk_tag,
   output logic                                 walk_block,
+  input  logic                                 release_valid,
+  output logic                                 walk_idle,
 
   output logic [BANKS-1:0]                     map_read_valid,
   output logic [BANKS-1:0][LINE_ADDR_W-1:0]    map_read_line,
@@ -74,9 +76,8 @@ module cpc_scope_walker
   // ---------------------------------------------------------------------------
   // Flush, invalidate and fence commands are taken one cycle after their
   // accept, so the command pipeline's accept decision stops at this register.
-  // Until then walk_block, walk_active and park_full count the registered
-  // command as started. A write accepted in that cycle still reads the old
-  // epoch, so the fence waits for it as well.
+  // Until then walk_block, walk_active, park_full and epoch count the
+  // registered command as started.
   logic                cmd_walk;
   logic                cmd_fence;
   logic                cmd_inval;
@@ -695,15 +696,21 @@ module cpc_scope_walker
         walking_q     <= '0;
         pass_active_q <= 1'b0;
       end
-      waiting_q  <= (pass_start ? '0 : waiting_q | walk_promote_bit) | walk_start_bit;
+      waiting_q  <= (pass_start ? '0 : waiting_q | walk_promote_bit) | walk_start_bit | {SCOPES{release_valid}};
       draining_q <= (draining_q | (pass_end ? walking_q : '0)) & ~walk_take_bit;
       epoch_q    <= epoch_q ^ fence_promote_bit ^ fence_start_bit;
       fence_q    <= (fence_q & ~fence_clear_bit) | fence_start_bit;
     end
   end
 
+  // The release after a link loss walks every scope as an invalidate. It
+  // starts only with no walk, parked walk or command in progress.
   always_ff @(posedge clk) begin
     for (int c = 0; c < SCOPES; c++) begin
+      if (release_valid) begin
+        inval_q[c]      <= 1'b1;
+        walk_epoch_q[c] <= epoch_q[c];
+      end
       if (walk_start_bit[c]) begin
         inval_q[c]      <= cmd_inval;
         walk_tag_q[c]   <= cmd_tag;
@@ -723,7 +730,12 @@ module cpc_scope_walker
     end
   end
 
-  assign epoch = epoch_q;
+  // A command accepted in the cycle after a FENCE, while the FENCE is still
+  // in the command register, already takes the epoch that the FENCE starts
+  assign epoch = epoch_q ^ fence_start_bit;
+
+  assign walk_idle = walk_busy == '0 && (park_valid & ~park_fence) == '0 && out_valid == '0 && !cmd_walk
+                     && !pass_active_q;
 
   // ---------------------------------------------------------------------------
   // Bank walkers

@@ -11,6 +11,7 @@ module cpc_txn_table
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   link_down,
+  input  logic                                   l2_absent,
 
   // ---------------------------------------------------------------------------
   // Match ports, line in stage 1, result in stage 3
@@ -601,7 +602,7 @@ module cpc_txn_table
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      take_send_q[k]    <= alloc_kind[k] != RECALL_INVAL && !link_down;
+      take_send_q[k]    <= alloc_kind[k] != RECALL_INVAL;
       take_owned_q[k]   <= alloc_owned[k];
       take_snoop_q[k]   <= alloc_hold[k] ? (alloc_hold_sector[k] ? 2'b10 : 2'b01) : 2'b00;
       take_scope_q[k]   <= alloc_scope[k];
@@ -710,7 +711,7 @@ module cpc_txn_table
     for (int r = 0; r < RECALLS; r++) begin
       for (int s = 0; s < 2; s++) begin
         joins[r][s] = capture_valid_q && capture_sector_q == s[0] && rvalid_v[r] && rpend_v[r][s]
-                      && rentry_v[r] == capture_index_q && (rsend_v[r] || rsend_last_q[r]);
+                      && rentry_v[r] == capture_index_q && (rsend_v[r] || rsend_last_q[r]) && !l2_absent;
       end
     end
   end
@@ -749,7 +750,7 @@ module cpc_txn_table
 
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
-      rsend_d[r] = rsend_v[r] && !hit_recall(recall_sent_valid, recall_sent_index, r) && !link_down;
+      rsend_d[r] = rsend_v[r] && !hit_recall(recall_sent_valid, recall_sent_index, r) && !l2_absent;
     end
   end
 
@@ -816,17 +817,17 @@ module cpc_txn_table
           end
 
           // An answer in the cycle of a hand-over finds the handed data
-          if ((hit_recall(rcd_valid, rcd_index, r) && rcd_sector == s[0]) || (link_down && rwait_v[r][s])) begin
+          if ((hit_recall(rcd_valid, rcd_index, r) && rcd_sector == s[0]) || (l2_absent && rwait_v[r][s])) begin
             wait_case[v][r][s] = 1'b0;
             if (rstate_v[r][s] == RSTATE_WAIT || rstate_v[r][s] == RSTATE_HANDED) begin
-              if (!handed_now[r][s] && rcd_data && !link_down) begin
+              if (!handed_now[r][s] && rcd_data && !l2_absent) begin
                 slot_case[v][r][s] = rcd_slot;
               end
               if (snoop_case[v][r][s]) begin
                 state_case[v][r][s]       = RSTATE_NONE;
                 answer_case[v][r][s]      = 1'b1;
-                answer_data_case[v][r][s] = handed_now[r][s] || (rcd_data && !link_down);
-              end else if (handed_now[r][s] || (rcd_data && !link_down)) begin
+                answer_data_case[v][r][s] = handed_now[r][s] || (rcd_data && !l2_absent);
+              end else if (handed_now[r][s] || (rcd_data && !l2_absent)) begin
                 state_case[v][r][s] = RSTATE_WB_READY;
               end else begin
                 state_case[v][r][s] = RSTATE_EVICT_READY;
@@ -886,7 +887,7 @@ module cpc_txn_table
           logic       none;
           logic       collected;
           state     = rstate_v[r][s];
-          answer    = (hit_recall(v[1], rcd_index, r) && rcd_sector == s[0]) || (link_down && rwait_v[r][s]);
+          answer    = (hit_recall(v[1], rcd_index, r) && rcd_sector == s[0]) || (l2_absent && rwait_v[r][s]);
           snoop     = hit_recall(v[0], snoop_recall_index, r) && snoop_recall_sector == s[0];
           collected = hit_recall(answer_taken_valid, answer_taken_index, r) && answer_taken_sector == s[0];
           to_snoop  = (state == RSTATE_WAIT || state == RSTATE_HANDED)

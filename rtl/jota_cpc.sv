@@ -151,6 +151,10 @@ module jota_cpc
   logic [HOST_ID_W-1:0]         srsp_id;
 
   logic                         link_up;
+  logic                         link_lost;
+  logic                         release_done;
+  logic                         release_valid;
+  logic                         walk_idle;
   logic                         cmd_valid;
   logic                         cmd_ready;
   logic [2:0]                   cmd_op;
@@ -275,7 +279,9 @@ module jota_cpc
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .port_enable        (port_enable),
+    .release_done       (release_done),
     .link_up            (link_up),
+    .link_lost          (link_lost),
     .l2_cpc_up          (l2_cpc_up),
     .l2_peer_up         (l2_peer_up),
     .l2_cmd_valid       (l2_cmd_valid),
@@ -347,6 +353,7 @@ module jota_cpc
 
   logic link_up_q;
   logic link_down;
+  logic l2_absent;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
@@ -357,6 +364,7 @@ module jota_cpc
   end
 
   assign link_down = link_up_q && !link_up;
+  assign l2_absent = !link_up;
 
   // ---------------------------------------------------------------------------
   // Dirty-line map
@@ -542,6 +550,7 @@ module jota_cpc
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
     .link_down             (link_down),
+    .l2_absent             (l2_absent),
     .match_line            (match_line),
     .match_req_hit         (match_req_hit),
     .match_req_index       (match_req_index),
@@ -791,6 +800,8 @@ module jota_cpc
     .walk_scope       (walk_scope),
     .walk_tag         (walk_tag),
     .walk_block       (walk_block),
+    .release_valid    (release_valid),
+    .walk_idle        (walk_idle),
     .map_read_valid   (map_read_valid[6:3]),
     .map_read_line    (map_read_line[6:3]),
     .map_read_grant   (map_read_grant[6:3]),
@@ -1023,6 +1034,8 @@ module jota_cpc
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .link_up            (link_up),
+    .link_lost          (link_lost),
+    .release_done       (release_done),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_op             (cmd_op),
@@ -1144,6 +1157,8 @@ module jota_cpc
     .walk_inval         (walk_inval),
     .walk_scope         (walk_scope),
     .walk_tag           (walk_tag),
+    .walk_idle          (walk_idle),
+    .release_valid      (release_valid),
     .inc_valid          (write_inc_valid),
     .inc_scope          (write_inc_scope),
     .inc_epoch          (write_inc_epoch),
