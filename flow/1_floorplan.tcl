@@ -74,14 +74,23 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 # Snap the core to whole sites and whole rows, keeping 3:2
 set site_count  [expr {int(round(sqrt($core_area / $core_aspect) / $site_width))}]
-set core_width  [expr {$site_count * $site_width}]
-set row_count   [expr {int(round($core_width * $core_aspect / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
+set row_count   [expr {int(round($site_count * $site_width * $core_aspect / $row_height))}]
 set used_area   [expr {$base_area + $tap_area}]
-set utilization [expr {100.0 * $used_area / ($core_width * $core_height)}]
 
 puts [format "floorplan: cells %.1f um2, scan swap %.1f um2 (%d flops), hold buffers %.1f um2 (%d macro inputs)" \
     $cell_area $scan_extra $flop_count $hold_area $macro_inputs]
+puts [format "floorplan: sized from the netlist %.3f x %.3f um" \
+    [expr {$site_count * $site_width}] [expr {$row_count * $row_height}]]
+
+# The frozen outline replaces the sizing once the RTL is frozen
+if {[info exists frozen_site_count]} {
+    set site_count $frozen_site_count
+    set row_count  $frozen_row_count
+}
+set core_width  [expr {$site_count * $site_width}]
+set core_height [expr {$row_count * $row_height}]
+set utilization [expr {100.0 * $used_area / ($core_width * $core_height)}]
+
 puts [format "floorplan: macros %.1f um2, taps %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $macro_area $tap_area $core_width $core_height $utilization]
 

@@ -73,6 +73,11 @@ set core_aspect        1.5
 set core_margin_x      1.08
 set core_margin_y      1.08
 
+# Outline frozen with the RTL: 3,530 sites by 1,059 rows (190.620 x 285.930 um).
+# The sizing from the netlist is still printed, so a drift shows in the log.
+set frozen_site_count  3530
+set frozen_row_count   1059
+
 # Hold buffers expected on each macro data input, at the kit's smallest buffer
 set hold_buffers_per_input 5
 set hold_buffer_master     BUFx2_ASAP7_75t_R
