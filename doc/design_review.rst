@@ -99,3 +99,46 @@ R7     The first synthesis misses the 1,120 ps   High      Decisions registered 
        compare and recall allocation in one                events registered before the error capture
        cycle
 =====  ========================================  ========  ============================================  ==================================
+
+3. Second plan review
+=====================
+
+A second review read the plan and the requirements again, after the design
+had moved past the plan, and reported six failing cases. Each was given a
+directed test on the design as it stands. Five were already handled by
+changes made since the plan, and one (S5) was a fault of the design, which
+was fixed. The cases are given in the following table.
+
+=====  ========================================  ========  ============================================  ==================================
+ID     Failing case                              Severity  Fix                                           Covered by
+=====  ========================================  ========  ============================================  ==================================
+S1     An owned ``WRITE`` waits in the command   High      Already in place (R5). An owned sector is     Second review case 1
+       buffer, a snoop's recall is answered                written back only by ``WRITE_BACK``, the L2   (review_second)
+       ``ACK`` because the L2 has already                  answers a crossing ``RECALL`` with the same
+       written the sector back, and the late               data, and a ``WRITE_BACK`` that finds its
+       ``WRITE`` then overwrites a CPU's store             sector recalled is dropped
+S2     ``INVAL`` gives up a line that the L2     High      Already in place. ``INVAL`` is sent only      Second review case 2
+       modified after its ``READ_OWN``, so the             after the L2 has written back every modified  (review_second)
+       home takes stale memory as current                  sector of the scope, and the converter then
+                                                           gives up what is left with ``EVICT``
+S3     A second ``FENCE`` of a scope flips the   High      Already in place: a second ``FENCE`` is held  Second review case 3
+       epoch back, completes before older                  and starts when the first completes. The      (review_second)
+       writes and lets new writes hold the                 test found that a write accepted in the
+       first one off                                       cycle after a ``FENCE`` still counted
+                                                           against it, which the walker now counts in
+                                                           the new epoch
+S4     Four snoops to one bank in four cycles    High      Already in place: a write queue of three      Second review case 4
+       overflow a one-set write buffer, and a              sets and a held write, with a forced write    (review_second)
+       map update is lost                                  ahead of every read when full. The stated
+                                                           6-cycle bound was narrowed to a snoop that
+                                                           the snoop window takes at once
+S5     An L2 reset during a recall leaves the    High      While the link is down, every recall is       Second review case 5
+       snoop unanswered and its recall entry               answered as ``ACK`` at once, unaccepted       (review_second)
+       taken, and the map keeps lines that the             commands and their beats are dropped, and a
+       L2 lost                                             release walk gives up every owned sector
+                                                           before ``l2_cpc_up`` rises again
+S6     With one-sector ``WRITE`` commands,       High      Already in place (R1). ``WRITE_LINE``         Second review case 6 (workload)
+       reads and writes at full rate need 1.5              carries a line with two beats, so whole-line
+       ``l2_cmd`` commands a cycle                         traffic needs one command a cycle
+=====  ========================================  ========  ============================================  ==================================
+

@@ -102,7 +102,7 @@ credit wire running against the data.
 ====================  =====  =====  ============================================
 Port                  Dir    Width  Description
 ====================  =====  =====  ============================================
-``l2_cpc_up``         out    1      Converter out of reset and map initialized
+``l2_cpc_up``         out    1      Converter up, with no release after a link loss
 ``l2_peer_up``        in     1      L2 side up
 ``l2_cmd_valid``      in     1      Command valid
 ``l2_cmd_op``         in     3      Command op code
@@ -463,12 +463,16 @@ against the scope of the recalled line.
 ``FENCE`` completes when everything of its scope that was accepted before the
 ``FENCE`` has completed, no ``FLUSH`` or ``INVAL`` of the scope accepted before
 it is still in progress and no snoop data is waiting to leave. Writes of the scope accepted
-after the ``FENCE`` do not delay it. A ``FENCE`` of a scope whose earlier
-``FENCE`` is not complete is held, without holding later commands, and starts
-when the earlier one completes. Held ``FENCE`` commands of the scope that
-arrived before that start complete with it. ``FENCE_DONE`` messages of one
-scope leave in order. A ``FENCE`` of a scope with nothing outstanding completes
-within 8 cycles.
+after the ``FENCE`` do not delay it, from the first command after the
+``FENCE`` on. A ``FENCE`` of a scope whose earlier ``FENCE`` is not complete is
+held, without holding later commands, and starts when the earlier one
+completes, so that a steady stream of writes cannot hold the earlier one off.
+A held ``FENCE`` therefore also waits for the writes of its scope accepted
+while it was held, which are bounded by the earlier ``FENCE``'s own wait. Held
+``FENCE`` commands of the scope that arrived before that start complete with
+it. ``FENCE_DONE`` messages of one scope leave in order. A ``FENCE`` of a scope
+with nothing outstanding completes within 8 cycles, and one that waits
+completes within 8 cycles of the completion of the last item it waits for.
 
 6. Snoops
 =========
@@ -531,10 +535,12 @@ again.
 A snoop is *transferred* in the cycle in which ``host_snp_valid`` and
 ``host_snp_ready`` are high. For a snoop that ends in row 6 of section 6.1, or
 in row 3, ``host_srsp_valid`` rises in the fifth cycle after the transfer cycle
-when no other lookup contends for the map bank, and no later than the sixth
-cycle in every case. This count is the figure ``snoop_response_cycles``. It holds
-for three snoops to one map bank in three consecutive cycles, each of which
-changes the map. A held snoop is answered within 4 cycles of the ``l2_rcd``
+when no other lookup contends for the map bank. It rises no later than the
+sixth cycle whenever the snoop window has room for the snoop in the cycle
+after its transfer (section 6.3), however many snoops to one bank change the
+map. This count is the figure ``snoop_response_cycles``. A snoop that finds the
+window full waits in the host port, one cycle for each cycle without room,
+because earlier snoops hold the recall entries. A held snoop is answered within 4 cycles of the ``l2_rcd``
 beat that resolves it. ``host_srsp_ready`` low delays every later response.
 
 6.3 Snoop back-pressure
@@ -704,13 +710,48 @@ The converter reserves one fill credit for each ``RD_SHR`` and ``RD_OWN`` of a
 read when the request is sent, so read data is never held. Full rate needs at
 least ``TABLE_DEPTH + 16`` fill credits.
 
-When the link goes down while the converter is up, the converter empties its
-L2 receive buffers, drops fills and completions for the L2, and takes every
-recall still waiting for the L2 as answered with ``ACK`` for both sectors.
-Lines that stay in the map are recalled later as usual, and the L2 answers
-``ACK`` for a line it no longer holds.
+``l2_cpc_up`` is high once the map has initialized after a core reset, except
+during the release after a link loss described below.
 
-10.3 Fabric reset
+10.3 L2 reset
+-------------
+
+The link goes down while the converter is up when ``l2_peer_up`` falls, which
+means that the L2 has reset and has lost every line that it held through this
+link. The converter then acts as follows.
+
+1. ``l2_cpc_up`` falls in the cycle after ``l2_peer_up`` falls and stays low
+   until the release in step 4 has ended. Messages and credit pulses from the
+   L2 in the cycle in which ``l2_peer_up`` falls, and later while the link is
+   down, are dropped. The converter may still send a message or credit pulse in
+   that cycle and the next, which the L2 drops, and sends none after them.
+2. Messages in the L2 receive buffers and commands not yet accepted are
+   dropped, and the drain slots of their write data are freed. Fills and
+   completions for the L2 are dropped. Commands accepted before the link went
+   down complete at the host without a completion to the L2.
+3. Every recall that waits for the L2, and every recall started while the
+   link is down, is taken as answered with ``ACK`` for both sectors at once.
+   A held snoop is answered ``RSP_I``, data handed over by a write still leaves
+   as ``WB``, and every other owned sector of the line leaves with ``EVICT``. No
+   snoop waits for the L2. With ``host_srsp_ready`` high, a held snoop is
+   answered within 12 cycles of the fall of ``l2_peer_up``, and a snoop
+   transferred while the link is down within 12 cycles of its transfer when the
+   snoop window has room for it (section 6.3). Otherwise the snoop waits until a
+   recall entry frees, which needs only the host's ``CMP`` of that entry's
+   ``EVICT`` or ``WB``, and is then answered within 12 cycles of that ``CMP``.
+4. Once every request entry is free and no walk is in progress, every scope is
+   walked as by ``INVAL``, and each owned sector in the map is given up with
+   ``EVICT``. No ``INVAL_DONE`` is sent. When the last ``EVICT`` has its
+   ``CMP``, the release has ended and ``l2_cpc_up`` rises.
+
+The link comes up again once ``l2_peer_up`` is high, and credits are then
+advertised as after a core reset. The map lists no line of the L2 at that
+point, so every sector is one that the converter does not own, and a partial
+``WRITE`` to it is served as in section 5.2. A ``FLUSH``, ``INVAL`` or ``FENCE``
+accepted before the link went down completes at the host but sends no
+completion.
+
+10.4 Fabric reset
 -----------------
 
 ``fabric_rst_n`` resets the register block alone. The host and L2 channels

@@ -453,7 +453,18 @@ and holds every host and L2 port closed until the map is ready. It is a host
 link reset. The L2 sees ``l2_cpc_up`` fall and gives up this link's lines. A
 fabric reset alone resets the register slave and the fabric halves of the
 crossings, and the core keeps running with its last control values until the
-reset values cross. The interface document gives what each reset alone shows at
+reset values cross.
+
+An L2 reset alone is seen as the fall of ``l2_peer_up``. The L2 port then holds
+``l2_cpc_up`` low and empties its receive buffers, and the command window and
+the beat queue are emptied, the beats' drain slots going back through the
+refused-write path. While the link is down the recall entries take every
+answer that they wait for as ``ACK``, so snoops are answered without the L2.
+When no request entry is live and the walker is idle, the L2 engine starts a
+release walk of every scope as an invalidate, whose completions are dropped.
+When it has ended, ``l2_cpc_up`` rises again. Without the release the map would
+still list lines that the L2 lost, and a partial write to one of them after the
+L2 returns would be refused as a write to an owned sector. The interface document gives what each reset alone shows at
 the ports.
 
 9.3 Scan and clock gating
@@ -493,10 +504,28 @@ A core of width W and height 1.5 W holds 30,341 um2 when W is 142 um, so the
 core is about 142 um east to west and 214 um north to south.
 
 The first synthesis at a depth of 32 maps to 131,700 cells, of which 34,300
-are flops, with 19,800 um2 of standard cells as mapped and 22,300 um2 once
-every flop takes its scan size. With 7,338 um2 of macros the core at 56%
-needs about 52,900 um2, so the outline grows to about 188 um east to west and
-282 um north to south, and the floorplan takes its size from the synthesis.
+are flops, so the plan's estimate no longer holds and the outline is sized
+from the synthesized netlist. At RTL freeze the outline was fixed from the
+frozen RTL's netlist, as given in the following table. The hold-buffer
+allowance is five ``BUFx2`` cells at each of the 1,216 macro data inputs.
+
+==========================================  ====================  ==========
+Item                                        Sizes (um)            Area (um2)
+==========================================  ====================  ==========
+Standard cells as synthesized                                     19,911
+Scan flops over plain flops (34,093)                              2,485
+Hold-buffer allowance                                             443
+Tap cells                                                         185
+8 x ``fakeram_256x64``                      16.72 x 42.00         5,618
+8 x ``fakeregfile_64x64``                   8.36 x 28.00          1,873
+Total at first placement                                          30,515
+Core at 56% utilization, 3:2                190.620 x 285.930     54,504
+Die, with 1.08 um on each side              192.780 x 288.090     55,538
+==========================================  ====================  ==========
+
+The core is 3,530 sites wide and 1,059 rows high, and the flow takes these two
+numbers as the frozen outline. It still prints the size that the netlist would
+give, so a drift after an ECO shows in the floorplan log.
 
 10.2 Placement
 --------------
