@@ -164,3 +164,54 @@ floorplan-check-negative: $(PNR_DIR)/5_global_place.odb
 	        || { echo "missing fault: $$expected"; exit 1; }; \
 	done
 	@grep '^ERROR' $(PNR_DIR)/floorplan_check_negative.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+VIEWS_DIR     ?= $(PNR_DIR)/views
+VIEWS_THREADS := 4
+VIEWS_ENV      = $(PNR_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR))
+VIEWS_ROUTED  := $(PNR_DIR)/11_finish.odb $(PNR_DIR)/final.spef
+VIEWS_FILES   := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _func.sdc _shift.sdc .v .spef .gds)
+
+.PHONY: views
+
+# The sessions run one at a time, each on the threads that the script pins
+.NOTPARALLEL: views
+
+$(PNR_DIR)/final.spef: $(PNR_DIR)/11_finish.odb
+	@test -f $@ || { echo "$@ is missing after the finish stage"; exit 1; }
+
+# One session for each view, so that a timing model sees its own corner alone
+define views_session
+$(VIEWS_DIR)/$(TOP)$(2): flow/12_views.tcl $(3) $(PNR_COMMON)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@flow/same_inputs.sh check $$@ $$^ || { \
+	    VIEW=$(1) $(VIEWS_ENV) $(PNR_TOOL) -threads $(VIEWS_THREADS) -exit flow/12_views.tcl \
+	        > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }; \
+	    flow/same_inputs.sh record $$@ $$^; \
+	    grep '^views:' $(VIEWS_DIR)/logs/$(1).log; }
+endef
+
+$(eval $(call views_session,abstract,.lef,$(PNR_DIR)/11_finish.odb))
+$(eval $(call views_session,ss,_ss.lib,$(VIEWS_ROUTED) constraints/func.sdc))
+$(eval $(call views_session,ff,_ff.lib,$(VIEWS_ROUTED) constraints/func.sdc))
+$(eval $(call views_session,func,_func.sdc,$(VIEWS_ROUTED) constraints/func.sdc))
+$(eval $(call views_session,shift,_shift.sdc,$(VIEWS_ROUTED) constraints/shift.sdc))
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+$(VIEWS_DIR)/$(TOP).spef: $(PNR_DIR)/final.spef
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds:
+	@mkdir -p $(VIEWS_DIR)
+	@flow/same_inputs.sh check $@ $< || { cp -f $< $@ && flow/same_inputs.sh record $@ $<; }
+
+# The views are read back as the parent reads them, and a LEF pin or Liberty
+# pin that differs from the netlist's ports fails the target.
+views: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@VIEW=check $(VIEWS_ENV) $(PNR_TOOL) -threads $(VIEWS_THREADS) -exit flow/12_views.tcl \
+	    > $(VIEWS_DIR)/logs/check.log 2>&1 \
+	    || { grep -E '^(ERROR|views:)' $(VIEWS_DIR)/logs/check.log; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/logs/check.log
