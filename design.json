@@ -65,6 +65,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=cases",
+      "+test=review_second",
       "+test=random +seed=1 +cycles=12000",
       "+test=random +seed=2 +cycles=20000"
     ]

@@ -31,6 +31,7 @@ File                       Contents
 ``tb/cpc_tb_regs.svh``     Register and error-capture checks
 ``tb/cpc_tb_checks.svh``   Port rules around resets, watchdog, reset sequences
 ``tb/cpc_tb_tests.svh``    Test sequences and run selection
+``tb/cpc_tb_review.svh``   Tests of the second plan review
 ``tb/models/``             Simulation models of the macros and the ICG cell
 =========================  ====================================================
 
@@ -103,7 +104,10 @@ End of run                       Every command has completed, every predicted
 
 A core reset loses whatever the converter and the L2 had not yet written to
 the host. The model then accepts either value for the sectors concerned until
-they are written again.
+they are written again. An L2 reset alone loses the stores that only the L2
+held, so the model drops them. It also forgets every command that the L2 had
+sent, so a fill or completion for one of them fails the run, and it accepts
+either value for the sector of a write among them that had no ``WRITE_DONE``.
 
 The home agent and the L2 model check the protocol rules of their side as
 they go. The rules checked are given in the following table.
@@ -119,8 +123,9 @@ Host link               Slot use of ``host_req``, ID format and reuse, ``WR_DATA
                         and ``host_rxd_ready`` never low outside reset
 L2 channels             No message without a credit, no more credits returned
                         than advertised, credit pulses within 4 cycles of the
-                        link coming up, no message while the link is down, a
-                        ``RECALL`` ID not reused before both answers
+                        link coming up, no message or credit pulse while the
+                        link is down, a ``RECALL`` ID not reused before both
+                        answers
 Resets                  Core-domain outputs idle within 2 cycles of a core
                         reset, every port closed for 259 cycles after its
                         release and open by 264, no unknown control output
@@ -139,10 +144,11 @@ ones pass.
 Run                                       Tests                                             Covers
 ========================================  ================================================  ==============
 ``+test=workload``                        ``READ`` and full ``WRITE_LINE`` of whole lines   O1, B2,
-                                          in turn, as fast as ``l2_cmd`` takes them, home   R1, R2, R3
-                                          round trip ``TABLE_DEPTH - 2`` cycles at the
-                                          pins, a 1,000-cycle window after warm-up; then
-                                          the same one cycle shorter
+                                          in turn, as fast as ``l2_cmd`` takes them, home   R1, R2, R3,
+                                          round trip ``TABLE_DEPTH - 2`` cycles at the      second
+                                          pins, a 1,000-cycle window after warm-up; then    review 6
+                                          the same one cycle shorter, with a command on
+                                          ``l2_cmd`` in every cycle of that window
 ``+test=snoop``                           Snoops on absent lines, on lines read shared      B1
                                           and on clean sectors of mapped lines; three
                                           snoops to one bank in consecutive cycles; clean
@@ -186,6 +192,12 @@ Run                                       Tests                                 
 ``+test=cases``                           The counterexamples of the protocol models,       models, R4,
                                           one directed test each, and a ``WRITE_BACK``      R5
                                           that crosses a ``RECALL`` in both orders
+``+test=review_second``                   A ``WRITE_BACK`` behind a full request table      second
+                                          that a recall answer overtakes; ``INVAL`` after   review
+                                          a write-back; two ``FENCE`` commands of one       1 to 5
+                                          scope under a write stream; bursts of
+                                          map-changing snoops to one bank; an L2 reset
+                                          during a recall
 ``+test=random +seed=1 +cycles=12000``    Random commands, stores and snoops on 16 lines,   all
                                           six in one map set, then a flush and a fence of
                                           every scope, 12,000 cycles
@@ -236,6 +248,107 @@ R5       Owned write-back behind a ``FENCE`` that waits   ``file_fence_blocks_ow
          for its recall                                   ``case_write_back_meets_recall``
                                                           (cases), random runs
 =======  ===============================================  ======================================
+
+A second review of the plan worked six further cases through it. Each has a
+directed test that would show the fault, with the outcome that the interface
+document fixes. Cases 1 to 5 form the review_second run and case 6 is
+checked in the workload run. The cases and their tests are given in the
+following table.
+
+============================  ==========================================  ==============================================
+Case                          Test and set-up                             Expected outcome
+============================  ==========================================  ==============================================
+Second plan review, case 1    ``review_write_back_behind_recall``. The    A snoop of the written sector gets
+                              L2 writes back a modified sector while      ``RSP_I_DATA`` with the write-back data and the
+                              ``TABLE_DEPTH + 3`` ``READ`` commands,      other sector leaves by ``EVICT``. A snoop of
+                              whose data the home holds, fill the         the other sector gets ``RSP_I`` and the written
+                              request table. A snoop of either sector     sector leaves by ``WB``. The ``WRITE_BACK`` is
+                              recalls the line, and after the recall a    then dropped with ``WRITE_DONE`` without error
+                              CPU stores one byte at the home             (interface 7.2 row 7), no further ``WR``,
+                                                                          ``WB`` or ``WR_DATA`` of the sector follows,
+                                                                          and the CPU's byte stays in memory
+Second plan review, case 2    ``review_inval_after_write_back``. The L2   ``WB`` of sector 0 with the stored data and
+                              stores into sector 0 of a line of scope     ``EVICT`` of sector 1, ``INVAL_DONE`` after both
+                              3, writes it back and sends ``INVAL`` 3,    ``CMP`` answers (held 40 cycles by the home),
+                              once with the write beat after the          memory holding the stored data, and then
+                              ``INVAL``                                   ``RSP_I`` without a ``RECALL`` within 6 cycles
+                                                                          for both sectors
+Second plan review, case 3    ``review_two_fences``. Write W of scope 3   Neither ``FENCE_DONE`` before W's ``WR_DATA``.
+                              waits for a ``GO_WR`` that the home         The first within 8 cycles of it, also when W2
+                              holds, then two ``FENCE`` commands of       is the command right after it. The second
+                              scope 3 and a write of scope 3 in every     after the first, after W2's ``WR_DATA`` and
+                              cycle. Again with a held write W2 sent      after every write accepted before it, and
+                              right after the first ``FENCE``             within the bound given below (interface 5.5)
+Second plan review, case 4    ``review_bank_burst``,                      Every owned target recalled once and answered
+                              ``review_bank_burst_with_grants``. Four,    ``RSP_I_DATA`` or ``RSP_I`` as the L2 holds it,
+                              then six snoops to owned lines in one map   every absent target ``RSP_I`` within 6 cycles
+                              bank in consecutive cycles; six with        and one more for each cycle in which it found
+                              three absent lines among them; six with     the snoop window full (interface 6.2 and 6.3),
+                              three absent lines while ``DATA_E`` of      the first four taken in consecutive cycles.
+                              three ``READ_OWN`` lines of the same sets   Then both sectors of every snooped line
+                              lands in the same cycles                    ``RSP_I`` within 6 cycles without a second
+                                                                          ``RECALL``, and the granted lines still owned
+                                                                          and recalled by a later snoop
+Second plan review, case 5    ``review_l2_reset``. The L2 resets while    As interface 10.3 states. ``l2_cpc_up`` falls
+                              a ``RECALL`` of a line with a modified      in the cycle after ``l2_peer_up``. Every snoop
+                              sector waits for its answer. A ``READ``     is answered ``RSP_I`` within the bound given
+                              and a ``FENCE`` behind a held write are     below, with ``EVICT`` of the other sector and
+                              outstanding. While it is down one owned     no ``RECALL``. Every other owned sector leaves
+                              line and then nine more are snooped. Four   by ``EVICT`` after the request entries are
+                              more owned lines and one line with a        free, and ``l2_cpc_up`` rises only after the
+                              sector given up stay in the map. The L2     last ``CMP``. No fill or completion for an
+                              returns after 300 cycles with a ``READ``    earlier command, the held write reaching
+                              waiting for its first credit                memory, the ``READ`` taken at its first
+                                                                          credit, a partial ``WRITE`` to a formerly
+                                                                          owned sector served by ``RD_OWN`` and ``WB``
+                                                                          without error, and ``RSP_I`` without
+                                                                          ``RECALL`` for every formerly owned line
+Second plan review, case 6    ``test_workload`` (workload). Reads and     Only ``READ`` and ``WRITE_LINE`` in both
+                              writes at full rate in whole lines          windows, and a command on ``l2_cmd`` in every
+                                                                          cycle of the window at a table round trip of
+                                                                          ``TABLE_DEPTH - 1`` (interface 4.3 and 11)
+============================  ==========================================  ==============================================
+
+The bounds of review_second are those of the interface, read at the pins
+as follows. A ``FENCE`` that waits must complete within 8 cycles of the
+completion of the last item it waits for (interface 5.5). The first
+``FENCE`` of case 3 waits only for W, because W2 is the command right after
+it, so its bound counts from W's ``WR_DATA``. The second ``FENCE`` is held
+until the first completes and then also waits for the writes of its scope
+accepted while it was held. The cycle in which a write is accepted is not
+seen at the pins, so every write of the scope sent on ``l2_cmd`` before the
+cycle of the first ``FENCE_DONE`` is taken as one it may wait for. The second
+``FENCE_DONE`` must come within 8 cycles of the last completion among those
+writes, or of the first ``FENCE_DONE`` when that is later.
+
+A snoop answered from the converter's own state has 6 cycles only when the
+snoop window has room for it in the cycle after its transfer, and one more
+cycle for each cycle in which the window is full (interface 6.2 and 6.3).
+The bench replays the window from the pins. The window takes the snoops in
+order, one a cycle, each in the first cycle from the one after its transfer
+in which fewer than seven places are filled. A snoop fills a place from the
+cycle after it is taken until the cycle before its answer. A snoop of a
+sector that the home lists as owned at the transfer keeps its place until
+its recall entry is free, that is until the ``CMP`` of the last ``WB`` or
+``EVICT`` with a recall ID that its line sends after it. Recall entries of
+walks and replacements are not counted, so a snoop that waits for one of
+them is reported as late. The check is made when the bench is next idle,
+because a place may still be filled by a ``CMP`` that has not yet arrived.
+A replay that has the window take a snoop less than 4 cycles before its
+answer contradicts the fastest answer that the interface gives in section
+6.2 and fails the run.
+With this reading the last absent snoop of the bank bursts finds the window
+full for one cycle, because six snoops of owned lines and the absent snoop
+three cycles ahead of it fill seven places, so its bound is 7 cycles.
+
+While the L2 is down, a snoop held at the fall of ``l2_peer_up`` must be
+answered within 12 cycles of the fall. A snoop transferred later must be
+answered within 12 cycles of the cycle before the window takes it. That is
+its transfer cycle when the window has room, and otherwise the ``CMP`` that
+freed a place (interface 10.3, step 3). One bound is the bench's own. In case
+5 each of the nine snoops must be transferred within twice the home round
+trip plus 40 cycles, because ``host_snp_ready`` may stay low only while
+recall entries wait for the ``CMP`` of their ``EVICT``.
 
 Each counterexample of the protocol models in ``tests/cases`` is replayed by
 a directed test of the cases run, which builds the same sequence at the ports
@@ -325,7 +438,9 @@ Figure                            Measurement
 ================================  ===========================================
 
 Only snoops on clean or absent lines are timed. A timed snoop answered after
-more than 6 cycles fails the run. The workload's home answers every request
+more than 6 cycles, plus one for each cycle in which it found the snoop
+window full (section 3), fails the run, and the figure counts it from the
+cycle before the window took it. The workload's home answers every request
 ``TABLE_DEPTH - 2`` cycles after it is on the pins, which is a round trip of
 exactly ``TABLE_DEPTH`` cycles counted at the table. Either figure below the
 rate that the interface states for that round trip fails the run. A second
@@ -338,8 +453,10 @@ round trip of the first window for a trial, and no listed run uses it.
 
 The home answers every request a fixed number of cycles after it is sent and
 delays a snoop only to keep one snoop per sector in flight. It orders a snoop
-before every grant of the same sector that it delivers later. The home can
-delay the answer to one sector's read for a directed test.
+before every grant of the same sector that it delivers later. For a directed
+test the home can delay the answer to one sector's read, hold every read
+answer, hold the ``GO_WR`` of chosen sectors, and store into a byte of a
+sector that the converter does not own, as a CPU at the home would.
 
 The L2 model follows the L2 rules of the interface. It takes the fills and
 completions of a cycle before that cycle's ``RECALL`` and answers every
@@ -349,15 +466,49 @@ that it holds with permission when the command leaves is sent as
 the converter cannot tell from a slow ``l2_rcd`` channel, and some withhold
 credits or write beats. The L2 model breaks a rule only where a test injects
 a protocol error, and the tests keep rule 8 (no write while a fill of the
-line is due) by what they send. Scan shift, gate-level runs and power are
-checked by other scripts.
+line is due) by what they send. The L2 model can also reset alone. It then
+lowers ``l2_peer_up`` and loses its lines, its unsent messages and recall
+answers, and its credits. The converter registers ``l2_peer_up``, so a
+message or credit pulse that reaches the L2 in the cycle in which
+``l2_peer_up`` falls, or in the next, is dropped without a failure. Scan
+shift, gate-level runs and power are checked by other scripts.
 
-6. Open failures
-================
+6. Results
+==========
 
 Every run passes on the present RTL in both simulators. A run that fails is
-listed in ``tb/pending`` under its key (``jota_cpc:bench:test=NAME``) with
-the reason, until it passes.
+listed in ``tb/pending`` under its key (``jota_cpc:bench:test=NAME``) with the
+reason until it passes, and the file is absent while every run passes. The
+checks of review_second that come closest to their bounds are given in the
+following table, with the cycles at which the bench samples each event. The
+two simulators report the same cycles.
+
+============================================  ============================================  =========  =========
+Check                                         Seen                                          Bound      Interface
+============================================  ============================================  =========  =========
+Case 3, first ``FENCE``                       3 cycles after W's ``WR_DATA``, with and      8 cycles   5.5
+                                              without W2
+Case 3, second ``FENCE`` without W2           4 cycles before the last completion among     8 cycles   5.5
+                                              the writes it may wait for
+Case 3, second ``FENCE`` with W2              3 cycles after W2's ``WR_DATA``               8 cycles   5.5
+Case 4, bank 3 burst, last absent snoop       Transferred at 3255, window full in 3256,     7 cycles   6.2, 6.3
+                                              answered after 7 cycles
+Case 4, burst with grants, last absent snoop  Transferred at 3420, window full in 3421,     7 cycles   6.2, 6.3
+                                              answered after 7 cycles
+Case 5, snoop held at the fall (3959)         Answered at 3962                              12 cycles  10.3
+Case 5, first seven snoops while down         7 cycles after the transfer                   12 cycles  10.3
+Case 5, last three snoops while down          8 cycles after the ``CMP`` that freed a       12 cycles  10.3
+                                              place (4018, 4027, 4028)
+============================================  ============================================  =========  =========
+
+Each of these checks has been seen to fail on a bad input. With an RTL copy
+in which a write right after a ``FENCE`` counts against that ``FENCE``, the
+first ``FENCE`` of case 3 with W2 completes 204 cycles after W's ``WR_DATA``
+(cycle 2628) and the run fails. With the home holding ``host_srsp_ready`` low
+over an answer, the first absent snoop of the bank 3 burst is answered after
+7 cycles with room (limit 6), the last one after 8 cycles with one cycle
+full (limit 7), and the first snoop of case 5 that waited for a place is
+answered at 4031, one cycle past its bound. Each of these runs fails.
 
 The mutant check of the sign-off command needs every run to pass on the RTL
 as the command's own front end reads it. On that reading the snoop,

@@ -110,6 +110,7 @@ package cpc_ref_pkg;
     bit          completed;
     bit          superseded;
     longint      issued;
+    longint      finished;
   endclass
 
   class cpc_command;
@@ -425,6 +426,7 @@ package cpc_ref_pkg;
           writeback_waiting[id].push_back(write);
         end else begin
           write.completed = 1;
+          write.finished = now;
         end
       end
 
@@ -437,6 +439,7 @@ package cpc_ref_pkg;
           writeback_waiting[id].push_back(write);
         end else begin
           write.completed = 1;
+          write.finished = now;
         end
       end
     endfunction
@@ -449,6 +452,7 @@ package cpc_ref_pkg;
       waiting = writeback_waiting[id];
       foreach (waiting[i]) begin
         waiting[i].completed = 1;
+        waiting[i].finished = now;
       end
       writeback_waiting.delete(id);
     endfunction
@@ -557,6 +561,20 @@ package cpc_ref_pkg;
       end
     endfunction
 
+    // Latest host completion among the writes of a scope that the L2 sent
+    // before the given cycle
+    function longint last_completion(int scope, longint sent_before);
+      longint last;
+      last = -1;
+      foreach (all_writes[i]) begin
+        if (all_writes[i].scope == scope && all_writes[i].issued < sent_before && all_writes[i].completed
+            && all_writes[i].finished > last) begin
+          last = all_writes[i].finished;
+        end
+      end
+      return last;
+    endfunction
+
     function void fence_check(cpc_command fence);
       foreach (fence.fence_waits[i]) begin
         cpc_write write;
@@ -594,6 +612,57 @@ package cpc_ref_pkg;
       writeback_waiting.delete();
       home_grant.delete();
       l2_grant.delete();
+    endfunction
+
+    // The L2 resets alone. Data that only the L2 held is lost, so its stores
+    // that have not reached the host are dropped. The commands it had sent
+    // are forgotten, so a completion or fill for one of them fails, and the
+    // sector of a write among them may end with either value. The host link
+    // keeps its state.
+    function void l2_reset();
+      foreach (commands[tag]) begin
+        lose_write(commands[tag].write);
+        lose_write(commands[tag].write_high);
+      end
+      commands.delete();
+      foreach (pending[sector]) begin
+        for (int i = 0; i < pending[sector].size(); i++) begin
+          if (pending[sector][i].l2_store && !pending[sector][i].landed) begin
+            pending[sector][i].superseded = 1;
+            pending[sector][i].completed = 1;
+            pending[sector].delete(i);
+            i--;
+          end
+        end
+        if (undefined.exists(sector)) begin
+          continue;
+        end
+        if (pending[sector].size() != 0) begin
+          coherent[sector] = pending[sector][pending[sector].size() - 1].data;
+        end else begin
+          coherent[sector] = host_value(sector);
+        end
+      end
+      l2_grant.delete();
+    endfunction
+
+    function void lose_write(cpc_write write);
+      if (write == null) begin
+        return;
+      end
+      if (write.landed) begin
+        return;
+      end
+      write.superseded = 1;
+      undefined[write.sector] = 1;
+      coherent[write.sector] = host_value(write.sector);
+      open_sector(write.sector);
+      for (int i = 0; i < pending[write.sector].size(); i++) begin
+        if (pending[write.sector][i] == write) begin
+          pending[write.sector].delete(i);
+          break;
+        end
+      end
     endfunction
 
     function void final_check();

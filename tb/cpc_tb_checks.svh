@@ -197,6 +197,8 @@
         return;
       end
     end
+    host_snoop_judge();
+    finish_on_failure();
   endtask
 
   task automatic step(int cycles);

@@ -12,6 +12,7 @@
   bit [1:0]     host_req_hold;
   bit           host_txd_hold;
   bit           host_srsp_hold;
+  bit           host_rxd_hold;
   longint       host_txd_last_stall;
 
   host_message  host_rsp_queue[$];
@@ -20,6 +21,8 @@
   host_message  host_rxd_current;
   host_request  host_ids[int];
   host_request  host_wr_waiting[int][$];
+  bit           host_go_hold[sector_t];
+  host_message  host_go_parked[sector_t];
 
   host_snoop    host_snoop_queue[$];
   host_snoop    host_snoop_current;
@@ -29,6 +32,16 @@
   longint       host_grant_cycle[sector_t];
   int           host_snoop_on_grant[sector_t];
   host_snoop    host_grant_snoops[$];
+
+  // Snoop window as seen from the pins
+  localparam int SNOOP_FASTEST_CYCLES = 5;
+  localparam int SNOOP_RESPONSE_CYCLES = 6;
+  localparam int SNOOP_WINDOW = 7;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  host_snoop    host_snoop_log[$];
+  host_snoop    host_line_snoop[line_t];
+  host_snoop    host_recall_snoop[int];
+  host_snoop    host_snoop_late[$];
 
   int           host_op_count[4];
   int           host_cmp_delay;
@@ -56,6 +69,7 @@
     host_req_hold = 2'b00;
     host_txd_hold = 0;
     host_srsp_hold = 0;
+    host_rxd_hold = 0;
     host_txd_last_stall = 0;
     host_next_snoop_id = 0;
     snoop_worst_cycles = 0;
@@ -82,17 +96,24 @@
   // A core reset is a link reset, so the home forgets every transaction of
   // this link and the converter's directory entries. Memory stays.
   function automatic void host_link_reset();
+    host_snoop_judge();
     host_rsp_queue.delete();
     host_rxd_queue.delete();
     host_rsp_current = null;
     host_rxd_current = null;
     host_ids.delete();
     host_wr_waiting.delete();
+    host_go_hold.delete();
+    host_go_parked.delete();
     host_snoop_queue.delete();
     host_snoop_current = null;
     host_snoops.delete();
     host_given_up.delete();
     host_grant_cycle.delete();
+    host_snoop_log.delete();
+    host_line_snoop.delete();
+    host_recall_snoop.delete();
+    host_snoop_late.delete();
   endfunction
 
   // Every message at the host ports is logged by kind and sector, for the
@@ -200,13 +221,18 @@
       end
       cpc_pkg::REQ_WR: begin
         answer.op = cpc_pkg::RSP_GO_WR;
-        host_schedule(host_rsp_queue, answer);
+        if (host_go_hold.exists(sector)) begin
+          host_go_parked[sector] = answer;
+        end else begin
+          host_schedule(host_rsp_queue, answer);
+        end
       end
       default: begin
         if (ref_model.home_view(sector) != GRANT_OWNED) begin
           fail($sformatf("EVICT of sector %s, which the converter does not own", sector_text(sector)));
         end
         ref_model.set_home_grant(sector, GRANT_NONE, "EVICT");
+        host_recall_message(id, sector);
         answer.due = cycle + host_latency + host_cmp_delay;
         answer.op = cpc_pkg::RSP_CMP;
         host_schedule(host_rsp_queue, answer);
@@ -263,6 +289,9 @@
           host_ids[id] = request;
         end
         host_writebacks[sector] = host_writebacks.exists(sector) ? host_writebacks[sector] + 1 : 1;
+        if (id[7]) begin
+          host_recall_message(id, sector);
+        end
         if (ref_model.home_view(sector) == GRANT_OWNED) begin
           ref_model.host_data(HOST_WB, sector, data, id);
           ref_model.set_home_grant(sector, GRANT_NONE, "WB");
@@ -362,6 +391,7 @@
   function automatic void host_snoop_answer(logic [1:0] op, logic [7:0] id);
     host_snoop snoop;
     int cycles;
+    bit limited;
     if (trace) begin
       $display("%0d host_srsp op %0d id %02h", cycle, op, id);
     end
@@ -383,22 +413,19 @@
     snoop.answer_seen = 1;
     snoop.answered = cycle;
     cycles = int'(cycle - snoop.delivered);
+
     // A snoop that a RECALL of its line served was held, so only the others
-    // are held to the response limit.
-    if (snoop.timed_plain && op == cpc_pkg::SRSP_I && cycles > 6
-        && !(l2_recall_seen.exists(snoop.sector[33:1]) && l2_recall_seen[snoop.sector[33:1]] >= snoop.delivered)) begin
-      fail($sformatf("snoop %02h of sector %s answered RSP_I after %0d cycles, the limit is 6",
-                     id, sector_text(snoop.sector), cycles));
-    end
+    // are held to the response limit. A later answer is judged once the
+    // window is known, at the next idle point.
+    limited = snoop.timed || (snoop.timed_plain && op == cpc_pkg::SRSP_I
+              && !(l2_recall_seen.exists(snoop.sector[33:1]) && l2_recall_seen[snoop.sector[33:1]] >= snoop.delivered));
     if (snoop.timed) begin
       snoop_timed_count++;
-      if (cycles > snoop_worst_cycles) begin
-        snoop_worst_cycles = cycles;
-      end
-      if (cycles > 6) begin
-        fail($sformatf("snoop %02h of sector %s answered after %0d cycles, the limit is 6",
-                       id, sector_text(snoop.sector), cycles));
-      end
+    end
+    if (limited && cycles > SNOOP_RESPONSE_CYCLES) begin
+      host_snoop_late.push_back(snoop);
+    end else if (snoop.timed && cycles > snoop_worst_cycles) begin
+      snoop_worst_cycles = cycles;
     end
     // The home ordered this snoop before any grant of the sector that it
     // delivered later, so such a grant stands.
@@ -418,6 +445,129 @@
       $display("%0d host_snp op %0d id %02h sector %s", cycle, snoop.op, snoop.id, sector_text(snoop.sector));
     end
     host_snoops[snoop.id] = snoop;
+    snoop.owned = ref_model.home_view(snoop.sector) == GRANT_OWNED;
+    snoop.recall_open = 0;
+    snoop.recall_end = -1;
+    snoop.taken = -1;
+    host_snoop_log.push_back(snoop);
+    if (snoop.owned) begin
+      host_line_snoop[snoop.sector[33:1]] = snoop;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Snoop window
+  // ---------------------------------------------------------------------------
+
+  // A WB or EVICT with a recall ID belongs to the recall entry of the last
+  // snoop that found its line owned, and keeps that entry in use until its
+  // CMP. A recall that no snoop started is not counted.
+  function automatic void host_recall_message(logic [7:0] id, sector_t sector);
+    host_snoop snoop;
+    if (!host_line_snoop.exists(sector[33:1])) begin
+      return;
+    end
+    snoop = host_line_snoop[sector[33:1]];
+    snoop.recall_open++;
+    host_recall_snoop[id] = snoop;
+  endfunction
+
+  function automatic void host_recall_complete(logic [7:0] id);
+    if (host_recall_snoop.exists(id)) begin
+      host_recall_snoop[id].recall_open--;
+      host_recall_snoop[id].recall_end = cycle;
+      host_recall_snoop.delete(id);
+    end
+  endfunction
+
+  // Last cycle in which a snoop fills a place of the window: the cycle before
+  // its answer, or for a snoop that found its line owned the CMP of the last
+  // WB or EVICT of its recall entry, whichever is later.
+  function automatic longint host_window_end(host_snoop snoop);
+    longint last;
+    if (!snoop.answer_seen || snoop.recall_open != 0) begin
+      return NEVER;
+    end
+    last = snoop.answered - 1;
+    if (snoop.recall_end > last) begin
+      last = snoop.recall_end;
+    end
+    return last;
+  endfunction
+
+  // Replays the window over the logged snoops. Each is taken from the host
+  // port, in order and one a cycle, in the first cycle from the one after
+  // its transfer in which fewer than SNOOP_WINDOW earlier snoops fill a
+  // place, and fills one from the next cycle on.
+  function automatic void host_window_replay();
+    longint previous;
+    previous = -1;
+    for (int i = 0; i < host_snoop_log.size(); i++) begin
+      host_snoop snoop;
+      longint candidate;
+      longint latest;
+      snoop = host_snoop_log[i];
+      candidate = snoop.delivered + 1 > previous + 1 ? snoop.delivered + 1 : previous + 1;
+      latest = snoop.answer_seen ? snoop.answered : cycle;
+      while (candidate < latest && host_window_filled(i, candidate) >= SNOOP_WINDOW) begin
+        candidate++;
+      end
+      snoop.taken = candidate;
+      previous = candidate;
+    end
+  endfunction
+
+  function automatic int host_window_filled(int index, longint at);
+    int filled;
+    filled = 0;
+    for (int j = 0; j < index; j++) begin
+      if (host_snoop_log[j].taken + 1 <= at && at <= host_window_end(host_snoop_log[j])) begin
+        filled++;
+      end
+    end
+    return filled;
+  endfunction
+
+  // Cycle in which the window took a logged snoop
+  function automatic longint host_snoop_taken(host_snoop snoop);
+    host_window_replay();
+    return snoop.taken;
+  endfunction
+
+  // A snoop answered after SNOOP_RESPONSE_CYCLES is allowed one more cycle
+  // for each cycle in which it found the window full (interface 6.2). Called
+  // when the bench is idle, so every recall entry it counts is settled.
+  function automatic void host_snoop_judge();
+    if (host_snoop_late.size() != 0) begin
+      host_window_replay();
+    end
+    foreach (host_snoop_late[i]) begin
+      host_snoop snoop;
+      int cycles;
+      int full;
+      snoop = host_snoop_late[i];
+      cycles = int'(snoop.answered - snoop.delivered);
+      full = int'(snoop.taken - snoop.delivered - 1);
+      if (snoop.answered < snoop.taken - 1 + SNOOP_FASTEST_CYCLES) begin
+        fail($sformatf("bench: window replay takes snoop %02h at cycle %0d, too late for its answer at %0d",
+                       snoop.id, snoop.taken, snoop.answered));
+      end else if (cycles > SNOOP_RESPONSE_CYCLES + full) begin
+        fail($sformatf({"snoop %02h of sector %s transferred at cycle %0d answered after %0d cycles, ",
+                        "the limit is %0d (window full in %0d cycles)"}, snoop.id, sector_text(snoop.sector),
+                       snoop.delivered, cycles, SNOOP_RESPONSE_CYCLES + full, full));
+      end else begin
+        $display("snoop %02h of sector %s answered after %0d cycles, window full in %0d", snoop.id,
+                 sector_text(snoop.sector), cycles, full);
+        if (snoop.timed && cycles - full > snoop_worst_cycles) begin
+          snoop_worst_cycles = cycles - full;
+        end
+      end
+    end
+    host_snoop_late.delete();
+    if (host_snoops.size() == 0 && host_recall_snoop.size() == 0) begin
+      host_snoop_log.delete();
+      host_line_snoop.delete();
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -444,6 +594,7 @@
     end else begin
       host_ids.delete(message.id);
       ref_model.host_complete(message.id);
+      host_recall_complete(message.id);
     end
   endfunction
 
@@ -459,6 +610,10 @@
     end
     host_ids.delete(message.id);
     if (message.op == cpc_pkg::RXD_DATA_E || message.probe) begin
+      if (host_line_snoop.exists(message.sector[33:1]) && host_line_snoop[message.sector[33:1]].answer_seen
+          && host_line_snoop[message.sector[33:1]].recall_open == 0) begin
+        host_line_snoop.delete(message.sector[33:1]);
+      end
       host_grant_cycle[message.sector] = cycle;
       ref_model.set_home_grant(message.sector, GRANT_OWNED, "DATA_E");
       if (host_given_up.exists(message.sector)) begin
@@ -498,6 +653,31 @@
     end else begin
       host_schedule(host_rsp_queue, message);
     end
+  endfunction
+
+  // A GO_WR held for a directed test is sent in the next cycle
+  function automatic void host_go_release(sector_t sector);
+    host_message answer;
+    host_go_hold.delete(sector);
+    if (host_go_parked.exists(sector)) begin
+      answer = host_go_parked[sector];
+      answer.due = cycle + 1;
+      host_schedule(host_rsp_queue, answer);
+      host_go_parked.delete(sector);
+    end
+  endfunction
+
+  // A CPU store at the home into one byte of a sector that the converter does
+  // not own. Returns the new memory value.
+  function automatic data_t host_cpu_store(sector_t sector, int byte_index);
+    data_t data;
+    if (ref_model.home_view(sector) == GRANT_OWNED) begin
+      fail($sformatf("bench: CPU store to sector %s, which the converter owns", sector_text(sector)));
+    end
+    data = ref_model.host_value(sector);
+    data[8*byte_index +: 8] = ~data[8*byte_index +: 8];
+    ref_model.host_store(sector, data);
+    return data;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -544,7 +724,7 @@
       host_rsp_current = host_rsp_queue.pop_front();
     end
     if (host_rxd_current == null && host_rxd_queue.size() != 0 && host_rxd_queue[0].due <= cycle + 1
-        && !host_write_open(host_rxd_queue[0].sector)) begin
+        && !host_rxd_hold && !host_write_open(host_rxd_queue[0].sector)) begin
       host_rxd_current = host_rxd_queue.pop_front();
       if (host_rxd_current.from_memory) begin
         host_rxd_current.data = ref_model.host_value(host_rxd_current.sector);
@@ -564,17 +744,33 @@
       end
     end
 
+    // Written as branches, because coverage instrumentation evaluates both
+    // arms of a conditional expression and would dereference a null handle
     host_rsp_valid <= host_rsp_current != null;
-    host_rsp_op <= host_rsp_current != null ? 2'(host_rsp_current.op) : 2'd0;
-    host_rsp_id <= host_rsp_current != null ? 8'(host_rsp_current.id) : 8'd0;
+    host_rsp_op <= 2'd0;
+    host_rsp_id <= 8'd0;
+    if (host_rsp_current != null) begin
+      host_rsp_op <= 2'(host_rsp_current.op);
+      host_rsp_id <= 8'(host_rsp_current.id);
+    end
     host_rxd_valid <= host_rxd_current != null;
-    host_rxd_op <= host_rxd_current != null ? 2'(host_rxd_current.op) : 2'd0;
-    host_rxd_id <= host_rxd_current != null ? 8'(host_rxd_current.id) : 8'd0;
-    host_rxd_data <= host_rxd_current != null ? host_rxd_current.data : '0;
+    host_rxd_op <= 2'd0;
+    host_rxd_id <= 8'd0;
+    host_rxd_data <= '0;
+    if (host_rxd_current != null) begin
+      host_rxd_op <= 2'(host_rxd_current.op);
+      host_rxd_id <= 8'(host_rxd_current.id);
+      host_rxd_data <= host_rxd_current.data;
+    end
     host_snp_valid <= host_snoop_current != null;
-    host_snp_op <= host_snoop_current != null ? 2'(host_snoop_current.op) : 2'd0;
-    host_snp_id <= host_snoop_current != null ? 8'(host_snoop_current.id) : 8'd0;
-    host_snp_addr <= host_snoop_current != null ? host_snoop_current.sector : '0;
+    host_snp_op <= 2'd0;
+    host_snp_id <= 8'd0;
+    host_snp_addr <= '0;
+    if (host_snoop_current != null) begin
+      host_snp_op <= 2'(host_snoop_current.op);
+      host_snp_id <= 8'(host_snoop_current.id);
+      host_snp_addr <= host_snoop_current.sector;
+    end
     host_req_ready <= ~host_req_hold;
     host_txd_ready <= !host_txd_hold;
     host_srsp_ready <= !host_srsp_hold;

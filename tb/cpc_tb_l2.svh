@@ -13,6 +13,12 @@
 
   bit           l2_up;
   bit           l2_link_was_up;
+  bit           l2_peer_was_up;
+  bit           l2_cpc_was_up;
+  longint       l2_reset_cycle;
+  longint       l2_peer_fall_cycle;
+  longint       l2_cpc_fall_cycle;
+  longint       l2_cpc_rise_cycle;
   longint       l2_link_up_cycle;
   longint       l2_link_down_cycle;
   longint       l2_first_credit_cycle;
@@ -65,10 +71,22 @@
   longint       l2_recalls_in;
   int           l2_completions_seen[int];
   int           l2_recall_data_again;
+  longint       l2_cmd_op_count[8];
+  longint       l2_cmd_idle_cycles;
+  longint       l2_cmd_idle_last;
 
   task automatic l2_reset_agent();
     l2_up = 1;
     l2_link_was_up = 0;
+    l2_peer_was_up = 0;
+    l2_cpc_was_up = 0;
+    l2_reset_cycle = -10;
+    l2_peer_fall_cycle = -10;
+    l2_cpc_fall_cycle = -10;
+    l2_cpc_rise_cycle = -10;
+    l2_cmd_op_count = '{default: 0};
+    l2_cmd_idle_cycles = 0;
+    l2_cmd_idle_last = -1;
     l2_link_up_cycle = 0;
     l2_link_down_cycle = 0;
     l2_first_credit_cycle = -1;
@@ -137,6 +155,32 @@
     l2_rcd_held.delete();
     l2_recalls.delete();
     l2_fence_order.delete();
+  endfunction
+
+  // The L2 resets alone. It loses every line, every recall answer it has
+  // not sent, every message it has not sent and its credits, and forgets the
+  // commands it had sent.
+  function automatic void l2_reset_begin();
+    l2_up = 0;
+    l2_reset_cycle = cycle;
+    l2_link_lost();
+    l2_recall_hold = 0;
+    l2_wd_withhold = 0;
+    l2_rcl_withhold = 0;
+    l2_fill_withhold = 0;
+    l2_cpl_withhold = 0;
+    ref_model.l2_reset();
+  endfunction
+
+  function automatic void l2_reset_end();
+    l2_up = 1;
+  endfunction
+
+  // A message that the converter sent before it could see l2_peer_up fall
+  // reaches an L2 in reset, which drops it. The converter registers
+  // l2_peer_up, so that covers the cycle of the fall and the next one.
+  function automatic bit l2_lost_in_reset();
+    return !l2_up && (l2_peer_fall_cycle < l2_reset_cycle || cycle <= l2_peer_fall_cycle + 1);
   endfunction
 
   function automatic l2_state_e l2_state_of(sector_t sector);
@@ -555,7 +599,9 @@
   function automatic void l2_receive(bit link_up);
     if (l2_fill_valid === 1'b1) begin
       if (!link_up) begin
-        fail("fill sent while the L2 link is down");
+        if (!l2_lost_in_reset()) begin
+          fail("fill sent while the L2 link is down");
+        end
       end else if (l2_fill_held == 0) begin
         fail("fill sent without a fill credit");
       end else begin
@@ -565,7 +611,9 @@
     end
     if (l2_cpl_valid === 1'b1) begin
       if (!link_up) begin
-        fail("completion sent while the L2 link is down");
+        if (!l2_lost_in_reset()) begin
+          fail("completion sent while the L2 link is down");
+        end
       end else if (l2_cpl_held == 0) begin
         fail("completion sent without a completion credit");
       end else begin
@@ -576,7 +624,9 @@
     end
     if (l2_rcl_valid === 1'b1) begin
       if (!link_up) begin
-        fail("RECALL sent while the L2 link is down");
+        if (!l2_lost_in_reset()) begin
+          fail("RECALL sent while the L2 link is down");
+        end
       end else if (l2_rcl_held == 0) begin
         fail("RECALL sent without a recall credit");
       end else begin
@@ -606,7 +656,28 @@
 
   task automatic l2_step();
     bit link_up;
-    link_up = (l2_cpc_up === 1'b1) && l2_peer_up && !core_in_reset;
+    link_up = (l2_cpc_up === 1'b1) && l2_peer_up && l2_up && !core_in_reset;
+
+    // Level changes, for the checks of an L2 reset
+    if (l2_peer_up !== 1'b1 && l2_peer_was_up) begin
+      l2_peer_fall_cycle = cycle;
+    end
+    l2_peer_was_up = l2_peer_up === 1'b1;
+    if (l2_cpc_up !== 1'b1 && l2_cpc_was_up) begin
+      l2_cpc_fall_cycle = cycle;
+    end
+    if (l2_cpc_up === 1'b1 && !l2_cpc_was_up) begin
+      l2_cpc_rise_cycle = cycle;
+    end
+    l2_cpc_was_up = l2_cpc_up === 1'b1;
+
+    // Command use of l2_cmd, for the workload
+    if (link_up && l2_cmd_valid === 1'b1) begin
+      l2_cmd_op_count[l2_cmd_op]++;
+    end else if (link_up) begin
+      l2_cmd_idle_cycles++;
+      l2_cmd_idle_last = cycle;
+    end
 
     if (link_up && !l2_link_was_up) begin
       l2_clear_link();
@@ -645,6 +716,9 @@
         fail($sformatf("converter returned more credits than it advertises (cmd %0d, wd %0d, rcd %0d)",
                        l2_cmd_credits, l2_wd_credits, l2_rcd_credits));
       end
+    end else if (!core_in_reset && !l2_lost_in_reset()
+                 && (l2_cmd_credit === 1'b1 || l2_wd_credit === 1'b1 || l2_rcd_credit === 1'b1)) begin
+      fail("credit pulse from the converter while the L2 link is down");
     end
 
     // Messages from the converter

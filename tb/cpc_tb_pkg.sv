@@ -40,6 +40,10 @@ package cpc_tb_pkg;
     bit      data_seen;
     bit      timed;
     bit      timed_plain;
+    bit      owned;
+    int      recall_open;
+    longint  recall_end;
+    longint  taken;
   endclass
 
   // One beat of write data on l2_wd

@@ -97,11 +97,16 @@
   int workload_reads = 0;
   int workload_writes = 0;
 
-  task automatic workload_window(int latency, int window, output longint host_count, output longint fill_count);
+  // The window also counts the cycles in which l2_cmd carried no command and
+  // the commands of any op other than READ and WRITE_LINE.
+  task automatic workload_window(int latency, int window, output longint host_count, output longint fill_count,
+                                 output longint command_idle, output longint other_commands);
     int warm_up;
     int issued;
     longint host_before;
     longint fills_before;
+    longint idle_before;
+    longint commands_before[8];
     warm_up = 4 * latency + 100;
     host_latency = latency;
     issued = 0;
@@ -120,11 +125,24 @@
       if (i == warm_up) begin
         host_before = host_sectors_out;
         fills_before = l2_fills_in;
+        idle_before = l2_cmd_idle_cycles;
+        commands_before = l2_cmd_op_count;
       end
       step(1);
     end
     host_count = host_sectors_out - host_before;
     fill_count = l2_fills_in - fills_before;
+    command_idle = l2_cmd_idle_cycles - idle_before;
+    if (command_idle != 0) begin
+      $display("workload: round trip %0d, l2_cmd idle in %0d cycles of the window, last at cycle %0d", latency,
+               command_idle, l2_cmd_idle_last);
+    end
+    other_commands = 0;
+    for (int op = 0; op < 8; op++) begin
+      if (op != cpc_pkg::CMD_READ && op != cpc_pkg::CMD_WRITE_LINE) begin
+        other_commands += l2_cmd_op_count[op] - commands_before[op];
+      end
+    end
     wait_idle(2000, "workload drain");
     $display("workload: host round trip %0d cycles at the pins, %0d sectors to the host and %0d to the L2 in %0d cycles",
              latency, host_count, fill_count, window);
@@ -139,12 +157,16 @@
     longint fill_count;
     longint host_full;
     longint fill_full;
+    longint idle;
+    longint idle_full;
+    longint others;
+    longint others_full;
     latency = HOST_ROUND_TRIP;
     void'($value$plusargs("host_latency=%d", latency));
     window = 1000;
     start_up();
-    workload_window(latency, window, host_count, fill_count);
-    workload_window(HOST_ROUND_TRIP - 1, window, host_full, fill_full);
+    workload_window(latency, window, host_count, fill_count, idle, others);
+    workload_window(HOST_ROUND_TRIP - 1, window, host_full, fill_full, idle_full, others_full);
     fence_scope(0);
     expect_bench_counters();
     expect_no_error("ERROR_INFO after the workload");
@@ -156,6 +178,16 @@
       fail($sformatf("workload at a table round trip of %0d: %0d and %0d sectors per kcycle, full rate stated",
                      TABLE_DEPTH - 1, host_full, fill_full));
     end
+
+    // Full rate both ways takes one l2_cmd command in every cycle, so line
+    // traffic must use READ and WRITE_LINE and no cycle may go empty.
+    if (others != 0 || others_full != 0) begin
+      fail($sformatf("workload sent %0d commands other than READ and WRITE_LINE", others + others_full));
+    end
+    if (idle_full != 0) begin
+      fail($sformatf("l2_cmd idle in %0d cycles of the full-rate window", idle_full));
+    end
+    $display("workload: l2_cmd idle in %0d and %0d cycles of the two windows", idle, idle_full);
     $display("FIGURE to_host_lines_per_kcycle %0d", host_count * 1000 / window);
     $display("FIGURE to_l2_lines_per_kcycle %0d", fill_count * 1000 / window);
   endtask
@@ -1846,6 +1878,7 @@
         start_up();
         test_fabric_reset();
       end
+      "review_second": run_review_second();
       "random": begin
         int cycles;
         cycles = 4000;

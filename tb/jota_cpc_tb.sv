@@ -261,6 +261,7 @@ module jota_cpc_tb;
   end
 
   `include "cpc_tb_tests.svh"
+  `include "cpc_tb_review.svh"
 
   // ---------------------------------------------------------------------------
   // Test selection
@@ -268,6 +269,7 @@ module jota_cpc_tb;
 
   task automatic finish_run();
     finishing = 1;
+    host_snoop_judge();
     ref_model.final_check();
     if (ref_model.failures == 0) begin
       $display("checks %0d, cycles %0d", ref_model.checks, cycle);
