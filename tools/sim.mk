@@ -9,7 +9,7 @@ SIM_DIR      := $(BUILD)/tb
 SIM_THREADS  := 2
 SIM_PERIOD   := 1.12
 BENCH_TOP    := jota_cpc_tb
-BENCH_RUNS   := workload snoop review_ordinary review_limits limits errors reset_core reset_fabric cases \
+BENCH_RUNS   := workload snoop review_ordinary review_limits limits errors reset_core reset_fabric cases review_second \
                 random,seed=1,cycles=12000 random,seed=2,cycles=20000
 SIM_MODELS   := tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv $(wildcard tb/models/asap7_cells.sv)
 SIM_RTL      := rtl/cpc_pkg.sv $(filter-out rtl/cpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
