@@ -554,6 +554,13 @@ unanswered snoops, and at most nine such snoops are transferred. It is also low
 while snoops wait for ``host_srsp_ready``, and while the core is in reset or the
 map initializes. A snoop that has been transferred is always answered.
 
+The snoop window holds a snoop from the cycle after it is taken until the cycle
+of its lookup's decision, one snoop a cycle in transfer order. A recall entry
+is in use from that decision until its recall has completed, which is when
+every ``WB`` and ``EVICT`` of the line has its ``CMP`` and the snoop has been
+answered, so a snoop of an owned sector counts against the seven until then.
+A recall entry taken by a walk or a replacement counts in the same way.
+
 7. Ordering and collisions
 ==========================
 
