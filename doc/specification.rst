@@ -561,7 +561,26 @@ Macro                       Count  Power (mW)     Total (mW)
 
 The grid has M1 and M2 rails, straps on the middle layers where the analysis
 needs them and never on M6 over a macro, and an M8 and M9 mesh. Signals route
-on M1 to M7. No more than 25% of the cells are SLVT. The macros' timing is
+on M1 to M7. The grid's layers are given in the following table.
+
+======  ==========  ============  ===========================================
+Layer   Width (um)  Pitch (um)    Use
+======  ==========  ============  ===========================================
+M1, M2  0.018       row           Cell rails
+M5      0.120       2.70          Core straps, joined to the rails
+M5      0.504       2.88          Macro straps over each macro's M4 bars
+M6      0.288       5.40          Core straps, never over a macro
+M7      0.544       10.80         Core straps
+M8, M9  2.000       7.20          Mesh, at the layers' widest wire
+======  ==========  ============  ===========================================
+
+The block is fed from the parent's bumps, which land on the M9 straps. They
+are taken as one VDD and one VSS bump in each 43.2 um by 50 um cell, each rail
+on every sixth strap of its own and the two rails offset by half a cell along
+the straps, because that is the bump pitch of the parent's array over the
+block. A bump's 16 um pad reaches its strap through the parent's vias over
+12.8 um of its length. These feed points are the power sources of the sign-off
+configuration, and the flow's own drop estimate reads them from there. No more than 25% of the cells are SLVT. The macros' timing is
 typical only, so every figure that rests on it is an estimate.
 
 12. Sizes and margins

@@ -41,8 +41,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70  -of
 set m6_pitch 5.40
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.60 -offset 2.000
+# M8 and M9 carry only power, so their straps take the layers' widest wire,
+# with six pairs to each bump pitch. Straps of 1.6 um at 21.6 um left 7.3% of
+# drop at the east drain macros at sign-off, and 2.0 um at 10.8 um 3.1%.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 7.20 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 7.20 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -63,7 +66,9 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
     -halo [expr {$macro_halo_x / 2}]
 add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.240 -pitch 2.88 -offset 0.600
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+# Four rows of cuts keep the stack's M6 pads below the deck's 640 nm limit
+# on M6 height (M6.W.2); a full array under a 2 um M8 strap breaks it.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 

@@ -28,15 +28,61 @@ file mkdir $report_dir
 report_power -corner $setup_corner > $report_dir/grid_power.txt
 
 # -----------------------------------------------------------------------------
+# Resistances
+# -----------------------------------------------------------------------------
+# The kit's technology LEF has no resistances. Sheet resistance is taken from
+# the kit's per-micron figures at each layer's minimum width, and each cut from
+# its via figure, both given in kilohms.
+set tech [ord::get_db_tech]
+set rc_file [open $rc_script]
+set rc_text [read $rc_file]
+close $rc_file
+foreach line [split $rc_text \n] {
+    if {[regexp {set_layer_rc -layer (M[0-9]) -resistance ([0-9.eE+-]+)} $line -> name kohm_per_um]} {
+        set layer [$tech findLayer $name]
+        $layer setResistance [expr {$kohm_per_um * 1e3 * [um [$layer getWidth]]}]
+    }
+    if {[regexp {set_layer_rc -via (V[0-9]) -resistance ([0-9.eE+-]+)} $line -> name kohm]} {
+        [$tech findLayer $name] setResistance [expr {$kohm * 1e3}]
+    }
+}
+foreach {name kohm_per_um} $power_layer_rc {
+    set layer [$tech findLayer $name]
+    $layer setResistance [expr {$kohm_per_um * 1e3 * [um [$layer getWidth]]}]
+}
+
+# -----------------------------------------------------------------------------
 # Drop per rail
 # -----------------------------------------------------------------------------
-# The parent feeds the M9 straps, so sources sit on the top straps
+# The parent's bumps feed the M9 straps at the points that the sign-off
+# configuration lists, so the estimate reads them from there
+proc bump_points {net} {
+    set file [open $::project_dir/signoff/$::design_name.toml]
+    set text [read $file]
+    close $file
+    if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $text -> body]} {
+        fail "no power sources for $net in the sign-off configuration"
+    }
+    return [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body]
+}
+
 set supply_volts 0.63
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts -corner $setup_corner
 set summary [open $report_dir/grid_ir.txt w]
 foreach net {VDD VSS} {
+    set sources $report_dir/grid_ir_sources_$net.csv
+    set file [open $sources w]
+    set count 0
+    foreach {match x y} [bump_points $net] {
+        puts $file "$x, $y, 2.0, [expr {$net eq "VDD" ? $supply_volts : 0.0}]"
+        incr count
+    }
+    close $file
+    if {$count == 0} {
+        fail "no M9 source point for $net in the sign-off configuration"
+    }
     set csv $report_dir/grid_ir_$net.csv
-    analyze_power_grid -net $net -corner $setup_corner -source_type STRAPS -voltage_file $csv
+    analyze_power_grid -net $net -corner $setup_corner -vsrc $sources -voltage_file $csv
     set worst 0.0
     set file [open $csv]
     gets $file
