@@ -28,13 +28,13 @@ include model/model.mk
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Function first, then the flow through global placement, equivalence of the
-# placed netlist, the early sign-off on the placed DEF, and the floorplan
-# check with its negative case.
+# Function first, with coverage from RTL freeze on, then the flow through
+# global placement, equivalence of the placed netlist, the early sign-off on
+# the placed DEF, and the floorplan check with its negative case.
 ci: ci-function ci-place ci-equivalence ci-early floorplan-check-negative
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 ci-equivalence: ci-place
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/pnr/5_global_place.v EQ_NAME=placed EQ_SCAN=1
@@ -45,8 +45,13 @@ ci-early: ci-place
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-signoff: layout
-	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP)
+# The project's own checks run after the sign-off command, whatever its
+# verdict, and the target fails if either fails.
+signoff: layout views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Picture for the README
