@@ -46,10 +46,12 @@ ci-early: ci-place
 # Sign-off
 # -----------------------------------------------------------------------------
 # The project's own checks run after the sign-off command, whatever its
-# verdict, and the target fails if either fails.
+# verdict, and the target fails if either fails. Two sign-off jobs at a time
+# keep a whole run of this size within the machine's 48 GB; the routing and
+# DRC checks take up to 30 GB each.
 signoff: layout views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 2 --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
