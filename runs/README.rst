@@ -23,4 +23,9 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 6   ``layout_05_timing_closed.rst``    GDS            +52.7    0.0      +5.6      0        0   32,317 (60%) RTL timing closure holds every stage
 7   ``layout_06_final.rst``            GDS            +17.3    0.0      +3.0      0        0   32,349 (59%) layout of the fixed RTL; own checks
 8   ``layout_07_hold_and_rules.rst``   GDS            +19.1    0.0      +1.7      0        0   32,545 (60%) design rules and hold after hold repair
+9   ``layout_08_signoff_grid.rst``     sign-off       +20.7    0.0      +5.8      0        0   32,937 (61%) first whole sign-off run: IR and M6.W.2 fail
+10  ``layout_08_signoff_grid.rst``     GDS            +38.3    0.0      +5.7      0        0   32,504 (60%) fence epoch fix, outline frozen
+11  ``layout_08_signoff_grid.rst``     IR             +27.0    0.0      +6.8      0        0   32,696 (60%) M8 and M9 at 2.0 um and 10.8 um: VSS 3.14%
+12  ``layout_08_signoff_grid.rst``     IR             +48.0    0.0      +5.3      0        0   32,702 (60%) M8 and M9 at 7.2 um: VDD 1.41%, VSS 1.92%
+13  ``layout_08_signoff_grid.rst``     sign-off       +29.9    0.0      +6.8      0        0   32,621 (60%) four cut rows in macro stacks; RTL freeze
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
