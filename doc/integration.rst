@@ -77,10 +77,10 @@ with sharper edges than a ``BUFx4`` must time them again.
 VDD and VSS reach the block on its M9 straps, 2.0 um wide at a pitch of 7.2 um.
 The block was analysed with one bump of each rail in every 43.2 um by 50 um
 cell of the parent's array, each bump feeding its strap over 12.8 um of its
-16 um pad (section 11 of the specification). On the mission workload, at about
-120 mW, the block's own static drop was 1.41% on VDD and 1.92% on VSS. The
-parent's drop adds to it, so the parent must keep its own share below the
-remainder of the supply's budget. The SRAM powers are the specification's
+16 um pad (section 11 of the specification). On the mission workload of run
+13, at about 120 mW, the block's own static drop was 1.60% on VDD and 2.14% on
+VSS. The parent's drop adds to it, so the parent must keep its own share below
+the remainder of the supply's budget. The SRAM powers are the specification's
 figures, so these results are estimates.
 
 6. Test

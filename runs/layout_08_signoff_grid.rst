@@ -56,6 +56,7 @@ Run         M8 and M9 straps              VDD (%)   VSS (%)   Worst place
 9           1.6 um at 21.6 um, one point  7.29      6.39      north-east drains
 11          2.0 um at 10.8 um, pads       2.28      3.14      south-east drains
 12          2.0 um at 7.2 um, pads        1.41      1.92      south-east drains
+13          as 12, four cut rows          1.60      2.14      south-east drains
 ==========  ============================  ========  ========  ================
 
 3. M6 height at the macro stacks
@@ -69,7 +70,8 @@ of one rule that stock blocks do not break::
 They lie on the macro grid's via stacks from M5 to M8, whose M6 pads take the
 full height of the M8 strap. The run 12 grid, with 2.0 um straps, had 2,223
 such pads taller than 640 nm. The stacks now keep four rows of cuts, which
-leaves every M6 shape of the grid at 288 nm or less (run 13).
+leaves every M6 shape of the grid at 288 nm or less (run 13), for a little
+more drop at the macros.
 
 4. Layouts
 ==========
