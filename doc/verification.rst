@@ -155,7 +155,9 @@ Run                                       Tests                                 
                                           snoops behind three map-changing snoops to one
                                           bank; owned and absent snoops mixed in one
                                           bank; owned lines in every way of one set of
-                                          each bank
+                                          each bank; a burst of map-changing snoops to
+                                          six sets of bank 3 that keep two more owned
+                                          lines each
 ``+test=review_ordinary``                 Partial ``WRITE_BACK`` and partial recall         O2, O3, O4,
                                           ``DATA`` on owned sectors; snoop during a flush   L1, O5
                                           recall; snoop 0 to 3 cycles after ``DATA_E``;
@@ -166,16 +168,25 @@ Run                                       Tests                                 
                                           each bank
 ``+test=review_limits``                   Snoops with fill credits withheld and with        L1, L2, L3
                                           ``host_req`` and ``host_txd`` held; request
-                                          table full with snoops to owned lines;
-                                          ``FENCE`` under continuous writes, and under
-                                          continuous ``FLUSH`` commands, of its scope
+                                          table full with snoops to owned lines; request
+                                          table full of ``READ`` commands whose sector 1
+                                          is answered 40 cycles before sector 0; a
+                                          ``WRITE_BACK`` and a snoop of its sector 1 to
+                                          8 cycles apart, with 24 entries held by slow
+                                          reads; ``FENCE`` under continuous writes, and
+                                          under continuous ``FLUSH`` commands, of its
+                                          scope
 ``+test=limits``                          Recall entries full; drain buffer full with a     limits
                                           recall; fill, completion, write data and recall
-                                          credits withheld; host channels held not-ready;
-                                          a second ``FLUSH`` of a scope ahead of a
-                                          ``WRITE_BACK`` of a line that the first one
-                                          recalls; 21 ``FLUSH`` and ``FENCE`` commands of
-                                          one scope waiting, with a ``READ`` behind them
+                                          credits withheld; full writes handed to recalls
+                                          that wait for a recall credit, in eight rounds;
+                                          snoops of four recalled lines while their
+                                          answers arrive, in ten rounds; host channels
+                                          held not-ready; a second ``FLUSH`` of a scope
+                                          ahead of a ``WRITE_BACK`` of a line that the
+                                          first one recalls; 21 ``FLUSH`` and ``FENCE``
+                                          commands of one scope waiting, with a ``READ``
+                                          behind them
 ``+test=errors``                          Protocol errors 0x04 to 0x09, among them an       limits
                                           unknown ``host_rsp`` op, with the capture
                                           register, the interrupt and the error counter;
@@ -411,6 +422,25 @@ becomes the recall data. In both orders the data reaches the host exactly
 once. Rules of the L2 that the models fixed are kept by the L2 model, so the
 ownership check covers them in every run.
 
+The limits run hands full writes to recalls that cannot yet be sent
+(interface 7.2, rows 5 and 6). The L2 withholds its recall credits, eight
+snoops of owned lines spend the credits that the converter holds, and snoops
+of one sector of each of four more owned lines then take recall entries whose
+``RECALL`` waits. The L2 writes back the other sector of each line. Its
+``WRITE_DONE`` reaches the L2 before the ``RECALL``, so the L2 answers that
+sector with ``ACK``, and the handed data must still reach the host. A snoop
+of each handed sector is held, and a further write to three of the four
+sectors releases the handed data to that snoop as ``RSP_I_DATA``. The fourth
+keeps its data until the L2 answers. Each snoop is sent so that its lookup
+falls in the cycle in which the next line's write is handed over, and a fifth
+clean line under recall gives a snoop for the first write. Writes whose
+``GO_WR`` the home holds keep a different number of drain slots in each
+round, so the handed data never lands in the slot that an earlier answer of
+the same recall entry used. The rounds alternate the handed sector. The
+credit-spending lines have a modified second sector that leaves as ``WB``,
+with its ``CMP`` delayed by 60 cycles, and that sector is snooped while the
+``WB`` waits, at an offset that meets the next line's recall answers.
+
 The resets of the bench follow the register map. The first register access
 after a fabric reset has its address phase at the fourth rising edge of
 ``fabric_clk`` after ``fabric_rst_n`` rises, because the slave leaves reset at
@@ -455,8 +485,9 @@ The home answers every request a fixed number of cycles after it is sent and
 delays a snoop only to keep one snoop per sector in flight. It orders a snoop
 before every grant of the same sector that it delivers later. For a directed
 test the home can delay the answer to one sector's read, hold every read
-answer, hold the ``GO_WR`` of chosen sectors, and store into a byte of a
-sector that the converter does not own, as a CPU at the home would.
+answer, delay its ``CMP`` answers, hold the ``GO_WR`` of chosen sectors, and
+store into a byte of a sector that the converter does not own, as a CPU at
+the home would.
 
 The L2 model follows the L2 rules of the interface. It takes the fills and
 completions of a cycle before that cycle's ``RECALL`` and answers every
@@ -510,9 +541,75 @@ over an answer, the first absent snoop of the bank 3 burst is answered after
 full (limit 7), and the first snoop of case 5 that waited for a place is
 answered at 4031, one cycle past its bound. Each of these runs fails.
 
-The mutant check of the sign-off command needs every run to pass on the RTL
-as the command's own front end reads it. On that reading the snoop,
-review_ordinary and random runs fail, with two owners of a sector and
-``WRITE_BACK`` data that never reaches the host, while the same sources pass
-in both simulators. The difference follows ``cpc_l2_engine`` alone, so the
-mutant figures stay open until the two readings agree.
+7. Mutants
+==========
+
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic, and every run passes on the RTL as the
+command's front end reads it. The benches catch 26 of 30 and 16 of 20,
+against bars of 26 and 14. The directed tests that were added for the
+survivors of an earlier draw are given in the following table, with the
+mutants of the present draw that each of them catches.
+
+==================================  =============  ==========================================  ===========================
+Test                                Run            Check                                       Mutants caught
+==================================  =============  ==========================================  ===========================
+``test_read_split_answers``         review_limits  A ``READ`` keeps its entry, and both of     17 (entry 24 freed at its
+                                                   its host IDs, until its second sector       sector 1 data)
+                                                   arrives, with the request table full
+                                                   (interface 7.2, row 17). The home fails
+                                                   the run on an ID reused while in use.
+``test_write_into_waiting_recall``  limits         Full writes handed to recalls whose         18 (answer slot of recall
+                                                   ``RECALL`` waits for a credit, answered     entry 6), 28 (hand-over to
+                                                   ``ACK`` by the L2, and released to a held   recall entry 2), 92
+                                                   snoop by a further write (interface 7.2,    (hand-over and answer
+                                                   rows 5 and 6, and 6.1, row 4). The          slots), 100 (handed data
+                                                   ``WB`` data of the credit-spending          of recall entry 5 to its
+                                                   recalls, whose snoops meet the next         held snoop)
+                                                   recall's answers.
+``test_snoop_burst_kept_ways``      snoop          Owned lines kept in sets whose map          98 (one bit of the bank 3
+                                                   updates waited behind a burst of snoop      write queue)
+                                                   reads are still recalled by a later snoop
+==================================  =============  ==========================================  ===========================
+
+Several of these mutants change one recall or request entry only, and a test
+reaches that entry through the order in which the converter allocates
+entries. A change of that order can move a test off the entry, so the
+figures above hold for the present RTL and are checked again by every run
+of the command.
+
+The survivors of the present draw, and the reason that no test catches
+them, are given in the following table.
+
+========  ==============================================  =============================================
+Mutant    Change                                          Reason
+========  ==============================================  =============================================
+2         A snoop in the lookup while a partial           Only a snoop captured one or two cycles
+          write's sector is merged is not held            before the ``DATA_E`` meets the merge. The
+                                                          interface does not state the lookup cycle,
+                                                          so it leaves the answer to such a snoop open.
+                                                          The design answers ``RSP_I_DATA`` and the
+                                                          mutant ``RSP_I`` followed by ``WB``, and the
+                                                          home keeps memory right in both cases.
+11, 94    One more wait state on every core register      Accesses take 7 or 8 wait states instead of
+          access                                          6 or 7, inside the 5 to 9 that the register
+                                                          map allows
+16        The core reset synchronizer's later stages      No difference at the ports. The readies
+          clear to 01                                     open 262 cycles after ``core_rst_n`` rises
+                                                          with and without it.
+19        The stage 3 lock of request entry 24 is lost    Only a ``WB`` that becomes ready in the
+                                                          decision cycle of a snoop of its sector
+                                                          shows it. A ``WRITE_BACK`` against a snoop
+                                                          1 to 8 cycles later on entry 24 does not
+                                                          reach that cycle.
+90        Bit 16 of ``TO_L2_SECTORS`` set at every carry  First wrong at the second carry into bit
+          into it                                         16, after 131,072 fills
+101       The all-ones flag of bits 19:16 of ``FENCES``   Bits 19:16 must reach 0xE, after 917,504
+          updated without a carry                         ``FENCE_DONE`` messages
+107       The ``EVICT`` of recall entry 4, sector 1, is   With ``host_req_ready`` high the ``EVICT``
+          not held while a snoop of that sector is in     reaches the pins no later than the snoop's
+          the lookup                                      answer, so the ports do not change. With it
+                                                          low the interface does not state what
+                                                          becomes of an ``EVICT`` that is on the pins
+                                                          but not accepted when its snoop is answered.
+========  ==============================================  =============================================

@@ -529,6 +529,41 @@
     end
   endtask
 
+  // Six sets of bank 3 each hold three owned lines, and the tag of the third
+  // line has bit 4 set in every other set. A snoop a cycle recalls the first
+  // line of each set, so the set updates wait behind the snoop reads. The
+  // lines left in those sets must still be found owned afterwards, so a
+  // snoop of each recalls it.
+  task automatic test_snoop_burst_kept_ways();
+    sector_t sectors[$];
+    int kinds[$];
+    host_snoop snoops[$];
+    line_t kept[$];
+    longint start;
+    for (int set = 0; set < 6; set++) begin
+      own_line(line_at(3, 150 + set, 'h5a), 3);
+      own_line(line_at(3, 150 + set, 'h5b), 3);
+      own_line(line_at(3, 150 + set, set % 2 == 1 ? 'h5c : 'h4c), 3);
+      kept.push_back(line_at(3, 150 + set, 'h5b));
+      kept.push_back(line_at(3, 150 + set, set % 2 == 1 ? 'h5c : 'h4c));
+      sectors.push_back(sector_of(line_at(3, 150 + set, 'h5a), 0));
+      kinds.push_back(TARGET_CLEAN);
+    end
+    snoop_burst(sectors, kinds, "map updates behind a snoop burst", snoops);
+    wait_idle(400, "map updates behind a snoop burst");
+    start = cycle;
+    foreach (kept[i]) begin
+      host_snoop snoop;
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(kept[i], 1), 0);
+      wait_snoop(snoop, 200, "a line kept in a set behind a snoop burst");
+      if (!recalled_since(kept[i], start)) begin
+        fail($sformatf("snoop of owned sector %s answered without a RECALL after a snoop burst in its bank",
+                       sector_text(sector_of(kept[i], 1))));
+      end
+    end
+    wait_idle(400, "lines kept behind a snoop burst");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Plan review, limits
   // ---------------------------------------------------------------------------
@@ -782,6 +817,258 @@
     l2_rcl_withhold = 0;
     wait_snoop(snoop, 200, "an owned sector after recall credits returned");
     wait_idle(600, "recall credits withheld");
+  endtask
+
+  // Full writes handed to recalls that wait for a recall credit (section 7.2,
+  // rows 5 and 6). Each WRITE_DONE reaches the L2 before its RECALL, so the
+  // L2 answers ACK for the handed sector. A snoop of each handed sector is
+  // held. A further write to three of them releases the handed data to that
+  // snoop, and the fourth snoop takes the handed data when the L2 answers.
+  // Each round hands the other sector, on lines of its own.
+  task automatic write_into_waiting_recall(int round, int snoop_offset);
+    line_t lines[4];
+    line_t leader;
+    host_snoop held[4];
+    host_snoop leader_snoops[2];
+    host_snoop handed_snoops[4];
+    l2_command command;
+    data_t handed[4];
+    data_t later[4];
+    l2_command releases[$];
+    int unreleased;
+    sector_t parked[$];
+    int kept;
+    int tag;
+    kept = round % 2;
+    unreleased = kept == 0 ? 3 : 0;
+    tag = 'h6e + round;
+    for (int i = 0; i < 8; i++) begin
+      own_line(line_at(i % 4, 60 + i, tag), 12);
+    end
+    foreach (lines[k]) begin
+      lines[k] = line_at(k % 4, 70 + k, tag);
+      own_line(lines[k], 12);
+    end
+    leader = line_at(0, 74, tag);
+    own_line(leader, 12);
+
+    // Eight recalls spend the recall credits. The second sector of each line
+    // is modified, so it leaves as WB, and it is snooped while that WB waits
+    // for its CMP. That snoop is timed to meet the next line's recall
+    // answers, at an offset that changes from line to line.
+    l2_rcl_withhold = 1;
+    host_cmp_delay = 60;
+    for (int i = 0; i < 8; i++) begin
+      host_snoop second;
+      l2_store(sector_of(line_at(i % 4, 60 + i, tag), 1), next_pattern());
+      held[0] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(i % 4, 60 + i, tag), 0), 0);
+      if (i > 0) begin
+        second = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at((i - 1) % 4, 59 + i, tag), 1),
+                                 6 + (i + round) % 3);
+      end
+      wait_snoop(held[0], 200, "an owned sector while recall credits run out");
+      if (i > 0) begin
+        wait_snoop(second, 200, "a modified sector of a recalled line");
+      end
+    end
+    host_cmp_delay = 0;
+    step(host_latency);
+
+    foreach (lines[k]) begin
+      held[k] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[k], 1 - kept), 0);
+    end
+    leader_snoops[0] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(leader, 1 - kept), 0);
+
+    // Writes whose GO_WR is held keep the lowest drain slots, a different
+    // number in each round, so the handed data lands in a slot that no
+    // earlier recall answer of the same entry used.
+    for (int i = 0; i < 1 + 3 * round; i++) begin
+      parked.push_back(sector_of(line_at(i % 4, 75 + i / 4, tag), i % 2));
+      host_go_hold[parked[i]] = 1;
+      void'(l2_write(parked[i], next_pattern(), '1, 12));
+    end
+    step(40);
+
+    // The snoop of each handed sector is timed so that its lookup decides
+    // in the cycle in which the next line's write is handed over. A clean
+    // line of its own takes that place for the first write.
+    foreach (lines[k]) begin
+      handed[k] = next_pattern();
+      command = l2_write(sector_of(lines[k], kept), handed[k], '1, 12);
+      if (k > 0) begin
+        handed_snoops[k - 1] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[k - 1], kept), snoop_offset);
+      end else begin
+        leader_snoops[1] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(leader, kept), snoop_offset);
+      end
+      wait_command(command, 200, "WRITE_BACK into a recall that waits for its credit");
+    end
+    handed_snoops[3] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[3], kept), 0);
+    if (l2_recall_seen.exists(leader)) begin
+      fail("RECALL sent without a recall credit");
+    end
+    foreach (lines[k]) begin
+      if (l2_recall_seen.exists(lines[k])) begin
+        fail("RECALL sent without a recall credit");
+      end
+    end
+    step(20);
+    foreach (handed_snoops[k]) begin
+      if (handed_snoops[k].answer_seen) begin
+        fail("snoop of a sector handed to a waiting recall answered before the recall");
+      end
+    end
+
+    // A further write to a handed sector releases the handed data to its
+    // held snoop. One line in each round keeps its data until the L2 answers.
+    foreach (later[k]) begin
+      if (k == unreleased) begin
+        continue;
+      end
+      later[k] = next_pattern();
+      releases.push_back(l2_write(sector_of(lines[k], kept), later[k], '1, 12));
+      wait_snoop(handed_snoops[k], 200, "a handed sector released by a further write");
+      expect_answer(handed_snoops[k], cpc_pkg::SRSP_I_DATA, "handed sector released under a held snoop");
+    end
+
+    l2_rcl_withhold = 0;
+    foreach (parked[i]) begin
+      host_go_release(parked[i]);
+    end
+    foreach (lines[k]) begin
+      wait_snoop(held[k], 200, "the other sector of a line with handed data");
+      expect_answer(held[k], cpc_pkg::SRSP_I, "clean sector of a recall answered ACK");
+    end
+    foreach (leader_snoops[i]) begin
+      wait_snoop(leader_snoops[i], 200, "a clean line under a recall");
+      expect_answer(leader_snoops[i], cpc_pkg::SRSP_I, "clean line of a recall answered ACK");
+    end
+    wait_snoop(handed_snoops[unreleased], 200, "a handed sector under a recall answered ACK");
+    expect_answer(handed_snoops[unreleased], cpc_pkg::SRSP_I_DATA, "handed sector under a recall answered ACK");
+    foreach (releases[i]) begin
+      wait_command(releases[i], 300, "write after a hand-over");
+    end
+    wait_idle(600, "writes handed to waiting recalls");
+    foreach (lines[k]) begin
+      if (ref_model.host_value(sector_of(lines[k], kept)) !== (k == unreleased ? handed[k] : later[k])) begin
+        fail($sformatf("data written to sector %s did not reach the host",
+                       sector_text(sector_of(lines[k], kept))));
+      end
+    end
+  endtask
+
+  // A snoop sent one cycle after a write is looked up in the cycle in which
+  // that write is handed over.
+  task automatic test_write_into_waiting_recall();
+    for (int round = 0; round < 8; round++) begin
+      write_into_waiting_recall(round, 1);
+    end
+  endtask
+
+  // READs whose sector 1 is answered 40 cycles before sector 0, with the
+  // request table full and further READs waiting for an entry (section 7.2,
+  // row 17). A line keeps its entry, and so both host IDs of that entry,
+  // until its second sector has arrived. The home's ID check catches an
+  // entry given to a new command early.
+  task automatic test_read_split_answers();
+    l2_command reads[$];
+    host_latency = 150;
+    for (int i = 0; i < TABLE_DEPTH + 16; i++) begin
+      line_t line;
+      line = line_at(i % 4, 90 + i / 4, 'h7e);
+      host_read_delay[sector_of(line, 0)] = 40;
+      reads.push_back(l2_read(line, 0));
+    end
+    foreach (reads[i]) begin
+      wait_command(reads[i], 1500, "READ answered sector 1 first");
+    end
+    host_latency = HOST_ROUND_TRIP;
+    wait_idle(600, "READs answered sector 1 first");
+  endtask
+
+  // A full WRITE_BACK of an owned sector and a snoop of that sector, with
+  // the snoop transferred 1 to 8 cycles after the command and 24 entries
+  // held by slow READs (section 6.1). A WB is not started while a snoop of
+  // its sector is in the lookup, so the answer never reaches the pins ahead
+  // of a WB that the snoop found unsent. The home checks that order.
+  task automatic test_snoop_against_write_back();
+    l2_command reads[$];
+    line_t lines[10];
+    foreach (lines[d]) begin
+      lines[d] = line_at(d % 4, 110 + d / 4, 'h7f);
+      own_line(lines[d], 13);
+    end
+    for (int i = 0; i < 24; i++) begin
+      line_t line;
+      line = line_at(i % 4, 113 + i / 4, 'h7f);
+      host_read_delay[sector_of(line, 0)] = 600;
+      host_read_delay[sector_of(line, 1)] = 600;
+      reads.push_back(l2_read(line, 0));
+    end
+    step(60);
+    foreach (lines[d]) begin
+      l2_command command;
+      host_snoop snoop;
+      command = l2_write(sector_of(lines[d], 0), next_pattern(), '1, 13);
+      wait_sent(command, 50, "WRITE_BACK met by a snoop");
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[d], 0), d);
+      wait_snoop(snoop, 200, "a sector whose WRITE_BACK is in progress");
+      wait_command(command, 200, "WRITE_BACK met by a snoop");
+      step(host_latency + 10);
+    end
+    foreach (reads[i]) begin
+      wait_command(reads[i], 1000, "slow READ");
+    end
+    wait_idle(600, "snoops against write-backs");
+  endtask
+
+  // Snoops of the second sectors of four recalled lines, one lookup a cycle,
+  // while the L2's DATA answers of those recalls arrive (section 6.1, rows 2
+  // and 4). Each round shifts the snoops by one cycle against the answers.
+  // Every snoop is answered RSP_I_DATA with the data that the L2 holds.
+  task automatic snoop_during_answers(int round);
+    line_t lines[4];
+    host_snoop snoops[8];
+    data_t stored[8];
+    foreach (lines[k]) begin
+      lines[k] = line_at(k, 80 + round, 'h7d);
+      own_line(lines[k], 12);
+      for (int sector_bit = 0; sector_bit < 2; sector_bit++) begin
+        stored[2 * k + sector_bit] = next_pattern();
+        l2_store(sector_of(lines[k], sector_bit), stored[2 * k + sector_bit]);
+      end
+    end
+    l2_recall_hold = 1;
+    foreach (lines[k]) begin
+      snoops[2 * k] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[k], 0), 0);
+    end
+    for (int i = 0; i < 100 && l2_rcd_held.size() < 8; i++) begin
+      step(1);
+    end
+    if (l2_rcd_held.size() < 8) begin
+      fail("four snoops of owned lines sent fewer than four RECALLs");
+    end
+    l2_recall_hold = 0;
+    step(round);
+    foreach (lines[k]) begin
+      snoops[2 * k + 1] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[k], 1), k);
+    end
+    foreach (snoops[i]) begin
+      wait_snoop(snoops[i], 200, "a sector whose recall answer is in flight");
+      expect_answer(snoops[i], cpc_pkg::SRSP_I_DATA, "snoop during recall answers");
+    end
+    wait_idle(400, "snoops during recall answers");
+    foreach (stored[i]) begin
+      if (ref_model.host_value(sector_of(lines[i / 2], i % 2)) !== stored[i]) begin
+        fail($sformatf("recall data of sector %s did not reach the host",
+                       sector_text(sector_of(lines[i / 2], i % 2))));
+      end
+    end
+  endtask
+
+  task automatic test_snoop_during_answers();
+    for (int round = 0; round < 10; round++) begin
+      snoop_during_answers(round);
+    end
   endtask
 
   // Traffic with host_req, host_txd and host_srsp held not-ready in turn
@@ -1830,7 +2117,10 @@
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
-      "snoop":    test_snoop();
+      "snoop": begin
+        test_snoop();
+        test_snoop_burst_kept_ways();
+      end
       "review_ordinary": begin
         start_up();
         test_partial_on_owned();
@@ -1846,6 +2136,8 @@
         start_up();
         test_held_channels_and_snoops();
         test_table_full_snoops();
+        test_read_split_answers();
+        test_snoop_against_write_back();
         test_fence_under_writes();
         test_fence_under_flushes();
       end
@@ -1854,6 +2146,8 @@
         test_recall_entries_full();
         test_drain_full();
         test_credits_withheld();
+        test_write_into_waiting_recall();
+        test_snoop_during_answers();
         test_host_not_ready();
         test_flush_behind_flush();
         test_many_held_commands();
