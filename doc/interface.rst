@@ -256,9 +256,11 @@ The converter relies on the following rules of the host link.
    one after it has received the response to the previous one.
 4. The home accepts ``host_txd`` and ``host_srsp`` without waiting for any
    request of the converter to complete.
-5. A home that receives ``WB`` for a sector it no longer lists as owned by the
-   converter discards the data and answers ``CMP``. (The converter may answer
-   a snoop with ``RSP_I_DATA`` while its ``WB`` of the same data is in flight.)
+5. A home that receives ``WB`` or ``EVICT`` for a sector it no longer lists as
+   owned by the converter discards it and answers ``CMP``. (The converter may
+   answer a snoop with ``RSP_I_DATA`` while its ``WB`` of the same data is in
+   flight, and with ``RSP_I`` while its ``EVICT`` waits at a not-ready
+   ``host_req``.)
 6. A ``RD_SHR`` or ``RD_OWN`` for a sector that the home lists as owned by the
    converter is answered from memory. A silent drop of a clean sector is legal.
 7. From ``GO_WR`` until the ``WR_DATA`` arrives, the home orders every later
