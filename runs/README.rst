@@ -28,4 +28,5 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 11  ``layout_08_signoff_grid.rst``     IR             +27.0    0.0      +6.8      0        0   32,696 (60%) M8 and M9 at 2.0 um and 10.8 um: VSS 3.14%
 12  ``layout_08_signoff_grid.rst``     IR             +48.0    0.0      +5.3      0        0   32,702 (60%) M8 and M9 at 7.2 um: VDD 1.41%, VSS 1.92%
 13  ``layout_08_signoff_grid.rst``     sign-off       +29.9    0.0      +6.8      0        0   32,621 (60%) four cut rows in macro stacks; RTL freeze
+14  ``layout_09_checker_tiles.rst``   analysis       +20.7    0.0      +5.8      0        0   n/a          open checker's markers follow its tiles
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
