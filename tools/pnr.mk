@@ -9,7 +9,6 @@ PNR_SDC     ?= constraints/flow.sdc
 PNR_SDC_ALL := $(PNR_SDC) constraints/func.sdc
 PNR_TOOL    ?= laypnr
 PNR_VIEWER  ?= openroad
-PNR_REPAIR  ?= openroad
 PNR_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 PNR_ENV      = BUILD=$(abspath $(BUILD)) PNR_DIR=$(abspath $(PNR_DIR)) \
                NETLIST=$(abspath $(PNR_NETLIST)) SDC=$(abspath $(PNR_SDC)) \
@@ -21,7 +20,7 @@ PNR_COMMON  := flow/config.tcl flow/common.tcl flow/scan_swap.tcl flow/scan_stit
                $(BUILD)/kit/kit.tcl
 
 .PHONY: floorplan place ci-place early-place floorplan-check floorplan-check-negative place-picture grid-ir \
-        cts route route-repair final gds layout layout-picture congestion-picture
+        cts route final gds layout layout-picture congestion-picture
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -51,20 +50,6 @@ $(eval $(call pnr_stage,9_global_route,$(PNR_DIR)/8_clock_tree.odb))
 $(eval $(call pnr_stage,10_detail_route,$(PNR_DIR)/9_global_route.odb))
 $(eval $(call pnr_stage,11_finish,$(PNR_DIR)/10_detail_route.odb flow/hold_cells.tcl tools/hooks/finish_checks.tcl))
 
-# The place-and-route tool reads the line-end and corner rules of the kit's
-# LEF more loosely than the open router's checker, which sign-off runs. The
-# open router reroutes the nets that its checker marks, from the routed DEF.
-$(PNR_DIR)/10_detail_route.def: $(PNR_DIR)/10_detail_route.odb
-	@test -f $@ || { echo "$@ is missing after the detailed route stage"; exit 1; }
-
-$(PNR_DIR)/10_route_repair.def: flow/10_route_repair.tcl $(PNR_DIR)/10_detail_route.def $(PNR_COMMON)
-	@flow/same_inputs.sh check $@ $^ || { \
-	    $(PNR_ENV) $(PNR_REPAIR) -threads $(THREADS) -exit flow/10_route_repair.tcl \
-	        > $(PNR_DIR)/10_route_repair.log 2>&1 \
-	        || { grep -E '^(ERROR|route repair)' $(PNR_DIR)/10_route_repair.log; exit 1; }; \
-	    flow/same_inputs.sh record $@ $^; \
-	    grep '^route repair' $(PNR_DIR)/10_route_repair.log; }
-
 # The finish stage writes the final views beside its stage database
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/11_finish.odb
 	@test -f $@ || { echo "$@ is missing after the finish stage"; exit 1; }
@@ -74,8 +59,6 @@ floorplan: $(PNR_DIR)/4_grid.odb
 cts: $(PNR_DIR)/8_clock_tree.odb
 
 route: $(PNR_DIR)/10_detail_route.odb
-
-route-repair: $(PNR_DIR)/10_route_repair.def
 
 final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 
