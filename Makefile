@@ -58,8 +58,9 @@ signoff: layout views
 # -----------------------------------------------------------------------------
 # Picture for the README
 # -----------------------------------------------------------------------------
-# A reduced copy of the placed layout's picture, committed with this rule.
-readme-picture: $(BUILD)/pnr/7_place_timing.png
+# A reduced copy of the routed layout's picture (M5 to M7), committed with
+# this rule.
+readme-picture: $(BUILD)/pnr/final.png
 	convert $< -resize 360x -colors 16 -strip doc/layout.png
 
 clean:
