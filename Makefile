@@ -8,6 +8,8 @@ BUILD       ?= build
 TABLE_DEPTH ?= 32
 THREADS     ?= 8
 SIGNOFF     ?= signoff
+# A whole run writes its figures to runs/signoff.csv; RECORD= leaves it out
+RECORD      ?= --record
 
 # Installed kit and flow locations, where the environment does not give them
 export FLOW_HOME  ?= /opt/orfs/flow
@@ -51,7 +53,7 @@ ci-early: ci-place
 # DRC checks take up to 30 GB each.
 signoff: layout views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 2 --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 2 $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
