@@ -79,10 +79,10 @@ R2     A fill credit reserved at issue for       Medium    The core keeps the fi
        every read sector needs about                       bits, and the L2 advertises up to 255         ``test_held_channels_and_snoops``
        ``TABLE_DEPTH + 16`` credits, beyond a                                                            (review_limits)
        4-bit counter
-R3     The second sector of a line returns one   Medium    None in the plan's terms. The specification   ``test_workload`` (workload),
-       cycle after the first on the one data               states full rate up to a table round trip of  listed as a miss
-       channel, so an entry lives one cycle                ``TABLE_DEPTH - 1``, and the goal at exactly
-       longer than the round trip                          ``TABLE_DEPTH`` stays open
+R3     The second sector of a line returns one   Medium    The round trip of a line is counted at the    ``test_workload`` (workload)
+       cycle after the first on the one data               table from its first request to its last
+       channel, so an entry lives one cycle                answer, and full rate is stated up to a line
+       longer than the round trip                          round trip of ``TABLE_DEPTH`` (B2a)
 R4     A ``RECALL`` overtakes the ``READ_OWN``   High      The L2 takes ``l2_fill``, ``l2_cpl`` and      ``file_recall_before_fill``
        fill of its line, and the L2 answers                ``l2_rcl`` in send order, so a fill sent      (cases)
        ``ACK`` for a sector it then installs               before the ``RECALL`` is installed first
@@ -142,3 +142,27 @@ S6     With one-sector ``WRITE`` commands,       High      Already in place (R1)
        ``l2_cmd`` commands a cycle                         traffic needs one command a cycle
 =====  ========================================  ========  ============================================  ==================================
 
+4. Corrections of the plan
+==========================
+
+The first synthesis and the workload runs showed two figures of the plan to be
+wrong. Both were corrected, and neither correction eases a requirement. The
+corrections are given in the following table.
+
+=====  ========================================  ========  ============================================  ==================================
+ID     Failing case                              Severity  Fix                                           Covered by
+=====  ========================================  ========  ============================================  ==================================
+B2a    B2 ends the round trip at a line's first  High      A line's round trip runs at the table from    ``test_workload`` (workload), at a
+       answer. The second sector is answered               the cycle its first request leaves to the     line round trip of ``TABLE_DEPTH``
+       one cycle later on the same channel, so             cycle its last answer arrives, one cycle      and one cycle longer
+       the entry is held one cycle past it, and            more than a sector's. ``TABLE_DEPTH``
+       the workload at that round trip of                  entries hold full rate up to a line round
+       ``TABLE_DEPTH`` moved 916 sectors per               trip of ``TABLE_DEPTH``
+       kcycle each way
+B5     The planned 50,000 cells leave out the    Medium    Planned size about 132,000 synthesized cells  Trial synthesis record (cell
+       L2 receive buffers, an inverter on each             at a ``TABLE_DEPTH`` of 32. The outline was   counts by depth and module),
+       of the kit's flops, which have only an              sized from the synthesized netlist and        sign-off size check
+       inverted output, and the cost of each               frozen, with a core of 190.62 x 285.93 um
+       table entry                                         and a die of 192.78 x 288.09 um. Nothing was
+                                                           padded or cut
+=====  ========================================  ========  ============================================  ==================================

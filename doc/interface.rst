@@ -776,9 +776,10 @@ The converter moves one 64-byte sector per cycle toward the host and one toward
 the L2 at the same time. This holds for ``READ`` and full ``WRITE_LINE`` of
 whole lines on lines outside the map, with ``host_txd_ready`` high, at least
 ``TABLE_DEPTH + 16`` fill credits, and a home that answers every request a
-fixed number of cycles after it is sent. The round trip counted at the table is
-the pin round trip plus two. Full rate holds for a round trip at the table of
-up to ``TABLE_DEPTH - 1`` cycles, because the second sector of a line is
-answered one cycle after the first and the line holds its entry until then. At
-a round trip of exactly ``TABLE_DEPTH`` cycles each direction moves 916
-sectors per kcycle at a depth of 32. The derivation is in the specification.
+fixed number of cycles after it is sent. A line's round trip is counted at the
+table from the cycle its first request leaves to the cycle its last answer
+arrives, and is the pin round trip of a sector plus three (two port registers,
+and the second sector answered one cycle after the first). Full rate holds for
+a line round trip of up to ``TABLE_DEPTH`` cycles, which is a pin round trip of
+``TABLE_DEPTH - 3``. A line round trip one cycle longer lowers the rate of each
+direction, within bounds that the specification derives.

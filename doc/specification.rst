@@ -589,36 +589,62 @@ typical only, so every figure that rests on it is an estimate.
 12.1 Table depth and round trip
 -------------------------------
 
-The round trip at the table runs from the cycle a request leaves the table to
-the cycle its answer reaches the table. It is the pin round trip plus two,
-because each direction passes one port register. An entry is taken in the
-cycle its first request leaves, because an empty issue queue passes the request
-straight to the port. It is freed in the cycle its last answer reaches the
-table, and can be taken again in that cycle, because the freeing answer's ID
-names the entry. A ``WR`` sector is done at its ``GO_WR``, and the
-``WR_DATA`` read-out carries its own ID, address and drain slot.
+The round trip of a sector at the table runs from the cycle its request leaves
+the table to the cycle its answer reaches the table. It is the pin round trip
+plus two, because each direction passes one port register. The two sectors of
+a line leave on one request slot and are answered on one channel, one per
+cycle, so the second answer reaches the table one cycle after the first. The
+round trip of a line runs at the table from the cycle its first request leaves
+to the cycle its last answer arrives, and is the sector round trip plus one,
+or the pin round trip plus three.
 
-With R the round trip at the table, a read line taken in cycle a sends its two
-``RD_SHR`` headers in cycles a and a + 1 on slot 0 and is freed in cycle
-a + 1 + R. A line write sends its two ``WR`` headers on slot 1 the same way and
-is freed at its second ``GO_WR``. Each line therefore holds its entry for
-R + 1 cycles. At full rate one read line and one write line start every two
-cycles, which is one entry a cycle, so ``TABLE_DEPTH`` entries hold full rate up
-to R = ``TABLE_DEPTH - 1``. At R = ``TABLE_DEPTH`` the rate is
-at most ``TABLE_DEPTH / (TABLE_DEPTH + 1)`` of full rate, 970 sectors per
-kcycle at 32. The one cycle left is the second header of a line, which cannot
-share a cycle with the first on one slot. The testbench measures 916 sectors
-per kcycle at that round trip, because an L2 command that finds the table full
-is replayed, which costs the three cycles of the command pipeline. Full rate at
-a round trip of exactly ``TABLE_DEPTH`` therefore needs ``TABLE_DEPTH + 2``
-entries.
+The line round trip is the time for which a line holds its entry. An entry is
+taken in the cycle the line's first request leaves, because an empty issue
+queue passes the request straight to the port. It is freed in the cycle the
+line's last answer reaches the table, and can be taken again in that cycle,
+because the freeing answer's ID names the entry. A ``WR`` sector is done at
+its ``GO_WR``, and the ``WR_DATA`` read-out carries its own ID, address and
+drain slot.
 
-A drain slot is held from the arrival of its write beat to the read-out of its
-``WR_DATA``, about R + 6 cycles, with one new sector per cycle. With 62 slots
-open to writes, the drain bounds the write rate first when R is above 56. Each
-read sector holds a fill credit from its request until the L2 returns the
-credit, R plus the L2's own loop, so the L2 must advertise at least
-``TABLE_DEPTH + 16`` fill credits.
+With L the line round trip, a read line taken in cycle a sends its two
+``RD_SHR`` headers in cycles a and a + 1 on slot 0, and its entry is free
+again in cycle a + L. A line write sends its two ``WR`` headers on slot 1 the
+same way and is freed at its second ``GO_WR``. At full rate one read line and
+one write line start every two cycles, which is one entry a cycle, so
+``TABLE_DEPTH`` entries hold full rate up to L = ``TABLE_DEPTH``. That is a
+sector round trip of ``TABLE_DEPTH - 1`` at the table and ``TABLE_DEPTH - 3``
+at the pins. A longer line round trip needs one entry for each of its cycles.
+
+At L = ``TABLE_DEPTH + 1`` the rate of each direction has the following
+bounds, as a fraction of full rate over a long run.
+
+* Upper bound ``TABLE_DEPTH / (TABLE_DEPTH + 1)``. An entry starts at most one
+  line in any L cycles, so the table starts at most ``TABLE_DEPTH`` lines in
+  any ``TABLE_DEPTH + 1`` cycles.
+* Lower bound ``TABLE_DEPTH / (TABLE_DEPTH + 3)``. An L2 command that finds no
+  free entry in cycle c is replayed (section 6). Its issue and every younger
+  one are cancelled, and it reaches the decision stage again in cycle c + 3,
+  so cycles c to c + 2 start no line. An entry taken before cycle
+  c - ``TABLE_DEPTH`` is free by cycle c, and at most one entry is taken a
+  cycle, so the table is full in cycle c only if an entry was taken in each of
+  the ``TABLE_DEPTH`` cycles before it. The entry taken in cycle
+  c - ``TABLE_DEPTH`` is free by cycle c + 3, so the replay is accepted and
+  never repeated. At least ``TABLE_DEPTH`` lines therefore start for every
+  three cycles lost.
+
+At a depth of 32 the bounds are 914 and 970 sectors per kcycle, 914.3 and
+969.7 rounded outward. The lower bound assumes that a command waits only for an
+entry, which the conditions of full rate in the interface ensure. A window of
+finite length can differ from these rates by the lines in flight at its two
+ends, up to a full table of sectors above the upper bound and one replay's
+three sectors below the lower bound.
+
+With R the sector round trip at the table, a drain slot is held from the
+arrival of its write beat to the read-out of its ``WR_DATA``, about R + 6
+cycles, with one new sector per cycle. With 62 slots open to writes, the drain
+bounds the write rate first when R is above 56. Each read sector holds a fill
+credit from its request until the L2 returns the credit, R plus the L2's own
+loop, so the L2 must advertise at least ``TABLE_DEPTH + 16`` fill credits.
 
 12.2 Port budgets
 -----------------

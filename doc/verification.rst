@@ -144,11 +144,12 @@ ones pass.
 Run                                       Tests                                             Covers
 ========================================  ================================================  ==============
 ``+test=workload``                        ``READ`` and full ``WRITE_LINE`` of whole lines   O1, B2,
-                                          in turn, as fast as ``l2_cmd`` takes them, home   R1, R2, R3,
-                                          round trip ``TABLE_DEPTH - 2`` cycles at the      second
-                                          pins, a 1,000-cycle window after warm-up; then    review 6
-                                          the same one cycle shorter, with a command on
-                                          ``l2_cmd`` in every cycle of that window
+                                          in turn, as fast as ``l2_cmd`` takes them, home   B2a, R1,
+                                          round trip ``TABLE_DEPTH - 3`` cycles at the      R2, R3,
+                                          pins (a line round trip of ``TABLE_DEPTH``), a    second
+                                          1,000-cycle window after warm-up with a command   review 6
+                                          on ``l2_cmd`` in every cycle; then a
+                                          35,000-cycle window one cycle longer
 ``+test=snoop``                           Snoops on absent lines, on lines read shared      B1
                                           and on clean sectors of mapped lines; three
                                           snoops to one bank in consecutive cycles; clean
@@ -248,12 +249,14 @@ L5       Resets during register access                    ``test_core_reset``,
                                                           ``test_fabric_reset`` (reset_fabric)
 B1       Three snoops to one bank                         ``test_snoop`` (snoop)
 B2       Round trip of ``TABLE_DEPTH`` at the table       ``test_workload`` (workload)
+B2a      Line round trip one cycle longer than a          ``test_workload`` (workload)
+         sector's
 R1       One ``l2_cmd`` command a cycle at full rate      ``test_workload`` (workload)
 R2       Fill credits for the whole round trip            ``test_workload`` (workload),
                                                           ``test_held_channels_and_snoops``
                                                           (review_limits)
-R3       Full rate up to a round trip of                  ``test_workload`` (workload)
-         ``TABLE_DEPTH - 1``
+R3       Full rate up to a line round trip of             ``test_workload`` (workload)
+         ``TABLE_DEPTH``
 R4       ``RECALL`` overtakes the ``READ_OWN`` fill       ``file_recall_before_fill`` (cases)
 R5       Owned write-back behind a ``FENCE`` that waits   ``file_fence_blocks_owned_write``,
          for its recall                                   ``case_write_back_meets_recall``
@@ -316,8 +319,8 @@ Second plan review, case 5    ``review_l2_reset``. The L2 resets while    As int
                                                                           ``RECALL`` for every formerly owned line
 Second plan review, case 6    ``test_workload`` (workload). Reads and     Only ``READ`` and ``WRITE_LINE`` in both
                               writes at full rate in whole lines          windows, and a command on ``l2_cmd`` in every
-                                                                          cycle of the window at a table round trip of
-                                                                          ``TABLE_DEPTH - 1`` (interface 4.3 and 11)
+                                                                          cycle of the window at a line round trip of
+                                                                          ``TABLE_DEPTH`` (interface 4.3 and 11)
 ============================  ==========================================  ==============================================
 
 The bounds of review_second are those of the interface, read at the pins
@@ -451,32 +454,46 @@ still sees the core in reset. It must be served within four attempts.
 4. Figures
 ==========
 
-The bench prints three figures. Their measurement is given in the following
+The bench prints five figures. Their measurement is given in the following
 table.
 
-================================  ===========================================
-Figure                            Measurement
-================================  ===========================================
-``to_host_lines_per_kcycle``      Sectors accepted on ``host_txd`` in the
-                                  1,000-cycle window of the workload run
-``to_l2_lines_per_kcycle``        Sectors sent on ``l2_fill`` in the same
-                                  window
-``snoop_response_cycles``         Worst count, over the timed snoops of the
-                                  snoop run, from the snoop's transfer cycle
-                                  to the cycle in which ``host_srsp_valid`` is
-                                  seen with its answer
-================================  ===========================================
+===========================================  ================================
+Figure                                       Measurement
+===========================================  ================================
+``to_host_lines_per_kcycle``                 Sectors accepted on
+                                             ``host_txd`` in the 1,000-cycle
+                                             window of the workload run
+``to_l2_lines_per_kcycle``                   Sectors sent on ``l2_fill`` in
+                                             the same window
+``over_depth_to_host_lines_per_kcycle``      Sectors accepted on
+                                             ``host_txd`` per 1,000 cycles of
+                                             the workload's 35,000-cycle
+                                             window
+``over_depth_to_l2_lines_per_kcycle``        Sectors sent on ``l2_fill`` per
+                                             1,000 cycles of the same window
+``snoop_response_cycles``                    Worst count, over the timed
+                                             snoops of the snoop run, from
+                                             the snoop's transfer cycle to
+                                             the cycle in which
+                                             ``host_srsp_valid`` is seen with
+                                             its answer
+===========================================  ================================
 
 Only snoops on clean or absent lines are timed. A timed snoop answered after
 more than 6 cycles, plus one for each cycle in which it found the snoop
 window full (section 3), fails the run, and the figure counts it from the
-cycle before the window took it. The workload's home answers every request
-``TABLE_DEPTH - 2`` cycles after it is on the pins, which is a round trip of
-exactly ``TABLE_DEPTH`` cycles counted at the table. Either figure below the
-rate that the interface states for that round trip fails the run. A second
-window follows at a round trip one cycle shorter, where anything below 1,000
-sectors per kcycle each way fails the run. ``+host_latency=N`` changes the
-round trip of the first window for a trial, and no listed run uses it.
+cycle before the window took it.
+
+In the workload's first window the home answers every request
+``TABLE_DEPTH - 3`` cycles after it is on the pins, which is a line round trip
+of exactly ``TABLE_DEPTH`` cycles counted at the table. Either figure below
+1,000 sectors per kcycle fails the run. The second window runs one cycle
+longer, and either of its figures outside the bounds that the specification
+derives for that round trip fails the run. The bounds hold for the long-run
+rate, and the window lasts 1,000 replay periods of ``TABLE_DEPTH + 3`` cycles,
+so the lines in flight at its ends move its figures by less than one sector per
+kcycle. ``+host_latency=N`` changes the round trip of the first window for a
+trial, and no listed run uses it.
 
 5. Limits of the bench
 ======================

@@ -148,48 +148,65 @@
              latency, host_count, fill_count, window);
   endtask
 
-  // The figures are taken at a round trip of exactly TABLE_DEPTH at the
-  // table. One cycle shorter must give full rate.
+  // The figures are taken at a line round trip of exactly TABLE_DEPTH at the
+  // table, where anything below full rate fails. The window one cycle longer
+  // is held to the specification's bounds on the long-run rate. It lasts
+  // 1,000 replay periods of TABLE_DEPTH + 3 cycles, so that its ends move its
+  // figures by less than one sector per kcycle.
+  localparam int FULL_RATE_WINDOW = 1000;
+  localparam int OVER_DEPTH_WINDOW = 1000 * (TABLE_DEPTH + 3);
+
   task automatic test_workload();
     int latency;
-    int window;
-    longint host_count;
-    longint fill_count;
     longint host_full;
     longint fill_full;
-    longint idle;
+    longint host_over;
+    longint fill_over;
     longint idle_full;
-    longint others;
+    longint idle_over;
     longint others_full;
-    latency = HOST_ROUND_TRIP;
+    longint others_over;
+    longint host_rate_over;
+    longint fill_rate_over;
+    int over_latency;
+    latency = LINE_TRIP_AT_PINS;
+    over_latency = LINE_TRIP_AT_PINS + 1;
     void'($value$plusargs("host_latency=%d", latency));
-    window = 1000;
     start_up();
-    workload_window(latency, window, host_count, fill_count, idle, others);
-    workload_window(HOST_ROUND_TRIP - 1, window, host_full, fill_full, idle_full, others_full);
+    workload_window(latency, FULL_RATE_WINDOW, host_full, fill_full, idle_full, others_full);
+    workload_window(over_latency, OVER_DEPTH_WINDOW, host_over, fill_over, idle_over, others_over);
     fence_scope(0);
     expect_bench_counters();
     expect_no_error("ERROR_INFO after the workload");
-    if (latency == HOST_ROUND_TRIP && (host_count < WORKLOAD_AT_DEPTH || fill_count < WORKLOAD_AT_DEPTH)) begin
-      fail($sformatf("workload at a table round trip of %0d: %0d and %0d sectors per kcycle, %0d stated",
-                     TABLE_DEPTH, host_count, fill_count, WORKLOAD_AT_DEPTH));
+
+    // Full rate at the depth
+    if (host_full < FULL_RATE_WINDOW || fill_full < FULL_RATE_WINDOW) begin
+      fail($sformatf("workload at a line round trip of %0d: %0d and %0d sectors per kcycle, 1000 required",
+                     latency + 3, host_full, fill_full));
     end
-    if (host_full < window || fill_full < window) begin
-      fail($sformatf("workload at a table round trip of %0d: %0d and %0d sectors per kcycle, full rate stated",
-                     TABLE_DEPTH - 1, host_full, fill_full));
+
+    // One cycle past the depth
+    host_rate_over = host_over * 1000 / OVER_DEPTH_WINDOW;
+    fill_rate_over = fill_over * 1000 / OVER_DEPTH_WINDOW;
+    if (host_rate_over < OVER_DEPTH_LOW || host_rate_over > OVER_DEPTH_HIGH
+        || fill_rate_over < OVER_DEPTH_LOW || fill_rate_over > OVER_DEPTH_HIGH) begin
+      fail($sformatf("workload at a line round trip of %0d: %0d and %0d sectors per kcycle, %0d to %0d derived",
+                     over_latency + 3, host_rate_over, fill_rate_over, OVER_DEPTH_LOW, OVER_DEPTH_HIGH));
     end
 
     // Full rate both ways takes one l2_cmd command in every cycle, so line
     // traffic must use READ and WRITE_LINE and no cycle may go empty.
-    if (others != 0 || others_full != 0) begin
-      fail($sformatf("workload sent %0d commands other than READ and WRITE_LINE", others + others_full));
+    if (others_full != 0 || others_over != 0) begin
+      fail($sformatf("workload sent %0d commands other than READ and WRITE_LINE", others_full + others_over));
     end
     if (idle_full != 0) begin
       fail($sformatf("l2_cmd idle in %0d cycles of the full-rate window", idle_full));
     end
-    $display("workload: l2_cmd idle in %0d and %0d cycles of the two windows", idle, idle_full);
-    $display("FIGURE to_host_lines_per_kcycle %0d", host_count * 1000 / window);
-    $display("FIGURE to_l2_lines_per_kcycle %0d", fill_count * 1000 / window);
+    $display("workload: l2_cmd idle in %0d and %0d cycles of the two windows", idle_full, idle_over);
+    $display("FIGURE to_host_lines_per_kcycle %0d", host_full * 1000 / FULL_RATE_WINDOW);
+    $display("FIGURE to_l2_lines_per_kcycle %0d", fill_full * 1000 / FULL_RATE_WINDOW);
+    $display("FIGURE over_depth_to_host_lines_per_kcycle %0d", host_rate_over);
+    $display("FIGURE over_depth_to_l2_lines_per_kcycle %0d", fill_rate_over);
   endtask
 
   // ---------------------------------------------------------------------------

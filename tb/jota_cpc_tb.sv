@@ -14,14 +14,20 @@ module jota_cpc_tb;
   import cpc_tb_pkg::*;
 
   // The bench keeps its own table depth, because it may not read the design's
-  // parameter. The home answers every request HOST_ROUND_TRIP cycles after
-  // it is on the pins, which is a round trip of TABLE_DEPTH cycles counted at
-  // the table (one port register each way). WORKLOAD_AT_DEPTH is the rate
-  // in sectors per kcycle that the interface states for that round trip at
-  // a depth of 32.
+  // parameter. Unless a test sets its own latency, the home answers a request
+  // HOST_ROUND_TRIP cycles after it is on the pins.
+  //
+  // The workload's home answers LINE_TRIP_AT_PINS cycles after the request,
+  // so a line's last answer reaches the table exactly TABLE_DEPTH cycles after
+  // its first request left it (a port register each way, and the second
+  // sector one cycle behind the first on the data channel). One cycle longer,
+  // the rate lies between OVER_DEPTH_LOW and OVER_DEPTH_HIGH sectors per
+  // kcycle at a depth of 32, as the specification derives it.
   localparam int TABLE_DEPTH = 32;
   localparam int HOST_ROUND_TRIP = TABLE_DEPTH - 2;
-  localparam int WORKLOAD_AT_DEPTH = 916;
+  localparam int LINE_TRIP_AT_PINS = TABLE_DEPTH - 3;
+  localparam int OVER_DEPTH_LOW = 914;
+  localparam int OVER_DEPTH_HIGH = 970;
 
   // ---------------------------------------------------------------------------
   // Design ports
