@@ -58,12 +58,17 @@ signoff: layout views
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# Picture for the README
+# Pictures for the README and the documents
 # -----------------------------------------------------------------------------
-# A reduced copy of the routed layout's picture (M5 to M7), committed with
-# this rule.
-readme-picture: $(BUILD)/pnr/final.png
-	convert $< -resize 360x -colors 16 -strip doc/layout.png
+# The floorplan of the routed block (macros with their pin edges, row
+# density, pin sides), drawn from the final DEF and committed with this rule.
+# The routing picture of M5 to M7 stays in doc/ as the layout picture.
+readme-picture: $(BUILD)/pnr/final.def $(BUILD)/pnr/final.png
+	$(PYTHON_EXE) flow/floorplan_png.py --def $(BUILD)/pnr/final.def --kit $(BUILD)/kit/kit.tcl \
+	    --out $(BUILD)/pnr/floorplan_small.png --width 480 --out $(BUILD)/pnr/floorplan.png --width 1200
+	cp $(BUILD)/pnr/floorplan_small.png doc/floorplan_small.png
+	cp $(BUILD)/pnr/floorplan.png doc/floorplan.png
+	convert $(BUILD)/pnr/final.png -resize 1200x -colors 64 -strip doc/layout.png
 
 clean:
 	rm -rf $(BUILD)/*

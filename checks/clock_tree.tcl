@@ -21,7 +21,8 @@ set database [need_env CHECK_DB]
 set kit_file [need_env CHECK_KIT]
 set sdc_file [need_env CHECK_SDC]
 set corner   [need_env CHECK_CORNER]
-foreach path [list $database $kit_file $sdc_file] {
+set rc_file  [need_env CHECK_RC]
+foreach path [list $database $kit_file $sdc_file $rc_file] {
     if {![file readable $path]} {
         puts "clock tree: ERROR: $path is missing"
         exit 1
@@ -53,7 +54,7 @@ read_db $database
 # Port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $kit(rc_script)
+source $rc_file
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

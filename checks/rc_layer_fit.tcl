@@ -9,14 +9,15 @@ proc stop {message} {
 }
 
 if {[llength $argv] != 3} {
-    stop "usage: rc_layer_fit.tcl KIT_TCL LAYER_LENGTHS SPEF"
+    stop "usage: rc_layer_fit.tcl ESTIMATE_TCL LAYER_LENGTHS SPEF"
 }
-lassign $argv kit_file lengths_file spef_file
+lassign $argv estimate_file lengths_file spef_file
 foreach path $argv {
     if {![file readable $path]} {
         stop "$path is missing"
     }
 }
+source [file join [file dirname [file normalize [info script]]] .. flow least_squares.tcl]
 
 # The specification's bound on each layer, and the least share of the
 # routed length that a layer must carry for its fit to mean anything
@@ -26,10 +27,9 @@ set min_share_pct 2.0
 # -----------------------------------------------------------------------------
 # Estimate values
 # -----------------------------------------------------------------------------
-# The kit's RC script is read with stand-ins for the two commands, so the
-# values are those that the layout flow gives the estimator. They are in
-# the libraries' units, fF per um for this kit.
-source $kit_file
+# The flow's RC estimate is read with stand-ins for the two commands, so
+# the values are those that the layout flow gives the estimator. They are
+# in the libraries' units, fF per um for this kit.
 set estimate {}
 set signal_estimate ""
 proc set_layer_rc {args} {
@@ -43,9 +43,9 @@ proc set_wire_rc {args} {
         set ::signal_estimate [lindex $args [expr {[lsearch $args -capacitance] + 1}]]
     }
 }
-source $kit(rc_script)
+source $estimate_file
 if {[dict size $estimate] == 0} {
-    stop "no set_layer_rc capacitance in $kit(rc_script)"
+    stop "no set_layer_rc capacitance in $estimate_file"
 }
 
 # -----------------------------------------------------------------------------
@@ -127,60 +127,12 @@ set all_length 0.0
 foreach total $totals {
     set all_length [expr {$all_length + $total}]
 }
-set fitted_columns {}
-for {set index 0} {$index < [llength $layers]} {incr index} {
-    if {[lindex $totals $index] > 0.0} {
-        lappend fitted_columns $index
-    }
-}
-set size [llength $fitted_columns]
-
-# Normal equations, solved by elimination with partial pivoting
-set matrix {}
-for {set row 0} {$row < $size} {incr row} {
-    lappend matrix [lrepeat [expr {$size + 1}] 0.0]
-}
-foreach entry $rows {
-    lassign $entry cap lengths
-    set x [lmap column $fitted_columns {lindex $lengths $column}]
-    for {set row 0} {$row < $size} {incr row} {
-        set xr [lindex $x $row]
-        if {$xr == 0.0} {
-            continue
-        }
-        for {set column 0} {$column < $size} {incr column} {
-            lset matrix $row $column [expr {[lindex $matrix $row $column] + $xr * [lindex $x $column]}]
-        }
-        lset matrix $row $size [expr {[lindex $matrix $row $size] + $xr * $cap}]
-    }
-}
-for {set pivot 0} {$pivot < $size} {incr pivot} {
-    set best $pivot
-    for {set row [expr {$pivot + 1}]} {$row < $size} {incr row} {
-        if {abs([lindex $matrix $row $pivot]) > abs([lindex $matrix $best $pivot])} {
-            set best $row
-        }
-    }
-    if {abs([lindex $matrix $best $pivot]) < 1e-12} {
-        stop "the fit is singular at layer [lindex $layers [lindex $fitted_columns $pivot]]"
-    }
-    set held [lindex $matrix $pivot]
-    lset matrix $pivot [lindex $matrix $best]
-    lset matrix $best $held
-    for {set row 0} {$row < $size} {incr row} {
-        if {$row == $pivot} {
-            continue
-        }
-        set factor [expr {[lindex $matrix $row $pivot] / [lindex $matrix $pivot $pivot]}]
-        for {set column $pivot} {$column <= $size} {incr column} {
-            lset matrix $row $column [expr {[lindex $matrix $row $column] - $factor * [lindex $matrix $pivot $column]}]
-        }
-    }
+if {[catch {fit_per_length $rows [llength $layers]} column_fit]} {
+    stop $column_fit
 }
 set fitted {}
-for {set row 0} {$row < $size} {incr row} {
-    dict set fitted [lindex $layers [lindex $fitted_columns $row]] \
-        [expr {[lindex $matrix $row $size] / [lindex $matrix $row $row]}]
+dict for {index value} $column_fit {
+    dict set fitted [lindex $layers $index] $value
 }
 
 # -----------------------------------------------------------------------------

@@ -8,12 +8,12 @@ proc stop {message} {
     exit 1
 }
 
-foreach name {CHECK_DB CHECK_KIT CHECK_SDC CHECK_SPEF CHECK_OUT} {
+foreach name {CHECK_DB CHECK_KIT CHECK_RC CHECK_SDC CHECK_SPEF CHECK_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
 }
-foreach path [list $::env(CHECK_DB) $::env(CHECK_KIT) $::env(CHECK_SDC) $::env(CHECK_SPEF)] {
+foreach path [list $::env(CHECK_DB) $::env(CHECK_KIT) $::env(CHECK_RC) $::env(CHECK_SDC) $::env(CHECK_SPEF)] {
     if {![file readable $path]} {
         stop "$path is missing"
     }
@@ -38,7 +38,7 @@ read_db $::env(CHECK_DB)
 # Port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-source $kit(rc_script)
+source $::env(CHECK_RC)
 set_propagated_clock [all_clocks]
 
 # The global router leaves detail-routed nets alone. Where the database

@@ -673,12 +673,17 @@ stage's worst slack against its margin.
 Stage           Margin    Derivation
 ==============  ========  =====================================================
 Placement       -56 ps    5% of the 1,120 ps period, before the clock tree
-Clock tree      -34 ps    The global-route margin plus the 14 ps that one
-                          repair on global routes recovered in the first run
-Global route    -20 ps    Detailed routes with extraction read 20 to 45 ps
-                          better than global routes on this kit (low end)
+Clock tree      -23 ps    The global-route margin plus the 13 ps that repair
+                          on global routes recovered in run 16
+Global route    -10 ps    Detailed routes with extraction read 10 ps better
+                          than global routes in run 16
 Detailed route  0 ps      Sign-off allows no negative setup slack
 ==============  ========  =====================================================
+
+The tree and route margins come from the first run whose estimate was fitted
+to extraction of this design (run 16, the estimate of section 12.4). Before
+that fit, the estimate read global routes 20 to 45 ps pessimistic, and the
+margins were -34 and -20 ps.
 
 An OCV derate of 5% applies early and late,
 and 10% on the typical-only macros. The SRAM read (218 ps typical, 240 ps
@@ -687,3 +692,20 @@ about 25 gate levels.
 
 The design is flat, so the sign-off command's timing of the single level is the
 flat timing of the whole block, and no separate flat timing run is needed.
+
+12.4 Wire estimate
+------------------
+
+Placement, the clock tree and global-route repair time the design with an
+estimate of each wire's resistance and capacitance. The estimate takes one
+resistance and one capacitance per micron for each signal layer, fitted by
+least squares to the OpenRCX extraction of a routed layout of this design
+(run 15), and one pair for clock nets, which route with wider spacing. The
+extraction gives vias no resistance, because the kit's technology LEF states
+none, so the estimate gives them none either. Vias have resistance in
+silicon, and neither figure includes it.
+
+The targets are a per-layer capacitance within 5% of extraction, and an
+arrival time from global routes within 25 ps of extraction at each of the 200
+worst setup endpoints of the routed netlist. Both are measured on the signed-off
+layout, and the results are given in the correlation report.

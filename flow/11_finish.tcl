@@ -96,6 +96,10 @@ puts $summary [format "cell_area_um2       %.1f" $cell_area]
 puts $summary [format "core_area_um2       %.1f" $core_area]
 puts $summary [format "hold_cells          %d" $all_hold]
 puts $summary [format "macro_hold_cells    %d" $macro_hold]
+set hold_classes [count_hold_classes]
+dict for {class count} $hold_classes {
+    puts $summary [format "%-19s %d" hold_cells_$class $count]
+}
 puts $summary [format "macro_inputs_padded %d of %d" $padded_inputs $macro_inputs]
 puts $summary [format "wiring_faults       %d" $::wiring_faults]
 close $summary
@@ -103,6 +107,7 @@ puts [format "final timing: WNS %.1f ps, TNS %.1f ps at %s, hold WNS %.1f ps at 
     $wns $tns $setup_corner $hold_wns $hold_corner $cell_area]
 puts [format "finish: %d hold cells, %d at macro inputs (%d of %d inputs padded)" \
     $all_hold $macro_hold $padded_inputs $macro_inputs]
+puts "finish: hold cells by class, [join [lmap {class count} $hold_classes {format {%s %d} $class $count}] {, }]"
 
 foreach corner $corners {
     report_checks -path_delay max -corner $corner -group_path_count 20 \

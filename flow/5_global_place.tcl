@@ -29,7 +29,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
-stitch_scan_chains $pnr_dir/scan_chains.txt
+stitch_scan_chains $pnr_dir/scan_chains_placed.txt
 buffer_tree [port_net $scan_enable_port] $scan_buffer_master $scan_buffer_fanout scan_enable_buffer
 
 # New chain wires and buffers settle into the placement

@@ -5,6 +5,9 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/hold_cells.tcl
+source $flow_dir/scan_swap.tcl
+source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_reorder.tcl
 
 open_stage 7_place_timing
 run_hook clock_tree_start
@@ -191,6 +194,14 @@ puts "clock tree: macro clock pins back on their gates, $moved gates moved to a 
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Scan order by clock leaf
+# -----------------------------------------------------------------------------
+# Chains stitched at placement hop between leaves at random, and every hop
+# whose two flops see the tree's skew needed hold buffers. Reordered now,
+# most hops stay on one leaf net.
+reorder_scan_chains $pnr_dir/scan_chains_placed.txt $pnr_dir/scan_chains.txt
+
+# -----------------------------------------------------------------------------
 # Port budgets after the tree
 # -----------------------------------------------------------------------------
 # The budgets now count from the mean register arrival, and the clocks
@@ -273,11 +284,13 @@ close $hookup
 lassign [count_hold_cells] all_hold hold_cells padded_inputs macro_inputs
 puts [format "clock tree: %d hold cells in the design, %d at macro inputs (%d of %d inputs padded)" \
     $all_hold $hold_cells $padded_inputs $macro_inputs]
+set hold_classes [count_hold_classes]
+puts "clock tree: hold cells by class, [join [lmap {class count} $hold_classes {format {%s %d} $class $count}] {, }]"
 
 # -----------------------------------------------------------------------------
 # Stage margin
 # -----------------------------------------------------------------------------
-set tree_margin_ps 34
+set tree_margin_ps 23
 set wns [worst_slack -max -corner $setup_corner]
 set tns [total_negative_slack -max -corner $setup_corner]
 set hold_wns [worst_slack -min -corner $hold_corner]
@@ -293,6 +306,9 @@ puts $summary [format "tree_margin_ps      %.1f" $margin]
 puts $summary [format "margin              %s" $verdict]
 puts $summary [format "hold_cells          %d" $all_hold]
 puts $summary [format "macro_hold_cells    %d" $hold_cells]
+dict for {class count} $hold_classes {
+    puts $summary [format "%-19s %d" hold_cells_$class $count]
+}
 close $summary
 puts [format "tree timing at %s: WNS %.1f ps, TNS %.1f ps, hold at %s %.1f ps, margin %.1f ps %s" \
     $setup_corner $wns $tns $hold_corner $hold_wns $margin $verdict]

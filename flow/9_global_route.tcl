@@ -103,7 +103,7 @@ write_guides $pnr_dir/9_global_route.guide
 # Setup after detailed routing and extraction came out 20 to 45 ps better
 # than on global routes on this kit, so the global route is held to 20 ps
 # short of zero.
-set route_margin_ps 20
+set route_margin_ps 10
 estimate_parasitics -global_routing
 set wns [worst_slack -max -corner $setup_corner]
 set tns [total_negative_slack -max -corner $setup_corner]

@@ -34,8 +34,10 @@ proc read_physical {} {
     }
 }
 
+# Signal and clock wires take the estimate fitted to extraction of this
+# design. Power layers keep their own resistance for the grid's drop.
 proc set_parasitic_values {} {
-    source $::rc_script
+    source $::rc_estimate
     foreach {layer resistance} $::power_layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
     }

@@ -44,6 +44,7 @@ set corners        {ss ff}
 set setup_corner   ss
 set hold_corner    ff
 set rc_script      $kit(rc_script)
+set rc_estimate    [env_or RC_ESTIMATE $flow_dir/rc_estimate.tcl]
 set dont_use_cells $kit(dont_use)
 set scan_pairs     $kit(scan_pairs)
 

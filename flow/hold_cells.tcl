@@ -49,3 +49,87 @@ proc count_hold_cells {} {
     }
     return [list $all_cells $macro_cells $padded_inputs $macro_inputs]
 }
+
+# -----------------------------------------------------------------------------
+# Hold cells by class
+# -----------------------------------------------------------------------------
+# Each hold cell is classed by where its chain of hold cells ends: a scan
+# input (scan hop), a macro input, or an output port. A chain that starts
+# at an input port is a port chain too. The rest are other.
+proc hold_chain_end_pins {inst} {
+    set pins {}
+    set pending [list $inst]
+    set seen 0
+    while {[llength $pending] && $seen < 1000} {
+        set pending [lassign $pending current]
+        incr seen
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                if {[string match hold* [[$load getInst] getName]]} {
+                    lappend pending [$load getInst]
+                } else {
+                    lappend pins $load
+                }
+            }
+            foreach bterm [[$iterm getNet] getBTerms] {
+                lappend pins $bterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc hold_chain_start_is_port {inst} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match hold* [[$driver getInst] getName]]} {
+            return 0
+        }
+        set inst [$driver getInst]
+    }
+    return 0
+}
+
+# Returns a dict of class to count: scan, port, macro, other
+proc count_hold_classes {} {
+    set counts [dict create scan 0 port 0 macro 0 other 0]
+    foreach inst [[block] getInsts] {
+        if {![string match hold* [$inst getName]]} {
+            continue
+        }
+        set class other
+        foreach pin [hold_chain_end_pins $inst] {
+            if {[string match *BTerm* [$pin getTypeName]]} {
+                set class port
+                continue
+            }
+            set load [$pin getInst]
+            if {[[$load getMaster] isBlock]} {
+                set class macro
+                break
+            }
+            if {[[$pin getMTerm] getName] eq "SI"} {
+                set class scan
+                break
+            }
+        }
+        if {$class eq "other" && [hold_chain_start_is_port $inst]} {
+            set class port
+        }
+        dict incr counts $class
+    }
+    return $counts
+}
