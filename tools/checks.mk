@@ -164,7 +164,7 @@ stage-margins-negative:
 # the RC correlation's copy, and before routing with the placement estimate.
 CHECK_ROUTED    = $(wildcard $(RC_DB))
 CHECK_TREE_DB  ?= $(if $(CHECK_ROUTED),$(RC_DIR)/routed.odb,$(PNR_DIR)/8_clock_tree.odb)
-CHECK_TREE_ENV  = CHECK_KIT=$(BUILD)/kit/kit.tcl CHECK_SDC=$(PNR_SDC)
+CHECK_TREE_ENV  = CHECK_KIT=$(BUILD)/kit/kit.tcl CHECK_RC=flow/rc_estimate.tcl CHECK_SDC=$(PNR_SDC)
 TREE_CORNERS   := ss ff
 
 clock-tree:
@@ -195,7 +195,9 @@ RC_DIR        := $(CHECKS_DIR)/rc
 RC_DB         ?= $(PNR_DIR)/final.odb
 RC_DEF        ?= $(PNR_DIR)/final.def
 RC_EXTRACTOR  ?= $(CHECK_TIMEOUT) $(PNR_VIEWER) -threads $(CHECK_THREADS) -exit
-RC_TIMING_ENV  = CHECK_DB=$(RC_DIR)/routed.odb CHECK_KIT=$(BUILD)/kit/kit.tcl CHECK_SDC=$(PNR_SDC)
+RC_ESTIMATE   ?= flow/rc_estimate.tcl
+RC_TIMING_ENV  = CHECK_DB=$(RC_DIR)/routed.odb CHECK_KIT=$(BUILD)/kit/kit.tcl CHECK_RC=$(RC_ESTIMATE) \
+                 CHECK_SDC=$(PNR_SDC)
 
 # The routed database and DEF are copied first, so that a flow run that
 # writes them meanwhile cannot mix two layouts. The pair must come from one
@@ -224,13 +226,22 @@ rc-correlation:
 	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl)
 	$(rc_snapshot)
 	@status=0; \
-	tclsh checks/rc_layer_fit.tcl $(BUILD)/kit/kit.tcl $(RC_DIR)/layer_lengths.tsv $(RC_DIR)/final.spef \
+	tclsh checks/rc_layer_fit.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_lengths.tsv $(RC_DIR)/final.spef \
 	    > $(RC_DIR)/layers.log 2>&1 || status=1; \
 	cat $(RC_DIR)/layers.log; \
 	$(RC_TIMING_ENV) CHECK_SPEF=$(RC_DIR)/final.spef CHECK_OUT=$(RC_DIR) \
 	    $(CHECK_PNR) checks/rc_timing.tcl > $(RC_DIR)/timing.log 2>&1 || status=1; \
 	grep -E '^rc timing' $(RC_DIR)/timing.log || tail -5 $(RC_DIR)/timing.log; \
 	exit $$status
+
+# The flow's RC estimate is fitted to extraction of a routed layout. The
+# label names the run that the layout came from.
+RC_SOURCE ?= $(error RC_SOURCE must name the run of the routed layout)
+rc-calibrate:
+	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl)
+	$(rc_snapshot)
+	tclsh flow/rc_calibrate.tcl $(BUILD)/kit/kit.tcl $(RC_DIR)/final.spef $(RC_DIR)/layer_lengths.tsv \
+	    flow/rc_estimate.tcl "$(RC_SOURCE)"
 
 rc-correlation-negative: rc-extract-negative rc-layers-negative rc-timing-negative
 
@@ -245,7 +256,7 @@ rc-layers-negative:
 	$(rc_snapshot)
 	@mkdir -p $(RC_DIR)_negative
 	tclsh tests/cases/checks_rc_scaled_spef.tcl $(RC_DIR)/final.spef $(RC_DIR)_negative/final.spef
-	$(call expect_failure,tclsh checks/rc_layer_fit.tcl $(BUILD)/kit/kit.tcl $(RC_DIR)/layer_lengths.tsv $(RC_DIR)_negative/final.spef,$(RC_DIR)_negative/layers.log,tests/cases/checks_rc_scaled_spef.tcl)
+	$(call expect_failure,tclsh checks/rc_layer_fit.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_lengths.tsv $(RC_DIR)_negative/final.spef,$(RC_DIR)_negative/layers.log,tests/cases/checks_rc_scaled_spef.tcl)
 
 rc-timing-negative: rc-layers-negative
 	$(call expect_failure,$(RC_TIMING_ENV) CHECK_SPEF=$(RC_DIR)_negative/final.spef CHECK_OUT=$(RC_DIR)_negative $(CHECK_PNR) checks/rc_timing.tcl,$(RC_DIR)_negative/timing.log,tests/cases/checks_rc_scaled_spef.tcl)

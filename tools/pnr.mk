@@ -16,11 +16,11 @@ PNR_ENV      = BUILD=$(abspath $(BUILD)) PNR_DIR=$(abspath $(PNR_DIR)) \
 
 PNR_STAGES  := 1_floorplan 2_macros 3_pins 4_grid 5_global_place 6_detail_place 7_place_timing \
                8_clock_tree 9_global_route 10_detail_route 11_finish
-PNR_COMMON  := flow/config.tcl flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+PNR_COMMON  := flow/config.tcl flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/rc_estimate.tcl \
                $(BUILD)/kit/kit.tcl
 
 .PHONY: floorplan place ci-place early-place floorplan-check floorplan-check-negative place-picture grid-ir \
-        cts route final gds layout layout-picture congestion-picture
+        cts route final gds layout layout-picture congestion-picture hold-report
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -45,7 +45,8 @@ $(eval $(call pnr_stage,4_grid,$(PNR_DIR)/3_pins.odb))
 $(eval $(call pnr_stage,5_global_place,$(PNR_DIR)/4_grid.odb))
 $(eval $(call pnr_stage,6_detail_place,$(PNR_DIR)/5_global_place.odb))
 $(eval $(call pnr_stage,7_place_timing,$(PNR_DIR)/6_detail_place.odb))
-$(eval $(call pnr_stage,8_clock_tree,$(PNR_DIR)/7_place_timing.odb flow/hold_cells.tcl tools/hooks/clock_tree_options.tcl))
+$(eval $(call pnr_stage,8_clock_tree,$(PNR_DIR)/7_place_timing.odb flow/hold_cells.tcl flow/scan_reorder.tcl \
+    tools/hooks/clock_tree_options.tcl))
 $(eval $(call pnr_stage,9_global_route,$(PNR_DIR)/8_clock_tree.odb))
 $(eval $(call pnr_stage,10_detail_route,$(PNR_DIR)/9_global_route.odb))
 $(eval $(call pnr_stage,11_finish,$(PNR_DIR)/10_detail_route.odb flow/hold_cells.tcl tools/hooks/finish_checks.tcl))
@@ -198,3 +199,15 @@ views: $(VIEWS_FILES)
 	    > $(VIEWS_DIR)/logs/check.log 2>&1 \
 	    || { grep -E '^(ERROR|views:)' $(VIEWS_DIR)/logs/check.log; exit 1; }
 	@grep '^views:' $(VIEWS_DIR)/logs/check.log
+
+# -----------------------------------------------------------------------------
+# Hold cells by class
+# -----------------------------------------------------------------------------
+# Counts by class (scan hop, port, macro input, other) and representative
+# hold paths of a stage, in reports/hold_classes_STAGE.txt
+HOLD_STAGE ?= 11_finish
+
+hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/hold_cells.tcl
+	STAGE=$(HOLD_STAGE) $(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/hold_report.tcl \
+	    > $(PNR_DIR)/hold_report_$(HOLD_STAGE).log 2>&1 || { tail -20 $(PNR_DIR)/hold_report_$(HOLD_STAGE).log; exit 1; }
+	head -6 $(PNR_DIR)/reports/hold_classes_$(HOLD_STAGE).txt
