@@ -51,7 +51,7 @@ ci-early: ci-place
 # verdict, and the target fails if either fails. Two sign-off jobs at a time
 # keep a whole run of this size within the machine's 48 GB; the routing and
 # DRC checks take up to 30 GB each.
-signoff: layout views
+signoff: layout views views-readback
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 2 $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -68,7 +68,7 @@ readme-picture: $(BUILD)/pnr/final.def $(BUILD)/pnr/final.png
 	    --out $(BUILD)/pnr/floorplan_small.png --width 480 --out $(BUILD)/pnr/floorplan.png --width 1200
 	cp $(BUILD)/pnr/floorplan_small.png doc/floorplan_small.png
 	cp $(BUILD)/pnr/floorplan.png doc/floorplan.png
-	convert $(BUILD)/pnr/final.png -resize 1200x -colors 64 -strip doc/layout.png
+	convert $(BUILD)/pnr/final.png -resize 800x -colors 32 -strip doc/layout.png
 
 clean:
 	rm -rf $(BUILD)/*
