@@ -211,3 +211,22 @@ hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/hold_cells.t
 	STAGE=$(HOLD_STAGE) $(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/hold_report.tcl \
 	    > $(PNR_DIR)/hold_report_$(HOLD_STAGE).log 2>&1 || { tail -20 $(PNR_DIR)/hold_report_$(HOLD_STAGE).log; exit 1; }
 	head -6 $(PNR_DIR)/reports/hold_classes_$(HOLD_STAGE).txt
+
+# -----------------------------------------------------------------------------
+# Read-back of the views
+# -----------------------------------------------------------------------------
+# The views are read back once more as a parent reads them: pin edges and
+# layers of the abstract, and each timing model against the block's own
+# timing, one session a step.
+READBACK_STEPS := lef block-ss model-ss block-ff model-ff compare
+
+.PHONY: views-readback
+
+views-readback: $(VIEWS_FILES) flow/views_readback.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for step in $(READBACK_STEPS); do \
+	    VIEW_STEP=$$step $(VIEWS_ENV) $(PNR_TOOL) -threads $(VIEWS_THREADS) -exit flow/views_readback.tcl \
+	        > $(VIEWS_DIR)/logs/readback_$$step.log 2>&1 \
+	        || { grep -E '^(ERROR|views readback:)' $(VIEWS_DIR)/logs/readback_$$step.log; exit 1; }; \
+	    grep '^views readback:' $(VIEWS_DIR)/logs/readback_$$step.log; \
+	done
