@@ -683,7 +683,12 @@ Detailed route  0 ps      Sign-off allows no negative setup slack
 The tree and route margins come from the first run whose estimate was fitted
 to extraction of this design (run 16, the estimate of section 12.4). Before
 that fit, the estimate read global routes 20 to 45 ps pessimistic, and the
-margins were -34 and -20 ps.
+margins were -34 and -20 ps. Run 18, whose netlist differs from run 16's by
+a few scan connections, shifted by -12.4 ps from the tree to global routes
+and by +40.9 ps from global to detailed routes, so the shifts vary by about
+25 ps between runs of one design. The margins stay as run 16 gives them, and
+run 18 meets them (+2.8 ps against -23 ps, -9.6 ps against -10 ps). A tree
+margin that covered run 18's loss at global routing would be +2.4 ps.
 
 An OCV derate of 5% applies early and late,
 and 10% on the typical-only macros. The SRAM read (218 ps typical, 240 ps

@@ -157,11 +157,15 @@ proc remove_unloaded_buffers {nets} {
 }
 
 # The scan_out port may sit behind port buffers, and repair may have put
-# buffers or inverter pairs there too. The pin that joins the last flop's
-# output net on the way to the port is returned.
+# buffers or inverter pairs there too, some of which also drive logic. The
+# pin returned is the one nearest the last flop from which the path to the
+# port drives nothing else and holds an even number of inverters, so that
+# joining it to another flop's output changes nothing but the chain.
 proc scan_out_tail {name} {
     set bterm [[block] findBTerm $name]
     set tail $bterm
+    set pin $bterm
+    set inverters 0
     set net [$bterm getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [net_driver $net]
@@ -172,11 +176,27 @@ proc scan_out_tail {name} {
         if {[is_scan_flop $inst]} {
             return $tail
         }
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            fail "scan port $name is driven through [[$inst getMaster] getName] [$inst getName]"
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
         }
-        set tail [$inst findITerm A]
-        set net [$tail getNet]
+        if {$loads != 1} {
+            return $tail
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            fail "scan port $name is driven through $master [$inst getName]"
+        }
+        if {[string match INV* $master]} {
+            incr inverters
+        }
+        set pin [$inst findITerm A]
+        if {$inverters % 2 == 0} {
+            set tail $pin
+        }
+        set net [$pin getNet]
     }
     fail "scan port $name lies behind too many buffers"
 }
