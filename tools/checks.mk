@@ -19,7 +19,8 @@ CHECK_CHAINS   ?= $(PNR_DIR)/scan_chains.txt
 CHECK_SYNTH    ?= $(BUILD)/synth/$(TOP).v
 CHECK_PLACED   ?= $(PNR_DIR)/5_global_place.odb
 
-CHECKS          := scan-shift x-after-reset slvt-share utilization stage-margins clock-tree rc-correlation
+CHECKS          := routed-equivalence scan-shift x-after-reset slvt-share utilization stage-margins clock-tree \
+                   rc-correlation
 CHECKS_NEGATIVE := $(addsuffix -negative,$(CHECKS)) cell-models-negative scan-netlist-negative
 
 .PHONY: checks checks-negative $(CHECKS) $(CHECKS_NEGATIVE) x-after-reset-rtl x-after-reset-netlist \
@@ -260,3 +261,26 @@ rc-layers-negative:
 
 rc-timing-negative: rc-layers-negative
 	$(call expect_failure,$(RC_TIMING_ENV) CHECK_SPEF=$(RC_DIR)_negative/final.spef CHECK_OUT=$(RC_DIR)_negative $(CHECK_PNR) checks/rc_timing.tcl,$(RC_DIR)_negative/timing.log,tests/cases/checks_rc_scaled_spef.tcl)
+
+# -----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# -----------------------------------------------------------------------------
+# The routed netlist against the RTL with scan_en held low, as CI checks the
+# placed one. Edits after placement (the scan reorder, repair, hold cells)
+# are covered only here and by sign-off.
+ROUTED_NETLIST := $(PNR_DIR)/final.v
+
+routed-equivalence:
+	$(call need,$(ROUTED_NETLIST) $(BUILD)/synth/$(TOP).v)
+	@$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ROUTED_NETLIST) EQ_NAME=routed EQ_SCAN=1 \
+	    -o $(ROUTED_NETLIST) -o $(BUILD)/synth/$(TOP).v
+
+ROUTED_DAMAGED      := $(CHECKS_DIR)/negative/routed_damaged.v
+ROUTED_NEGATIVE_RUN := $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(ROUTED_DAMAGED) EQ_NAME=routed_negative \
+                       EQ_SCAN=1 -o $(ROUTED_DAMAGED) -o $(BUILD)/synth/$(TOP).v
+
+routed-equivalence-negative:
+	$(call need,$(ROUTED_NETLIST) $(BUILD)/synth/$(TOP).v)
+	@mkdir -p $(CHECKS_DIR)/negative
+	tclsh tests/cases/checks_netlist_inverter_swap.tcl $(ROUTED_NETLIST) $(ROUTED_DAMAGED)
+	$(call expect_failure,$(ROUTED_NEGATIVE_RUN),$(CHECKS_DIR)/negative/routed_equivalence.log,tests/cases/checks_netlist_inverter_swap.tcl)
