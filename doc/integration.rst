@@ -2,93 +2,223 @@
 Jota-CPC Integration Notes
 ==========================
 
+Jota-CPC is delivered as one flat hardened block, ``jota_cpc``. The figures in
+these notes come from run 19, the layout of commit ``507337d`` built and judged
+by one ``make signoff`` on a clean checkout, unless a row names another run.
+
 1. Views
 ========
 
-Jota-CPC is delivered as one flat hardened block, ``jota_cpc``, built by
-``make views`` from the routed database. The views are given in the following
-table, and all of them lie in ``build/pnr/views``.
+``make views`` builds the views from the routed database into
+``build/pnr/views``. None of them is committed. They are given in the
+following table.
 
 =========================  ====================================================
 File                       Contents
 =========================  ====================================================
-``jota_cpc.lef``           Abstract with every signal pin and the supply pins;
-                           M1 to M9 are blocked over the whole block
+``jota_cpc.lef``           Abstract with every signal pin, obstructions on M1 to
+                           M9 over the block, and the M9 supply pins
 ``jota_cpc_ss.lib``        Timing model at SS (0.63 V, 100 C), with the block's
                            extracted parasitics
 ``jota_cpc_ff.lib``        Timing model at FF, the same way
 ``jota_cpc.v``             Routed netlist, with scan
 ``jota_cpc.spef``          Extracted parasitics of the routed netlist
-``jota_cpc.gds``           Layout, merged with the kit's cells; the SRAM
-                           macros are the kit's abstracts
+``jota_cpc.gds``           Layout, merged with the kit's cells, with the SRAM
+                           macros as the kit's abstracts
 ``jota_cpc_func.sdc``      Mission-mode constraints as the block was closed
 ``jota_cpc_shift.sdc``     Scan-shift constraints as the block was closed
 =========================  ====================================================
 
-The timing models are written from the mission constraints without their
-driving cells, one corner per session. Exceptions between ``core_clk`` and
-``fabric_clk`` stay inside the block and are not in the models.
+Each timing model is written in a session of its own corner, from the mission
+constraints without their driving cells. Exceptions between ``core_clk`` and
+``fabric_clk`` stay inside the block and are not in the models. The views are
+read back by the same target: the LEF's and the models' pins against the
+netlist's ports (3,159 signal pins), and ``make views-readback`` checks the
+abstract's pin edges and layers and times each model in a one-cell wrapper
+against the block's own timing at the same corner. The results on run 19
+are given in the following table, as the worst slack of each kind (ps).
+
+======  ============  =======  =======  ==========
+Corner  Paths         Block    Model    Difference
+======  ============  =======  =======  ==========
+SS      input setup   37.3     37.3     0.0
+SS      input hold    13.4     13.4     0.0
+SS      output setup  84.3     83.7     -0.6
+SS      output hold   89.9     89.9     0.0
+FF      input setup   273.1    273.1    0.0
+FF      input hold    3.3      3.3      0.0
+FF      output setup  308.0    307.5    -0.5
+FF      output hold   35.6     35.4     -0.2
+======  ============  =======  =======  ==========
+
+Port by port, the models agree with the block within 1.0 ps, except on the
+two reset inputs. Their setup is bounded by a maximum delay that ignores
+clock latency, which the models cannot express, so the models read
+``core_rst_n`` 271 ps (SS) and 165 ps (FF) more optimistic than the block, and
+``fabric_rst_n`` 50 ps and 33 ps. The parent must time the reset inputs with
+the block's own figures (section 5). The block's output slack is compared
+without the clock path credit that the block takes from the budget's
+reference register, which the models cannot show (about 11 ps at SS).
 
 2. Outline and pins
 ===================
 
-The die is 192.780 um east to west and 288.090 um north to south (section 10.1
-of the specification). Host link pins lie on the west edge, L2 pins on the
-east edge, and the register port, clocks, resets and scan pins on the south
-edge, all on the middle layers. The parent should place the host link
-controller to the west and the L2 slice to the east, because the budgets below
-assume the wire on each side.
+The die is 192.780 um east to west and 288.090 um north to south
+(55,538 um2, specification 10.1). Every signal pin lies on an edge on the
+middle layers, as given in the following table, which the read-back of the
+abstract confirms. The abstract blocks M1 to M9 over the whole block, and its
+supply pins are on M9.
 
-3. Clocks and resets
-====================
+==========  ====================================  =======  ======================
+Edge        Interface                             Pins     Layers
+==========  ====================================  =======  ======================
+West        Host link (``host_*``)                1,244    M4 (726), M6 (518)
+East        L2 channels (``l2_*``)                1,790    M4 (1,035), M6 (755)
+South       AHB-Lite register port (``ahb_*``)    87       M5 (49), M7 (38)
+South       Clocks and resets                     4        M5 (1), M7 (3)
+South       Scan and test mode                    34       M5 (24), M7 (10)
+==========  ====================================  =======  ======================
 
-``core_clk`` (893 MHz) and ``fabric_clk`` (400 MHz) are asynchronous and enter
-on the south edge. Their insertion delays inside the block at SS, from the
-routed layout of run 13, are given in the following table. The parent's clock
-tree must balance the block's port registers against its own flops with these
-figures.
+The parent should place the host link controller to the west and the L2 slice
+to the east, because the port budgets of section 4 assume the wire on each
+side. Signals route on M1 to M7 inside the block, and M8 and M9 carry only the
+supplies.
 
-==============  =========  ===========================  ===========
-Clock           Registers  Insertion at SS (ps)         Spread (ps)
-==============  =========  ===========================  ===========
-``core_clk``    33,969     364.2 to 390.8, mean 372.1   26.6
-``fabric_clk``  132        102.3 to 103.3, mean 102.8   1.0
-==============  =========  ===========================  ===========
+3. Supplies
+===========
 
-``core_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously. Each is
-synchronized inside the block in every domain that uses it, so the parent
-needs no synchronizer of its own. What each reset alone does at the ports is
-given in section 10 of the interface document.
+VDD and VSS reach the block on its M9 straps, 2.0 um wide at a pitch of 7.2 um
+(the LEF's supply pins). The block was analysed with the bump pattern that
+the parent is expected to use: one bump of each rail in every 43.2 um by
+50 um cell, each rail on every sixth strap of its own, VSS half a cell from
+VDD along the straps, each bump feeding its
+strap through the parent's vias over 12.8 um of its 16 um pad (specification
+section 11). The block's own static drop on the mission workload is given in
+the following table. The parent's drop adds to it, so the parent's share of
+the supply budget is what remains of 3% after these figures.
 
-4. Timing budgets
-=================
+======  ================  ================================================
+Rail    Static drop       Worst place
+======  ================  ================================================
+VDD     1.76% (12.3 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
+VSS     2.36% (16.5 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
+======  ================  ================================================
 
-Every port is registered at the boundary. The block was closed with the
-external delays of the specification: 450 ps on the host link, 560 ps on the L2
-channels and 1,100 ps on the register port, of the 1,120 ps and 2,500 ps
-periods. Inputs were driven by a ``BUFx4`` and outputs loaded with 4 fF. Hold
-at the fast corner was closed with that driver, and some host link data inputs
-keep only a few picoseconds of hold margin. A parent that drives those inputs
-with sharper edges than a ``BUFx4`` must time them again.
+The block draws 93.8 mW on that workload at the sign-off command's power
+corner (typical), summed over the instances of the power check's report. The SRAM powers are the specification's figures (2.5 mW for each
+256x64 macro and 1.5 mW for each 64x64 macro), so these results are
+estimates.
 
-5. Power
-========
+4. Clocks and port timing
+=========================
 
-VDD and VSS reach the block on its M9 straps, 2.0 um wide at a pitch of 7.2 um.
-The block was analysed with one bump of each rail in every 43.2 um by 50 um
-cell of the parent's array, each bump feeding its strap over 12.8 um of its
-16 um pad (section 11 of the specification). On the mission workload of run
-13, at about 120 mW, the block's own static drop was 1.60% on VDD and 2.14% on
-VSS. The parent's drop adds to it, so the parent must keep its own share below
-the remainder of the supply's budget. The SRAM powers are the specification's
-figures, so these results are estimates.
+``core_clk`` (893 MHz, 1.12 ns) and ``fabric_clk`` (400 MHz, 2.5 ns) are
+asynchronous and enter on the south edge. Their insertion delays from the
+clock pin to the register and SRAM clock pins, with the extracted parasitics
+of run 19, are given in the following table.
+
+==============  ======  =========  ==============================  ==========
+Clock           Corner  Sinks      Insertion (ps), min mean max    Skew (ps)
+==============  ======  =========  ==============================  ==========
+``core_clk``    SS      33,985     318.7, 331.6, 418.6             99.9
+``core_clk``    FF      33,985     191.6, 201.2, 246.0             54.4
+``fabric_clk``  SS      132        87.9, 88.6, 89.2                1.3
+``fabric_clk``  FF      132        49.0, 49.7, 50.4                1.5
+==============  ======  =========  ==============================  ==========
+
+The latest ``core_clk`` sinks are the drain register files' clock pins, which
+hang on the register tree behind their clock gates. Among the registers
+alone the tree's spread was 15.6 ps at SS with the placement estimate. The
+parent must balance its own launching and capturing flops against the mean
+insertion, because every port budget counts from the mean register arrival.
+
+Every port is registered at the boundary. The port timing that the parent
+must meet is given in the following table, as external delays of each
+period. Inputs were driven by a ``BUFx4`` and outputs loaded with 4 fF.
+
+=====================  ======  ===========================  ===========================
+Ports                  Mode    Input delay (max, min)       Output delay (max, min)
+=====================  ======  ===========================  ===========================
+``host_*``             func    450 ps, 0 ps of 1,120 ps     450 ps, 0 ps of 1,120 ps
+``l2_*``               func    560 ps, 0 ps of 1,120 ps     560 ps, 0 ps of 1,120 ps
+``ahb_*``              func    1,100 ps, 0 ps of 2,500 ps   1,100 ps, 0 ps of 2,500 ps
+every port             shift   30%, 0% of 10 ns             30%, 0% of 10 ns
+=====================  ======  ===========================  ===========================
+
+The sign-off command times the block with these budgets in both modes at SS,
+TT and FF. In run 19 its timing reports read a worst setup slack of +33.5 ps
+(mission mode, SS) and a worst hold slack of +10.0 ps (mission mode, FF). The
+slack check itself had not ended when these notes were written, so these are
+report figures, not its verdict. A parent that drives the inputs
+with sharper edges than a ``BUFx4`` must time hold again, since hold at FF
+was closed with that driver.
+
+5. Resets
+=========
+
+``core_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously, each alone
+or both, and each is synchronized inside the block in every domain that uses
+it, so the parent needs no synchronizer of its own. Each reset input is
+bounded by a maximum delay of 1,120 ps (one core period) from the pin and has
+no hold check. The block meets that bound with 509.4 ps (``core_rst_n``) and
+929.0 ps (``fabric_rst_n``) to spare at SS. The timing models overstate that
+margin (section 1). The clocks must run while a reset is low. What a reset of
+each domain alone does at the ports is given in the following table, after
+section 10 of the interface document.
+
+==================  ==========================================================
+Reset               At the ports
+==================  ==========================================================
+``core_rst_n``      Within two cycles every core-domain output is idle and
+                    ``l2_cpc_up`` falls. It is a host link reset, so the link
+                    controller resets with it. After the rise, the map
+                    initializes and the host readies and ``l2_cpc_up`` come up
+                    within 264 cycles
+``fabric_rst_n``    Resets the register block alone. Host and L2 traffic go
+                    on, and control values return to their reset values in
+                    the core domain after the crossing
+L2 reset            Seen as ``l2_peer_up`` falling. ``l2_cpc_up`` falls in
+                    the next cycle, recalls are answered at once, and owned
+                    lines are given up by ``EVICT`` before ``l2_cpc_up`` rises
+                    again
+==================  ==========================================================
 
 6. Test
 =======
 
-Scan runs at 100 MHz with ``test_mode`` high and ``scan_en`` selecting shift.
-There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to 14
-hold the ``core_clk`` flops and chain 15 the ``fabric_clk`` flops, so no chain
-crosses a clock domain. Each scan flop passes its QN output to the next one,
-so every stage inverts the shifted data. The layout flow writes each chain's
-order, with its length, to ``build/pnr/scan_chains.txt``.
+Scan shifts at 100 MHz with ``test_mode`` high and ``scan_en`` selecting
+shift. There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0
+to 14 hold the ``core_clk`` flops, 2,264 or 2,265 each, and chain 15 holds the
+127 ``fabric_clk`` flops, so no chain crosses a clock domain. No chain holds a
+synchronizer's first stage. Each scan flop passes its QN output to the next
+one, so every stage inverts the shifted data. The chains are ordered by clock
+leaf after the clock tree, and the layout flow writes each chain's order,
+with its length, to ``build/pnr/scan_chains.txt``. The shift simulation
+through all 16 chains passes on the routed netlist (``make checks``).
+
+7. Macros
+=========
+
+The block holds 16 macros of the kit: eight ``fakeram_256x64`` (the map) and
+eight ``fakeregfile_64x64`` (the drain buffer), along the north and south
+edges with their pins facing the core. Their views are the kit's abstracts
+with typical-only timing. Sign-off derates them by 10% at every corner, and
+every path that touches them is an estimate. The GDS has no layout for
+them, so a parent must replace them with real memories and time those paths
+again.
+
+8. Open items
+=============
+
+The items open at this release are given in the following list, each with
+its figure. ``signoff/pending`` and the README list them too.
+
+- Sign-off verdict: run 19's whole run had passed every check that had ended
+  (size, design, structure, equivalence, crossings, LVS, grid, RTL, bench,
+  placement, coverage, power, IR drop and macros) and was still running.
+- RC correlation at the endpoints: global-route arrival +77.6 ps from
+  extraction on average, 200 of the 200 worst endpoints beyond 25 ps.
+- DRC was run on 199 of the 580 windows (two samples), and the other 381
+  were not checked.
+- The SRAM macros are the kit's abstracts with typical-only timing and no
+  layout.

@@ -28,10 +28,10 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 11  ``layout_08_signoff_grid.rst``     IR             +27.0    0.0      +6.8      0        0   32,696 (60%) M8 and M9 at 2.0 um and 10.8 um: VSS 3.14%
 12  ``layout_08_signoff_grid.rst``     IR             +48.0    0.0      +5.3      0        0   32,702 (60%) M8 and M9 at 7.2 um: VDD 1.41%, VSS 1.92%
 13  ``layout_08_signoff_grid.rst``     sign-off       +29.9    0.0      +6.8      0        0   32,621 (60%) four cut rows in macro stacks; RTL freeze
-14  ``layout_09_checker_tiles.rst``   analysis       +20.7    0.0      +5.8      0        0   n/a          open checker's markers follow its tiles
-15  ``layout_10_hold_and_rc.rst``     GDS            +29.9    0.0      +6.8      0        0   32,621 (60%) run 13 rebuilt; hold classes; RC fit source
-16  ``layout_10_hold_and_rc.rst``     GDS            +25.4    0.0      +11.6     0        0   31,823 (58%) scan reorder by leaf, fitted RC estimate
-17  ``signoff_run17.rst``             sign-off       +25.4    0.0      +11.6     0        0   31,823 (58%) equiv fails: reorder moved logic loads
-18  ``layout_10_hold_and_rc.rst``     GDS            +31.3    0.0      +11.0     0        0   31,908 (59%) reorder fixed, routed netlist equivalent
-19  ``signoff_run19.rst``             sign-off       +31.3    0.0      +11.0     0        0   31,908 (59%) whole make signoff of run 18's layout
+14  ``layout_09_checker_tiles.rst``    analysis       +20.7    0.0      +5.8      0        0   n/a          open checker's markers follow its tiles
+15  ``layout_10_hold_and_rc.rst``      GDS            +29.9    0.0      +6.8      0        0   32,621 (60%) run 13 rebuilt; hold classes; RC fit source
+16  ``layout_10_hold_and_rc.rst``      GDS            +25.4    0.0      +11.6     0        0   31,823 (58%) scan reorder by leaf, fitted RC estimate
+17  ``signoff_run17.rst``              sign-off       +25.4    0.0      +11.6     0        0   31,823 (58%) equiv fails: reorder moved logic loads
+18  ``layout_10_hold_and_rc.rst``      GDS            +31.3    0.0      +11.0     0        0   31,908 (59%) reorder fixed, routed netlist equivalent
+19  ``signoff_run19.rst``              sign-off       +31.3    0.0      +11.0     0        0   31,908 (59%) whole make signoff of run 18's layout
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================

@@ -1,6 +1,6 @@
-=========================================================
+=============================================================
 Layout 10: hold cells by class, wire estimate from extraction
-=========================================================
+=============================================================
 
 1. Runs
 =======
