@@ -13,11 +13,10 @@ built the views, and read them back (``views readback: passed``, the models
 within 1.0 ps of the block port by port at SS and FF). The sign-off command
 started 18 minutes after the checkout, at 12:59.
 
-The run was still going when this record was written at 15:07, after 119
+The run was still going when this record was written at 15:54, after 180
 minutes of sign-off. The checks that had ended are listed below. These had not
-ended and are not judged for this layout: electrical, parasitics, slack,
-corners, gatesim, drc, mutants, clocks, sdc, constrained, exceptions, routing,
-goals, faults, record, levels.
+ended and are not judged for this layout: drc, mutants, clocks, sdc,
+constrained, exceptions, routing, goals, faults, record, levels.
 
 The machine's memory use peaked at 28.6 GB while the run shared the machine
 with a DRC run of another seed and a CI run. Each check's time below is the
@@ -61,6 +60,14 @@ run's elapsed time when the check ended, as the command prints it.
     PASS  ir           2 of 2 items passed, 6128 s
             note: static, with ideal supplies: VDD at the 120 points of power.sources; VSS at the 100 points of power.sources
     PASS  macros       11 of 11 items passed, 7172 s
+    PASS  electrical   13 of 13 items passed, 8267 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 8273 s
+    PASS  slack        36 of 36 items passed, 8287 s
+            note: paths that touch fakeram_256x64, fakeregfile_64x64 are estimates: the timing views are typical only
+    PASS  corners      11 of 11 items passed, 8287 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  gatesim      24 of 24 items passed, 10847 s
 
 3. Static drop
 ==============
