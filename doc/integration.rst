@@ -5,6 +5,8 @@ Jota-CPC Integration Notes
 Jota-CPC is delivered as one flat hardened block, ``jota_cpc``. The figures in
 these notes come from run 19, the layout of commit ``507337d`` built and judged
 by one ``make signoff`` on a clean checkout, unless a row names another run.
+Run 20, the same on commit ``23baaf7``, rebuilt that layout exactly (the same
+stage slacks, cells, hold cells, views read-back and sign-off figures).
 
 1. Views
 ========
@@ -212,12 +214,16 @@ again.
 The items open at this release are given in the following list, each with
 its figure. ``signoff/pending`` and the README list them too.
 
-- Sign-off verdict: run 19's whole run had passed every check that had ended
-  (among them equivalence, LVS, IR drop, electrical rules, slack in both
-  modes and corners) and was still running.
+- Sign-off verdict: run 20's whole run (commit ``23baaf7``) had passed every
+  check that had ended when these notes were brought up to it (among them
+  equivalence, LVS, IR drop, electrical rules, slack in both modes and
+  corners), and routing and goals passed on the same layout in separate
+  runs. The audits of the constraints on the routed layout (``clocks``,
+  ``sdc``, ``constrained``, ``exceptions``) were not judged, because they take
+  about six hours; the last three passed on the placed netlist.
 - RC correlation at the endpoints: global-route arrival +77.6 ps from
   extraction on average, 200 of the 200 worst endpoints beyond 25 ps.
-- DRC was run on 199 of the 580 windows (two samples), and the other 381
-  were not checked.
+- DRC was run on 265 of the 580 windows (three samples), and the other
+  315 were not checked.
 - The SRAM macros are the kit's abstracts with typical-only timing and no
   layout.

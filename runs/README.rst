@@ -34,4 +34,5 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 17  ``signoff_run17.rst``              sign-off       +25.4    0.0      +11.6     0        0   31,823 (58%) equiv fails: reorder moved logic loads
 18  ``layout_10_hold_and_rc.rst``      GDS            +31.3    0.0      +11.0     0        0   31,908 (59%) reorder fixed, routed netlist equivalent
 19  ``signoff_run19.rst``              sign-off       +31.3    0.0      +11.0     0        0   31,908 (59%) whole make signoff of run 18's layout
+20  ``signoff_run20.rst``              sign-off       +31.3    0.0      +11.0     0        0   31,908 (59%) routing, goals pass; audits take 6 h
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
