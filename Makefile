@@ -48,12 +48,15 @@ ci-early: ci-place
 # Sign-off
 # -----------------------------------------------------------------------------
 # The project's own checks run after the sign-off command, whatever its
-# verdict, and the target fails if either fails. Two sign-off jobs at a time
-# keep a whole run of this size within the machine's 48 GB; the routing and
-# DRC checks take up to 30 GB each.
+# verdict, and the target fails if either fails. The routing and DRC checks
+# take up to 30 GB each, and the command holds a check back while memory is
+# short. At two jobs run 20's timing sessions ended two hours in and the
+# constraint audit (signoff/pending) then ran to its time-out; four jobs start
+# it earlier, so that a whole run ends within a session.
+SIGNOFF_JOBS ?= 4
 signoff: layout views views-readback
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 2 $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory early-routed || status=1; \
 	exit $$status
