@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/hold_cells.tcl
 
 set ::clock_tree_built 1
-open_stage 10_detail_route
+open_stage 10_hold_eco
 run_hook finish_start
 
 set report_dir $pnr_dir/reports
