@@ -41,10 +41,9 @@ equivalence check runs on the placed netlist, before the reorder.
 The reorder now moves only a pin from which the path to the port drives
 nothing else and holds an even number of inverters. The project's checks
 gain ``routed-equivalence``, the equivalence check of the routed netlist
-against the RTL with scan held off, which fails on run 17's netlist::
-
-    eqcheck: Found difference for PO: l2_fill_data[492] (index 0)
-    eqcheck: exit 1, not proved
+against the RTL with scan held off, which fails on run 17's netlist with a
+difference at output ``l2_fill_data[492]`` and no proof. The checker's own
+lines are quoted in the tools README, section 3.
 
 3. Not checked
 ==============
