@@ -51,6 +51,7 @@
   longint       host_event_cycle[string];
   int           host_event_count[string];
   int           host_writebacks[sector_t];
+  int           host_writeback_entry[sector_t];
   bit           host_shared_for_own;
   longint       host_snp_ready_low;
   longint       host_snp_ready_rise;
@@ -301,6 +302,7 @@
           host_ids[id] = request;
         end
         host_writebacks[sector] = host_writebacks.exists(sector) ? host_writebacks[sector] + 1 : 1;
+        host_writeback_entry[sector] = id[6:1];
         if (id[7]) begin
           host_recall_message(id, sector);
         end
@@ -564,9 +566,8 @@
         fail($sformatf("bench: window replay takes snoop %02h at cycle %0d, too late for its answer at %0d",
                        snoop.id, snoop.taken, snoop.answered));
       end else if (cycles > SNOOP_RESPONSE_CYCLES + full) begin
-        fail($sformatf({"snoop %02h of sector %s transferred at cycle %0d answered after %0d cycles, ",
-                        "the limit is %0d (window full in %0d cycles)"}, snoop.id, sector_text(snoop.sector),
-                       snoop.delivered, cycles, SNOOP_RESPONSE_CYCLES + full, full));
+        fail($sformatf("snoop %02h of sector %s transferred at cycle %0d answered after %0d cycles, the limit is %0d (window full in %0d cycles)",
+                       snoop.id, sector_text(snoop.sector), snoop.delivered, cycles, SNOOP_RESPONSE_CYCLES + full, full));
       end else begin
         $display("snoop %02h of sector %s answered after %0d cycles, window full in %0d", snoop.id,
                  sector_text(snoop.sector), cycles, full);

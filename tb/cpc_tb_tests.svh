@@ -1242,6 +1242,116 @@
     wait_idle(600, "snoops against write-backs");
   endtask
 
+  // The same race on every request entry. Each round a full WRITE_BACK of
+  // an owned sector takes the lowest free entry, and a snoop of that sector
+  // is transferred 1 to 4 cycles after the command. Between rounds one more
+  // READ, whose data the home holds back, keeps the entry of the round
+  // taken. At 2 cycles the snoop is compared in stage 1 of the lookup in the
+  // cycle that the entry is taken, so only the stage 3 lock keeps the WB
+  // from being started in the decision cycle. Every snoop is answered
+  // RSP_I_DATA, and a WB of its sector may reach the pins no later than
+  // the answer. The entries named by the WBs that were sent are printed.
+  localparam int ENTRY_SNOOP_OFFSETS = 4;
+
+  task automatic test_snoop_write_back_entries();
+    l2_command reads[$];
+    line_t lines[$];
+    sector_t sectors[$];
+    bit met[TABLE_DEPTH];
+    string entries;
+    int next;
+    for (int i = 0; i < TABLE_DEPTH * ENTRY_SNOOP_OFFSETS / 2; i++) begin
+      lines.push_back(line_at(i % 4, 20 + i / 4, 'h6c));
+      sectors.push_back(sector_of(lines[i], 0));
+      sectors.push_back(sector_of(lines[i], 1));
+    end
+    own_lines(lines, 14);
+    wait_idle(600, "lines owned for snoops against each entry");
+    host_rxd_hold = 1;
+
+    next = 0;
+    for (int entry = 0; entry < TABLE_DEPTH; entry++) begin
+      line_t line;
+      sector_t read_sector;
+      int read_entry;
+      longint start;
+      for (int offset = 1; offset <= ENTRY_SNOOP_OFFSETS; offset++) begin
+        sector_t sector;
+        l2_command command;
+        host_snoop snoop;
+        longint wb_at;
+        sector = sectors[next++];
+        command = l2_write(sector, next_pattern(), '1, 14);
+        command.due = cycle + 4;
+        snoop = host_snoop_send(cpc_pkg::SNP_INV, sector, 4 + offset);
+        wait_snoop(snoop, 100, "a sector whose WRITE_BACK takes a new entry");
+        wait_command(command, 200, "WRITE_BACK met by a snoop");
+        step(host_latency + 10);
+        if (command.op != cpc_pkg::CMD_WRITE_BACK) begin
+          fail($sformatf("bench: write of owned sector %s left as op %0d", sector_text(sector), command.op));
+        end
+        if (snoop.delivered - command.record.issued - 1 != offset) begin
+          fail($sformatf("bench: snoop of %s transferred at %0d, its WRITE_BACK at %0d, %0d cycles apart were planned",
+                         sector_text(sector), snoop.delivered, command.record.issued + 1, offset));
+        end
+        if (snoop.answer != cpc_pkg::SRSP_I_DATA) begin
+          fail($sformatf("interface 6.1, rows 1 and 2: snoop of %s %0d cycles after its WRITE_BACK answered %0d, %s",
+                         sector_text(sector), offset, snoop.answer, "RSP_I_DATA expected"));
+        end
+        wb_at = host_seen_at("WB", sector);
+        if (wb_at > snoop.answered) begin
+          fail({$sformatf("interface 6.1: WB of %s on the pins %0d cycles after its snoop was answered, ",
+                          sector_text(sector), wb_at - snoop.answered),
+                $sformatf("started in the lookup of a snoop %0d cycles after its WRITE_BACK on request entry %0d",
+                          offset, entry)});
+        end
+        if (wb_at >= 0) begin
+          if (host_writeback_entry[sector] != entry) begin
+            fail($sformatf("bench: WB of %s from request entry %0d, entry %0d was planned", sector_text(sector),
+                           host_writeback_entry[sector], entry));
+          end
+          met[entry] = 1;
+        end
+      end
+      if (entry == TABLE_DEPTH - 1) begin
+        break;
+      end
+
+      // The next READ holds this entry
+      line = line_at(entry % 4, 60 + entry / 4, 'h6c);
+      read_sector = sector_of(line, 0);
+      reads.push_back(l2_read(line, 0));
+      start = cycle;
+      while (host_seen("RD_SHR", read_sector) == 0 && cycle - start < 100) begin
+        step(1);
+      end
+      read_entry = -1;
+      foreach (host_ids[id]) begin
+        if (host_ids[id].sector == read_sector) begin
+          read_entry = id[6:1];
+        end
+      end
+      if (read_entry != entry) begin
+        fail($sformatf("bench: held READ of %s on request entry %0d, entry %0d was planned", sector_text(read_sector),
+                       read_entry, entry));
+        return;
+      end
+    end
+    entries = "";
+    foreach (met[entry]) begin
+      if (met[entry]) begin
+        entries = {entries, $sformatf(" %0d", entry)};
+      end
+    end
+    $display("snoop against write-back: WB sent from request entries%s", entries);
+
+    host_rxd_hold = 0;
+    foreach (reads[i]) begin
+      wait_command(reads[i], 1000, "READ held behind the write-backs");
+    end
+    wait_idle(600, "snoops against write-backs on each entry");
+  endtask
+
   // Snoops of the second sectors of four recalled lines, one lookup a cycle,
   // while the L2's DATA answers of those recalls arrive (section 6.1, rows 2
   // and 4). Each round shifts the snoops by one cycle against the answers.
@@ -2440,6 +2550,7 @@
         test_table_full_snoops();
         test_read_split_answers();
         test_snoop_against_write_back();
+        test_snoop_write_back_entries();
         test_fence_under_writes();
         test_fence_under_flushes();
       end
