@@ -182,9 +182,10 @@ Run                                       Tests                                 
                                           is answered 40 cycles before sector 0; a
                                           ``WRITE_BACK`` and a snoop of its sector 1 to
                                           8 cycles apart, with 24 entries held by slow
-                                          reads; ``FENCE`` under continuous writes, and
-                                          under continuous ``FLUSH`` commands, of its
-                                          scope
+                                          reads, and 1 to 4 cycles apart on each of the
+                                          32 entries; ``FENCE`` under continuous writes,
+                                          and under continuous ``FLUSH`` commands, of
+                                          its scope
 ``+test=limits``                          Recall entries full; drain buffer full with a     limits
                                           recall; fill, completion, write data and recall
                                           credits withheld; full writes handed to recalls
@@ -655,6 +656,13 @@ Test                               Run              Check                       
 ``test_fill_counter_carry``        workload         ``TO_L2_SECTORS`` equals the fills seen     90 (reads 0x0003_0428 for
                                                     after 132,136 fills, past the second        0x0002_0428)
                                                     carry into bit 16 (register map 9.2)
+``test_snoop_write_back_entries``  review_limits    A full ``WRITE_BACK`` of an owned sector    19 (lock of an entry taken
+                                                    on each request entry in turn, with a       in the cycle before lost,
+                                                    snoop of that sector 1 to 4 cycles after    so its ``WB`` starts in the
+                                                    the command. Every snoop is answered        decision cycle and reaches
+                                                    ``RSP_I_DATA``, and no ``WB`` of the        the pins 2 cycles after the
+                                                    sector reaches the pins after the answer    answer)
+                                                    (interface 6.1)
 =================================  ===============  ==========================================  ===========================
 
 ``test_snoop_meets_evict`` prints the recall entries that each offset met.
@@ -662,6 +670,34 @@ On the present RTL entry 4 meets offsets 0 and 1, the two at which mutant 107
 shows. The fill counter test makes the workload run 135,725 cycles long
 instead of 36,959. In the Verilator build of ``make bench-verilator`` that run
 took 8.7 seconds and the whole list of runs 11.5 seconds.
+
+Mutant 19 was first taken to invert the term of request entry 24 in the OR
+that makes the stage 3 lock valid, since the command names bit 24 of that
+OR's input. A copy of the RTL with that change fails
+``test_snoop_against_write_back``, whose write-backs all take entry 24, both
+with the term inverted only while the entry was taken in the cycle before
+and with it inverted in every cycle. Copies with the same change on each of
+the other 31 entries passed every run of the bench before the new test,
+except the form for every cycle on entries 1, 3 and 8, which the random run
+with seed 1 caught. The bit that the command inverts is therefore taken to be
+the term of another entry, and ``test_snoop_write_back_entries`` meets the
+race on every entry. A snoop 2 cycles after its ``WRITE_BACK`` is compared in
+stage 1 of the lookup in the cycle in which the write takes its entry, so
+only the stage 3 lock holds the ``WB`` back in the snoop's decision cycle.
+Between rounds one more ``READ``, whose data the home holds back until the
+last round, keeps the entry of the round taken. The test prints the entries
+that the ``WB`` commands sent in it came from, and on the present RTL these
+are all 32.
+
+The 64 copies, one for each entry in each form, fail the new test in the
+simulator, at 2 cycles and in the form for every cycle also at 3 cycles, and
+the copies for entry 24 (taken in the cycle before) and entry 5 (every
+cycle) also fail it in the two-state build. The command's own mutant check
+on the bench of commit ``f8766e9`` (CI, the same draw as run 25) caught
+mutant 19 with this test, 29 of 30 and 18 of 20 in all, with survivors 11,
+94 and 101. The new test makes the review_limits run 11,241 cycles long
+instead of 3,817, and in the Verilator build of ``make bench-verilator`` that
+run took 0.4 seconds.
 
 The survivors of run 20's draw that no test catches, and the reason, are
 given in the following table.
@@ -679,17 +715,6 @@ Mutant    Change                                          Reason
                                                           9.4). A read's value, the effect of a
                                                           ``CONTROL`` write and every ERROR response
                                                           are unchanged.
-19        The stage 3 lock of request entry 24 is lost    The command inverts entry 24's match only in
-          while that entry was taken in the cycle         the OR that makes the lock valid, and only
-          before                                          while the entry was taken in the cycle
-                                                          before. A copy of the RTL that inverted the
-                                                          match itself failed ``test_snoop_ahead_of_
-                                                          merge``, but the command's mutant survived.
-                                                          A test must take entry 24 for a line in the
-                                                          cycle before a snoop of that line reaches
-                                                          stage 2, with the entry's write ready in the
-                                                          snoop's decision cycle. No test does yet,
-                                                          and this survivor is open.
 101       The all-ones flag of bits 19:16 of ``FENCES``   ``FENCES`` is first wrong at the 983,040th
           updated without a carry                         ``FENCE_DONE`` (0x001F_0000 for
                                                           0x000F_0000). At most one ``FENCE_DONE``
