@@ -3,18 +3,17 @@ Jota-CPC Integration Notes
 ==========================
 
 Jota-CPC is delivered as one flat hardened block, ``jota_cpc``. The figures in
-these notes come from run 23, the layout of commit ``05288f7`` with the
-register crossing fix of commit ``bfe7a55``, built by ``make layout views`` in
-a clean clone and judged by the sign-off command's ``--only`` and ``--early``
-runs and the project's own checks, unless a row names another run. No whole
-sign-off run has ended on this layout.
+these notes come from run 25, the whole ``make signoff`` of commit
+``65f5f94`` (Release 1.0) on a clean checkout, unless a row names another
+run. Run 25 built the layout and the views, read the views back, and ran the
+sign-off command's whole run and the project's own checks on that build.
 
 1. Views
 ========
 
 ``make views`` builds the views from the routed database into
-``build/pnr/views``. None of them is committed. They are given in the
-following table.
+``build/pnr/views``. None of them is committed. Run 25 built those of
+Release 1.0 and read them back. They are given in the following table.
 
 =========================  ====================================================
 File                       Contents
@@ -38,7 +37,7 @@ constraints without their driving cells. Exceptions between ``core_clk`` and
 read back by the same target: the LEF's and the models' pins against the
 netlist's ports (3,159 signal pins), and ``make views-readback`` checks the
 abstract's pin edges and layers and times each model in a one-cell wrapper
-against the block's own timing at the same corner. The results on run 23
+against the block's own timing at the same corner. The results of run 25
 are given in the following table, as the worst slack of each kind (ps).
 
 ======  ============  =======  =======  ==========
@@ -68,18 +67,18 @@ reference register, which the models cannot show (about 11 ps at SS).
 
 The die is 192.780 um east to west and 288.090 um north to south
 (55,538 um2, specification 10.1). Every signal pin lies on an edge on the
-middle layers, as given in the following table, which the read-back of the
-abstract confirms. The abstract blocks M1 to M9 over the whole block, and its
+middle layers, as given in the following table from the read-back of the
+abstract in run 25. The abstract blocks M1 to M9 over the whole block, and its
 supply pins are on M9.
 
 ==========  ====================================  =======  ======================
 Edge        Interface                             Pins     Layers
 ==========  ====================================  =======  ======================
 West        Host link (``host_*``)                1,244    M4 (726), M6 (518)
-East        L2 channels (``l2_*``)                1,790    M4 (1,035), M6 (755)
-South       AHB-Lite register port (``ahb_*``)    87       M5 (49), M7 (38)
+East        L2 channels (``l2_*``)                1,790    M4 (1,045), M6 (745)
+South       AHB-Lite register port (``ahb_*``)    87       M5 (51), M7 (36)
 South       Clocks and resets                     4        M5 (1), M7 (3)
-South       Scan and test mode                    34       M5 (24), M7 (10)
+South       Scan and test mode                    34       M5 (20), M7 (14)
 ==========  ====================================  =======  ======================
 
 The parent should place the host link controller to the west and the L2 slice
@@ -103,14 +102,14 @@ the supply budget is what remains of 3% after these figures.
 ======  ================  ================================================
 Rail    Static drop       Worst place
 ======  ================  ================================================
-VDD     1.76% (12.3 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
-VSS     2.36% (16.5 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
+VDD     0.83% (5.83 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
+VSS     1.13% (7.88 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
 ======  ================  ================================================
 
-The block draws 93.8 mW on that workload at the sign-off command's power
-corner (typical), summed over the instances of the power check's report. The SRAM powers are the specification's figures (2.5 mW for each
-256x64 macro and 1.5 mW for each 64x64 macro), so these results are
-estimates.
+The block draws 91.5 mW on that workload at the sign-off command's power
+corner (typical), 48.5 mW of it in the SRAMs. The SRAM powers are the
+specification's figures (2.5 mW for each 256x64 macro and 1.5 mW for each
+64x64 macro), so these results are estimates.
 
 4. Clocks and port timing
 =========================
@@ -118,7 +117,7 @@ estimates.
 ``core_clk`` (893 MHz, 1.12 ns) and ``fabric_clk`` (400 MHz, 2.5 ns) are
 asynchronous and enter on the south edge. Their insertion delays from the
 clock pin to the register and SRAM clock pins, with the extracted parasitics
-of run 23, are given in the following table.
+of run 25, are given in the following table.
 
 ==============  ======  =========  ==============================  ==========
 Clock           Corner  Sinks      Insertion (ps), min mean max    Skew (ps)
@@ -149,13 +148,12 @@ every port             shift   30%, 0% of 10 ns             30%, 0% of 10 ns
 =====================  ======  ===========================  ===========================
 
 The sign-off command times the block with these budgets in both modes at SS,
-TT and FF. On run 23 its slack check passed 34 of 36 items, with a worst
-setup slack of +33.8 ps. Hold at FF
-misses by 2.5 ps on the input path from ``host_rxd_data[51]`` in both modes,
-so that input needs 2.5 ps more minimum input delay from the parent until
-the block is mended. A parent that drives the inputs
-with sharper edges than a ``BUFx4`` must time hold again, since hold at FF
-was closed with that driver.
+TT and FF. In run 25 every path met, with a worst setup slack of +33.8 ps (SS)
+and a worst hold slack of +8.1 ps (FF, a scan hop). The port paths into the
+block were given at least 12.5 ps of hold at FF in the flow's own timing by
+the hold ECO stage. A parent that drives the inputs with sharper edges than a
+``BUFx4`` must time hold again, since hold at FF was closed with that driver
+(section 1 gives +1.5 ps on the inputs without drivers).
 
 5. Resets
 =========
@@ -164,8 +162,9 @@ was closed with that driver.
 or both, and each is synchronized inside the block in every domain that uses
 it, so the parent needs no synchronizer of its own. Each reset input is
 bounded by a maximum delay of 1,120 ps (one core period) from the pin and has
-no hold check. The block meets that bound with 509.4 ps (``core_rst_n``) and
-929.0 ps (``fabric_rst_n``) to spare at SS. The timing models overstate that
+no hold check. The block meets that bound with 511.3 ps (``core_rst_n``) and
+943.8 ps (``fabric_rst_n``) to spare at SS, in its own timing in the views'
+read-back. The timing models overstate that
 margin (section 1). The clocks must run while a reset is low. What a reset of
 each domain alone does at the ports is given in the following table, after
 section 10 of the interface document.
@@ -215,21 +214,24 @@ again.
 =============
 
 The items open at this release are given in the following list, each with
-its figure. ``signoff/pending`` and the README list them too.
+its figure from run 25. ``signoff/pending`` and the README list them too.
 
-- Sign-off verdict: no whole sign-off run has ended on run 23. Run 20's
-  whole run was on the RTL before the register crossing fix.
+- Sign-off verdict: SIGNOFF FAIL on run 25, on two rows of
+  ``signoff/pending`` that the hold ECO had made stale (removed in
+  ``c940706``). Every timing item passed.
 - Constraint audits on the routed netlist: the sign-off command's audit
   behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` runs past
-  its time-out. Its early run on the routed netlist passes ``sdc``,
-  ``constrained`` and ``exceptions``, and the project's clock arrival check
-  passes on run 23, as the README gives.
-- Hold at FF: -2.5 ps on the input path from ``host_rxd_data[51]`` (run 23,
-  the command's slack check, both modes).
+  its 180-minute time-out. Its early run on the routed netlist passes
+  ``sdc``, ``constrained`` and ``exceptions``, and the project's clock
+  arrival check passes in both modes at SS, TT and FF (worst -13.4 ps
+  against a bar of 56 ps).
 - RC correlation at the endpoints: global-route arrival +58.1 ps from
-  extraction on average, 199 of the 200 worst endpoints beyond 25 ps
-  (run 23).
-- RC correlation per layer: M3 +5.4% against 5% (run 23).
-- DRC coverage of run 23's GDS, as run 21 records.
+  extraction on average, +89.3 ps at worst, 199 of the 200 worst endpoints
+  beyond 25 ps.
+- RC correlation per layer: M3 +5.4% against 5%, the other layers within
+  4.0%.
+- DRC: the command's own sample covers 116 of the die's 580
+  windows, and markers in 15 rule classes that stock blocks break too are
+  not judged.
 - The SRAM macros are the kit's abstracts with typical-only timing and no
   layout.

@@ -38,4 +38,6 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 21  ``signoff_run21.rst``              sign-off parts n/a      n/a      -2.5      n/a      n/a n/a          stand-ins pass; run 23 hold miss at FF
 22  ``layout_11_reset_fix.rst``        GDS            +42.9    0.0      +11.4     0        0   31,949 (59%) crossing fix; layer RC M4, M7 missed
 23  ``layout_11_reset_fix.rst``        GDS            +23.6    0.0      +10.4     0        0   31,740 (58%) estimate fitted to runs 20 and 22
+24  ``layout_12_hold_eco.rst``         GDS            +23.6    0.0      +10.8     0        0   31,744 (58%) hold ECO stage on run 23: 54 port paths
+25  ``signoff_run25.rst``              sign-off       +23.6    0.0      +10.8     0        0   31,744 (58%) Release 1.0; FAIL on two stale rows only
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
