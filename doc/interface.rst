@@ -40,9 +40,9 @@ The clock, reset and test ports are listed in the following table.
 Port                Dir    Width  Description
 ==================  =====  =====  ==============================================
 ``core_clk``        in     1      Core clock, 893 MHz
-``core_rst_n``      in     1      Core reset, active low, asynchronous assertion
+``core_rst_n``      in     1      Core reset, active low, two cycles at least
 ``fabric_clk``      in     1      Register clock, 400 MHz, asynchronous to core
-``fabric_rst_n``    in     1      Register reset, active low
+``fabric_rst_n``    in     1      Register reset, active low, two cycles at least
 ``test_mode``       in     1      High in scan test. Opens every clock gate
 ``scan_en``         in     1      Scan shift enable
 ``scan_in``         in     16     Scan chain inputs
@@ -674,7 +674,18 @@ Code    Error                           Action
 10.1 Core reset
 ---------------
 
-``core_rst_n`` is synchronized to ``core_clk``. Within two cycles of its fall
+``core_rst_n`` is sampled at the rising edge of ``core_clk``, so its assertion
+takes effect at the first edge that samples it low and the clock must run
+during reset. It must stay low for at least two ``core_clk`` cycles (2.24 ns),
+so that at least one edge samples it with setup and hold met. The core domain
+then stays in reset for at least three cycles (3.36 ns), which is longer than
+one ``fabric_clk`` period (2.5 ns), so the register crossing always sees the
+reset. A shorter pulse is not supported. It can be missed, or give the core
+domain one or two cycles of reset that the fabric side misses, and the register
+crossing then never rejoins (``IRQ_STATUS.CORE_READY`` stays low and the next
+core register access never ends).
+
+Within two cycles of its fall
 every core-domain output is idle: valids and credit pulses low,
 ``host_rsp_ready``, ``host_rxd_ready`` and ``host_snp_ready`` low, and
 ``l2_cpc_up`` low. The outputs stay so while ``core_rst_n`` is low. A core reset
@@ -762,6 +773,11 @@ completion.
 
 10.4 Fabric reset
 -----------------
+
+``fabric_rst_n`` is sampled at the rising edge of ``fabric_clk`` and must stay
+low for at least two ``fabric_clk`` cycles (5 ns), as ``core_rst_n`` must for
+its own clock. The fabric domain then stays in reset for at least three
+``fabric_clk`` cycles, far longer than the core side's synchronizer needs.
 
 ``fabric_rst_n`` resets the register block alone. The host and L2 channels
 keep working. Control values return to their reset values in the core domain

@@ -442,11 +442,21 @@ back by snapshot, in ``cpc_reg_cdc``.
 9.2 Resets
 ----------
 
-Each reset port has its own ``cpc_reset_sync`` (three flops, asynchronous
-assertion at the next edge, synchronous release), and the logic uses the
+Each reset port has its own ``cpc_reset_sync`` (three flops, each sampling the
+pin at the clock edge, so assertion takes effect at the next edge and release
+after three), and the logic uses the
 synchronized reset synchronously, because the kit's scan flops have no reset
 pin. The clocks run during reset. Each domain's reset is also synchronized into
 the other domain, so both halves of a handshake reset together.
+
+Because every stage samples the pin, a pulse that only one edge catches still
+gives three cycles of reset, but a pulse shorter than one cycle can be caught by
+some stages and not others, and give one or two. The core domain's reset must
+reach the fabric side's two-flop synchronizer, or the core half of the crossing
+waits forever for the fabric half to enter and leave reset. Each reset pin is
+therefore specified to stay low for at least two cycles of its own clock. Three
+core cycles (3.36 ns) then exceed a ``fabric_clk`` period (2.5 ns), and three
+fabric cycles far exceed a ``core_clk`` period.
 
 A core reset alone clears every core table and counter, re-initializes the map
 and holds every host and L2 port closed until the map is ready. It is a host
