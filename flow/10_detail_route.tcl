@@ -6,7 +6,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage 9_global_route
+open_stage 9_port_hold
 run_hook detail_route_start
 
 set report_dir $pnr_dir/reports
@@ -36,7 +36,7 @@ puts "detailed route: global route overflow is 0"
 # Detailed route
 # -----------------------------------------------------------------------------
 lassign [split $signal_layers -] bottom_layer top_layer
-read_guides $pnr_dir/9_global_route.guide
+read_guides $pnr_dir/9_port_hold.guide
 
 set drc_file $report_dir/route_drc.rpt
 file delete -force $drc_file
@@ -89,7 +89,6 @@ foreach corner $corners {
 
 set wns [worst_slack -max -corner $setup_corner]
 set tns [total_negative_slack -max -corner $setup_corner]
-set hold_wns [worst_slack -min -corner $hold_corner]
 set margin [expr {-$detail_margin_ps}]
 set verdict [expr {$wns >= $margin ? "met" : "missed"}]
 
@@ -97,9 +96,8 @@ set summary [open $report_dir/detail_timing.txt w]
 puts $summary [format "corner              %s" $setup_corner]
 puts $summary [format "wns_ps              %.1f" $wns]
 puts $summary [format "tns_ps              %.1f" $tns]
-puts $summary [format "hold_wns_ps         %.1f" $hold_wns]
 puts $summary [format "detail_margin_ps    %.1f" $margin]
 puts $summary [format "margin              %s" $verdict]
 close $summary
-puts [format "detailed route timing at %s: WNS %.1f ps, TNS %.1f ps, hold at %s %.1f ps, margin %.1f ps %s" \
-    $setup_corner $wns $tns $hold_corner $hold_wns $margin $verdict]
+puts [format "detailed route timing at %s: WNS %.1f ps, TNS %.1f ps, margin %.1f ps %s" \
+    $setup_corner $wns $tns $margin $verdict]

@@ -129,6 +129,7 @@ read_spef -corner $hold_corner $spef_file
 
 set remaining [port_hold_endpoints $eco_target_ps]
 set worst_after [worst_slack -min]
+set tns_after [total_negative_slack -min]
 set summary [open $report_dir/hold_eco_summary.txt w]
 puts $summary [format "corner              %s" $hold_corner]
 puts $summary [format "target_ps           %.1f" $eco_target_ps]
@@ -136,6 +137,7 @@ puts $summary [format "delay_cells         %d" $index]
 puts $summary [format "router_violations   %d" $drc_count]
 puts $summary [format "hold_wns_before_ps  %.1f" $worst_before]
 puts $summary [format "hold_wns_after_ps   %.1f" $worst_after]
+puts $summary [format "hold_tns_after_ps   %.1f" $tns_after]
 puts $summary [format "port_paths_under    %d" [llength $remaining]]
 close $summary
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_eco_paths.txt

@@ -293,7 +293,6 @@ puts "clock tree: hold cells by class, [join [lmap {class count} $hold_classes {
 set tree_margin_ps 23
 set wns [worst_slack -max -corner $setup_corner]
 set tns [total_negative_slack -max -corner $setup_corner]
-set hold_wns [worst_slack -min -corner $hold_corner]
 set margin [expr {-$tree_margin_ps}]
 set verdict [expr {$wns >= $margin ? "met" : "missed"}]
 
@@ -301,7 +300,6 @@ set summary [open $report_dir/tree_timing.txt w]
 puts $summary [format "corner              %s" $setup_corner]
 puts $summary [format "wns_ps              %.1f" $wns]
 puts $summary [format "tns_ps              %.1f" $tns]
-puts $summary [format "hold_wns_ps         %.1f" $hold_wns]
 puts $summary [format "tree_margin_ps      %.1f" $margin]
 puts $summary [format "margin              %s" $verdict]
 puts $summary [format "hold_cells          %d" $all_hold]
@@ -310,11 +308,9 @@ dict for {class count} $hold_classes {
     puts $summary [format "%-19s %d" hold_cells_$class $count]
 }
 close $summary
-puts [format "tree timing at %s: WNS %.1f ps, TNS %.1f ps, hold at %s %.1f ps, margin %.1f ps %s" \
-    $setup_corner $wns $tns $hold_corner $hold_wns $margin $verdict]
+puts [format "tree timing at %s: WNS %.1f ps, TNS %.1f ps, margin %.1f ps %s" \
+    $setup_corner $wns $tns $margin $verdict]
 
 report_checks -path_delay max -corner $setup_corner -group_path_count 20 \
     -fields {slew cap fanout} -digits 1 > $report_dir/tree_setup_paths.txt
-report_checks -path_delay min -corner $hold_corner -group_path_count 20 \
-    -fields {slew cap fanout} -digits 1 > $report_dir/tree_hold_paths.txt
 report_design_area > $report_dir/tree_area.txt

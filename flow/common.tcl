@@ -127,6 +127,46 @@ proc natural_key {name} {
 }
 
 # -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# The congestion table is read back from the router's own output, since
+# its report file is written only where overflow is left.
+proc route_and_measure {label} {
+    set report_dir $::pnr_dir/reports
+    file mkdir $report_dir
+    set congestion_file $report_dir/congestion_$label.rpt
+    file delete -force $congestion_file
+    utl::teeStringBegin
+    global_route -verbose -allow_congestion -congestion_report_file $congestion_file
+    set route_log [utl::teeStringEnd]
+
+    set table_start [string first "Final congestion report" $route_log]
+    if {$table_start < 0} {
+        fail "the global route printed no congestion table"
+    }
+    set table [string range $route_log $table_start end]
+    if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $table \
+            all resource demand usage max_h max_v overflow]} {
+        fail "the congestion table has no total line"
+    }
+
+    set congestion [open $report_dir/congestion_$label.txt w]
+    puts $congestion [format "%-8s %10s %10s %8s %9s" layer resource demand usage overflow]
+    foreach line [split $table \n] {
+        if {[regexp {^(M[0-9]+)\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
+                all layer layer_resource layer_demand layer_usage h v layer_overflow]} {
+            puts $congestion [format "%-8s %10d %10d %7.2f%% %9d" $layer $layer_resource $layer_demand \
+                $layer_usage $layer_overflow]
+        }
+    }
+    puts $congestion [format "%-8s %10d %10d %7.2f%% %9d" total $resource $demand $usage $overflow]
+    close $congestion
+
+    puts [format "global route %s: usage %.2f%%, overflow %d" $label $usage $overflow]
+    return [list $overflow $usage]
+}
+
+# -----------------------------------------------------------------------------
 # Net queries
 # -----------------------------------------------------------------------------
 proc net_driver {net} {

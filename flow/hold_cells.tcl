@@ -133,3 +133,26 @@ proc count_hold_classes {} {
     }
     return $counts
 }
+
+# Stage summary of a hold repair session with the fast corner alone
+proc write_hold_summary {stage label} {
+    set report_dir $::pnr_dir/reports
+    set hold_wns [worst_slack -min -corner $::hold_corner]
+    set hold_tns [total_negative_slack -min -corner $::hold_corner]
+    lassign [count_hold_cells] all_hold macro_hold padded_inputs macro_inputs
+    set hold_classes [count_hold_classes]
+    set summary [open $report_dir/${label}_hold.txt w]
+    puts $summary [format "corner              %s" $::hold_corner]
+    puts $summary [format "hold_wns_ps         %.1f" $hold_wns]
+    puts $summary [format "hold_tns_ps         %.1f" $hold_tns]
+    puts $summary [format "hold_cells          %d" $all_hold]
+    puts $summary [format "macro_hold_cells    %d" $macro_hold]
+    dict for {class count} $hold_classes {
+        puts $summary [format "%-19s %d" hold_cells_$class $count]
+    }
+    close $summary
+    report_checks -path_delay min -corner $::hold_corner -group_path_count 20 \
+        -fields {slew cap fanout} -digits 1 > $report_dir/${label}_hold_paths.txt
+    puts [format "%s hold at %s alone: WNS %.1f ps, TNS %.1f ps, %d hold cells (%s)" $stage $::hold_corner \
+        $hold_wns $hold_tns $all_hold [join [lmap {class count} $hold_classes {format {%s %d} $class $count}] {, }]]
+}

@@ -11,7 +11,7 @@ source $flow_dir/hold_cells.tcl
 source $flow_dir/scan_swap.tcl
 
 set stage [env_or STAGE 8_clock_tree]
-if {$stage in {8_clock_tree 9_global_route 10_detail_route 10_hold_eco 11_finish}} {
+if {$stage in {8_clock_tree 9_global_route 9_port_hold 10_detail_route 10_hold_eco 11_finish}} {
     set ::clock_tree_built 1
 }
 open_stage $stage
