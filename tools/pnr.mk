@@ -15,7 +15,7 @@ PNR_ENV      = BUILD=$(abspath $(BUILD)) PNR_DIR=$(abspath $(PNR_DIR)) \
                FLOW_HOOKS=$(abspath tools/hooks)
 
 PNR_STAGES  := 1_floorplan 2_macros 3_pins 4_grid 5_global_place 6_detail_place 7_place_timing \
-               8_clock_tree 9_global_route 10_detail_route 10_hold_eco 11_finish
+               8_clock_tree 9_global_route 9_port_hold 10_detail_route 10_hold_eco 11_finish
 PNR_COMMON  := flow/config.tcl flow/common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/rc_estimate.tcl \
                $(BUILD)/kit/kit.tcl
 
@@ -34,7 +34,7 @@ $(PNR_DIR)/$(1).odb: flow/$(1).tcl $(2) $(PNR_COMMON)
 	    $(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	        || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
 	    flow/same_inputs.sh record $$@ $$^; \
-	    grep -E '^(floorplan:|macros:|pins:|scan:|placed timing|clock tree|tree timing|global route|detailed route|hold eco|finish:|final timing)' \
+	    grep -E '^(floorplan:|macros:|pins:|scan:|placed timing|clock tree|tree timing|global route|port hold|detailed route|hold eco|finish:|final timing)' \
 	        $(PNR_DIR)/$(1).log | grep -v 'kept ' || true; }
 endef
 
@@ -48,7 +48,8 @@ $(eval $(call pnr_stage,7_place_timing,$(PNR_DIR)/6_detail_place.odb))
 $(eval $(call pnr_stage,8_clock_tree,$(PNR_DIR)/7_place_timing.odb flow/hold_cells.tcl flow/scan_reorder.tcl \
     tools/hooks/clock_tree_options.tcl))
 $(eval $(call pnr_stage,9_global_route,$(PNR_DIR)/8_clock_tree.odb))
-$(eval $(call pnr_stage,10_detail_route,$(PNR_DIR)/9_global_route.odb))
+$(eval $(call pnr_stage,9_port_hold,$(PNR_DIR)/9_global_route.odb flow/hold_cells.tcl))
+$(eval $(call pnr_stage,10_detail_route,$(PNR_DIR)/9_port_hold.odb))
 $(eval $(call pnr_stage,10_hold_eco,$(PNR_DIR)/10_detail_route.odb))
 $(eval $(call pnr_stage,11_finish,$(PNR_DIR)/10_hold_eco.odb flow/hold_cells.tcl tools/hooks/finish_checks.tcl))
 
@@ -88,9 +89,9 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture.tcl
 # script, so a time limit ends it.
 congestion-picture: $(PNR_DIR)/congestion.png
 
-$(PNR_DIR)/congestion.png: $(PNR_DIR)/9_global_route.def flow/picture.tcl flow/heatmap_png.py
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/9_port_hold.def flow/picture.tcl flow/heatmap_png.py
 	rm -f $(PNR_DIR)/congestion.csv
-	STAGE=9_global_route HEATMAP=congestion $(PNR_ENV) QT_QPA_PLATFORM=offscreen \
+	STAGE=9_port_hold HEATMAP=congestion $(PNR_ENV) QT_QPA_PLATFORM=offscreen \
 	    timeout 1800 $(PNR_VIEWER) -gui -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/congestion_picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/congestion_picture.log; exit 1; }
 	$(PNR_PYTHON) flow/heatmap_png.py --csv $(PNR_DIR)/congestion.csv --out $@
