@@ -91,6 +91,12 @@ reason = "SNP_INV and SNP_SHR are answered alike, so only bit 1, which marks an 
 [power]
 mode     = "func"
 workload = "test=workload"
+# Activity is taken within the workload's two traffic windows alone (cycles
+# 900 to 36,600, full rate both ways and one cycle past the table depth).
+# Averaged over the whole run, the READ-only fill-counter test that follows
+# them took the drop from 1.75% to 0.83% on VDD (runs 23 and 25, run 28).
+from_ns  = 1000
+to_ns    = 41000
 # The parent's bumps sit about 43 um apart across the M9 straps and 50 um
 # along them, each rail on every sixth strap of its own, the two rails
 # offset by half a pitch along the straps. A bump's 16 um pad feeds its strap
