@@ -66,10 +66,14 @@
   // Reset sequences
   // ---------------------------------------------------------------------------
 
-  // The home, the L2 and the model forget this link's transactions at once,
-  // because the link controller resets with the converter.
   task automatic core_reset_assert();
     @(negedge core_clk);
+    core_reset_begin();
+  endtask
+
+  // The home, the L2 and the model forget this link's transactions at once,
+  // because the link controller resets with the converter.
+  function automatic void core_reset_begin();
     core_rst_n = 0;
     core_in_reset = 1;
     core_reset_fall = cycle;
@@ -83,14 +87,18 @@
     l2_recalls_in = 0;
     l2_fences_seen = 0;
     errors_logged = 0;
-  endtask
+  endfunction
 
   task automatic core_reset_release();
     @(negedge core_clk);
+    core_reset_end();
+  endtask
+
+  function automatic void core_reset_end();
     core_rst_n = 1;
     core_in_reset = 0;
     core_reset_rise = cycle;
-  endtask
+  endfunction
 
   task automatic wait_link_up(int limit = 400);
     longint start;

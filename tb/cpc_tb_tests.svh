@@ -2518,6 +2518,266 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Minimum reset width
+  // ---------------------------------------------------------------------------
+
+  // Each reset pin is held low for exactly two periods of its own clock, the
+  // shortest that interface 10.1 and 10.4 allow, with the pulse placed against
+  // both clocks.
+  localparam int RESET_PHASE_SEARCH = 64;
+
+  // A core reset ends a core register access in flight within six fabric
+  // cycles of reaching the crossing (register map 9.4).
+  localparam int CORE_RESET_ABORT_CYCLES = 6;
+
+  // The register map gives no bound of its own for CORE_READY after a core
+  // reset. The bench adds the synchronizer (three core cycles, under two
+  // fabric cycles), the four fabric cycles in which the fabric side may still
+  // see the core in reset, and the 16 wait states that the register map
+  // allows an access that waits for the crossing to resume.
+  localparam int CORE_READY_CYCLES = 2 + 4 + FABRIC_FIRST_ACCESS_WAITS;
+
+  realtime      core_edge_at;
+  realtime      core_edge_before;
+  realtime      fabric_edge_at;
+  bit           reset_sweep_running;
+
+  always @(posedge core_clk) begin
+    core_edge_before = core_edge_at;
+    core_edge_at = $realtime;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_at = $realtime;
+  end
+
+  function automatic longint to_ps(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  function automatic string response_name(bit error);
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
+  endfunction
+
+  // Returns one fabric cycle before the edge from which the pulse is timed,
+  // so that an address phase driven now is sampled at that edge. Of the next
+  // RESET_PHASE_SEARCH edges, the one is taken that puts the start of the
+  // pulse closest to core_offset after a core edge.
+  task automatic wait_reset_phase(int fabric_cycles, real fabric_offset, real core_offset);
+    longint fabric_edge;
+    longint fabric_period;
+    longint core_period;
+    longint best_error;
+    int best;
+    @(posedge fabric_clk);
+    fabric_edge = to_ps($realtime);
+    @(posedge fabric_clk);
+    fabric_period = to_ps($realtime) - fabric_edge;
+    fabric_edge = to_ps($realtime);
+    core_period = to_ps(core_edge_at) - to_ps(core_edge_before);
+    best = 1;
+    best_error = core_period;
+    for (int n = 1; n <= RESET_PHASE_SEARCH; n++) begin
+      longint start;
+      longint error;
+      start = fabric_edge + (n + fabric_cycles) * fabric_period + to_ps(fabric_offset);
+      error = (start - to_ps(core_edge_at)) % core_period - to_ps(core_offset);
+      if (error < 0) begin
+        error = -error;
+      end
+      if (core_period - error < error) begin
+        error = core_period - error;
+      end
+      if (error < best_error) begin
+        best = n;
+        best_error = error;
+      end
+    end
+    repeat (best - 1) @(posedge fabric_clk);
+  endtask
+
+  // Background traffic of one scope, with snoops while the host readies are
+  // open, until the sweep ends
+  task automatic reset_sweep_traffic(int scope);
+    int i;
+    i = 0;
+    while (reset_sweep_running) begin
+      background_traffic(5000 + i, scope);
+      if (i % 37 == 0 && host_readies_open() && !core_in_reset) begin
+        sector_t sector;
+        sector = sector_of(line_at(i % 4, ((5000 + i) / 4) % 256, 'h60 + scope), i % 2);
+        if (!host_snoop_busy(sector)) begin
+          void'(host_snoop_send(i % 2 ? cpc_pkg::SNP_SHR : cpc_pkg::SNP_INV, sector, 0));
+        end
+      end
+      i++;
+      step(1);
+    end
+  endtask
+
+  // One core reset of exactly two core periods. A fabric register read, or a
+  // CONTROL write when write_in_flight is set, has its address phase at the
+  // edge from which the pulse is timed. The first core register access
+  // follows at once: at the first fabric edge after core_rst_n rises, or
+  // after the write in flight has ended. A snoop and an L2 READ wait through
+  // the reset for the first cycle that the readies and credits allow.
+  task automatic core_reset_minimum_pulse(int index, real fabric_offset, real core_offset, bit write_in_flight,
+                                          int fabric_cycles);
+    l2_command   command;
+    host_snoop   snoop;
+    realtime     fall;
+    realtime     rise;
+    realtime     deadline;
+    real         fall_fabric;
+    real         fall_core;
+    bit          risen;
+    bit          first_cycle;
+    bit          first_error;
+    int          first_waits;
+    logic [31:0] first_data;
+    string       in_flight;
+    logic [31:0] status;
+    bit          error;
+    int          ready_cycles;
+
+    core_write(REG_CONTROL, CONTROL_PATTERN, "CONTROL before a minimum-width core reset");
+    wait_reset_phase(fabric_cycles, fabric_offset, core_offset);
+    risen = 0;
+    first_cycle = 1;
+    fork
+      begin
+        logic [31:0] data;
+        bit          flight_error;
+        int          waits;
+        if (write_in_flight) begin
+          int limit;
+          // The address phase, the fall within fabric_cycles + 1 cycles, and
+          // one core edge before the reset reaches the crossing
+          limit = fabric_cycles + 3 + CORE_RESET_ABORT_CYCLES;
+          if (limit < CORE_ACCESS_CYCLES) begin
+            limit = CORE_ACCESS_CYCLES;
+          end
+          ahb_counted_transfer(1, REG_CONTROL, CONTROL_PATTERN | 32'h4000_0000, data, flight_error, waits, limit + 1);
+          in_flight = $sformatf("CONTROL write in flight %s after %0d wait states", response_name(flight_error),
+                                waits);
+          wait (risen);
+          ahb_counted_transfer(0, REG_CONTROL, '0, first_data, first_error, first_waits,
+                               CORE_READY_CYCLES + CORE_ACCESS_CYCLES + 1);
+        end else begin
+          ahb_counted_transfer(0, REG_ID, '0, data, flight_error, waits, 3);
+          in_flight = "ID read in flight";
+          if (flight_error || waits != 0 || data !== ID_VALUE) begin
+            fail($sformatf("register map 9.4: ID read during a core reset: %08h, hresp %0d, %0d wait states", data,
+                           flight_error, waits));
+          end
+        end
+      end
+      begin
+        @(posedge fabric_clk);
+        #(fabric_cycles * fabric_period_ns + fabric_offset);
+        fall = $realtime;
+        fall_fabric = fall - fabric_edge_at;
+        fall_core = fall - core_edge_at;
+        core_reset_begin();
+        snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line_at(index % 4, 100 + index, 'h54), index % 2), 0);
+        command = l2_read(line_at((index + 1) % 4, 140 + index, 'h54), 0);
+        #(2.0 * core_period_ns);
+        core_reset_end();
+        rise = $realtime;
+        risen = 1;
+        if (!write_in_flight) begin
+          fork
+            ahb_counted_transfer(0, REG_CONTROL, '0, first_data, first_error, first_waits,
+                                 CORE_READY_CYCLES + CORE_ACCESS_CYCLES + 1);
+            begin
+              @(posedge fabric_clk);
+              first_cycle = ahb_hready === 1'b1;
+            end
+          join
+        end
+      end
+    join
+    if (!first_cycle) begin
+      fail("bench: the first core register access was not taken in the first fabric cycle after the core reset");
+    end
+    if (!first_error && first_data !== 32'h0) begin
+      fail($sformatf("register map 9.4: CONTROL reads %08h in the first access after a core reset, 0 expected",
+                     first_data));
+    end
+
+    // CORE_READY, then the reset values
+    deadline = rise + (CORE_READY_CYCLES + 1) * fabric_period_ns;
+    do begin
+      ahb_read(REG_IRQ_STATUS, status, error);
+    end while (!error && status[1] !== 1'b1 && $realtime < deadline);
+    ready_cycles = int'(($realtime - rise) / fabric_period_ns);
+    if (error || status[1] !== 1'b1) begin
+      fail($sformatf("register map 9.4: IRQ_STATUS.CORE_READY still low %0d fabric cycles after a minimum-width core reset",
+                     ready_cycles));
+    end
+    core_expect_read(REG_CONTROL, 32'h0, '1, "CONTROL after a minimum-width core reset");
+    core_expect_read(REG_ERROR_INFO, 32'h0, '1, "ERROR_INFO after a minimum-width core reset");
+    core_expect_read(REG_TO_L2_SECTORS, 32'h0, '1, "TO_L2_SECTORS after a minimum-width core reset");
+    ahb_expect_read(REG_IRQ_ENABLE, 32'h1, '1, "IRQ_ENABLE across a core reset");
+
+    // Ports open, and the first transfers are taken. The sweep's traffic
+    // spends every command credit as it arrives, so only the levels count.
+    while (!(l2_link_was_up && host_readies_open())) begin
+      step(1);
+      if (cycle - core_reset_rise > RESET_OPEN_CYCLES + 1) begin
+        fail($sformatf("ports not open %0d cycles after a minimum-width core reset", RESET_OPEN_CYCLES + 1));
+        break;
+      end
+    end
+    wait_snoop(snoop, 100, "a snoop waiting through a minimum-width core reset");
+    wait_command(command, 300, "a READ waiting through a minimum-width core reset");
+    if (l2_first_command_cycle != l2_first_cmd_credit_cycle + 1) begin
+      fail($sformatf("first L2 command after a minimum-width core reset at cycle %0d, its credit came at cycle %0d",
+                     l2_first_command_cycle, l2_first_cmd_credit_cycle));
+    end
+    if (snoop.delivered != host_snp_ready_rise) begin
+      fail($sformatf("snoop waiting through a minimum-width core reset taken at cycle %0d, host_snp_ready rose at %0d",
+                     snoop.delivered, host_snp_ready_rise));
+    end
+    $display("core reset %0d: fall %0.3f ns after fabric_clk, %0.3f ns after core_clk, %s; first access %s after %0d wait states; CORE_READY by %0d fabric cycles",
+             index, fall_fabric, fall_core, in_flight, response_name(first_error), first_waits, ready_cycles);
+  endtask
+
+  // Phases of the core reset. Twelve starts spread over one fabric period,
+  // midway between core edges, put the synchronized reset at every part of
+  // the fabric period. Five starts from just after one core edge to just
+  // before the next follow, then six that fall in the first to fourth fabric
+  // cycle of a CONTROL write.
+  task automatic test_core_reset_minimum();
+    real core_fraction [5] = '{0.02 / 1.12, 0.25, 0.5, 0.75, 1.10 / 1.12};
+    bit  error;
+    ahb_write(REG_IRQ_ENABLE, 32'h1, error);
+    reset_sweep_running = 1;
+    fork
+      reset_sweep_traffic(18);
+      begin
+        for (int k = 0; k < 12; k++) begin
+          core_reset_minimum_pulse(k, (k + 0.5) * fabric_period_ns / 12.0, core_period_ns / 2.0, 0, 0);
+        end
+        for (int j = 0; j < 5; j++) begin
+          core_reset_minimum_pulse(12 + j, (2 * j + 1) * fabric_period_ns / 10.0, core_fraction[j] * core_period_ns, 0, 0);
+        end
+        for (int m = 0; m < 6; m++) begin
+          core_reset_minimum_pulse(17 + m, (4 * m + 3) * fabric_period_ns / 24.0, core_period_ns / 2.0, 1, m % 4);
+        end
+        reset_sweep_running = 0;
+      end
+    join
+    ahb_write(REG_IRQ_ENABLE, 32'h0, error);
+    wait_idle(1000, "traffic after the minimum-width core resets");
+    flush_scope(18);
+    fence_scope(18);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2580,6 +2840,7 @@
       "reset_core": begin
         start_up();
         test_core_reset();
+        test_core_reset_minimum();
       end
       "reset_fabric": begin
         start_up();
