@@ -2777,6 +2777,126 @@
     fence_scope(18);
   endtask
 
+  // One fabric reset of exactly two fabric periods, with a CONTROL write in
+  // flight when write_in_flight is set. The first register access has its
+  // address phase at the fourth fabric edge after fabric_rst_n rises, because
+  // the slave leaves reset at the third. With fabric_first set it reads
+  // IRQ_ENABLE before CONTROL.
+  task automatic fabric_reset_minimum_pulse(int index, real core_offset, bit write_in_flight, int fabric_cycles,
+                                            bit fabric_first);
+    realtime     fall;
+    real         fall_core;
+    bit          write_done;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          first_cycle;
+    string       first_name;
+
+    first_name = "CONTROL";
+    if (fabric_first) begin
+      first_name = "IRQ_ENABLE";
+    end
+    core_write(REG_CONTROL, CONTROL_PATTERN, "CONTROL before a minimum-width fabric reset");
+    ahb_write(REG_IRQ_ENABLE, 32'h1, error);
+    wait_reset_phase(fabric_cycles, fabric_period_ns / 2.0, core_offset);
+    write_done = !write_in_flight;
+    fork
+      begin
+        if (write_in_flight) begin
+          logic [31:0] ignored;
+          bit          ignored_error;
+          ahb_transfer(1, REG_CONTROL, CONTROL_PATTERN | 32'h4000_0000, ignored, ignored_error, 20);
+          write_done = 1;
+        end
+      end
+      begin
+        @(posedge fabric_clk);
+        #(fabric_cycles * fabric_period_ns + fabric_period_ns / 2.0);
+        fall = $realtime;
+        fall_core = fall - core_edge_at;
+        fabric_rst_n = 0;
+        #(2.0 * fabric_period_ns);
+        fabric_rst_n = 1;
+        repeat (3) @(posedge fabric_clk);
+        if (!write_done) begin
+          fail("register map 9.4: a CONTROL write in flight did not end during a minimum-width fabric reset");
+        end
+      end
+    join
+
+    // First access, then CONTROL at its reset value from the core
+    first_cycle = 1;
+    fork
+      if (fabric_first) begin
+        int first_waits;
+        ahb_counted_transfer(0, REG_IRQ_ENABLE, '0, data, error, first_waits, 3);
+        if (error || first_waits != 0 || data !== 32'h0) begin
+          fail($sformatf("register map 9.4: IRQ_ENABLE reads %08h (hresp %0d, %0d wait states) first after a fabric reset",
+                         data, error, first_waits));
+        end
+        ahb_counted_transfer(0, REG_CONTROL, '0, data, error, waits, FABRIC_FIRST_ACCESS_WAITS + 4);
+      end else begin
+        ahb_counted_transfer(0, REG_CONTROL, '0, data, error, waits, FABRIC_FIRST_ACCESS_WAITS + 4);
+      end
+      begin
+        @(posedge fabric_clk);
+        first_cycle = ahb_hready === 1'b1;
+      end
+    join
+    if (!first_cycle) begin
+      fail("bench: the first register access was not taken in the first fabric cycle after the fabric reset");
+    end
+    if (error || waits > FABRIC_FIRST_ACCESS_WAITS) begin
+      fail($sformatf("register map 9.4: core read after a minimum-width fabric reset ended with hresp %0d after %0d wait states",
+                     error, waits));
+    end else if (data !== 32'h0) begin
+      fail($sformatf("register map 9.4: CONTROL reads %08h after a minimum-width fabric reset, 0 expected", data));
+    end
+    ahb_expect_read(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS.CORE_READY after a minimum-width fabric reset");
+    if (!fabric_first) begin
+      ahb_expect_read(REG_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after a minimum-width fabric reset");
+    end
+    if (write_in_flight) begin
+      $display("fabric reset %0d: fall %0.3f ns after core_clk in fabric cycle %0d of a CONTROL write; %s first, CONTROL after %0d wait states",
+               index, fall_core, fabric_cycles + 1, first_name, waits);
+    end else begin
+      $display("fabric reset %0d: fall %0.3f ns after core_clk; %s first, CONTROL after %0d wait states", index, fall_core,
+               first_name, waits);
+    end
+    step(40);
+  endtask
+
+  // Phases of the fabric reset: eight starts spread over one core period,
+  // midway between fabric edges. Every other pulse falls in the first to
+  // fourth fabric cycle of a CONTROL write. Fills must reach the L2, the link
+  // must stay up throughout, and the counters must be kept.
+  task automatic test_fabric_reset_minimum();
+    longint fills;
+    longint link_down;
+    fills = l2_fills_in;
+    link_down = l2_link_down_cycle;
+    reset_sweep_running = 1;
+    fork
+      reset_sweep_traffic(19);
+      begin
+        for (int k = 0; k < 8; k++) begin
+          fabric_reset_minimum_pulse(k, (k + 0.5) * core_period_ns / 8.0, k % 2 == 0, (k / 2) % 4, k % 4 == 1 || k % 4 == 2);
+        end
+        reset_sweep_running = 0;
+      end
+    join
+    if (l2_fills_in == fills) begin
+      fail("no fill reached the L2 across the minimum-width fabric resets");
+    end
+    if (l2_link_down_cycle != link_down) begin
+      fail($sformatf("the L2 link went down at cycle %0d during the minimum-width fabric resets", l2_link_down_cycle));
+    end
+    wait_idle(1000, "traffic across the minimum-width fabric resets");
+    fence_scope(19);
+    expect_bench_counters();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
@@ -2846,6 +2966,7 @@
         start_up();
         test_fabric_reset();
         test_fabric_reset_core_access();
+        test_fabric_reset_minimum();
       end
       "review_second": run_review_second();
       "random": begin
