@@ -204,16 +204,26 @@ Run                                       Tests                                 
                                           ``CONTROL`` write read back, each with OKAY
                                           within 9 wait states
 ``+test=reset_core``                      Core reset alone in mid-traffic; register         L4, L5,
-                                          access during it; ``core_rst_n`` released for     mutants
-                                          one or two cycles at a time during it, with
-                                          core register reads; L2 command, snoop and
+                                          access during it; ``core_rst_n`` released for     mutants,
+                                          one or two cycles at a time during it, with       interface
+                                          core register reads; L2 command, snoop and        10.1
                                           register access in the first cycle after it;
-                                          register reset values
-``+test=reset_fabric``                    Fabric reset alone in mid-traffic and during a    L5
-                                          register write; register access in the first
-                                          cycle after it; a second fabric reset in
+                                          register reset values; 23 core resets of
+                                          exactly two ``core_clk`` cycles in mid-traffic,
+                                          at offsets against both clocks, each with a
+                                          core register access in the first
+                                          ``fabric_clk`` cycle after it or behind a
+                                          ``CONTROL`` write in flight
+``+test=reset_fabric``                    Fabric reset alone in mid-traffic and during a    L5,
+                                          register write; register access in the first      interface
+                                          cycle after it; a second fabric reset in          10.4
                                           mid-traffic with a core register access in the
-                                          first cycle after it
+                                          first cycle after it; 8 fabric resets of
+                                          exactly two ``fabric_clk`` cycles in
+                                          mid-traffic, at offsets against ``core_clk``,
+                                          half of them during a ``CONTROL`` write, each
+                                          with a register access in the first cycle
+                                          after it
 ``+test=cases``                           The counterexamples of the protocol models,       models, R4,
                                           one directed test each, and a ``WRITE_BACK``      R5
                                           that crosses a ``RECALL`` in both orders
@@ -468,6 +478,81 @@ still sees the core in reset. It must be served within four attempts. While
 synchronizer takes, the core domain stays in reset, so a core register access
 ends with ERROR at once, with no wait state before it.
 
+The minimum-width tests, ``test_core_reset_minimum`` in reset_core and
+``test_fabric_reset_minimum`` in reset_fabric, hold a reset pin low for
+exactly two periods of its own clock. That is 2.24 ns for ``core_rst_n`` at
+the period that ``+period_ns`` gives and 5 ns for ``fabric_rst_n``, the
+shortest pulses that sections 10.1 and 10.4 of the interface allow. Each pulse
+falls while ``READ`` and ``WRITE`` commands of a scope of their own are in
+flight and their lines are snooped, and each is followed by a register access
+in the first cycle after it ends. This covers the requirement that each reset
+be tested alone, in mid-traffic, with an access in the first cycle after the
+reset ends. A pulse is placed by the time from the last rising edge of each
+clock to its fall. The bench searches the next 64 edges of ``fabric_clk`` for
+the one that gives both, and at the bench's periods it comes within 10 ps of
+the time after the core edge that it asks for. The pulses are given in the
+following table.
+
+=================================  ======  ==========================  ==========================  ==========================================
+Test                               Pulses  Fall after ``fabric_clk``   Fall after ``core_clk``     Register access
+=================================  ======  ==========================  ==========================  ==========================================
+``test_core_reset_minimum``        12      (k + 0.5) x 2.5 / 12 ns,    0.56 ns                     ``ID`` read in flight at the fall.
+                                           k = 0 to 11                                             ``CONTROL`` read at the first fabric edge
+                                                                                                   after the rise
+``test_core_reset_minimum``        5       0.25 to 2.25 ns in steps    0.013, 0.273, 0.553,        As above
+                                           of 0.5 ns                   0.833 and 1.093 ns
+``test_core_reset_minimum``        6       (4m + 3) x 2.5 / 24 ns in   0.56 ns                     ``CONTROL`` write in flight at the fall.
+                                           fabric cycle m mod 4 + 1                                ``CONTROL`` read as soon as it ends
+                                           of the write, m = 0 to 5
+``test_fabric_reset_minimum``      8       1.25 ns, for even k in      (k + 0.5) x 1.12 / 8 ns,    ``CONTROL`` write in flight for even k.
+                                           fabric cycle k / 2 + 1 of   k = 0 to 7                  At the fourth fabric edge after the rise a
+                                           the write                                               ``CONTROL`` read, with an ``IRQ_ENABLE``
+                                                                                                   read before it for k mod 4 of 1 or 2
+=================================  ======  ==========================  ==========================  ==========================================
+
+The first twelve core pulses move the start of the synchronized core reset
+across the ``fabric_clk`` period in steps of 0.21 ns, so some of them start
+it just after a fabric edge, where a core reset of only two cycles would lie
+between two fabric edges. The checks after each pulse are given in the
+following table.
+
+=======================================================  ===================================  ===================
+Check                                                    Bound                                Source
+=======================================================  ===================================  ===================
+Core register access in flight at a core reset ends      d + 9 fabric cycles from its         Register map 9.4
+with OKAY or ERROR                                       address phase, and no less than 11,
+                                                         d being the whole cycles before
+                                                         the fall
+First core access after a core reset ends with ERROR,    33 fabric cycles                     Register map 9.4
+or with OKAY and ``CONTROL`` at 0
+``IRQ_STATUS.CORE_READY`` reads high                     22 fabric cycles from the first      Register map 9.4
+                                                         fabric edge after the rise
+``CONTROL``, ``ERROR_INFO`` and ``TO_L2_SECTORS`` read   OKAY within 11 fabric cycles each    Register map 9.4
+zero after a core reset, and ``IRQ_ENABLE`` is kept
+Snoop and L2 ``READ`` waiting through a core reset       Taken when ``host_snp_ready`` rises  Interface 10.1,
+                                                         and in the cycle after the first     10.2
+                                                         command credit
+Core register access in flight at a fabric reset ends    Before the slave leaves reset        Register map 9.4
+``IRQ_ENABLE`` read first after a fabric reset           0, with no wait state                Register map 9.4
+``CONTROL`` after a fabric reset reads 0, so the write   16 wait states                       Register map 9.4
+in flight was never applied, and ``CORE_READY`` is
+then high
+L2 link stays up, fills reach the L2, and at the end     Whole fabric sweep                   Interface 10.4,
+every counter equals the bench's count                                                        register map 9.4
+=======================================================  ===================================  ===================
+
+The register map bounds the wait for the crossing to resume only after a
+fabric reset (16 wait states), so the bench derives the bound for
+``CORE_READY`` after a core reset. The synchronized core reset rises three
+core cycles after the pin, which is under two fabric cycles. The fabric side
+may still see the core in reset for four fabric cycles after that, and the
+bench then allows the 16 cycles of a waiting access, which gives 22. The first
+core access may wait that long and then take the 11 cycles of an ordinary
+access. An access in flight sees the reset reach the crossing one core edge
+after the fall, and from then on it has the six fabric cycles of the register
+map. The ports must open within 264 cycles of the rise, as after every core
+reset.
+
 The first-cycle core access after the second fabric reset of ``reset_fabric``
 found a fault in the RTL of commit ``2dd59e0``: the access ended with ERROR
 at once, because the slave took the core to be in reset until the fabric
@@ -544,7 +629,11 @@ model can also reset alone. It then lowers ``l2_peer_up`` and loses its
 lines, its unsent messages and recall answers, and its credits. The
 converter registers ``l2_peer_up``, so a message or credit pulse that reaches
 the L2 in the cycle in which ``l2_peer_up`` falls, or in the next, is dropped
-without a failure. Scan shift, gate-level runs and power are checked by other
+without a failure. The RTL simulation has no setup or hold times, so a
+reset pin that changes near a clock edge is always taken at one edge or the
+next. The minimum-width tests keep every reset edge at least 10 ps from a
+clock edge, and the uncertain capture that the two-cycle minimum allows for
+is not simulated. Scan shift, gate-level runs and power are checked by other
 scripts.
 
 6. Results
@@ -583,6 +672,47 @@ over an answer, the first absent snoop of the bank 3 burst is answered after
 7 cycles with room (limit 6), the last one after 8 cycles with one cycle
 full (limit 7), and the first snoop of case 5 that waited for a place is
 answered at 4031, one cycle past its bound. Each of these runs fails.
+
+The minimum-width tests pass in both simulators, with the same offsets and
+outcomes. Their results on the present RTL are given in the following table.
+
+=========================================  ============================================  =====================
+Pulses                                     First core access after the rise              ``CORE_READY`` high
+=========================================  ============================================  =====================
+Core, first access in the first fabric     ERROR after 3 or 4 wait states, taken         8 to 10 fabric cycles
+cycle (17)                                 before the reset has crossed to the fabric    after the rise
+                                           side
+Core, ``CONTROL`` write in flight (6)      OKAY after 6 to 9 wait states. The write      15 to 17 fabric
+                                           ended with ERROR after 5 to 7 wait states,    cycles after the rise
+                                           and once with OKAY after 6
+Fabric (8)                                 ``CONTROL`` reads 0 after 6 to 9 wait states  High after that read
+=========================================  ============================================  =====================
+
+These checks have been seen to fail on a bad input. In an RTL copy whose
+``cpc_reset_sync`` takes its output from the first stage, a core reset lasts
+only as long as the pin is low, and the fabric side misses it whenever it
+starts less than 0.26 ns after a fabric edge. The reset_core run then stops in
+``test_core_reset_short_release``, which catches the same change. With that
+test taken out of a copy of the bench, core pulses 0 to 8 pass and pulse 9
+(fall 1.979 ns after the fabric edge) hangs the crossing, as follows.
+
+::
+
+    BENCH FAIL reset_core cycle 3814: AHB read of 010 not finished after 34 fabric cycles
+
+A copy whose sweep starts at pulse 10 fails there in the same way. A copy
+with pulses 12 to 22 alone passes pulses 12 to 20 and fails at pulse 21,
+whose ``CONTROL`` write in flight never ends (``AHB write of 010 not finished
+after 12 fabric cycles``), so pulse 22 was not run. Pulses 9, 10 and 21 are
+the three whose synchronized reset starts within 0.26 ns after a fabric edge.
+The fabric sweep was not run on a bad design.
+
+The minimum-width tests make the reset_core run 11,012 cycles long instead of
+1,664 and the reset_fabric run 3,267 instead of 1,500. In the Verilator build
+of ``make bench-verilator`` the two runs took 0.43 to 0.58 s and 0.15 to
+0.24 s, against 0.07 to 0.10 s and 0.10 to 0.13 s before, and the whole list
+of runs took 12.3 s. In the four-state simulator, with its build cached, the
+medians of six runs were 0.37 s and 0.55 s, against 0.18 s and 0.28 s.
 
 7. Mutants
 ==========
