@@ -98,6 +98,14 @@ R7     The first synthesis misses the 1,120 ps   High      Decisions registered 
        clock by about 400 ps, with map read,               free entries and slots picked a cycle ahead,
        compare and recall allocation in one                events registered before the error capture
        cycle
+R8     A ``core_rst_n`` pulse shorter than one   Medium    Each reset pin must stay low for two cycles   ``test_core_reset_minimum``
+       ``core_clk`` cycle can give the core                of its own clock, and assertion takes effect  (reset_core), 23 phases;
+       domain one or two cycles of reset, which            at the next edge (interface document,         ``test_fabric_reset_minimum``
+       the fabric side's synchronizer can miss.            sections 10.1 and 10.4). Three core cycles    (reset_fabric), 8 phases
+       The core half of the register crossing              (3.36 ns) exceed a ``fabric_clk`` period
+       then waits forever, ``CORE_READY`` stays            (2.5 ns). No RTL change
+       low and the next core register access
+       never ends
 =====  ========================================  ========  ============================================  ==================================
 
 3. Second plan review

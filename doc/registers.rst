@@ -140,6 +140,10 @@ First transfer after a core reset       ERROR while the fabric domain still sees
                                         synchronized core reset rises. Later
                                         accesses wait until the crossing has
                                         resumed and are then served normally.
+                                        ``IRQ_STATUS.CORE_READY`` is high again
+                                        within 22 ``fabric_clk`` cycles of the
+                                        first ``fabric_clk`` edge after
+                                        ``core_rst_n`` rises.
 Fabric register during a core reset     Served normally
 ======================================  ==========================================
 
