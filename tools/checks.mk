@@ -212,14 +212,15 @@ test $$(( $$1 > $$2 ? $$1 - $$2 : $$2 - $$1 )) -le 120 \
     || { echo "$@: $(RC_DB) and $(RC_DEF) come from different runs"; exit 1; }; \
 if [ ! -s $(RC_DIR)/routed.def ] || [ $(RC_DEF) -nt $(RC_DIR)/routed.def ] || [ $(RC_DB) -nt $(RC_DIR)/routed.odb ]; then \
     cp -p $(RC_DB) $(RC_DIR)/routed.odb && cp -p $(RC_DEF) $(RC_DIR)/routed.def || exit 1; \
-    rm -f $(RC_DIR)/final.spef; \
+    rm -f $(RC_DIR)/final.spef $(RC_DIR)/layer_rc.tsv; \
 fi; \
 test "$$before" = "$$(stat -c %Y $(RC_DB) $(RC_DEF) | tr '\n' ' ')" \
     || { echo "$@: the routed design changed while it was copied"; rm -f $(RC_DIR)/routed.*; exit 1; }
-@if [ ! -s $(RC_DIR)/final.spef ] || [ checks/rc_extract.tcl -nt $(RC_DIR)/final.spef ]; then \
+@if [ ! -s $(RC_DIR)/final.spef ] || [ ! -s $(RC_DIR)/layer_rc.tsv ] || [ checks/rc_extract.tcl -nt $(RC_DIR)/final.spef ]; then \
+    rm -f $(RC_DIR)/layer_rc.tsv; \
     CHECK_DEF=$(RC_DIR)/routed.def CHECK_KIT=$(BUILD)/kit/kit.tcl CHECK_OUT=$(RC_DIR) \
         $(RC_EXTRACTOR) checks/rc_extract.tcl > $(RC_DIR)/extract.log 2>&1 \
-        || { grep -E 'ERROR|Error' $(RC_DIR)/extract.log | head -10; rm -f $(RC_DIR)/final.spef; exit 1; }; \
+        || { grep -E 'ERROR|Error' $(RC_DIR)/extract.log | head -10; rm -f $(RC_DIR)/final.spef $(RC_DIR)/layer_rc.tsv; exit 1; }; \
 fi
 endef
 
@@ -227,8 +228,8 @@ rc-correlation:
 	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl)
 	$(rc_snapshot)
 	@status=0; \
-	tclsh checks/rc_layer_fit.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_lengths.tsv $(RC_DIR)/final.spef \
-	    > $(RC_DIR)/layers.log 2>&1 || status=1; \
+	tclsh checks/rc_layers.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_rc.tsv $(RC_DIR)/layer_lengths.tsv \
+	    $(RC_DIR)/final.spef > $(RC_DIR)/layers.log 2>&1 || status=1; \
 	cat $(RC_DIR)/layers.log; \
 	$(RC_TIMING_ENV) CHECK_SPEF=$(RC_DIR)/final.spef CHECK_OUT=$(RC_DIR) \
 	    $(CHECK_PNR) checks/rc_timing.tcl > $(RC_DIR)/timing.log 2>&1 || status=1; \
@@ -258,7 +259,7 @@ rc-layers-negative:
 	$(rc_snapshot)
 	@mkdir -p $(RC_DIR)_negative
 	tclsh tests/cases/checks_rc_scaled_spef.tcl $(RC_DIR)/final.spef $(RC_DIR)_negative/final.spef
-	$(call expect_failure,tclsh checks/rc_layer_fit.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_lengths.tsv $(RC_DIR)_negative/final.spef,$(RC_DIR)_negative/layers.log,tests/cases/checks_rc_scaled_spef.tcl)
+	$(call expect_failure,tclsh checks/rc_layers.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_rc.tsv $(RC_DIR)/layer_lengths.tsv $(RC_DIR)_negative/final.spef,$(RC_DIR)_negative/layers.log,tests/cases/checks_rc_scaled_spef.tcl)
 
 rc-timing-negative: rc-layers-negative
 	$(call expect_failure,$(RC_TIMING_ENV) CHECK_SPEF=$(RC_DIR)_negative/final.spef CHECK_OUT=$(RC_DIR)_negative $(CHECK_PNR) checks/rc_timing.tcl,$(RC_DIR)_negative/timing.log,tests/cases/checks_rc_scaled_spef.tcl)
