@@ -254,14 +254,19 @@ rc-extract-negative:
 	@mkdir -p $(RC_DIR)_negative
 	$(call expect_failure,CHECK_DEF=$(PNR_DIR)/7_place_timing.def CHECK_KIT=$(BUILD)/kit/kit.tcl CHECK_OUT=$(RC_DIR)_negative/placed $(RC_EXTRACTOR) checks/rc_extract.tcl,$(RC_DIR)_negative/extract.log,tests/cases/checks_rc_placed_def.txt)
 
+# The estimate with one layer's capacitance 8% high
 rc-layers-negative:
 	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl)
 	$(rc_snapshot)
 	@mkdir -p $(RC_DIR)_negative
-	tclsh tests/cases/checks_rc_scaled_spef.tcl $(RC_DIR)/final.spef $(RC_DIR)_negative/final.spef
-	$(call expect_failure,tclsh checks/rc_layers.tcl $(RC_ESTIMATE) $(RC_DIR)/layer_rc.tsv $(RC_DIR)/layer_lengths.tsv $(RC_DIR)_negative/final.spef,$(RC_DIR)_negative/layers.log,tests/cases/checks_rc_scaled_spef.tcl)
+	tclsh tests/cases/checks_rc_estimate_layer_high.tcl $(RC_ESTIMATE) $(RC_DIR)_negative/rc_estimate.tcl
+	$(call expect_failure,tclsh checks/rc_layers.tcl $(RC_DIR)_negative/rc_estimate.tcl $(RC_DIR)/layer_rc.tsv $(RC_DIR)/layer_lengths.tsv $(RC_DIR)/final.spef,$(RC_DIR)_negative/layers.log,tests/cases/checks_rc_estimate_layer_high.tcl)
 
-rc-timing-negative: rc-layers-negative
+rc-timing-negative:
+	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl)
+	$(rc_snapshot)
+	@mkdir -p $(RC_DIR)_negative
+	tclsh tests/cases/checks_rc_scaled_spef.tcl $(RC_DIR)/final.spef $(RC_DIR)_negative/final.spef
 	$(call expect_failure,$(RC_TIMING_ENV) CHECK_SPEF=$(RC_DIR)_negative/final.spef CHECK_OUT=$(RC_DIR)_negative $(CHECK_PNR) checks/rc_timing.tcl,$(RC_DIR)_negative/timing.log,tests/cases/checks_rc_scaled_spef.tcl)
 
 # -----------------------------------------------------------------------------
