@@ -1,37 +1,37 @@
 # =============================================================================
 # rc_calibrate.tcl
-# Layout RC estimate fitted to extraction
+# Layout RC estimate taken from extraction
 # =============================================================================
 #
-# tclsh flow/rc_calibrate.tcl KIT_TCL SPEF LAYER_LENGTHS OUT SOURCE_LABEL [SPEF LAYER_LENGTHS ...]
+# tclsh flow/rc_calibrate.tcl KIT_TCL OUT SOURCE_LABEL LAYER_RC [LAYER_RC ...]
 #
-# The routed length of each net on each layer and the extracted SPEF of the
-# same layout come from checks/rc_extract.tcl. Resistance and capacitance
-# per micron are fitted over the signal nets of every layout given, layer by
-# layer, and written as the estimate that the layout flow and the correlation
-# checks source.
+# Each LAYER_RC table comes from checks/rc_extract.tcl and holds the
+# extracted capacitance and resistance of every layer's own wires in one
+# routed layout. The tables are pooled, and each layer takes its total
+# capacitance and resistance over its total routed length.
 
 proc stop {message} {
     puts "rc calibrate: ERROR: $message"
     exit 1
 }
 
-if {[llength $argv] < 5 || [llength $argv] % 2 == 0} {
-    stop "usage: rc_calibrate.tcl KIT_TCL SPEF LAYER_LENGTHS OUT SOURCE_LABEL \[SPEF LAYER_LENGTHS ...\]"
+if {[llength $argv] < 4} {
+    stop "usage: rc_calibrate.tcl KIT_TCL OUT SOURCE_LABEL LAYER_RC \[LAYER_RC ...\]"
 }
-lassign $argv kit_file spef_file lengths_file out_file source_label
-set layouts [concat [list $spef_file $lengths_file] [lrange $argv 5 end]]
-foreach path [concat [list $kit_file] $layouts] {
+lassign $argv kit_file out_file source_label
+set tables [lrange $argv 3 end]
+foreach path [concat [list $kit_file] $tables] {
     if {![file readable $path]} {
         stop "$path is missing"
     }
 }
 source $kit_file
 set kit_rc $kit(rc_script)
-source [file join [file dirname [file normalize [info script]]] least_squares.tcl]
 
-# Layers with less of the routed length keep the kit's values
+# Layers with less of the routed length keep the kit's values, and the
+# layer parts of each table must add up to its SPEF totals
 set min_share_pct 2.0
+set sum_limit_pct 0.01
 
 # -----------------------------------------------------------------------------
 # Kit values
@@ -54,141 +54,82 @@ if {[dict size $kit_layer] == 0} {
 }
 
 # -----------------------------------------------------------------------------
-# Extracted totals of each net
+# Extracted parts, pooled over the layouts
 # -----------------------------------------------------------------------------
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
-
-set cap_rows {}
-set res_rows {}
-set clock_length 0.0
-set clock_cap 0.0
-set clock_res 0.0
-set all_used 0
-foreach {spef_file lengths_file} $layouts {
-    set channel [open $spef_file r]
-    set cap_scale ""
-    set res_scale ""
-    set names {}
-    set net_cap {}
-    set net_res {}
-    set net ""
-    set in_res 0
-    while {[gets $channel line] >= 0} {
-        if {$in_res} {
-            if {[string match {\*END*} $line]} {
-                set in_res 0
-                dict set net_res $net $sum
-            } elseif {[llength $line] == 4} {
-                set sum [expr {$sum + [lindex $line 3]}]
-            }
-            continue
-        }
-        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)} $line -> value unit]} {
-            switch -- [string toupper $unit] {
-                FF      { set cap_scale [expr {$value * 1.0}] }
-                PF      { set cap_scale [expr {$value * 1000.0}] }
-                default { stop "capacitance unit $unit in $spef_file" }
-            }
-        } elseif {[regexp {^\*R_UNIT\s+([0-9.eE+-]+)\s+(\w+)} $line -> value unit]} {
-            switch -- [string toupper $unit] {
-                OHM     { set res_scale [expr {$value / 1000.0}] }
-                KOHM    { set res_scale [expr {$value * 1.0}] }
-                default { stop "resistance unit $unit in $spef_file" }
-            }
-        } elseif {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> index name]} {
-            dict set names $index [plain $name]
-        } elseif {[regexp {^\*D_NET\s+(\S+)\s+([0-9.eE+-]+)} $line -> name total]} {
-            if {[dict exists $names $name]} {
-                set name [dict get $names $name]
-            }
-            set net [plain $name]
-            dict set net_cap $net $total
-        } elseif {[string match {\*RES*} $line]} {
-            set in_res 1
-            set sum 0.0
-        }
-    }
-    close $channel
-    if {$cap_scale eq "" || $res_scale eq ""} {
-        stop "no *C_UNIT or *R_UNIT in $spef_file"
-    }
-    if {[dict size $net_cap] == 0 || [dict size $net_res] == 0} {
-        stop "no extracted nets with resistors in $spef_file"
-    }
-
-    # Routed lengths of the same layout
-    set channel [open $lengths_file r]
+# pooled: kind -> part -> {count length cap res}, cap in fF and res in ohm
+set pooled {}
+set net_count 0
+foreach table $tables {
+    set channel [open $table r]
     gets $channel header
-    set layers [lrange [split $header \t] 2 end]
-    if {[info exists all_layers] && $layers ne $all_layers} {
+    if {$header ne "kind\tpart\tcount\tlength_um\tcap_ff\tres_ohm"} {
         close $channel
-        stop "$lengths_file has the layers $layers, and an earlier file $all_layers"
+        stop "unknown header in $table: $header"
     }
-    if {![info exists all_layers]} {
-        set all_layers $layers
-        set signal_length [lrepeat [llength $layers] 0.0]
-    }
-    set missing 0
-    set used 0
+    set sums {}
     while {[gets $channel line] >= 0} {
         set fields [split $line \t]
-        if {[llength $fields] != [llength $layers] + 2} {
+        if {[llength $fields] != 6} {
             close $channel
-            stop "unreadable line in $lengths_file: $line"
+            stop "unreadable line in $table: $line"
         }
-        lassign $fields name kind
-        set name [plain $name]
-        set lengths [lrange $fields 2 end]
-        if {![dict exists $net_cap $name] || ![dict exists $net_res $name]} {
-            incr missing
-            continue
-        }
-        incr used
-        set cap [expr {[dict get $net_cap $name] * $cap_scale}]
-        set res [expr {[dict get $net_res $name] * $res_scale}]
-        if {$kind eq "clock"} {
-            foreach length $lengths {
-                set clock_length [expr {$clock_length + $length}]
+        lassign $fields kind part count length cap res
+        foreach value [list $count $length $cap $res] {
+            if {![string is double -strict $value]} {
+                close $channel
+                stop "unreadable line in $table: $line"
             }
-            set clock_cap [expr {$clock_cap + $cap}]
-            set clock_res [expr {$clock_res + $res}]
+        }
+        if {$part eq "net_difference"} {
             continue
         }
-        set index 0
-        foreach length $lengths {
-            lset signal_length $index [expr {[lindex $signal_length $index] + $length}]
-            incr index
+        if {$part eq "spef"} {
+            dict set sums $kind spef [list $cap $res]
+            if {$kind eq "signal"} {
+                incr net_count $count
+            }
+            continue
         }
-        lappend cap_rows [list $cap $lengths]
-        lappend res_rows [list $res $lengths]
+        lassign [expr {[dict exists $sums $kind parts] ? [dict get $sums $kind parts] : {0.0 0.0}}] sum_cap sum_res
+        dict set sums $kind parts [list [expr {$sum_cap + $cap}] [expr {$sum_res + $res}]]
+        lassign [expr {[dict exists $pooled $kind $part] ? [dict get $pooled $kind $part] : {0 0.0 0.0 0.0}}] \
+            pooled_count pooled_length pooled_cap pooled_res
+        dict set pooled $kind $part [list [expr {$pooled_count + $count}] [expr {$pooled_length + $length}] \
+            [expr {$pooled_cap + $cap}] [expr {$pooled_res + $res}]]
     }
     close $channel
-    if {$used == 0} {
-        stop "no net of $lengths_file is in $spef_file"
-    }
-    if {$missing > 0.01 * ($used + $missing)} {
-        stop "$missing routed nets have no extracted resistance or capacitance"
-    }
-    incr all_used $used
-}
-set used $all_used
 
-# -----------------------------------------------------------------------------
-# Fits over signal nets, averages over clock nets
-# -----------------------------------------------------------------------------
-if {$clock_length <= 0.0} {
-    stop "no routed clock nets in $lengths_file"
-}
-if {[catch {fit_per_length $cap_rows [llength $layers]} cap_fit] ||
-    [catch {fit_per_length $res_rows [llength $layers]} res_fit]} {
-    stop "capacitance or resistance fit failed"
+    foreach kind {signal clock} {
+        if {![dict exists $sums $kind spef] || ![dict exists $sums $kind parts]} {
+            stop "no $kind rows in $table"
+        }
+        lassign [dict get $sums $kind spef] spef_cap spef_res
+        lassign [dict get $sums $kind parts] sum_cap sum_res
+        if {$spef_cap <= 0.0 || $spef_res <= 0.0 ||
+            abs($sum_cap - $spef_cap) > 0.01 * $sum_limit_pct * $spef_cap ||
+            abs($sum_res - $spef_res) > 0.01 * $sum_limit_pct * $spef_res} {
+            stop "the $kind parts of $table do not add up to its SPEF totals"
+        }
+    }
 }
 
-set all_length 0.0
-foreach length $signal_length {
-    set all_length [expr {$all_length + $length}]
+# Totals of each kind of net, with the length of the metal layers alone,
+# since a stub's length is also counted on its layer
+foreach kind {signal clock} {
+    set totals($kind) {0.0 0.0 0.0}
+    dict for {part values} [dict get $pooled $kind] {
+        lassign $values count length cap res
+        if {![regexp {^M[0-9]+$} $part]} {
+            set length 0.0
+        }
+        lassign $totals($kind) all_length all_cap all_res
+        set totals($kind) [list [expr {$all_length + $length}] [expr {$all_cap + $cap}] [expr {$all_res + $res}]]
+    }
+}
+lassign $totals(signal) signal_length signal_cap signal_res
+lassign $totals(clock) clock_length clock_cap clock_res
+if {$signal_length <= 0.0 || $clock_length <= 0.0} {
+    stop "no routed signal or clock wire in $tables"
 }
 
 # -----------------------------------------------------------------------------
@@ -196,42 +137,44 @@ foreach length $signal_length {
 # -----------------------------------------------------------------------------
 set lines {}
 lappend lines "# Generated by flow/rc_calibrate.tcl from the extraction of $source_label; do not edit"
-lappend lines "# Resistance in kohm/um, capacitance in fF/um; layers with less than $min_share_pct% of"
-lappend lines "# the signal wire keep the kit's values. The extraction gives vias no resistance."
-set weighted_res 0.0
-set weighted_cap 0.0
-set fitted_length 0.0
-foreach layer $layers length $signal_length {
-    set index [lsearch $layers $layer]
-    set share [expr {100.0 * $length / $all_length}]
-    if {![dict exists $kit_layer $layer]} {
-        continue
-    }
+lappend lines "# Resistance in kohm/um and kohm per via, capacitance in fF/um. Each layer takes its own"
+lappend lines "# extracted wires' ground and coupling capacitance and resistance over their routed length,"
+lappend lines "# pooled over the layouts. Layers with less than $min_share_pct% of the signal wire and cuts"
+lappend lines "# without signal vias keep the kit's values."
+foreach layer [dict keys $kit_layer] {
     lassign [dict get $kit_layer $layer] res cap
+    set length 0.0
+    if {[dict exists $pooled signal $layer]} {
+        lassign [dict get $pooled signal $layer] count length layer_cap layer_res
+    }
+    set share [expr {100.0 * $length / $signal_length}]
     set origin "kit, [format %.1f $share]% of the wire"
-    if {$share >= $min_share_pct && [dict exists $cap_fit $index] && [dict exists $res_fit $index]} {
-        set res [dict get $res_fit $index]
-        set cap [dict get $cap_fit $index]
-        if {$res <= 0.0 || $cap <= 0.0} {
-            stop "fit of $layer is not positive (R $res, C $cap)"
-        }
-        set origin "fitted, [format %.1f $share]% of the wire"
-        set weighted_res [expr {$weighted_res + $res * $length}]
-        set weighted_cap [expr {$weighted_cap + $cap * $length}]
-        set fitted_length [expr {$fitted_length + $length}]
+    if {$share >= $min_share_pct} {
+        set res [expr {$layer_res / $length / 1000.0}]
+        set cap [expr {$layer_cap / $length}]
+        set origin "extracted, [format %.1f $share]% of the wire"
     }
     lappend lines [format "set_layer_rc -layer %-3s -resistance %.5e -capacitance %.5e ;# %s" $layer $res $cap $origin]
 }
-lappend lines [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e ;# fitted layers, by length" \
-    [expr {$weighted_res / $fitted_length}] [expr {$weighted_cap / $fitted_length}]]
+lappend lines [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e ;# signal nets, %.0f um" \
+    [expr {$signal_res / $signal_length / 1000.0}] [expr {$signal_cap / $signal_length}] $signal_length]
 lappend lines [format "set_wire_rc -clock -resistance %.5e -capacitance %.5e ;# clock nets, %.0f um" \
-    [expr {$clock_res / $clock_length}] [expr {$clock_cap / $clock_length}] $clock_length]
+    [expr {$clock_res / $clock_length / 1000.0}] [expr {$clock_cap / $clock_length}] $clock_length]
 foreach via [lsort [dict keys $kit_via]] {
-    lappend lines [format "set_layer_rc -via %s -resistance 0" $via]
+    set res [dict get $kit_via $via]
+    set origin "kit, no signal vias"
+    if {[dict exists $pooled signal $via]} {
+        lassign [dict get $pooled signal $via] count length via_cap via_res
+        if {$count > 0} {
+            set res [expr {$via_res / $count / 1000.0}]
+            set origin "extracted, $count vias"
+        }
+    }
+    lappend lines [format "set_layer_rc -via %s -resistance %.5e ;# %s" $via $res $origin]
 }
 
 set channel [open $out_file w]
 puts $channel [join $lines \n]
 close $channel
-puts "rc calibrate: $used nets, [llength $cap_rows] signal nets fitted, $out_file"
+puts "rc calibrate: [llength $tables] layouts, $net_count signal nets, $out_file"
 puts [join $lines \n]
