@@ -236,15 +236,16 @@ rc-correlation:
 	grep -E '^rc timing' $(RC_DIR)/timing.log || tail -5 $(RC_DIR)/timing.log; \
 	exit $$status
 
-# The flow's RC estimate is fitted to extraction of a routed layout, and of
-# any more given in RC_MORE as SPEF and layer length pairs from the
-# rc-correlation folders of other builds. The label names the runs.
-RC_SOURCE ?= $(error RC_SOURCE must name the run of the routed layout)
+# The flow's RC estimate is taken from the layer table of a routed layout's
+# extraction, pooled with any more tables given in RC_MORE (layer_rc.tsv
+# from the rc-correlation folders of other builds). The label names the
+# runs.
+RC_SOURCE ?= $(error RC_SOURCE must name the runs of the routed layouts)
 rc-calibrate:
-	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl)
+	$(call need,$(RC_DB) $(RC_DEF) $(BUILD)/kit/kit.tcl $(RC_MORE))
 	$(rc_snapshot)
-	tclsh flow/rc_calibrate.tcl $(BUILD)/kit/kit.tcl $(RC_DIR)/final.spef $(RC_DIR)/layer_lengths.tsv \
-	    flow/rc_estimate.tcl "$(RC_SOURCE)" $(RC_MORE)
+	tclsh flow/rc_calibrate.tcl $(BUILD)/kit/kit.tcl flow/rc_estimate.tcl "$(RC_SOURCE)" \
+	    $(RC_DIR)/layer_rc.tsv $(RC_MORE)
 
 rc-correlation-negative: rc-extract-negative rc-layers-negative rc-timing-negative
 
