@@ -7,10 +7,11 @@ every wire's resistance and capacitance. This report compares that estimate
 with the extraction of the routed block, as the specification's two
 correlation targets require: per-layer wire capacitance within 5% of
 extraction, and global-route arrival within 25 ps of extraction at each of the
-200 worst setup endpoints. The figures are from run 19, the layout of commit
-``507337d`` built by a whole ``make signoff`` on a clean checkout, which
-repeats run 18 exactly. Sections 5 and 6 were measured on run 20, which
-repeats the same layout.
+200 worst setup endpoints. Sections 2 and 3 are measured on two layouts of
+this design, run 22 (commit ``bfe7a55``) and run 25 (commit ``65f5f94``, the
+release). Section 4 is from run 19, the layout of commit ``507337d`` built by
+a whole ``make signoff`` on a clean checkout, and sections 5 and 6 from run
+20, which repeats the same layout.
 
 1. Method
 =========
@@ -20,18 +21,21 @@ repeats the same layout.
 
 The estimate is ``flow/rc_estimate.tcl``, which every layout stage and both
 correlation checks source. It gives one resistance and one capacitance per
-micron to each signal layer (``set_layer_rc``), a pair for placement wires and
-a pair for clock nets (``set_wire_rc``), and no resistance to vias. Before
-global routing, placement wires take the placement pair. From global routing
-on, each global route takes the values of the layers it uses.
+micron to each signal layer and one resistance to each via (``set_layer_rc``),
+and a pair for placement wires and a pair for clock nets (``set_wire_rc``).
+Before global routing, placement wires take the placement pair. From global
+routing on, each global route takes the values of the layers and vias it uses.
 
-The values are fitted by ``flow/rc_calibrate.tcl`` (``make rc-calibrate``) to
-the extraction of a routed layout of this design. Capacitance and resistance
-are fitted by least squares over every signal net, each net's extracted total
-against its routed length on each layer. The clock pair is the clock nets'
-total over their total length. Layers that carry less than 2% of the signal
-wire (M1) keep the kit's values. The values were fitted on run 15 (commit
-``07efe35``) and are checked here on run 19.
+The values are taken by ``flow/rc_calibrate.tcl`` (``make rc-calibrate``) from
+the layer tables of routed layouts of this design (section 1.2). The tables
+of all layouts given are pooled. Each layer takes its total extracted
+capacitance and resistance over its total routed length, and each cut layer
+its total via resistance over its via count. The placement pair is the
+signal nets' total over their length, and the clock pair the clock nets'
+total over theirs. Layers that carry less than 2% of the signal wire (M1),
+and cuts without signal vias (V7, V8), keep the kit's values. Sections 4 to 6
+were measured with an earlier estimate, fitted to run 15 by least squares
+over the net totals.
 
 1.2 Extraction
 --------------
@@ -41,13 +45,57 @@ platform's rules (``rcx_patterns.rules``), one process corner, with coupling
 capacitance kept in the SPEF. It also writes each routed net's length on each
 layer. The same extraction serves the clock tree figures of ``make checks``.
 
+The SPEF merges series resistors of up to 50 ohm, so one of its resistors
+often runs over several layers. The script therefore extracts the design a
+second time in the same session with no resistors merged, so that each
+resistor covers exactly one wire shape or one via, and takes the layer of
+that shape. Each resistor's capacitance is read as its ground capacitance
+plus the coupling capacitance at its node with a Miller factor of 1. Coupling
+to another net is therefore counted in full on each of the two segments that
+it joins, whether they lie on one layer or on two, as in the SPEF net totals.
+The estimate has no coupling term of its own, so its capacitance per micron
+must hold the coupling too, counted this way. The sums for each layer, for
+the vias of each cut layer and for the pins are written to ``layer_rc.tsv``,
+separately for signal and clock nets, together with the SPEF totals of the
+same nets.
+
+Merging only adds series resistors, so every net's parts must add up to its
+SPEF total. The following table gives the check on both layouts, for the
+signal nets.
+
+=================================  ===============  ===============
+Figure                             Run 22           Run 25
+=================================  ===============  ===============
+Signal nets                        153,814          153,098
+Routed signal wire (um)            1,214,944        1,206,728
+Capacitance on the layers (fF)     206,592.9        204,777.5
+Capacitance on vias and pins (fF)  0.0              0.0
+SPEF total (fF)                    206,592.9        204,777.5
+Largest difference of one net      2.0e-07 fF       2.4e-07 fF
+Resistance on the layers (ohm)     27,049,176.5     26,976,650.6
+Resistance on the vias (ohm)       880,724.0        874,124.0
+Largest difference of one net      2.1e-05 ohm      2.6e-05 ohm
+=================================  ===============  ===============
+
+The extraction puts no capacitance on vias or pins. It gives each via
+0.38 to 0.56 ohm, by cut layer, which is 3.1% of the signal resistance,
+although the technology LEF states no via resistance. Where these values
+come from inside the extractor was not traced. About 740 short wire shapes
+(30 um in each layout) get no resistor and no capacitance of their own. Those
+that were inspected are stubs into port pins. Their length is counted on
+their layers.
+
 1.3 Comparisons
 ---------------
 
-``checks/rc_layer_fit.tcl`` fits one capacitance per micron for each layer to
-the extraction of the checked layout, as in section 1.1, and compares it with
-the estimate's value. Layers with less than 2% of the wire are not held to the
-bound.
+``checks/rc_layers.tcl`` divides each layer's capacitance in the table by its
+routed length and compares the result with the estimate's value for that
+layer. Layers with less than 2% of the signal wire are not held to the bound.
+The check fails where the parts of the table differ from its SPEF totals by
+more than 0.01%, or where the SPEF file differs from those totals, which
+would mean that the two come from different extractions. Beside each layer
+it prints the value of a least-squares fit of the nets' SPEF totals to their
+routed lengths, which was the measure before and is not judged (section 3).
 
 ``checks/rc_timing.tcl`` times the routed netlist at SS (0.63 V, 100 C) with
 ``constraints/flow.sdc``, the clocks propagated, and the estimate made from
@@ -62,52 +110,92 @@ beside the arrival and is not held to the bound.
 
 Both scripts run in ``make checks`` (target ``rc-correlation``). Each was seen
 to fail on a bad input (``make rc-correlation-negative``): extraction of a
-placed DEF without wires, and both comparisons against a SPEF whose
-capacitances were scaled.
+placed DEF without wires, the layer comparison against an estimate whose M3
+capacitance is 8% high, and the endpoint comparison against a SPEF whose
+capacitances were tripled.
 
-2. Fitted values
-================
+2. Estimate values
+==================
 
-The estimate's values, fitted on run 15, are given in the following table
-with the kit's values that the flow used before.
+The estimate's values before and after the change of measure are given in
+the following table with the kit's values. The earlier values were fitted by
+least squares to runs 20 and 22, and the current ones are taken from the
+layer tables of runs 22 and 25.
 
-=====  ==============  ==============  ==============  ==============
-Layer  Kit R (ohm/um)  Fitted R        Kit C (fF/um)   Fitted C
-=====  ==============  ==============  ==============  ==============
-M2     46.2            33.5            0.1845          0.1792
-M3     36.3            33.0            0.1540          0.1512
-M4     20.3            18.7            0.1894          0.1775
-M5     19.3            19.2            0.1716          0.1820
-M6     11.9            12.1            0.1761          0.1928
-M7     12.5            12.8            0.1470          0.1788
-Clock  51.4            21.3            0.1445          0.1411
-Vias   6 to 17 ohm     0               n/a             n/a
-=====  ==============  ==============  ==============  ==============
+======  =========  =========  =========  =========  =========  =========
+Layer   Kit R      Fitted R   Current R  Kit C      Fitted C   Current C
+        (ohm/um)   (ohm/um)   (ohm/um)   (fF/um)    (fF/um)    (fF/um)
+======  =========  =========  =========  =========  =========  =========
+M2      46.2       33.2       31.4       0.1845     0.1775     0.1733
+M3      36.3       33.2       32.3       0.1540     0.1532     0.1481
+M4      20.3       18.6       18.3       0.1894     0.1693     0.1747
+M5      19.3       19.2       19.2       0.1716     0.1786     0.1694
+M6      11.9       12.1       12.0       0.1761     0.1930     0.1913
+M7      12.5       12.9       12.6       0.1470     0.1711     0.1735
+Signal  32.3       22.8       23.0       0.1733     0.1721     0.1699
+Clock   51.4       21.9       21.6       0.1445     0.1413     0.1406
+======  =========  =========  =========  =========  =========  =========
 
-The kit's technology LEF states no via resistance, so the extraction gives
-every via none, and the estimate follows it. Vias have resistance in silicon
-(the kit's own estimate puts 6 to 17 ohm on each), which neither the estimate
-nor the extraction, nor therefore sign-off's timing, includes.
+The kit gives each via 6 to 17 ohm. The fitted estimate gave vias none, and
+the fit took their resistance into the layers. The current estimate gives
+V1 to V6 the extraction's 0.38 to 0.56 ohm, so the layers hold their own
+wire's resistance alone. The current signal pair includes the vias, which
+is why its resistance lies above the fitted one while every layer's lies
+below.
 
 3. Layer capacitance
 ====================
 
-The per-layer comparison on run 19 is given in the following table. Every
-layer lies within the 5% bound.
+Each layer's capacitance by the extraction's own segments is given in the
+following table for both layouts, with the least-squares fit of the earlier
+check beside it, in fF/um. The spread is run 25 less run 22, as a share of
+run 22.
 
-=====  ==========  ================  =================  ==========
-Layer  Wire share  Estimate (fF/um)  Extracted (fF/um)  Difference
-=====  ==========  ================  =================  ==========
-M2     14.4%       0.1792            0.1763             +1.6%
-M3     23.4%       0.1512            0.1573             -3.8%
-M4     23.3%       0.1775            0.1710             +3.8%
-M5     15.6%       0.1820            0.1760             +3.4%
-M6     15.6%       0.1928            0.1918             +0.5%
-M7     7.8%        0.1788            0.1769             +1.1%
-=====  ==========  ================  =================  ==========
+=====  =====  ========  ========  ========  ========  ========  ========
+Layer  Share  Measured  Measured  Spread    Fit       Fit       Spread
+                        run 22    run 25              run 22    run 25
+=====  =====  ========  ========  ========  ========  ========  ========
+M2     14.8%  0.1733    0.1732    -0.05%    0.1792    0.1824    +1.8%
+M3     23.8%  0.1482    0.1481    -0.06%    0.1488    0.1453    -2.4%
+M4     22.9%  0.1742    0.1752    +0.59%    0.1676    0.1708    +1.9%
+M5     15.3%  0.1696    0.1691    -0.26%    0.1810    0.1801    -0.5%
+M6     15.7%  0.1918    0.1909    -0.49%    0.1941    0.1928    -0.7%
+M7     7.4%   0.1744    0.1727    -0.95%    0.1652    0.1644    -0.5%
+=====  =====  ========  ========  ========  ========  ========  ========
 
-The fit covers 155,480 signal nets and 1,259,603 um of wire. On run 16, an
-earlier layout, the largest difference was also 3.8%.
+The direct values repeat within 1.0% between the two placements, and within
+0.6% on every layer but M7. The fit moved by up to 2.4% between the same
+two layouts, and by 8% on M3 between runs 20 and 23 (layout record 11),
+because it shares each net's capacitance among the layers that the net
+uses, and M2 and M3 move against each other. On M5 to M7 the fit moved as
+little as the direct values. The fit also lies 3% to 7% away from the
+direct values on M2, M5 and M7. The earlier check therefore passed the
+fitted estimate on M5, which the direct measure finds 5.6% high on run 25.
+Resistance repeats within 0.05% on every layer.
+
+The comparison of both estimates on both layouts is given in the following
+table, estimate less measured as a share of measured. Run 25 was built with
+the fitted estimate, and run 22 with an earlier one fitted on run 15. The
+current estimate is pooled over these two layouts, so it meets them by
+construction. It must still be confirmed on a layout built with it.
+
+=====  ================  ================  ================  ================
+Layer  Fitted, run 22    Fitted, run 25    Current, run 22   Current, run 25
+=====  ================  ================  ================  ================
+M2     +2.4%             +2.5%             0.0%              0.0%
+M3     +3.4%             +3.5%             0.0%              0.0%
+M4     -2.8%             -3.4%             +0.3%             -0.3%
+M5     +5.3% (missed)    +5.6% (missed)    -0.1%             +0.1%
+M6     +0.6%             +1.1%             -0.2%             +0.3%
+M7     -1.9%             -0.9%             -0.5%             +0.5%
+=====  ================  ================  ================  ================
+
+The lines of the check on run 25 with the fitted estimate read::
+
+    rc layers: parts 204777.5 fF on layers, 0.0 fF on vias, 0.0 fF on pins, SPEF 204777.5 fF (+0.0000%), largest net 2.4e-07 fF
+    rc layers: M3       24.0%    0.1532    0.1481    +3.5%  met          0.1453     33.2     32.3
+    rc layers: M5       15.1%    0.1786    0.1691    +5.6%  missed       0.1801     19.2     19.2
+    rc layers: ERROR: 1 layers differ from extraction by more than 5.0%
 
 4. Endpoint arrival
 ===================
@@ -294,9 +382,11 @@ against -9.6 ps by the flow's estimate.
 The following were not compared:
 
 - the fast corner, since both comparisons run at SS,
-- M1, M8 and M9, which carry no signal wire to fit,
-- clock nets in the per-layer fit, which has its own clock pair,
+- M1, M8 and M9, which carry no signal wire,
+- clock nets layer by layer, which the layer table gives but the estimate
+  does not use, since it has one clock pair,
 - hold-path arrival,
-- via resistance, which the extraction leaves out,
+- resistance of layers and vias, which the layer check prints but does not
+  judge,
 - the rule's effect on the global route itself (tracks and detours), since
   section 6 keeps the stored global routes.

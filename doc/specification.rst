@@ -713,12 +713,13 @@ flat timing of the whole block, and no separate flat timing run is needed.
 
 Placement, the clock tree and global-route repair time the design with an
 estimate of each wire's resistance and capacitance. The estimate takes one
-resistance and one capacitance per micron for each signal layer, fitted by
-least squares to the OpenRCX extraction of a routed layout of this design
-(run 15), and one pair for clock nets, which route with wider spacing. The
-extraction gives vias no resistance, because the kit's technology LEF states
-none, so the estimate gives them none either. Vias have resistance in
-silicon, and neither figure includes it.
+resistance and one capacitance per micron for each signal layer, from that
+layer's own wires in the OpenRCX extraction of routed layouts of this design
+(runs 22 and 25), one resistance for each via, and one pair for clock nets,
+which route with wider spacing. The extraction gives each via 0.38 to 0.56
+ohm, although the kit's technology LEF states none, and the estimate follows
+it. The kit's own estimate gives a via 6 to 17 ohm, which neither the
+extraction nor sign-off's timing includes.
 
 The targets are a per-layer capacitance within 5% of extraction, and an
 arrival time from global routes within 25 ps of extraction at each of the 200

@@ -34,7 +34,7 @@ proc read_physical {} {
     }
 }
 
-# Signal and clock wires take the estimate fitted to extraction of this
+# Signal and clock wires take the estimate measured on extraction of this
 # design. Power layers keep their own resistance for the grid's drop.
 proc set_parasitic_values {} {
     source $::rc_estimate
