@@ -700,6 +700,12 @@ and by +40.9 ps from global to detailed routes, so the shifts vary by about
 run 18 meets them (+2.8 ps against -23 ps, -9.6 ps against -10 ps). A tree
 margin that covered run 18's loss at global routing would be +2.4 ps.
 
+Run 29, the first layout built with the estimate measured on each layer's
+own wires (section 12.4), shifted by +0.8 ps from the tree to global routes
+and by +18.7 ps from global to detailed routes. Both shifts lie within the
+spread seen between runs of one design, so the margins stay, and run 29
+meets them (+1.3 ps against -23 ps, +2.1 ps against -10 ps).
+
 An OCV derate of 5% applies early and late,
 and 10% on the typical-only macros. The SRAM read (218 ps typical, 240 ps
 derated) is registered before any logic uses it. Logic between flops is kept to
