@@ -158,9 +158,14 @@ the hold ECO stage. A parent that drives the inputs with sharper edges than a
 5. Resets
 =========
 
-``core_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously, each alone
-or both, and each is synchronized inside the block in every domain that uses
-it, so the parent needs no synchronizer of its own. Each reset input is
+``core_rst_n`` and ``fabric_rst_n`` may be asserted at any time, each alone or
+both, and each is synchronized inside the block in every domain that uses it,
+so the parent needs no synchronizer of its own. Each must stay low for at
+least two cycles of its own clock (2.24 ns for ``core_rst_n``, 5 ns for
+``fabric_rst_n``), and takes effect at the next rising edge of that clock. A
+shorter core reset can give the core domain one or two cycles of reset that
+the register crossing misses, after which ``IRQ_STATUS.CORE_READY`` stays low
+and the next core register access never ends (design review R8). Each reset input is
 bounded by a maximum delay of 1,120 ps (one core period) from the pin and has
 no hold check. The block meets that bound with 511.3 ps (``core_rst_n``) and
 943.8 ps (``fabric_rst_n``) to spare at SS, in its own timing in the views'
