@@ -106,8 +106,15 @@ VDD     0.83% (5.83 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
 VSS     1.13% (7.88 mV)   ``u_drain.g_bank[7]`` at (176.3, 15.2) um
 ======  ================  ================================================
 
-The block draws 91.5 mW on that workload at the sign-off command's power
-corner (typical), 48.5 mW of it in the SRAMs. The SRAM powers are the
+These figures average the whole workload run, whose last three quarters are
+READ-only traffic. Over its full-rate and over-depth windows alone, the same
+layout reads 1.77% (12.4 mV) on VDD and 2.37% (16.6 mV) on VSS at 125 mW, at
+the same place (run 30), and the sign-off configuration now takes activity
+from those windows (run record 28). The parent should budget for the
+sustained figures.
+
+The block draws 91.5 mW on the whole workload at the sign-off command's
+power corner (typical), 48.5 mW of it in the SRAMs. The SRAM powers are the
 specification's figures (2.5 mW for each 256x64 macro and 1.5 mW for each
 64x64 macro), so these results are estimates.
 
