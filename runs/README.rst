@@ -40,4 +40,9 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 23  ``layout_11_reset_fix.rst``        GDS            +23.6    0.0      +10.4     0        0   31,740 (58%) estimate fitted to runs 20 and 22
 24  ``layout_12_hold_eco.rst``         GDS            +23.6    0.0      +10.8     0        0   31,744 (58%) hold ECO stage on run 23: 54 port paths
 25  ``signoff_run25.rst``              sign-off       +23.6    0.0      +10.8     0        0   31,744 (58%) Release 1.0; FAIL on two stale rows only
+26  ``layout_13_port_hold.rst``        hold ECO       +34.0    0.0      -3.1      0        0   n/a          hold repair at FF alone breaks setup, or is undone
+27  ``layout_13_port_hold.rst``        GDS            +22.5    0.0      +6.3      0        0   31,755 (58%) port-hold stage: hold ECO 7 paths, not 54
+28  ``ir_drop_run28.rst``              IR             n/a      n/a      n/a       n/a      n/a n/a          drop follows the workload's length
+29  ``layout_14_measured_rc.rst``      GDS            +20.8    0.0      +12.1     0        0   31,810 (58%) measured RC estimate: layers within 4.8%
+30  ``ir_drop_run28.rst``              IR             n/a      n/a      n/a       n/a      n/a n/a          traffic window: VDD 1.77%, VSS 2.37%
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
