@@ -541,12 +541,12 @@ L2 link stays up, fills reach the L2, and at the end     Whole fabric sweep     
 every counter equals the bench's count                                                        register map 9.4
 =======================================================  ===================================  ===================
 
-The register map bounds the wait for the crossing to resume only after a
-fabric reset (16 wait states), so the bench derives the bound for
-``CORE_READY`` after a core reset. The synchronized core reset rises three
-core cycles after the pin, which is under two fabric cycles. The fabric side
-may still see the core in reset for four fabric cycles after that, and the
-bench then allows the 16 cycles of a waiting access, which gives 22. The first
+The register map gives the bound of 22 fabric cycles for ``CORE_READY``
+after a core reset, derived as follows. The synchronized core reset rises
+three core cycles after the pin, which is under two fabric cycles. The fabric
+side may still see the core in reset for four fabric cycles after that, and
+the 16 cycles of a waiting access after a fabric reset are allowed on top,
+which gives 22. The first
 core access may wait that long and then take the 11 cycles of an ordinary
 access. An access in flight sees the reset reach the crossing one core edge
 after the fall, and from then on it has the six fabric cycles of the register
