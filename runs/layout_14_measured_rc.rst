@@ -105,3 +105,37 @@ run 29 meets them.
 ``make checks`` on run 29's build passed scan shift (16 chains), X after
 reset on RTL and netlist, SLVT share (0%), utilization (56.50%), the stage
 margins and ``rc_layers``. ``rc_timing`` failed as listed in section 3.
+
+6. Sign-off slack (run 31)
+==========================
+
+Run 31 ran the command's slack check alone on run 29's build
+(``signoff run signoff/jota_cpc.toml --only slack -j 2``, 1999 s). It passed
+36 of 36 items. The worst path of each kind at each corner is given in the
+following table, in ps, the same in both modes except setup.
+
+=====================  ==========  ==========  ==========
+Item                   SS          TT          FF
+=====================  ==========  ==========  ==========
+Setup, func            +31.6       +190.4      +270.0
+Setup, shift           +356.4      +604.9      +742.4
+Hold                   +21.6       +18.9       +9.6
+Output hold            +127.9      +80.8       +54.5
+=====================  ==========  ==========  ==========
+
+The worst setup path runs from ``u_table.take_hot_q[10]`` to the write data
+of drain SRAM 3. The worst hold path at FF is a port path,
+``host_rxd_data[343]`` to ``u_host_port.rxd_data[343]``, at +9.6 ps, where
+the flow's session with the FF corner alone read at least +12.5 ps after the
+ECO stage, so the two now differ by about 3 ps on port paths, against 7.4 ps
+in layout record 12. Run 25's whole run read +33.8 ps of setup and +8.1 ps
+of hold.
+
+7. Static drop (run 32)
+=======================
+
+Run 32 ran the command's ``ir`` check alone on run 29's build, with the
+activity window of the record of run 28 (2646 s). It passed with 1.77%
+(12.4 mV) on VDD and 2.37% (16.6 mV) on VSS at 127 mW, both at drain SRAM 7
+(176.3, 15.2 um), against 3%. Run 30 read 1.77% and 2.37% at 125 mW on run
+25's layout with the same window.
