@@ -197,6 +197,27 @@ The lines of the check on run 25 with the fitted estimate read::
     rc layers: M5       15.1%    0.1786    0.1691    +5.6%  missed       0.1801     19.2     19.2
     rc layers: ERROR: 1 layers differ from extraction by more than 5.0%
 
+Run 29 is the layout built with the current estimate (layout record 14).
+Both measures on it are given in the following table, with the estimate's
+difference from the direct value.
+
+=====  =====  ========  ========  ==========  ========
+Layer  Share  Estimate  Measured  Difference  Fit
+                        run 29                run 29
+=====  =====  ========  ========  ==========  ========
+M2     14.9%  0.1733    0.1727    +0.3%       0.1934
+M3     23.1%  0.1481    0.1451    +2.1%       0.1415
+M4     22.5%  0.1747    0.1701    +2.7%       0.1623
+M5     14.9%  0.1694    0.1616    +4.8%       0.1759
+M6     16.2%  0.1913    0.1838    +4.1%       0.1829
+M7     8.4%   0.1735    0.1718    +1.0%       0.1651
+=====  =====  ========  ========  ==========  ========
+
+Every layer meets the bound on run 29, M5 by 0.2 points. The direct values
+of run 29 lie up to 4.4% below those of runs 22 and 25 (M5), so across three
+placements the direct measure moves by about half as much as the fit (8%),
+and the fit of run 29 would have missed M2 by 10%.
+
 4. Endpoint arrival
 ===================
 
@@ -235,6 +256,8 @@ Router's forecast from the extraction rules       run 18  +39.1      +57.6     1
 Fitted per-layer values (the flow's estimate)     run 16  +65.1      +109.7    199 of 200
 Fitted values scaled to the global routes' total  run 16  +38.5      +62.9     196 of 200
 Router's forecast from the extraction rules       run 16  +30.5      +72.6     167 of 200
+Fitted to runs 20 and 22 (the flow's estimate)    run 25  +58.1      +89.3     199 of 200
+Measured on own wires of runs 22 and 25 (current) run 29  +71.5      +118.3    200 of 200
 ================================================  ======  =========  ========  ============
 
 The scaled values (capacitance divided by 1.11, resistance by 0.93, the
