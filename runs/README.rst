@@ -45,4 +45,7 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 28  ``ir_drop_run28.rst``              IR             n/a      n/a      n/a       n/a      n/a n/a          drop follows the workload's length
 29  ``layout_14_measured_rc.rst``      GDS            +20.8    0.0      +12.1     0        0   31,810 (58%) measured RC estimate: layers within 4.8%
 30  ``ir_drop_run28.rst``              IR             n/a      n/a      n/a       n/a      n/a n/a          traffic window: VDD 1.77%, VSS 2.37%
+31  ``layout_14_measured_rc.rst``      sign-off parts +31.6    0.0      +9.6      n/a      n/a n/a          slack alone on run 29: 36 of 36
+32  ``layout_14_measured_rc.rst``      IR             n/a      n/a      n/a       n/a      n/a n/a          ir alone on run 29: VDD 1.77%, VSS 2.37%
+33  ``drc_run33.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 29's GDS
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
