@@ -257,7 +257,7 @@ Fitted per-layer values (the flow's estimate)     run 16  +65.1      +109.7    1
 Fitted values scaled to the global routes' total  run 16  +38.5      +62.9     196 of 200
 Router's forecast from the extraction rules       run 16  +30.5      +72.6     167 of 200
 Fitted to runs 20 and 22 (the flow's estimate)    run 25  +58.1      +89.3     199 of 200
-Measured on own wires of runs 22 and 25 (current) run 29  +71.5      +118.3    200 of 200
+Measured on own wires, runs 22 and 25             run 29  +71.5      +118.3    200 of 200
 ================================================  ======  =========  ========  ============
 
 The scaled values (capacitance divided by 1.11, resistance by 0.93, the

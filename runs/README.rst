@@ -48,4 +48,5 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 31  ``layout_14_measured_rc.rst``      sign-off parts +31.6    0.0      +9.6      n/a      n/a n/a          slack alone on run 29: 36 of 36
 32  ``layout_14_measured_rc.rst``      IR             n/a      n/a      n/a       n/a      n/a n/a          ir alone on run 29: VDD 1.77%, VSS 2.37%
 33  ``drc_run33.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 29's GDS
+34  ``layout_14_measured_rc.rst``      early, routed  n/a      n/a      n/a       n/a      n/a n/a          sdc, constrained, exceptions pass on run 29
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================

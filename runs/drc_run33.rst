@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 33: DRC windows of the release candidate's GDS
-=================================================
+==================================================
 
 1. Runs
 =======

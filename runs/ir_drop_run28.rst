@@ -27,7 +27,7 @@ Layout                          Power (mW)  VDD           VSS           Time
 ==============================  ==========  ============  ============  =======
 Run 23, run 21 (recorded)       n/a         1.75%         2.35%         n/a
 Run 23, run 28                  124.89      1.75%, 12.3   2.35%, 16.5   2415 s
-Run 25, whole run 25 (recorded) 91.53       0.83%, 5.83   1.13%, 7.88   n/a
+Run 25, whole run (recorded)    91.53       0.83%, 5.83   1.13%, 7.88   n/a
 Run 25, run 28                  91.53       0.83%, 5.83   1.13%, 7.88   2805 s
 ==============================  ==========  ============  ============  =======
 

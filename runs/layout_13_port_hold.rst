@@ -14,14 +14,14 @@ under 60 ps was timed on its clock-tree database (placement estimates) in
 three sessions. The following table gives the difference of the one-corner
 session against the two-corner session of the flow.
 
-==================  ========  ==============  ===================================
-Paths               Count     Paths differing FF alone against SS and FF (ps)
-==================  ========  ==============  ===================================
-From input ports    9,964     9,922           -7.0 (median), -7.0 to 0.0
-To output ports     331       331             +8.7 on every path
-Scan hops           34,065    0               0.0
-Other               20,846    28              0.0 to -6.9
-==================  ========  ==============  ===================================
+==================  ========  ===============  ===================================
+Paths               Count     Paths differing  FF alone against SS and FF (ps)
+==================  ========  ===============  ===================================
+From input ports    9,964     9,922            -7.0 (median), -7.0 to 0.0
+To output ports     331       331              +8.7 on every path
+Scan hops           34,065    0                0.0
+Other               20,846    28               0.0 to -6.9
+==================  ========  ===============  ===================================
 
 Loading the corners in the order FF, SS gave the same figures as SS, FF, so
 the effect does not follow the first corner. The port budgets' reference pin

@@ -22,16 +22,16 @@ estimates and in the extraction of the layout that each built. The
 difference is the estimate less the layer's own extracted wires, which the
 ``rc_layers`` check holds to 5%.
 
-=====  =======  ===========  ===========  =======  ===========  ===========
-Layer  Share    Old estimate Run 25       New est. Run 29       Difference
-=====  =======  ===========  ===========  =======  ===========  ===========
-M2     14.9%    0.1775       0.1732       0.1733   0.1727       +0.3%
-M3     23.1%    0.1532       0.1481       0.1481   0.1451       +2.1%
-M4     22.5%    0.1693       0.1752       0.1747   0.1701       +2.7%
-M5     14.9%    0.1786       0.1691       0.1694   0.1616       +4.8%
-M6     16.2%    0.1930       0.1909       0.1913   0.1838       +4.1%
-M7     8.4%     0.1711       0.1727       0.1735   0.1718       +1.0%
-=====  =======  ===========  ===========  =======  ===========  ===========
+=====  =======  ============  ===========  ========  ===========  ===========
+Layer  Share    Old estimate  Run 25       New est.  Run 29       Difference
+=====  =======  ============  ===========  ========  ===========  ===========
+M2     14.9%    0.1775        0.1732       0.1733    0.1727       +0.3%
+M3     23.1%    0.1532        0.1481       0.1481    0.1451       +2.1%
+M4     22.5%    0.1693        0.1752       0.1747    0.1701       +2.7%
+M5     14.9%    0.1786        0.1691       0.1694    0.1616       +4.8%
+M6     16.2%    0.1930        0.1909       0.1913    0.1838       +4.1%
+M7     8.4%     0.1711        0.1727       0.1735    0.1718       +1.0%
+=====  =======  ============  ===========  ========  ===========  ===========
 
 Run 25 missed M5 by 5.6% with the old estimate. Run 29 meets every layer,
 and the check passed::
@@ -139,3 +139,13 @@ activity window of the record of run 28 (2646 s). It passed with 1.77%
 (12.4 mV) on VDD and 2.37% (16.6 mV) on VSS at 127 mW, both at drain SRAM 7
 (176.3, 15.2 um), against 3%. Run 30 read 1.77% and 2.37% at 125 mW on run
 25's layout with the same window.
+
+8. Early run on the routed netlist (run 34)
+===========================================
+
+Run 34 is ``make early-routed`` on run 29's build, the command's early run
+on the routed DEF with ideal clocks, which stands in for the constraint
+audit of a whole run. It passed ``sdc`` (21 of 21), ``constrained`` (19 of
+19), ``exceptions`` (3 of 3) and ``placement`` (2 of 2) in 704 s. The
+project's clock arrival check, the stand-in for ``clocks``, passed in both
+modes at SS, TT and FF (section 5).
