@@ -55,15 +55,32 @@ foreach {name kohm_per_um} $power_layer_rc {
 # Drop per rail
 # -----------------------------------------------------------------------------
 # The parent's bumps feed the M9 straps at the points that the sign-off
-# configuration lists, so the estimate reads them from there
+# configuration lists. They may stand in a file that the configuration
+# includes, so each include is read in turn until the rail is found.
 proc bump_points {net} {
-    set file [open $::project_dir/signoff/$::design_name.toml]
-    set text [read $file]
-    close $file
-    if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $text -> body]} {
-        fail "no power sources for $net in the sign-off configuration"
+    set pending [list $::project_dir/signoff/$::design_name.toml]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set path [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[lsearch -exact $seen $path] >= 0} {
+            continue
+        }
+        lappend seen $path
+        if {![file exists $path]} {
+            fail "sign-off configuration $path not found"
+        }
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {[regexp "sources\\.$net = \\\[(.*?)\n\\\]" $text -> body]} {
+            return [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body]
+        }
+        foreach {match name} [regexp -all -inline -line {^include\s*=\s*"([^"]+)"} $text] {
+            lappend pending $::project_dir/$name
+        }
     }
-    return [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body]
+    fail "no power sources for $net in the sign-off configuration or its includes"
 }
 
 set supply_volts 0.63
