@@ -106,7 +106,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream_gds.py $(BUILD)/kit/kit.t
 	@grep '^stream:' $(PNR_DIR)/stream_gds.log
 
 # Static drop of the grid at the specification's macro power
-grid-ir: $(PNR_DIR)/7_place_timing.odb flow/grid_ir.tcl
+grid-ir: $(PNR_DIR)/7_place_timing.odb flow/grid_ir.tcl $(wildcard signoff/*.toml)
 	STAGE=7_place_timing $(PNR_ENV) $(PNR_TOOL) -threads $(THREADS) -exit flow/grid_ir.tcl \
 	    > $(PNR_DIR)/grid_ir.log 2>&1 || { tail -20 $(PNR_DIR)/grid_ir.log; exit 1; }
 	@grep '^grid:' $(PNR_DIR)/grid_ir.log
