@@ -24,9 +24,9 @@ set stages {
     10_detail_route detail_timing.txt
 }
 
-# The specification's placed margin: WNS at the slow corner may fall short
-# of zero by at most 5% of the 1,120 ps period before the clock tree.
-set placed_margin_ps -56.0
+# The specification's placed margin: the tree margin of -23 ps less the
+# largest loss from placement to the tree that the layouts have shown.
+set placed_margin_ps 26.0
 
 # -----------------------------------------------------------------------------
 # Summaries

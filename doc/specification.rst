@@ -682,7 +682,8 @@ stage's worst slack against its margin.
 ==============  ========  =====================================================
 Stage           Margin    Derivation
 ==============  ========  =====================================================
-Placement       -56 ps    5% of the 1,120 ps period, before the clock tree
+Placement       +26 ps    The clock-tree margin less the largest loss of
+                          slack from placement to the tree, 48.5 ps in run 23
 Clock tree      -23 ps    The global-route margin plus the 13 ps that repair
                           on global routes recovered in run 16
 Global route    -10 ps    Detailed routes with extraction read 10 ps better
@@ -699,6 +700,11 @@ and by +40.9 ps from global to detailed routes, so the shifts vary by about
 25 ps between runs of one design. The margins stay as run 16 gives them, and
 run 18 meets them (+2.8 ps against -23 ps, -9.6 ps against -10 ps). A tree
 margin that covered run 18's loss at global routing would be +2.4 ps.
+
+The placement margin is derived from the layouts themselves: runs 20, 22, 23
+and 29 lost 29.6, 30.1, 48.5 and 38.7 ps of slack from placement to the
+clock tree, so a placement that leaves less than +26 ps cannot be expected
+to meet the tree margin.
 
 Run 29, the first layout built with the estimate measured on each layer's
 own wires (section 12.4), shifted by +0.8 ps from the tree to global routes

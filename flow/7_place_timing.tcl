@@ -31,7 +31,7 @@ estimate_parasitics -placement
 
 set wns [worst_slack -max -corner $setup_corner]
 set tns [total_negative_slack -max -corner $setup_corner]
-set margin [expr {-$placed_margin_ps}]
+set margin $placed_margin_ps
 set verdict [expr {$wns >= $margin ? "met" : "missed"}]
 
 set summary [open $report_dir/place_timing.txt w]

@@ -119,7 +119,7 @@ set sync_first_stage_patterns [env_or SYNC_FIRST_STAGES {
 # Placement and timing
 # -----------------------------------------------------------------------------
 set place_density      0.62
-set placed_margin_ps   56
+set placed_margin_ps   26
 
 # -----------------------------------------------------------------------------
 # Power grid estimate
