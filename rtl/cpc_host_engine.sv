@@ -48,6 +48,8 @@ module cpc_host_engine
   input  logic                                   srsp_ready,
   output logic [1:0]                             srsp_op,
   output logic [HOST_ID_W-1:0]                   srsp_id,
+  input  logic                                   srsp_sent,
+  input  logic [1:0]                             srsp_sent_op,
 
   // ---------------------------------------------------------------------------
   // L2 fill, core side
@@ -215,8 +217,8 @@ module cpc_host_engine
   output logic                                   evt_to_host_sector,
   output logic                                   evt_to_l2_sector,
   output logic                                   evt_snoop,
-  output logic                                   error_valid,
-  output logic [7:0]                             error_code,
+  output logic [2:0]                             error_valid,
+  output logic [2:0][7:0]                        error_code,
   output logic [SECTOR_ADDR_W-1:0]               error_addr
 );
 
@@ -596,6 +598,7 @@ module cpc_host_engine
   logic                     rxd_recall;
   logic [ENTRY_INDEX_W-1:0] rxd_entry;
   logic                     rxd_sector;
+  logic                     rxd_data_op;
   logic [2*ENTRY_SPACE-1:0] rxd_fill_expected;
   logic [2*ENTRY_SPACE-1:0] rxd_merge_expected;
   logic [2*ENTRY_SPACE-1:0] rxd_own_expected;
@@ -608,6 +611,8 @@ module cpc_host_engine
   assign rxd_recall     = rxd_id[7];
   assign rxd_entry      = rxd_id[6:1];
   assign rxd_sector     = rxd_id[0];
+  assign rxd_data_op    = rxd_op == RXD_DATA_S || rxd_op == RXD_DATA_E;
+
   // Sectors waiting for data are decoded from the table's registers, so
   // the data's ID selects one bit
   always_comb begin
@@ -624,10 +629,11 @@ module cpc_host_engine
     end
   end
 
-  assign rxd_fill       = rxd_valid && !rxd_recall && rxd_fill_expected[rxd_id[6:0]];
-  assign rxd_merge      = rxd_valid && !rxd_recall && rxd_merge_expected[rxd_id[6:0]];
+  // A message with an undefined op is dropped whatever its ID names
+  assign rxd_fill       = rxd_valid && rxd_data_op && !rxd_recall && rxd_fill_expected[rxd_id[6:0]];
+  assign rxd_merge      = rxd_valid && rxd_data_op && !rxd_recall && rxd_merge_expected[rxd_id[6:0]];
   assign rxd_expected   = rxd_fill || rxd_merge;
-  assign rxd_error      = rxd_valid && (!rxd_expected || rxd_op > RXD_DATA_E);
+  assign rxd_error      = rxd_valid && !rxd_expected;
   assign rxd_shared_own = rxd_valid && !rxd_recall && rxd_own_expected[rxd_id[6:0]] && rxd_op == RXD_DATA_S;
 
   assign tbl_rxd_valid  = rxd_expected;
@@ -1390,15 +1396,19 @@ module cpc_host_engine
   logic                         skid_pop;
 
   // Read data goes straight to the port when the skid buffer is empty, so a
-  // sector waits in it only while host_txd is stalled
+  // sector waits in it only while host_txd is stalled or while snoop data
+  // waits for its answer
   logic read_out;
   logic bypass;
+  logic txd_held;
+  logic txd_taken;
 
   assign read_out  = read2_valid && !read2_merge;
   assign bypass    = skid_count == 2'd0;
-  assign txd_valid = bypass ? read_out : 1'b1;
-  assign skid_push = read_out && !(bypass && txd_ready);
-  assign skid_pop  = !bypass && txd_ready;
+  assign txd_valid = (bypass ? read_out : 1'b1) && !txd_held;
+  assign txd_taken = txd_valid && txd_ready;
+  assign skid_push = read_out && !(bypass && txd_taken);
+  assign skid_pop  = !bypass && txd_taken;
 
   txd_head_t         skid_first;
   logic [DATA_W-1:0] skid_first_data;
@@ -1425,7 +1435,33 @@ module cpc_host_engine
   assign txd_addr = bypass ? read2_head.addr : skid_first.addr;
   assign txd_data = bypass ? drain_out_data : skid_first_data;
 
-  assign evt_to_host_sector = txd_valid && txd_ready;
+  assign evt_to_host_sector = txd_taken;
+
+  // ---------------------------------------------------------------------------
+  // Snoop data order
+  // ---------------------------------------------------------------------------
+  // An answer can still wait in the host port after it is handed over, so
+  // SNP_DATA enters the port only after the port reports its RSP_I_DATA sent.
+  // Answers and their data keep snoop order, so a count of answers sent ahead
+  // of their data is enough. It stays below eight, because the queue, the
+  // read pipeline and the skid buffer hold at most seven SNP_DATA.
+  logic       answer_data_sent;
+  logic       snoop_data_out;
+  logic       snoop_data_cleared;
+  logic [2:0] answers_ahead;
+
+  assign answer_data_sent   = srsp_sent && srsp_sent_op == SRSP_I_DATA;
+  assign snoop_data_out     = txd_taken && txd_op == TXD_SNP_DATA;
+  assign snoop_data_cleared = answers_ahead != 3'd0 || answer_data_sent;
+  assign txd_held           = txd_op == TXD_SNP_DATA && !snoop_data_cleared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answers_ahead <= '0;
+    end else begin
+      answers_ahead <= answers_ahead + 3'(answer_data_sent) - 3'(snoop_data_out);
+    end
+  end
 
   // A completion to the L2 waits until no snoop data is left to send
   assign snoop_data_pending = sd_count != 3'd0 || answer_found
@@ -1465,24 +1501,20 @@ module cpc_host_engine
   // ===========================================================================
   // Errors
   // ===========================================================================
-  always_comb begin
-    error_valid = 1'b0;
-    error_code  = ERR_NONE;
-    error_addr  = '0;
-    if (rsp_error) begin
-      error_valid = 1'b1;
-      error_code  = ERR_RSP_UNEXPECTED;
-    end else if (rxd_error) begin
-      error_valid = 1'b1;
-      error_code  = ERR_RXD_UNEXPECTED;
-    end else if (rxd_shared_own) begin
-      error_valid = 1'b1;
-      error_code  = ERR_RXD_SHARED_OWN;
-    end else if (sn3_valid && sn_early_accept && sn3.op > SNP_SHR) begin
-      error_valid = 1'b1;
-      error_code  = ERR_SNP_OP;
-      error_addr  = sn3.addr;
-    end
-  end
+  // Each input channel reports apart, so errors of one cycle all count. Only
+  // a snoop carries a sector address.
+
+  // host_rsp
+  assign error_valid[0] = rsp_error;
+  assign error_code[0]  = ERR_RSP_UNEXPECTED;
+
+  // host_rxd
+  assign error_valid[1] = rxd_error || rxd_shared_own;
+  assign error_code[1]  = rxd_error ? ERR_RXD_UNEXPECTED : ERR_RXD_SHARED_OWN;
+
+  // host_snp
+  assign error_valid[2] = sn3_valid && sn_early_accept && sn3.op > SNP_SHR;
+  assign error_code[2]  = ERR_SNP_OP;
+  assign error_addr     = sn3.addr;
 
 endmodule

@@ -80,7 +80,9 @@ module cpc_host_port (
     input  logic         srsp_valid,
     output logic         srsp_ready,
     input  logic [1:0]   srsp_op,
-    input  logic [7:0]   srsp_id
+    input  logic [7:0]   srsp_id,
+    output logic         srsp_sent,
+    output logic [1:0]   srsp_sent_op
 );
 
     logic test_enable;
@@ -335,5 +337,19 @@ module cpc_host_port (
     assign host_srsp_valid = srsp_out_valid;
     assign host_srsp_op    = srsp_out_payload[9:8];
     assign host_srsp_id    = srsp_out_payload[7:0];
+
+    // A response may still wait here after the core has handed it over, so
+    // the core is told of each transfer on the pins, one cycle later
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            srsp_sent <= 1'b0;
+        end else begin
+            srsp_sent <= srsp_out_valid & host_srsp_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        srsp_sent_op <= host_srsp_op;
+    end
 
 endmodule

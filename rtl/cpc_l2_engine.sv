@@ -181,9 +181,9 @@ module cpc_l2_engine
   // ---------------------------------------------------------------------------
   output logic                                   evt_recall,
   output logic                                   evt_fence,
-  output logic                                   error_valid,
-  output logic [7:0]                             error_code,
-  output logic [SECTOR_ADDR_W-1:0]               error_addr
+  output logic [1:0]                             error_valid,
+  output logic [1:0][7:0]                        error_code,
+  output logic [1:0][SECTOR_ADDR_W-1:0]          error_addr
 );
 
   // ---------------------------------------------------------------------------
@@ -886,7 +886,7 @@ module cpc_l2_engine
 
   // An answer still buffered when the link goes down is dropped. The table
   // takes every recall that waits for the L2 as answered while it is down.
-  assign tbl_rcd_valid  = rcd_valid && link_up && rcd_ready && answer_expected;
+  assign tbl_rcd_valid  = rcd_valid && link_up && rcd_ready && answer_expected && rcd_op <= RCD_ACK;
   assign tbl_rcd_index  = rcd_id;
   assign tbl_rcd_sector = rcd_sector;
   assign tbl_rcd_data   = rcd_take_data && answer_full;
@@ -992,23 +992,18 @@ module cpc_l2_engine
   // ---------------------------------------------------------------------------
   // Errors
   // ---------------------------------------------------------------------------
-  // The address is read only with error_valid, so the recall answer's
-  // address is given whenever no command error is, and the late answer
-  // checks reach only the valid bit and the code
-  logic command_error;
+  // Commands and recall answers report apart, so both count in one cycle.
+  // Each address is read only with its valid bit, so the late answer checks
+  // reach only the valid bit and the code.
 
-  assign command_error = accept && cmd_error != ERR_NONE;
-  assign error_valid   = command_error || rcd_error != ERR_NONE;
-  assign error_code    = command_error ? cmd_error : rcd_error;
+  // l2_cmd
+  assign error_valid[0] = accept && cmd_error != ERR_NONE;
+  assign error_code[0]  = cmd_error;
+  assign error_addr[0]  = stage3_command.addr;
 
-  always_comb begin
-    if (command_error) begin
-      error_addr = stage3_command.addr;
-    end else if (recall_valid[rcd_id]) begin
-      error_addr = {recall_line[rcd_id], rcd_sector};
-    end else begin
-      error_addr = '0;
-    end
-  end
+  // l2_rcd
+  assign error_valid[1] = rcd_error != ERR_NONE;
+  assign error_code[1]  = rcd_error;
+  assign error_addr[1]  = recall_valid[rcd_id] ? {recall_line[rcd_id], rcd_sector} : '0;
 
 endmodule

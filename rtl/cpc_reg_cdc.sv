@@ -29,7 +29,7 @@ module cpc_reg_cdc (
     input  logic        evt_snoop,
     input  logic        evt_recall,
     input  logic        evt_fence,
-    input  logic        evt_error,
+    input  logic [2:0]  evt_error_count,
     input  logic [7:0]  evt_error_code,
     input  logic [33:0] evt_error_addr,
     input  logic [6:0]  stat_table_count,
@@ -240,7 +240,7 @@ module cpc_reg_cdc (
     logic        event_snoop;
     logic        event_recall;
     logic        event_fence;
-    logic        event_error;
+    logic [2:0]  event_error_count;
     logic [7:0]  event_error_code;
     logic [33:0] event_error_addr;
 
@@ -251,14 +251,14 @@ module cpc_reg_cdc (
             event_snoop          <= 1'b0;
             event_recall         <= 1'b0;
             event_fence          <= 1'b0;
-            event_error          <= 1'b0;
+            event_error_count    <= '0;
         end else begin
             event_to_host_sector <= evt_to_host_sector;
             event_to_l2_sector   <= evt_to_l2_sector;
             event_snoop          <= evt_snoop;
             event_recall         <= evt_recall;
             event_fence          <= evt_fence;
-            event_error          <= evt_error;
+            event_error_count    <= evt_error_count;
         end
     end
 
@@ -270,9 +270,16 @@ module cpc_reg_cdc (
     // -------------------------------------------------------------------------
     // First-error capture
     // -------------------------------------------------------------------------
+    // Errors of one cycle come as a count with the code and address of the
+    // first, so any beyond it set the overflow at once
+    logic        event_error;
+    logic        event_error_more;
     logic        error_overflow;
     logic [7:0]  error_code;
     logic [33:0] error_addr;
+
+    assign event_error      = event_error_count != 3'd0;
+    assign event_error_more = event_error_count > 3'd1;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -282,16 +289,17 @@ module cpc_reg_cdc (
             error_addr     <= '0;
         end else if (cfg_error_clear) begin
             error_valid    <= event_error;
-            error_overflow <= 1'b0;
+            error_overflow <= event_error_more;
             error_code     <= event_error ? event_error_code : 8'h00;
             error_addr     <= event_error ? event_error_addr : 34'h0;
         end else if (event_error) begin
             if (error_valid) begin
                 error_overflow <= 1'b1;
             end else begin
-                error_valid <= 1'b1;
-                error_code  <= event_error_code;
-                error_addr  <= event_error_addr;
+                error_valid    <= 1'b1;
+                error_overflow <= event_error_more;
+                error_code     <= event_error_code;
+                error_addr     <= event_error_addr;
             end
         end
     end
@@ -299,18 +307,21 @@ module cpc_reg_cdc (
     // -------------------------------------------------------------------------
     // Traffic counters
     // -------------------------------------------------------------------------
-    // Each counter keeps a flag per nibble that is set while the nibble is all
-    // ones, and a nibble's carry is the AND of the flags below it. A plain
-    // 32-bit increment is built as one ripple chain that does not fit the
-    // core cycle.
-    function automatic logic [39:0] count_step(input logic [31:0] count, input logic [7:0] full, input logic enable);
+    // The low nibble adds the step, and each higher nibble keeps a flag that
+    // is set while it is all ones, so a nibble's carry is the low nibble's
+    // carry and the flags below it. A plain 32-bit increment is built as one
+    // ripple chain that does not fit the core cycle. Only ERRORS steps by more
+    // than one.
+    function automatic logic [38:0] count_step(input logic [31:0] count, input logic [7:1] full, input logic [2:0] step);
         logic [31:0] count_next;
-        logic [7:0]  full_next;
+        logic [7:1]  full_next;
+        logic [4:0]  low_sum;
         logic        carry;
-        count_next = count;
+        low_sum    = 5'(count[3:0]) + 5'(step);
+        count_next = {count[31:4], low_sum[3:0]};
         full_next  = full;
-        carry      = enable;
-        for (int n = 0; n < 8; n++) begin
+        carry      = low_sum[4];
+        for (int n = 1; n < 8; n++) begin
             if (carry) begin
                 count_next[4*n +: 4] = count[4*n +: 4] + 4'd1;
                 full_next[n]         = count[4*n +: 4] == 4'hE;
@@ -326,12 +337,12 @@ module cpc_reg_cdc (
     logic [31:0] count_recalls;
     logic [31:0] count_fences;
     logic [31:0] count_errors;
-    logic [7:0]  full_to_host_sectors;
-    logic [7:0]  full_to_l2_sectors;
-    logic [7:0]  full_snoops;
-    logic [7:0]  full_recalls;
-    logic [7:0]  full_fences;
-    logic [7:0]  full_errors;
+    logic [7:1]  full_to_host_sectors;
+    logic [7:1]  full_to_l2_sectors;
+    logic [7:1]  full_snoops;
+    logic [7:1]  full_recalls;
+    logic [7:1]  full_fences;
+    logic [7:1]  full_errors;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n || cfg_counter_clear) begin
@@ -342,12 +353,12 @@ module cpc_reg_cdc (
             {full_fences, count_fences}                   <= '0;
             {full_errors, count_errors}                   <= '0;
         end else begin
-            {full_to_host_sectors, count_to_host_sectors} <= count_step(count_to_host_sectors, full_to_host_sectors, event_to_host_sector);
-            {full_to_l2_sectors, count_to_l2_sectors}     <= count_step(count_to_l2_sectors, full_to_l2_sectors, event_to_l2_sector);
-            {full_snoops, count_snoops}                   <= count_step(count_snoops, full_snoops, event_snoop);
-            {full_recalls, count_recalls}                 <= count_step(count_recalls, full_recalls, event_recall);
-            {full_fences, count_fences}                   <= count_step(count_fences, full_fences, event_fence);
-            {full_errors, count_errors}                   <= count_step(count_errors, full_errors, event_error);
+            {full_to_host_sectors, count_to_host_sectors} <= count_step(count_to_host_sectors, full_to_host_sectors, 3'(event_to_host_sector));
+            {full_to_l2_sectors, count_to_l2_sectors}     <= count_step(count_to_l2_sectors, full_to_l2_sectors, 3'(event_to_l2_sector));
+            {full_snoops, count_snoops}                   <= count_step(count_snoops, full_snoops, 3'(event_snoop));
+            {full_recalls, count_recalls}                 <= count_step(count_recalls, full_recalls, 3'(event_recall));
+            {full_fences, count_fences}                   <= count_step(count_fences, full_fences, 3'(event_fence));
+            {full_errors, count_errors}                   <= count_step(count_errors, full_errors, event_error_count);
         end
     end
 

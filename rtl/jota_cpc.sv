@@ -149,6 +149,8 @@ module jota_cpc
   logic                         srsp_ready;
   logic [1:0]                   srsp_op;
   logic [HOST_ID_W-1:0]         srsp_id;
+  logic                         srsp_sent;
+  logic [1:0]                   srsp_sent_op;
 
   logic                         link_up;
   logic                         link_lost;
@@ -270,7 +272,9 @@ module jota_cpc
     .srsp_valid      (srsp_valid),
     .srsp_ready      (srsp_ready),
     .srsp_op         (srsp_op),
-    .srsp_id         (srsp_id)
+    .srsp_id         (srsp_id),
+    .srsp_sent       (srsp_sent),
+    .srsp_sent_op    (srsp_sent_op)
   );
 
   cpc_l2_port u_l2_port (
@@ -847,12 +851,13 @@ module jota_cpc
   logic                     evt_snoop;
   logic                     evt_recall;
   logic                     evt_fence;
-  logic                     host_error_valid;
-  logic [7:0]               host_error_code;
-  logic [SECTOR_ADDR_W-1:0] host_error_addr;
-  logic                     l2_error_valid;
-  logic [7:0]               l2_error_code;
-  logic [SECTOR_ADDR_W-1:0] l2_error_addr;
+
+  logic [2:0]                    host_error_valid;
+  logic [2:0][7:0]               host_error_code;
+  logic [SECTOR_ADDR_W-1:0]      host_error_addr;
+  logic [1:0]                    l2_error_valid;
+  logic [1:0][7:0]               l2_error_code;
+  logic [1:0][SECTOR_ADDR_W-1:0] l2_error_addr;
 
   cpc_host_engine u_host_engine (
     .clk                   (core_clk),
@@ -888,6 +893,8 @@ module jota_cpc
     .srsp_ready            (srsp_ready),
     .srsp_op               (srsp_op),
     .srsp_id               (srsp_id),
+    .srsp_sent             (srsp_sent),
+    .srsp_sent_op          (srsp_sent_op),
     .fill_valid            (fill_valid),
     .fill_ready            (fill_ready),
     .fill_tag              (fill_tag),
@@ -1177,7 +1184,7 @@ module jota_cpc
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  logic                     evt_error;
+  logic [2:0]               evt_error_count;
   logic [7:0]               evt_error_code;
   logic [SECTOR_ADDR_W-1:0] evt_error_addr;
   logic [31:0]              cfg_control;
@@ -1191,50 +1198,66 @@ module jota_cpc
   logic                     core_available;
   logic                     core_in_reset;
   logic                     error_pending;
-  logic                     raw_error;
-  logic [7:0]               raw_error_code;
 
   // The engines' error outputs are registered as they come, because the
   // error decode sits at the end of their longest decisions. CONTROL bit n
   // masks error code n in the second register.
-  logic                     host_error_q;
-  logic                     l2_error_q;
-  logic [7:0]               host_error_code_q;
-  logic [7:0]               l2_error_code_q;
-  logic [SECTOR_ADDR_W-1:0] host_error_addr_q;
-  logic [SECTOR_ADDR_W-1:0] l2_error_addr_q;
+  localparam int ERROR_SOURCES = 5;
 
+  logic [ERROR_SOURCES-1:0]                    error_q;
+  logic [ERROR_SOURCES-1:0][7:0]               error_code_q;
+  logic [2:0][SECTOR_ADDR_W-1:0]               error_addr_q;
+  logic [ERROR_SOURCES-1:0][SECTOR_ADDR_W-1:0] source_addr;
+
+  // Sources in capture order: l2_cmd, l2_rcd, host_rsp, host_rxd, host_snp.
+  // host_rsp and host_rxd carry no address.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
-      host_error_q <= 1'b0;
-      l2_error_q   <= 1'b0;
+      error_q <= '0;
     end else begin
-      host_error_q <= host_error_valid;
-      l2_error_q   <= l2_error_valid;
+      error_q <= {host_error_valid, l2_error_valid};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    host_error_code_q <= host_error_code;
-    l2_error_code_q   <= l2_error_code;
-    host_error_addr_q <= host_error_addr;
-    l2_error_addr_q   <= l2_error_addr;
+    error_code_q <= {host_error_code, l2_error_code};
+    error_addr_q <= {host_error_addr, l2_error_addr};
   end
 
-  assign raw_error      = host_error_q || l2_error_q;
-  assign raw_error_code = l2_error_q ? l2_error_code_q : host_error_code_q;
+  assign source_addr = {error_addr_q[2], {(2 * SECTOR_ADDR_W){1'b0}}, error_addr_q[1:0]};
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      evt_error <= 1'b0;
-    end else begin
-      evt_error <= raw_error && !(raw_error_code < 8'd32 && cfg_control[raw_error_code[4:0]]);
+  // Every unmasked error counts, and the first in source order is captured
+  logic [ERROR_SOURCES-1:0] error_unmasked;
+  logic [2:0]               error_count;
+  logic [7:0]               first_error_code;
+  logic [SECTOR_ADDR_W-1:0] first_error_addr;
+
+  always_comb begin
+    error_count      = '0;
+    first_error_code = ERR_NONE;
+    first_error_addr = '0;
+    for (int source = ERROR_SOURCES - 1; source >= 0; source--) begin
+      error_unmasked[source] = error_q[source]
+                               && !(error_code_q[source] < 8'd32 && cfg_control[error_code_q[source][4:0]]);
+      error_count            = error_count + 3'(error_unmasked[source]);
+      if (error_unmasked[source]) begin
+        first_error_code = error_code_q[source];
+        first_error_addr = source_addr[source];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    evt_error_code <= raw_error_code;
-    evt_error_addr <= l2_error_q ? l2_error_addr_q : host_error_addr_q;
+    if (!core_rst_sync_n) begin
+      evt_error_count <= '0;
+    end else begin
+      evt_error_count <= error_count;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    evt_error_code <= first_error_code;
+    evt_error_addr <= first_error_addr;
   end
 
   cpc_regs u_regs (
@@ -1286,7 +1309,7 @@ module jota_cpc
     .evt_snoop          (evt_snoop),
     .evt_recall         (evt_recall),
     .evt_fence          (evt_fence),
-    .evt_error          (evt_error),
+    .evt_error_count    (evt_error_count),
     .evt_error_code     (evt_error_code),
     .evt_error_addr     (evt_error_addr),
     .stat_table_count   (req_count),
