@@ -118,10 +118,11 @@ Side                    Rules
 ======================  =======================================================
 Host link               Slot use of ``host_req``, ID format and reuse, ``WR_DATA``
                         only after ``GO_WR``, ``SNP_DATA`` only for
-                        ``RSP_I_DATA``, no ``RSP_S``, no ``WB`` or ``EVICT`` of a
-                        sector the converter does not own, no ``WB`` after the
-                        snoop of its sector was answered, ``host_rsp_ready``
-                        and ``host_rxd_ready`` never low outside reset
+                        ``RSP_I_DATA`` and never transferred before it, no
+                        ``RSP_S``, no ``WB`` or ``EVICT`` of a sector the
+                        converter does not own, no ``WB`` after the snoop of
+                        its sector was answered, ``host_rsp_ready`` and
+                        ``host_rxd_ready`` never low outside reset
 L2 channels             No message without a credit, no more credits returned
                         than advertised, credit pulses within 4 cycles of the
                         link coming up, no message or credit pulse while the
@@ -132,6 +133,10 @@ Resets                  Core-domain outputs idle within 2 cycles of a core
                         release and open by 264, no unknown control output
                         after reset, ``scan_out`` low
 ======================  =======================================================
+
+At the end of every run that ends outside a core reset, the bench waits
+until it is idle and reads ``STATUS``. Every drain slot must be free
+(``DRAIN_FREE`` 64), and ``TABLE_COUNT`` and ``RECALL_COUNT`` must be zero.
 
 3. Runs
 =======
@@ -175,8 +180,8 @@ Run                                       Tests                                 
                                           ``FLUSH`` then ``FENCE``; ``FLUSH`` of lines
                                           with one sector given up, in every way of one
                                           set of each bank
-``+test=review_limits``                   Snoops with fill credits withheld and with        L1, L2, L3
-                                          ``host_req`` and ``host_txd`` held; request
+``+test=review_limits``                   Snoops with fill credits withheld and with        L1, L2, L3,
+                                          ``host_req`` and ``host_txd`` held; request       fault tests
                                           table full with snoops to owned lines; request
                                           table full of ``READ`` commands whose sector 1
                                           is answered 40 cycles before sector 0; a
@@ -185,9 +190,10 @@ Run                                       Tests                                 
                                           reads, and 1 to 4 cycles apart on each of the
                                           32 entries; ``FENCE`` under continuous writes,
                                           and under continuous ``FLUSH`` commands, of
-                                          its scope
-``+test=limits``                          Recall entries full; drain buffer full with a     limits
-                                          recall; fill, completion, write data and recall
+                                          its scope; snoops of two modified sectors
+                                          with ``host_srsp_ready`` low
+``+test=limits``                          Recall entries full; drain buffer full with a     limits,
+                                          recall; fill, completion, write data and recall   fault tests
                                           credits withheld; full writes handed to recalls
                                           that wait for a recall credit, in eight rounds;
                                           snoops of four recalled lines while their
@@ -196,13 +202,18 @@ Run                                       Tests                                 
                                           ahead of a ``WRITE_BACK`` of a line that the
                                           first one recalls; 21 ``FLUSH`` and ``FENCE``
                                           commands of one scope waiting, with a ``READ``
-                                          behind them
-``+test=errors``                          Protocol errors 0x04 to 0x09, among them an       limits
-                                          unknown ``host_rsp`` op, with the capture
+                                          behind them; a ``WRITE_BACK`` 1 to 6 cycles
+                                          after a snoop of its sector, in both orders of
+                                          the L2's recall answers
+``+test=errors``                          Protocol errors 0x04 to 0x09, among them an       limits,
+                                          unknown ``host_rsp`` op, with the capture         fault tests
                                           register, the interrupt and the error counter;
                                           every core register read when idle, and a
                                           ``CONTROL`` write read back, each with OKAY
-                                          within 9 wait states
+                                          within 9 wait states; two errors 0 to 6 cycles
+                                          apart, with and without a ``CONTROL`` mask;
+                                          ``host_rxd`` with an undefined op and the ID
+                                          of a read whose data is due
 ``+test=reset_core``                      Core reset alone in mid-traffic; register         L4, L5,
                                           access during it; ``core_rst_n`` released for     mutants,
                                           one or two cycles at a time during it, with       interface
@@ -225,8 +236,10 @@ Run                                       Tests                                 
                                           with a register access in the first cycle
                                           after it
 ``+test=cases``                           The counterexamples of the protocol models,       models, R4,
-                                          one directed test each, and a ``WRITE_BACK``      R5
-                                          that crosses a ``RECALL`` in both orders
+                                          one directed test each, and a ``WRITE_BACK``      R5, fault
+                                          that crosses a ``RECALL`` in both orders; a       tests
+                                          ``FLUSH`` walk that meets a ``READ_OWN`` with
+                                          one grant still due
 ``+test=review_second``                   A ``WRITE_BACK`` behind a full request table      second
                                           that a recall answer overtakes; ``INVAL`` after   review
                                           a write-back; two ``FENCE`` commands of one       1 to 5
@@ -234,8 +247,9 @@ Run                                       Tests                                 
                                           map-changing snoops to one bank; an L2 reset
                                           during a recall
 ``+test=random +seed=1 +cycles=12000``    Random commands, stores and snoops on 16 lines,   all
-                                          six in one map set, then a flush and a fence of
-                                          every scope, 12,000 cycles
+                                          six in one map set, with ``host_srsp_ready``
+                                          low for 12 cycles in every 200, then a flush
+                                          and a fence of every scope, 12,000 cycles
 ``+test=random +seed=2 +cycles=20000``    The same with another seed, 20,000 cycles         all
 ========================================  ================================================  ==============
 
@@ -560,6 +574,65 @@ half of the register crossing had rejoined, one cycle after the slave left
 reset. Commit ``bfe7a55`` mends it, and the access now takes 8 or 9 wait
 states. Layout record 11 gives the layout of the mended RTL.
 
+Five directed tests check rules of the interface and the register map in
+the cases where the RTL of commit ``b9b2efb`` breaks them. Two of these rules
+hold in all traffic, so every run also checks them (section 2). The tests are
+given in the following table.
+
+=====================================  ===============  ==========================================================
+Test                                   Run              Check
+=====================================  ===============  ==========================================================
+``case_walk_meets_pending_grant``      cases            ``FLUSH`` of scope 7 with a ``READ_OWN`` of line
+                                                        0x000438772 right behind it. The home holds the
+                                                        ``DATA_E`` of sector 0 until the walk's ``RECALL``, which
+                                                        the L2 answers ``ACK`` for both sectors, and in seven
+                                                        more rounds places it from 6 cycles before to 1 cycle
+                                                        after the ``RECALL``. A grant captured before the
+                                                        ``RECALL``'s cycle leaves with the line by ``EVICT``. A
+                                                        later one stays owned without ``EVICT``, and a snoop of
+                                                        it after an L2 store recalls the line again and is
+                                                        answered ``RSP_I_DATA`` with the stored data (interface
+                                                        6.1, specification 3.1 and 4.2)
+``test_write_back_meets_recall_data``  limits           A snoop of modified sector 0 of line 0x0001f54a5, and of
+                                                        eleven more lines, with a full ``WRITE_BACK`` of that
+                                                        sector 1 to 6 cycles after the snoop, which the L2
+                                                        repeats as its recall ``DATA``, in both orders of the
+                                                        L2's two answers. ``RSP_I_DATA`` with the written data,
+                                                        and ``DRAIN_FREE`` 64 at idle after each round
+                                                        (interface 7.2 row 5, specification 7)
+``test_snoop_data_behind_answer``      review_limits    Snoops of modified sector 0 of line 0x000507885 and of a
+                                                        second line, one cycle apart, with ``host_srsp_ready``
+                                                        low, so that one answer waits behind the other in the
+                                                        host port. No ``SNP_DATA`` is transferred before its
+                                                        ``RSP_I_DATA`` (interface 6.1)
+``test_errors_in_one_cycle``           errors           An unknown snoop op (0x08) and a ``CMP`` with ID 0x7E
+                                                        for no request (0x06), then the same snoop and an
+                                                        ``l2_rcd`` beat for no recall (0x04), 0 to 6 cycles
+                                                        apart. ``ERRORS`` rises by two, one error is captured
+                                                        and ``OVERFLOW`` is set. With ``CONTROL`` masking 0x06
+                                                        or 0x08, only the other error is captured and counted
+                                                        (register map 9.2, interface 8)
+``test_undefined_read_data``           errors           ``host_rxd`` op 2 with the ID of the ``RD_SHR`` of sector
+                                                        1 of line 0x0008980a0 while its data is due, and op 3
+                                                        with the ID of the ``RD_OWN`` of a partial ``WRITE``.
+                                                        Each is logged as 0x07 and dropped, and the fill and the
+                                                        merged ``WB`` carry the data of the real ``DATA_S`` and
+                                                        ``DATA_E`` (interface 3.1 and 8)
+Home agent                             every run        No ``SNP_DATA`` is transferred on ``host_txd`` before
+                                                        its ``RSP_I_DATA`` on ``host_srsp``
+End of run                             every run        ``DRAIN_FREE`` 64, ``TABLE_COUNT`` and ``RECALL_COUNT``
+                                                        zero once the bench is idle
+=====================================  ===============  ==========================================================
+
+Two expectations of the home agent followed the RTL rather than the
+interface and have been corrected. The home took a ``SNP_DATA`` that arrived
+ahead of its ``RSP_I_DATA`` without a failure. It also took a ``host_rxd``
+message of any op that carried the ID of a waiting read as that read's
+answer, and as a grant for a ``RD_OWN``, where it now drops a message of an
+undefined op as the converter must. The random runs hold ``host_srsp_ready``
+low for 12 cycles in every 200, so that snoop answers and their data meet
+back-pressure in mixed traffic too.
+
 4. Figures
 ==========
 
@@ -639,12 +712,58 @@ scripts.
 6. Results
 ==========
 
-Every run passes on the present RTL in both simulators. A run that fails is
-listed in ``tb/pending`` under its key (``jota_cpc:bench:test=NAME``) with the
-reason until it passes, and the file is absent while every run passes. The
-checks of review_second that come closest to their bounds are given in the
-following table, with the cycles at which the bench samples each event. The
-two simulators report the same cycles.
+A run that fails is listed in ``tb/pending`` under its key
+(``jota_cpc:bench:test=NAME``) with the reason until it passes, and the file
+is absent while every run passes. On the RTL of commit ``b9b2efb`` the
+workload, snoop, review_ordinary, reset_core, reset_fabric and review_second
+runs pass in both simulators. The other six stop at the fault tests of
+section 3 or at the home's check of ``SNP_DATA``, at the first failure given
+in the following table. The two simulators report the same lines, except in
+the random runs, which draw different traffic in each (seed 1 fails at cycle
+1679 and seed 2 at cycle 1276 in the Verilator build).
+
+=========================================  ==============================================================
+Run                                        First failure on commit ``b9b2efb``
+=========================================  ==============================================================
+cases                                      Cycle 5712: two owners of sector 021c3b900 after snoop
+                                           response. The snoop of the sector that the walk left out is
+                                           answered ``RSP_I`` without a ``RECALL``.
+limits                                     Cycle 14301: ``WRITE_BACK`` 4 cycles after the snoop, recall
+                                           answered sector 1 first: ``STATUS.DRAIN_FREE`` reads 63 at
+                                           idle, 64 expected
+review_limits                              Cycle 11338: ``SNP_DATA`` of snoop 92 (sector 0283c4280)
+                                           transferred on ``host_txd`` before its ``RSP_I_DATA`` on
+                                           ``host_srsp``
+errors                                     Cycle 2149: snoop op 2 and a ``CMP`` for no request 3 cycles
+                                           apart: ``ERRORS`` rose by 1, expected 2, and ``OVERFLOW`` is 0
+random, seed 1 and seed 2                  Cycles 9273 and 2482: ``SNP_DATA`` transferred before its
+                                           ``RSP_I_DATA``, in a window of ``host_srsp_ready`` low
+=========================================  ==============================================================
+
+The errors run stops in ``test_errors_in_one_cycle``, so
+``test_undefined_read_data`` was seen to fail with ``+keep_going``. Its first
+failure is at cycle 4427, where the fill of sector 044c05040 carries the
+data of the ``host_rxd`` message of op 2, and at cycle 4612 the merged ``WB``
+of the partial ``WRITE`` leaves before its ``DATA_E``. With ``+keep_going``
+the later rounds also fail. In ``case_walk_meets_pending_grant`` the grants
+placed 6 to 2 cycles before the ``RECALL`` leave no ``EVICT``, and those
+placed 1 cycle before it to 1 cycle after it give two owners. In
+``test_write_back_meets_recall_data`` a further slot is lost at 5 cycles
+with sector 1 answered first. ``test_errors_in_one_cycle`` fails at 3 cycles
+for both pairs, and with 0x06 masked nothing is captured at 3 cycles.
+
+A copy of the RTL with simulation-only changes that keep the five rules
+passes every run in the four-state simulator. On it the fault tests make the
+cases run 8,142 cycles long instead of 5,538, limits 15,180 instead of
+13,901, errors 4,832 instead of 1,805 and review_limits 11,538 instead of
+11,241. Those four runs took 0.55, 0.84, 0.26 and 0.75 s, and all twelve
+about 11 s. In the Verilator build of ``make bench-verilator`` the twelve
+runs took 8.6 s on the RTL of commit ``b9b2efb``, where six of them stop
+early.
+
+The checks of review_second that come closest to their bounds are given in
+the following table, with the cycles at which the bench samples each event.
+The two simulators report the same cycles.
 
 ============================================  ============================================  =========  =========
 Check                                         Seen                                          Bound      Interface

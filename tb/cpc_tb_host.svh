@@ -343,6 +343,14 @@
         if (host_snoops[id].answer_seen && host_snoops[id].answer != cpc_pkg::SRSP_I_DATA) begin
           fail($sformatf("SNP_DATA for snoop %02h, which was answered without data", id));
         end
+
+        // The answer is logged later in this step, so an answer transferred
+        // in this cycle is read from the pins.
+        if (!host_snoops[id].answer_seen
+            && !(host_srsp_valid === 1'b1 && host_srsp_ready && host_srsp_id === id)) begin
+          fail($sformatf("SNP_DATA of snoop %02h (sector %s) transferred on host_txd before its RSP_I_DATA on host_srsp",
+                         id, sector_text(sector)));
+        end
         host_snoops[id].data_seen = 1;
         ref_model.host_data(HOST_SNP_DATA, sector, data);
         host_snoop_retire(id);
@@ -618,7 +626,8 @@
     if (trace) begin
       $display("%0d host_rxd op %0d id %02h data %h", cycle, message.op, message.id, message.data[511:480]);
     end
-    if (message.probe && !host_ids.exists(message.id)) begin
+    if (message.probe && (!host_ids.exists(message.id)
+                          || message.op != cpc_pkg::RXD_DATA_S && message.op != cpc_pkg::RXD_DATA_E)) begin
       return;
     end
     host_ids.delete(message.id);
@@ -666,6 +675,46 @@
     end else begin
       host_schedule(host_rsp_queue, message);
     end
+  endfunction
+
+  // A host_rxd message with an op that the interface does not define, sent
+  // in the next cycle with the ID of a read that may still be waiting. The
+  // home keeps the read's own answer.
+  function automatic void host_undefined_data(logic [1:0] op, logic [7:0] id, data_t data);
+    host_message message;
+    message = new();
+    message.op = op;
+    message.id = id;
+    message.due = cycle + 1;
+    message.probe = 1;
+    message.data = data;
+    host_schedule(host_rxd_queue, message);
+  endfunction
+
+  // Moves the answer to the read of one sector, which a directed test holds
+  // back, to the given transfer cycle, or to the first cycle it can take.
+  function automatic void host_read_due(sector_t sector, longint due);
+    foreach (host_rxd_queue[i]) begin
+      if (!host_rxd_queue[i].probe && host_rxd_queue[i].sector == sector) begin
+        host_message answer;
+        answer = host_rxd_queue[i];
+        host_rxd_queue.delete(i);
+        answer.due = due;
+        host_schedule(host_rxd_queue, answer);
+        return;
+      end
+    end
+    fail($sformatf("bench: no read answer of sector %s waits at the home", sector_text(sector)));
+  endfunction
+
+  // The ID of the request of one sector that the home holds, or -1
+  function automatic int host_request_id(sector_t sector, int op);
+    foreach (host_ids[id]) begin
+      if (host_ids[id].sector == sector && host_ids[id].op == op) begin
+        return id;
+      end
+    end
+    return -1;
   endfunction
 
   // A GO_WR held for a directed test is sent in the next cycle

@@ -43,6 +43,7 @@
   bit           l2_cpl_withhold;
   bit           l2_wd_withhold;
   bit           l2_recall_hold;
+  bit           l2_recall_high_first;
   int           l2_fill_credit_delay;
   longint       l2_fill_return_due[$];
   line_t        l2_partial_recall[$];
@@ -100,6 +101,7 @@
     l2_cpl_withhold = 0;
     l2_wd_withhold = 0;
     l2_recall_hold = 0;
+    l2_recall_high_first = 0;
     l2_fill_credit_delay = 0;
     l2_next_tag = 0;
     l2_fills_in = 0;
@@ -401,17 +403,21 @@
 
   // The answer is fixed when the RECALL is taken. A sector whose
   // WRITE_BACK has no WRITE_DONE yet is answered with that data again, so the
-  // converter gets it whichever of the two it takes first.
+  // converter gets it whichever of the two it takes first. Sector 0 is
+  // answered first unless a test asks for the other order.
   function automatic void l2_recall_answer(int id, line_t line);
-    for (int sector_bit = 0; sector_bit < 2; sector_bit++) begin
+    for (int i = 0; i < 2; i++) begin
       l2_recall_beat beat;
       l2_command write_back;
       sector_t sector;
+      int sector_bit;
+      sector_bit = l2_recall_high_first ? 1 - i : i;
       sector = {line, 1'(sector_bit)};
       write_back = l2_open_write_back(sector);
       beat = new();
       beat.id = id;
       beat.sector_bit = 1'(sector_bit);
+      beat.last = i == 1;
       if (l2_state_of(sector) == L2_MODIFIED) begin
         beat.op = cpc_pkg::RCD_DATA;
         beat.data = l2_data[sector];
@@ -814,7 +820,7 @@
       l2_rcd_sector <= beat.sector_bit;
       l2_rcd_data <= beat.data;
       l2_rcd_be <= beat.mask;
-      if (l2_recalls.exists(beat.id) && beat.sector_bit == 1'b1) begin
+      if (l2_recalls.exists(beat.id) && beat.last) begin
         l2_recalls.delete(beat.id);
       end
     end

@@ -67,11 +67,12 @@ package cpc_tb_pkg;
     cpc_command record;
   endclass
 
-  // One recall response beat
+  // One recall response beat. The last beat of a RECALL frees its ID.
   class l2_recall_beat;
     int      op;
     int      id;
     bit      sector_bit;
+    bit      last;
     data_t   data;
     mask_t   mask;
   endclass

@@ -136,6 +136,31 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Idle state
+  // ---------------------------------------------------------------------------
+
+  // With the bench idle every request and recall entry is free and every
+  // drain slot is back on the free list.
+  task automatic expect_idle_status(string what);
+    logic [31:0] status;
+    bit error;
+    ahb_transfer(0, REG_STATUS, '0, status, error, CORE_ACCESS_CYCLES + 1);
+    if (error) begin
+      fail($sformatf("%s: STATUS read ended in ERROR", what));
+      return;
+    end
+    if (status[30:24] != DRAIN_SLOTS) begin
+      fail($sformatf("%s: STATUS.DRAIN_FREE reads %0d at idle, %0d expected", what, status[30:24], DRAIN_SLOTS));
+    end
+    if (status[19:16] != 0) begin
+      fail($sformatf("%s: STATUS.RECALL_COUNT reads %0d at idle, 0 expected", what, status[19:16]));
+    end
+    if (status[14:8] != 0) begin
+      fail($sformatf("%s: STATUS.TABLE_COUNT reads %0d at idle, 0 expected", what, status[14:8]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 

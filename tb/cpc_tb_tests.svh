@@ -1492,6 +1492,89 @@
     wait_idle(600, "many held commands");
   endtask
 
+  // Snoops of modified sectors with host_srsp_ready held low. The home
+  // fails the run on a SNP_DATA transferred before its RSP_I_DATA
+  // (interface 6.1). The second snoop follows the first by one cycle, so
+  // that its answer waits behind the first in the host port.
+  task automatic test_snoop_data_behind_answer();
+    line_t lines[2];
+    host_snoop snoops[2];
+    data_t stored[2];
+    string what;
+    what = "snoop data with host_srsp_ready low";
+    lines[0] = line_at(1, 'h21, 'h141e);
+    lines[1] = line_at(2, 'h21, 'h141e);
+    foreach (lines[k]) begin
+      own_line(lines[k], 12);
+      stored[k] = next_pattern();
+      l2_store(sector_of(lines[k], 0), stored[k]);
+    end
+    wait_idle(300, what);
+    host_srsp_hold = 1;
+    step(2);
+    snoops[0] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[0], 0), 0);
+    snoops[1] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(lines[1], 0), 1);
+    step(60);
+    if (snoops[0].answer_seen || snoops[1].answer_seen) begin
+      fail($sformatf("%s: bench: a snoop answered while host_srsp_ready is low", what));
+    end
+    host_srsp_hold = 0;
+    foreach (snoops[k]) begin
+      wait_snoop(snoops[k], 200, what);
+      expect_answer(snoops[k], cpc_pkg::SRSP_I_DATA, what);
+    end
+    wait_idle(400, what);
+    foreach (lines[k]) begin
+      expect_host_value(sector_of(lines[k], 0), stored[k], what);
+    end
+  endtask
+
+  // A WRITE_BACK of a modified sector crosses the RECALL that a snoop of
+  // that sector starts, and the L2 answers the RECALL with the same data
+  // (interface 4.4, rule 5). The write's data becomes the recall data and
+  // the L2's DATA is ignored (interface 7.2, row 5). Each round moves the
+  // WRITE_BACK one cycle against the snoop, in both orders of the L2's two
+  // answers, so that in some round the L2's DATA arrives in the cycle in
+  // which the write's slot is handed over. Every drain slot must be free
+  // at idle after each round.
+  localparam int HANDOVER_EARLIEST = 1;
+  localparam int HANDOVER_LATEST = 6;
+
+  task automatic test_write_back_meets_recall_data();
+    int round;
+    round = 0;
+    for (int high_first = 1; high_first >= 0; high_first--) begin
+      for (int offset = HANDOVER_EARLIEST; offset <= HANDOVER_LATEST; offset++) begin
+        line_t line;
+        sector_t sector;
+        data_t data;
+        host_snoop snoop;
+        l2_command write;
+        string what;
+        what = $sformatf("WRITE_BACK %0d cycles after the snoop, recall answered sector %0d first", offset,
+                         high_first);
+        line = high_first && offset == 4 ? line_at(1, 'h29, 'h7d5) : line_at(round % 4, 'h29 + round, 'h7d6);
+        sector = sector_of(line, 0);
+        own_line(line, 12);
+        data = next_pattern();
+        l2_store(sector, data);
+        wait_idle(300, what);
+        l2_recall_high_first = high_first;
+        snoop = host_snoop_send(cpc_pkg::SNP_INV, sector, 0);
+        step(offset);
+        write = l2_write(sector, data, '1, 12);
+        wait_snoop(snoop, 200, what);
+        expect_answer(snoop, cpc_pkg::SRSP_I_DATA, what);
+        wait_command(write, 300, what);
+        wait_idle(400, what);
+        l2_recall_high_first = 0;
+        expect_host_value(sector, data, what);
+        expect_idle_status(what);
+        round++;
+      end
+    end
+  endtask
+
   // Messages that the converter must log and drop or answer plainly
   task automatic test_unexpected_messages();
     line_t line;
@@ -1541,6 +1624,126 @@
     own_line(line_at(3, 72, 'h41), 13);
     expect_error_logged(cpc_pkg::ERR_RXD_SHARED_OWN, sector_of(line_at(3, 72, 'h41), 0), "DATA_S for RD_OWN");
     wait_idle(300, "unexpected messages");
+    expect_bench_counters();
+  endtask
+
+  // A host_rxd with an op that the interface does not define, carrying the
+  // ID of a read whose own answer is still due, is logged as 0x07 and
+  // dropped (interface 3.1 and 8). The READ is filled, and the partial WRITE
+  // merged, with the real DATA_S or DATA_E that follows, which the model
+  // checks in the fill and in the WB.
+  task automatic test_undefined_read_data();
+    line_t line;
+    sector_t sector;
+    l2_command command;
+    int id;
+    string what;
+
+    // READ whose sector 1 is answered late
+    what = "host_rxd op 2 with the ID of a RD_SHR";
+    line = line_at(0, 'h28, 'h2260);
+    sector = sector_of(line, 1);
+    host_read_delay[sector] = 30;
+    command = l2_read(line, 0);
+    expect_seen("RD_SHR", sector, what);
+    id = host_request_id(sector, cpc_pkg::REQ_RD_SHR);
+    step(2);
+    host_undefined_data(2'd2, 8'(id), next_pattern());
+    wait_command(command, 300, what);
+    wait_idle(300, what);
+    expect_error_logged(cpc_pkg::ERR_RXD_UNEXPECTED, sector, what);
+
+    // Partial WRITE whose DATA_E is late
+    what = "host_rxd op 3 with the ID of the RD_OWN of a partial WRITE";
+    sector = sector_of(line_at(1, 'h28, 'h2260), 0);
+    host_read_delay[sector] = 30;
+    command = l2_write(sector, next_pattern(), mask_bytes(8, 8), 13);
+    expect_seen("RD_OWN", sector, what);
+    id = host_request_id(sector, cpc_pkg::REQ_RD_OWN);
+    step(2);
+    host_undefined_data(2'd3, 8'(id), next_pattern());
+    wait_command(command, 300, what);
+    wait_idle(300, what);
+    expect_error_logged(cpc_pkg::ERR_RXD_UNEXPECTED, sector, what);
+  endtask
+
+  // Two protocol errors, the second sent 0 to 6 cycles after the first, so
+  // that some offset has both detected in one core cycle. Both must be
+  // counted, one captured and OVERFLOW set (register map 9.2). The pairs are
+  // an unknown snoop op (0x08) with a CMP for no request (0x06), both of the
+  // host side, and the same snoop with an l2_rcd beat for no recall (0x04).
+  // With CONTROL masking one code of the first pair, only the other is
+  // captured and counted (interface 8).
+  localparam int ERROR_PAIR_EARLIEST = 0;
+  localparam int ERROR_PAIR_LATEST = 6;
+
+  task automatic error_pair(bit from_l2, int offset, int masked, string what);
+    host_snoop snoop;
+    logic [7:0] other;
+    logic [31:0] info;
+    logic [31:0] count;
+    int events;
+    bit error;
+    other = from_l2 ? cpc_pkg::ERR_RCD_UNEXPECTED : cpc_pkg::ERR_RSP_UNEXPECTED;
+    ahb_write(REG_COMMAND, 32'h1, error);
+    for (int i = ERROR_PAIR_EARLIEST; i <= ERROR_PAIR_LATEST; i++) begin
+      if (i == 0) begin
+        snoop = host_snoop_send(2'd2, sector_of(line_at(2, 'h70, 'h7e0), 0), 0);
+      end
+      if (i == offset && from_l2) begin
+        l2_recall_beat beat;
+        beat = new();
+        beat.op = cpc_pkg::RCD_ACK;
+        beat.id = 6;
+        beat.sector_bit = 1;
+        l2_rcd_queue.push_back(beat);
+      end else if (i == offset) begin
+        host_probe(0, cpc_pkg::RSP_CMP, 8'h7e);
+      end
+      step(1);
+    end
+    wait_snoop(snoop, 40, what);
+    step(20);
+    events = masked >= 0 ? 1 : 2;
+    errors_logged += events;
+    ahb_read(REG_ERROR_INFO, info, error);
+    ahb_read(REG_ERRORS, count, error);
+    if (count != 32'(errors_logged)) begin
+      fail($sformatf("%s: ERRORS rose by %0d, expected %0d", what, count - (errors_logged - events), events));
+      errors_logged = count;
+    end
+    if (!info[31]) begin
+      fail($sformatf("%s: no error captured (ERROR_INFO %08h)", what, info));
+    end else if (masked >= 0 && info[7:0] == masked) begin
+      fail($sformatf("%s: masked error %02h captured", what, info[7:0]));
+    end else if (info[7:0] != cpc_pkg::ERR_SNP_OP && info[7:0] != other) begin
+      fail($sformatf("%s: error code %02h captured, expected %02h or %02h", what, info[7:0], cpc_pkg::ERR_SNP_OP,
+                     other));
+    end
+    if (info[30] != (events == 2)) begin
+      fail($sformatf("%s: ERROR_INFO.OVERFLOW is %0d after %0d counted errors", what, info[30], events));
+    end
+  endtask
+
+  task automatic test_errors_in_one_cycle();
+    bit error;
+    for (int offset = ERROR_PAIR_EARLIEST; offset <= ERROR_PAIR_LATEST; offset++) begin
+      error_pair(0, offset, -1, $sformatf("snoop op 2 and a CMP for no request %0d cycles apart", offset));
+    end
+    for (int offset = ERROR_PAIR_EARLIEST; offset <= ERROR_PAIR_LATEST; offset++) begin
+      error_pair(1, offset, -1, $sformatf("snoop op 2 and an l2_rcd beat for no recall %0d cycles apart", offset));
+    end
+    for (int k = 0; k < 2; k++) begin
+      logic [7:0] masked;
+      masked = k == 0 ? cpc_pkg::ERR_RSP_UNEXPECTED : cpc_pkg::ERR_SNP_OP;
+      core_write(REG_CONTROL, 32'h1 << masked, "CONTROL");
+      for (int offset = ERROR_PAIR_EARLIEST; offset <= ERROR_PAIR_LATEST; offset++) begin
+        error_pair(0, offset, masked, $sformatf("snoop op 2 and a CMP for no request %0d cycles apart, code %02h masked",
+                                                offset, masked));
+      end
+    end
+    core_write(REG_CONTROL, 32'h0, "CONTROL");
+    ahb_write(REG_COMMAND, 32'h1, error);
     expect_bench_counters();
   endtask
 
@@ -2218,6 +2421,120 @@
     wait_idle(400, "map_drained_write");
   endtask
 
+  // A FLUSH walk that meets a READ_OWN of its scope with one grant still
+  // due. FLUSH of scope 7, and READ_OWN of a line in a late set of the pass
+  // right behind it. The home answers sector 1 at once and holds the DATA_E
+  // of sector 0. In the first round it is released by the walk's RECALL of
+  // the line, which the L2 answers ACK for both sectors. Later rounds place
+  // it from 6 cycles before to 1 cycle after the RECALL, timed from the
+  // first round. A grant captured before the RECALL's cycle joins the
+  // recall, so its fill leaves no later than the RECALL and the sector
+  // leaves by EVICT. A later one stays owned with no EVICT and the L2
+  // installs it (interface 6.1). The L2 then stores into it, and a snoop of
+  // it must recall the line again and take the stored data.
+  localparam int WALK_GRANT_EARLIEST = -6;
+  localparam int WALK_GRANT_LATEST = 1;
+
+  task automatic walk_meets_pending_grant(int round, inout longint recall_after_flush, inout int joined, inout int kept);
+    line_t line;
+    sector_t pending;
+    l2_command flush;
+    l2_command read;
+    host_snoop snoop;
+    data_t stored;
+    longint start;
+    longint recall_at;
+    longint grant_at;
+    longint fill_at;
+    int offset;
+    string what;
+    offset = WALK_GRANT_EARLIEST + round - 1;
+    what = round == 0 ? "walk meets a pending grant, DATA_E after the RECALL"
+                      : $sformatf("walk meets a pending grant, DATA_E %0d cycles from the RECALL", offset);
+    line = line_at(2, 'hdc, 'h10e1 + round);
+    pending = sector_of(line, 0);
+    host_read_delay[pending] = 2000;
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 7);
+    read = l2_read(line, 1, 7);
+    start = cycle;
+    if (round == 0) begin
+      wait_recall(line, start, 800, what);
+      host_read_due(pending, cycle + 1);
+    end else begin
+      expect_seen("RD_OWN", pending, what);
+      host_read_due(pending, flush.record.issued + 1 + recall_after_flush + offset);
+    end
+    wait_command(read, 800, what);
+    wait_command(flush, 1500, what);
+    wait_idle(400, what);
+
+    recall_at = recalled_since(line, start) ? l2_recall_seen[line] : -1;
+    grant_at = host_grant_cycle.exists(pending) ? host_grant_cycle[pending] : -1;
+    fill_at = l2_fill_seen_at.exists(pending) ? l2_fill_seen_at[pending] : -1;
+    if (recall_at < 0 || grant_at < 0 || fill_at < 0) begin
+      fail($sformatf("%s: RECALL at %0d, DATA_E of sector 0 at %0d, its fill at %0d", what, recall_at, grant_at,
+                     fill_at));
+      return;
+    end
+    if (round == 0) begin
+      recall_after_flush = recall_at - flush.record.issued - 1;
+    end
+    $display("%s: FLUSH at %0d, RECALL at %0d, DATA_E of sector 0 at %0d, its fill at %0d", what,
+             flush.record.issued + 1, recall_at, grant_at, fill_at);
+    expect_seen("EVICT", sector_of(line, 1), what);
+
+    // Grant joined to the recall
+    if (grant_at + 1 < recall_at) begin
+      joined++;
+      if (fill_at > recall_at) begin
+        fail($sformatf("%s: fill of sector %s at %0d, after the RECALL at %0d that covers it", what,
+                       sector_text(pending), fill_at, recall_at));
+      end
+      expect_seen("EVICT", pending, what);
+      if (l2_owns(pending)) begin
+        fail($sformatf("%s: the L2 keeps sector %s, granted before the RECALL of its line", what,
+                       sector_text(pending)));
+      end
+      return;
+    end
+
+    // Grant kept by the L2
+    kept++;
+    expect_not_seen("EVICT", pending, what);
+    if (!l2_owns(pending) || ref_model.home_view(pending) != GRANT_OWNED) begin
+      fail($sformatf("%s: sector %s, granted after the RECALL, is not owned on both sides", what,
+                     sector_text(pending)));
+    end
+    stored = next_pattern();
+    l2_store(pending, stored);
+    start = cycle;
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, pending, 0);
+    wait_snoop(snoop, 300, what);
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, what);
+    if (!recalled_since(line, start)) begin
+      fail($sformatf("%s: snoop of owned sector %s answered without a RECALL", what, sector_text(pending)));
+    end
+    wait_idle(400, what);
+    expect_host_value(pending, stored, what);
+  endtask
+
+  task automatic case_walk_meets_pending_grant();
+    longint recall_after_flush;
+    int joined;
+    int kept;
+    recall_after_flush = 0;
+    joined = 0;
+    kept = 0;
+    for (int round = 0; round <= WALK_GRANT_LATEST - WALK_GRANT_EARLIEST + 1; round++) begin
+      walk_meets_pending_grant(round, recall_after_flush, joined, kept);
+    end
+    $display("walk meets a pending grant: sector 0 granted before the RECALL in %0d rounds, after it in %0d",
+             joined, kept);
+    if (joined == 0 || kept == 0) begin
+      fail("walk meets a pending grant: the rounds did not place the grant on both sides of the RECALL");
+    end
+  endtask
+
   task automatic run_case_files();
     file_snoop_not_held();
     file_snoop_meets_sent_wb();
@@ -2273,7 +2590,12 @@
   endtask
 
   // Random commands, stores and snoops on a few lines, six of which share
-  // one map set so that replacements recall owned lines.
+  // one map set so that replacements recall owned lines. The home holds
+  // host_srsp_ready low for a few cycles in every period, so that snoop
+  // answers and their data meet back-pressure.
+  localparam int SRSP_HOLD_PERIOD = 200;
+  localparam int SRSP_HOLD_CYCLES = 12;
+
   task automatic test_random(int cycles);
     line_t lines[16];
     int seed;
@@ -2333,8 +2655,10 @@
       if (random_next(12) == 0 && !host_snoop_busy(sector)) begin
         void'(host_snoop_send(random_next(2) ? cpc_pkg::SNP_SHR : cpc_pkg::SNP_INV, sector, 0));
       end
+      host_srsp_hold = i % SRSP_HOLD_PERIOD >= SRSP_HOLD_PERIOD - SRSP_HOLD_CYCLES;
       step(1);
     end
+    host_srsp_hold = 0;
     wait_idle(3000, "random traffic");
     for (int scope = 0; scope < 4; scope++) begin
       void'(l2_scoped(cpc_pkg::CMD_FLUSH, scope));
@@ -2933,6 +3257,7 @@
         test_snoop_write_back_entries();
         test_fence_under_writes();
         test_fence_under_flushes();
+        test_snoop_data_behind_answer();
       end
       "limits": begin
         start_up();
@@ -2944,17 +3269,21 @@
         test_host_not_ready();
         test_flush_behind_flush();
         test_many_held_commands();
+        test_write_back_meets_recall_data();
       end
       "errors": begin
         start_up();
         test_unexpected_messages();
         test_core_registers();
+        test_errors_in_one_cycle();
+        test_undefined_read_data();
       end
       "cases": begin
         start_up();
         run_case_files();
         run_model_cases();
         file_recall_before_fill();
+        case_walk_meets_pending_grant();
         expect_bench_counters();
       end
       "reset_core": begin

@@ -273,7 +273,13 @@ module jota_cpc_tb;
   // Test selection
   // ---------------------------------------------------------------------------
 
+  // Traffic still in flight at the end of a run is let drain first, so that
+  // STATUS is read at idle.
   task automatic finish_run();
+    if (ref_model.failures == 0 && !core_in_reset) begin
+      wait_idle(3000, "end of run");
+      expect_idle_status("end of run");
+    end
     finishing = 1;
     host_snoop_judge();
     ref_model.final_check();
