@@ -121,8 +121,11 @@ Host link               Slot use of ``host_req``, ID format and reuse, ``WR_DATA
                         ``RSP_I_DATA`` and never transferred before it, no
                         ``RSP_S``, no ``WB`` or ``EVICT`` of a sector the
                         converter does not own, no ``WB`` after the snoop of
-                        its sector was answered, ``host_rsp_ready`` and
-                        ``host_rxd_ready`` never low outside reset
+                        its sector was answered, no ``RD_SHR``, ``RD_OWN`` or
+                        ``WR`` of a sector that a snoop found owned before the
+                        answer and any ``SNP_DATA`` are transferred,
+                        ``host_rsp_ready`` and ``host_rxd_ready`` never low
+                        outside reset
 L2 channels             No message without a credit, no more credits returned
                         than advertised, credit pulses within 4 cycles of the
                         link coming up, no message or credit pulse while the
@@ -191,7 +194,11 @@ Run                                       Tests                                 
                                           32 entries; ``FENCE`` under continuous writes,
                                           and under continuous ``FLUSH`` commands, of
                                           its scope; snoops of two modified sectors
-                                          with ``host_srsp_ready`` low
+                                          with ``host_srsp_ready`` low; ``READ``,
+                                          ``READ_OWN`` and full ``WRITE`` of a
+                                          snooped modified sector while its answer
+                                          or ``SNP_DATA`` waits at a held
+                                          ``host_srsp`` or ``host_txd``
 ``+test=limits``                          Recall entries full; drain buffer full with a     limits,
                                           recall; fill, completion, write data and recall   fault tests
                                           credits withheld; full writes handed to recalls
@@ -248,8 +255,10 @@ Run                                       Tests                                 
                                           during a recall
 ``+test=random +seed=1 +cycles=12000``    Random commands, stores and snoops on 16 lines,   all
                                           six in one map set, with ``host_srsp_ready``
-                                          low for 12 cycles in every 200, then a flush
-                                          and a fence of every scope, 12,000 cycles
+                                          low for 12 cycles in every 200 and
+                                          ``host_txd_ready`` low for 12 cycles half a
+                                          period later, then a flush and a fence of
+                                          every scope, 12,000 cycles
 ``+test=random +seed=2 +cycles=20000``    The same with another seed, 20,000 cycles         all
 ========================================  ================================================  ==============
 
@@ -630,8 +639,41 @@ ahead of its ``RSP_I_DATA`` without a failure. It also took a ``host_rxd``
 message of any op that carried the ID of a waiting read as that read's
 answer, and as a grant for a ``RD_OWN``, where it now drops a message of an
 undefined op as the converter must. The random runs hold ``host_srsp_ready``
-low for 12 cycles in every 200, so that snoop answers and their data meet
-back-pressure in mixed traffic too.
+low for 12 cycles in every 200, and ``host_txd_ready`` for as long half a
+period later, so that snoop answers and their data meet back-pressure in
+mixed traffic too.
+
+A snoop answer and its ``SNP_DATA`` can still wait in the host port after
+the converter has taken the L2's recall answer, or the data of a parked
+``WB`` (interface 6.1, row 1). The home answers a read of a sector that it
+lists as owned by the converter from memory (interface 3.4, rule 6), so a
+request of that sector must not reach the home before the answer and its
+data have been transferred. A ``READ`` or ``READ_OWN`` of the line waits for
+the recall (interface 7.2, row 10). The RTL of commit ``1128291`` sends the
+request as soon as the answer is in the port. The test and the check for
+this rule are given in the following table.
+
+=======================================  ===============  ========================================================
+Test                                     Run              Check
+=======================================  ===============  ========================================================
+``test_request_behind_snoop_answer``     review_limits    A snoop of modified sector 0 of an owned line, taken
+                                                          from a ``RECALL`` that the L2 answers with ``DATA``,
+                                                          with ``host_srsp_ready`` and then ``host_txd_ready``
+                                                          held low, and taken from a parked ``WB`` (behind six
+                                                          others) with ``host_txd_ready`` low. Four cycles after
+                                                          the last recall beat, or one after the answer to the
+                                                          parked ``WB``, the L2 sends ``READ``, ``READ_OWN`` or a
+                                                          full ``WRITE`` of the sector, and the ready is released
+                                                          120 cycles later. The request reaches the home only
+                                                          after the answer and its ``SNP_DATA``, the fill carries
+                                                          the snooped data, and memory ends with the snooped or
+                                                          written data (interface 6.1 and 7.2, row 10)
+Home agent                               every run        No ``RD_SHR``, ``RD_OWN`` or ``WR`` of a sector while a
+                                                          snoop of it, transferred while the home listed the
+                                                          sector as owned, has no answer, or has ``RSP_I_DATA``
+                                                          without its ``SNP_DATA``. An answer or ``SNP_DATA``
+                                                          transferred in the same cycle as the request counts.
+=======================================  ===============  ========================================================
 
 4. Figures
 ==========
@@ -760,6 +802,48 @@ cases run 8,142 cycles long instead of 5,538, limits 15,180 instead of
 about 11 s. In the Verilator build of ``make bench-verilator`` the twelve
 runs took 8.6 s on the RTL of commit ``b9b2efb``, where six of them stop
 early.
+
+On the RTL of commit ``1128291`` the workload, snoop, review_ordinary,
+errors, reset_core, reset_fabric and review_second runs pass in the
+four-state simulator. The other five stop at the first failure given in the
+following table. Every one but the cases run stops at the home's check of
+section 3 on a request that overtakes a snoop answer.
+
+=========================================  ==============================================================
+Run                                        First failure on commit ``1128291``
+=========================================  ==============================================================
+review_limits                              Cycle 11477: ``RD_SHR`` of sector 0056c8000 transferred on
+                                           ``host_req`` before the answer to snoop 94, in the first round
+                                           of ``test_request_behind_snoop_answer``. With ``+keep_going``
+                                           all nine rounds fail there, and the six read rounds also
+                                           return memory's stale data to the L2.
+limits                                     Cycle 3347: ``WR`` of sector 000dc8c00 before the ``SNP_DATA``
+                                           of snoop 29. In ``test_write_into_waiting_recall`` the write
+                                           that releases the handed data to the held snoop leaves 2
+                                           cycles after the ``RSP_I_DATA``. With ``+keep_going`` all 24
+                                           such writes fail, followed by the ``DRAIN_FREE`` failures of
+                                           ``test_write_back_meets_recall_data`` from cycle 14301.
+cases                                      Cycle 5712, as on commit ``b9b2efb``
+random, seed 1                             Cycle 11774: ``WR`` of sector 00120c3c0 before the
+                                           ``SNP_DATA`` of snoop e7. The snoop took the merged ``WB`` of
+                                           a partial ``WRITE``, and the next full ``WRITE`` of the
+                                           sector left one cycle after the answer. Without the
+                                           ``host_txd_ready`` holds this seed passes.
+random, seed 2                             Cycle 771: ``WR`` of sector 00120c380 before the
+                                           ``SNP_DATA`` of snoop 34. The snoop recalled the line while
+                                           a ``WRITE_BACK`` of the sector was in the converter, and the
+                                           next full ``WRITE`` left 2 cycles after the ``RSP_I_DATA``.
+=========================================  ==============================================================
+
+The new test makes the review_limits run 13,410 cycles long instead of
+11,404. That length was taken from a copy of the bench that sends each
+request only after releasing the ready, because on the RTL of commit
+``1128291`` the run stops in the first round. In the four-state simulator the
+median of five runs of that copy was 0.71 s, within the spread of the run
+without the test. Bench copies that release the ready before the request is
+sent, or that queue only four ``WB`` commands ahead of the parked one, fail
+the test's own guards, because the answer has then left or the ``WB`` is
+transferred.
 
 The checks of review_second that come closest to their bounds are given in
 the following table, with the cycles at which the bench samples each event.

@@ -195,6 +195,14 @@
     if (op != cpc_pkg::REQ_EVICT && id[7] != 1'b0) begin
       fail($sformatf("request op %0d with ID %02h, which is not a request entry ID", op, id));
     end
+    if (op != cpc_pkg::REQ_EVICT) begin
+      string waiting;
+      waiting = host_snoop_unsettled(sector);
+      if (waiting != "") begin
+        fail($sformatf("%s of sector %s transferred on host_req before %s", op == cpc_pkg::REQ_RD_SHR ? "RD_SHR"
+                       : op == cpc_pkg::REQ_RD_OWN ? "RD_OWN" : "WR", sector_text(sector), waiting));
+      end
+    end
     request = new();
     request.op = op;
     request.id = id;
@@ -384,6 +392,37 @@
       end
     end
     return 0;
+  endfunction
+
+  // A snoop of a sector that the home lists as owned by the converter is
+  // settled once its answer, and for RSP_I_DATA its SNP_DATA, has been
+  // transferred. Until then memory may not hold the sector's data, so no
+  // request of the sector may reach the home. Messages transferred in this
+  // cycle are read from the pins, because they are logged later in the step.
+  function automatic string host_snoop_unsettled(sector_t sector);
+    foreach (host_snoops[id]) begin
+      host_snoop snoop;
+      bit answered;
+      bit with_data;
+      bit data_sent;
+      snoop = host_snoops[id];
+      if (snoop.sector != sector || !snoop.owned) begin
+        continue;
+      end
+      answered = snoop.answer_seen || host_srsp_valid === 1'b1 && host_srsp_ready && host_srsp_id === 8'(id);
+      with_data = snoop.answer_seen ? snoop.answer == cpc_pkg::SRSP_I_DATA : host_srsp_op === cpc_pkg::SRSP_I_DATA;
+      data_sent = snoop.data_seen || host_txd_valid === 1'b1 && host_txd_ready && host_txd_op === cpc_pkg::TXD_SNP_DATA
+                  && host_txd_id === 8'(id);
+      if (!answered) begin
+        return $sformatf("the answer to snoop %02h, transferred at cycle %0d while the home listed the sector as owned",
+                         id, snoop.delivered);
+      end
+      if (with_data && !data_sent) begin
+        return $sformatf("the SNP_DATA of snoop %02h, transferred at cycle %0d while the home listed the sector as owned",
+                         id, snoop.delivered);
+      end
+    end
+    return "";
   endfunction
 
   function automatic int host_snoop_id();

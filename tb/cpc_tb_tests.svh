@@ -1529,6 +1529,114 @@
     end
   endtask
 
+  // A READ, READ_OWN or full WRITE of a modified sector right after a snoop
+  // has taken its data, while host_srsp_ready or host_txd_ready holds the
+  // answer or its SNP_DATA in the host port. The snoop takes the data from a
+  // RECALL answered with DATA, or with host_txd_ready low from a parked WB
+  // (interface 6.1, row 1). The request waits until the answer and its
+  // SNP_DATA have been transferred (interface 7.2, row 10), which the home
+  // checks at every request, and the fill carries the snooped data.
+  localparam int ANSWER_IN_PORT_CYCLES = 4;
+  localparam int ANSWER_HOLD_CYCLES = 120;
+
+  task automatic request_behind_snoop_answer(int round, bit parked, bit data_held, int op);
+    line_t line;
+    sector_t sector;
+    data_t stored;
+    data_t written;
+    host_snoop snoop;
+    l2_command write;
+    l2_command request;
+    longint start;
+    string what;
+    what = $sformatf("%s after a snoop %s with %s low", op == cpc_pkg::CMD_READ ? "READ"
+                     : op == cpc_pkg::CMD_READ_OWN ? "READ_OWN" : "WRITE", parked ? "of a parked WB" : "recall",
+                     data_held ? "host_txd_ready" : "host_srsp_ready");
+    line = line_at(round % 4, 'h40 + round, 'h2b6);
+    sector = sector_of(line, 0);
+    own_line(line, 12);
+
+    // Modified sector, recalled or parked. The WB commands of three more
+    // lines fill host_txd and the converter's queue ahead of it, so that the
+    // WB of the sector waits to be sent.
+    stored = next_pattern();
+    if (parked) begin
+      line_t others[3];
+      void'(l2_write(sector_of(line, 1), next_pattern(), '1, 12));
+      foreach (others[k]) begin
+        others[k] = line_at(k, 'h48 + round, 'h2b7);
+        own_line(others[k], 12);
+      end
+      wait_idle(300, what);
+      host_txd_hold = 1;
+      foreach (others[k]) begin
+        void'(l2_write(sector_of(others[k], 0), next_pattern(), '1, 12));
+        void'(l2_write(sector_of(others[k], 1), next_pattern(), '1, 12));
+      end
+      write = l2_write(sector, stored, '1, 12);
+      wait_command(write, 200, what);
+    end else begin
+      l2_store(sector, stored);
+      wait_idle(300, what);
+      host_txd_hold = data_held;
+      host_srsp_hold = !data_held;
+    end
+    step(2);
+
+    // Snoop, and the answer handed to the host port
+    start = cycle;
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector, 0);
+    if (parked) begin
+      while (!snoop.answer_seen && cycle - start < 100) begin
+        step(1);
+      end
+      step(1);
+    end else begin
+      wait_recall(line, start, 100, what);
+      while (l2_rcd_queue.size() != 0 && cycle - start < 100) begin
+        step(1);
+      end
+      step(ANSWER_IN_PORT_CYCLES);
+    end
+
+    // Request of the same line while the port holds the answer or its data
+    if (op == cpc_pkg::CMD_WRITE) begin
+      written = next_pattern();
+      request = l2_write(sector, written, '1, 12);
+    end else begin
+      request = l2_read(line, op == cpc_pkg::CMD_READ_OWN, 12);
+    end
+    step(ANSWER_HOLD_CYCLES);
+    if (data_held ? snoop.data_seen : snoop.answer_seen) begin
+      fail($sformatf("%s: bench: the snoop was answered with its data while the port was held", what));
+    end
+    host_srsp_hold = 0;
+    host_txd_hold = 0;
+
+    wait_snoop(snoop, 200, what);
+    expect_answer(snoop, cpc_pkg::SRSP_I_DATA, what);
+    wait_command(request, 400, what);
+    wait_idle(400, what);
+    if (parked && host_seen("WB", sector) != 0) begin
+      fail($sformatf("%s: bench: WB of sector %s transferred, so the snoop did not find it waiting", what,
+                     sector_text(sector)));
+    end
+    expect_host_value(sector, op == cpc_pkg::CMD_WRITE ? written : stored, what);
+  endtask
+
+  task automatic test_request_behind_snoop_answer();
+    int ops[3];
+    int round;
+    ops = '{cpc_pkg::CMD_READ, cpc_pkg::CMD_READ_OWN, cpc_pkg::CMD_WRITE};
+    round = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (ops[k]) begin
+        request_behind_snoop_answer(round, kind == 2, kind != 0, ops[k]);
+        round++;
+      end
+    end
+  endtask
+
   // A WRITE_BACK of a modified sector crosses the RECALL that a snoop of
   // that sector starts, and the L2 answers the RECALL with the same data
   // (interface 4.4, rule 5). The write's data becomes the recall data and
@@ -2591,10 +2699,11 @@
 
   // Random commands, stores and snoops on a few lines, six of which share
   // one map set so that replacements recall owned lines. The home holds
-  // host_srsp_ready low for a few cycles in every period, so that snoop
-  // answers and their data meet back-pressure.
-  localparam int SRSP_HOLD_PERIOD = 200;
-  localparam int SRSP_HOLD_CYCLES = 12;
+  // host_srsp_ready low for a few cycles in every period, and host_txd_ready
+  // half a period later, so that snoop answers and their data meet
+  // back-pressure.
+  localparam int PORT_HOLD_PERIOD = 200;
+  localparam int PORT_HOLD_CYCLES = 12;
 
   task automatic test_random(int cycles);
     line_t lines[16];
@@ -2655,10 +2764,12 @@
       if (random_next(12) == 0 && !host_snoop_busy(sector)) begin
         void'(host_snoop_send(random_next(2) ? cpc_pkg::SNP_SHR : cpc_pkg::SNP_INV, sector, 0));
       end
-      host_srsp_hold = i % SRSP_HOLD_PERIOD >= SRSP_HOLD_PERIOD - SRSP_HOLD_CYCLES;
+      host_srsp_hold = i % PORT_HOLD_PERIOD >= PORT_HOLD_PERIOD - PORT_HOLD_CYCLES;
+      host_txd_hold = (i + PORT_HOLD_PERIOD / 2) % PORT_HOLD_PERIOD >= PORT_HOLD_PERIOD - PORT_HOLD_CYCLES;
       step(1);
     end
     host_srsp_hold = 0;
+    host_txd_hold = 0;
     wait_idle(3000, "random traffic");
     for (int scope = 0; scope < 4; scope++) begin
       void'(l2_scoped(cpc_pkg::CMD_FLUSH, scope));
@@ -3258,6 +3369,7 @@
         test_fence_under_writes();
         test_fence_under_flushes();
         test_snoop_data_behind_answer();
+        test_request_behind_snoop_answer();
       end
       "limits": begin
         start_up();
