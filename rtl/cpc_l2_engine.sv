@@ -63,6 +63,7 @@ module cpc_l2_engine
   // Table
   // ---------------------------------------------------------------------------
   output logic [LINE_ADDR_W-1:0]                 match_line,
+  input  logic                                   match_claim,
   input  logic                                   match_req_hit,
   input  logic [ENTRY_INDEX_W-1:0]               match_req_index,
   input  logic                                   match_recall_hit,
@@ -238,7 +239,8 @@ module cpc_l2_engine
     end
   end
 
-  assign map_read_valid = (issued_q < count_q) && beats_ready && !stuck_q;
+  // No command issues while the table's lookup holds the match port
+  assign map_read_valid = (issued_q < count_q) && beats_ready && !stuck_q && !match_claim;
   assign map_read_line  = issue_command.addr[SECTOR_ADDR_W-1:1];
   assign match_line     = issue_command.addr[SECTOR_ADDR_W-1:1];
 
@@ -879,7 +881,12 @@ module cpc_l2_engine
 
   // Data needs a slot and the drain write port, which a merge write-back owns.
   // The slot is taken before the byte enables are checked, and a partial beat
-  // gives it back, so the 64-bit check stays off the drain's path.
+  // gives it back, so the 64-bit check stays off the drain's path. A write
+  // handed over to the same sector in this cycle supplies the recall data, so
+  // that beat gives its slot back as well.
+  logic answer_handed;
+
+  assign answer_handed = handover_valid[rcd_sector] && handover_index == rcd_id;
   assign rcd_take_data = rcd_valid && link_up && answer_expected && answer_data_ok && !merge_write_valid && drain_alloc_valid
                          && !rcd_drop_q;
   assign rcd_ready     = rcd_valid && (!link_up || !answer_expected || !answer_data_ok || rcd_take_data);
@@ -895,7 +902,7 @@ module cpc_l2_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rcd_drop_q <= 1'b0;
-    end else if (rcd_take_data && !answer_full) begin
+    end else if (rcd_take_data && (!answer_full || answer_handed)) begin
       rcd_drop_q <= 1'b1;
     end else if (drop_free_taken && !drop_busy) begin
       rcd_drop_q <= 1'b0;

@@ -56,6 +56,7 @@ module cpc_scope_walker
   output logic [SCOPE_W-1:0]                   alloc_scope,
   output logic                                 alloc_epoch,
   output logic [1:0]                           alloc_owned,
+  output logic [1:0]                           alloc_pending,
 
   input  logic                                 snoop_data_pending,
   input  logic [RECALLS-1:0]                   recall_valid,
@@ -743,7 +744,10 @@ module cpc_scope_walker
   // Each bank reads its sets in order, one a cycle. A set with a way of a
   // walked scope that still has an owned sector takes a recall entry for that
   // way, and the bank then reads the same set again, dropping the two reads
-  // behind it. Only one bank takes a recall entry in a cycle.
+  // behind it. Only one bank takes a recall entry in a cycle. A PND sector of
+  // the way stays PND in the map and is named pending to the recall entry.
+  // The table finds its request entry and recalls it with the line if the
+  // grant is recorded, or holds it as after a snoop if its RD_OWN is still out.
   //
   // Every way is checked on its own and the lowest matching bank and way are
   // picked in one-hot form, so the allocation fields are a single AND-OR of
@@ -824,9 +828,17 @@ module cpc_scope_walker
 
     assign bank_done[b] = position_q[SET_W] && !read2_valid && !read3_valid;
 
+    // The taken way is written invalid but for its PND sectors
     always_comb begin
       for (int w = 0; w < WAYS; w++) begin
-        map_update_data[b][ENTRY_W*w +: ENTRY_W] = way_first[b][w] ? '0 : map_result_data[b][ENTRY_W*w +: ENTRY_W];
+        map_entry_t kept;
+        kept        = ways[w];
+        kept.state0 = ways[w].state0 == SECTOR_PND ? SECTOR_PND : SECTOR_INV;
+        kept.state1 = ways[w].state1 == SECTOR_PND ? SECTOR_PND : SECTOR_INV;
+        if (ways[w].state0 != SECTOR_PND && ways[w].state1 != SECTOR_PND) begin
+          kept = '0;
+        end
+        map_update_data[b][ENTRY_W*w +: ENTRY_W] = way_first[b][w] ? kept : map_result_data[b][ENTRY_W*w +: ENTRY_W];
       end
     end
 
@@ -850,17 +862,19 @@ module cpc_scope_walker
   logic [1:0]         take_bank;
   logic [SCOPE_W-1:0] take_scope;
   logic [1:0]         take_owned;
+  logic [1:0]         take_pending;
   logic               take_inval;
   logic               take_epoch;
 
   always_comb begin
-    take_tag   = '0;
-    take_set   = '0;
-    take_bank  = '0;
-    take_scope = '0;
-    take_owned = '0;
-    take_inval = 1'b0;
-    take_epoch = 1'b0;
+    take_tag     = '0;
+    take_set     = '0;
+    take_bank    = '0;
+    take_scope   = '0;
+    take_owned   = '0;
+    take_pending = '0;
+    take_inval   = 1'b0;
+    take_epoch   = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
       map_entry_t [WAYS-1:0] ways;
       ways = map_result_data[b];
@@ -868,22 +882,24 @@ module cpc_scope_walker
       take_bank = take_bank | (bank_first[b] ? 2'(b) : 2'd0);
       for (int w = 0; w < WAYS; w++) begin
         if (bank_first[b] && way_first[b][w]) begin
-          take_tag   = take_tag | ways[w].tag;
-          take_scope = take_scope | ways[w].scope;
-          take_owned = take_owned | {ways[w].state1 == SECTOR_OWN, ways[w].state0 == SECTOR_OWN};
-          take_inval = take_inval | way_inval[b][w];
-          take_epoch = take_epoch | way_epoch[b][w];
+          take_tag     = take_tag | ways[w].tag;
+          take_scope   = take_scope | ways[w].scope;
+          take_owned   = take_owned | {ways[w].state1 == SECTOR_OWN, ways[w].state0 == SECTOR_OWN};
+          take_pending = take_pending | {ways[w].state1 == SECTOR_PND, ways[w].state0 == SECTOR_PND};
+          take_inval   = take_inval | way_inval[b][w];
+          take_epoch   = take_epoch | way_epoch[b][w];
         end
       end
     end
   end
 
-  assign alloc_valid = |bank_take;
-  assign alloc_try   = |bank_match;
-  assign alloc_line  = {take_tag, take_set, take_bank};
-  assign alloc_scope = take_scope;
-  assign alloc_kind  = take_inval ? RECALL_INVAL : RECALL_FLUSH;
-  assign alloc_epoch = take_epoch;
-  assign alloc_owned = take_owned;
+  assign alloc_valid   = |bank_take;
+  assign alloc_try     = |bank_match;
+  assign alloc_line    = {take_tag, take_set, take_bank};
+  assign alloc_scope   = take_scope;
+  assign alloc_kind    = take_inval ? RECALL_INVAL : RECALL_FLUSH;
+  assign alloc_epoch   = take_epoch;
+  assign alloc_owned   = take_owned;
+  assign alloc_pending = take_pending;
 
 endmodule

@@ -27,6 +27,7 @@ module cpc_txn_table
   output logic [RECALL_ID_W-1:0]                 lock_recall_index,
   output logic [ENTRY_SPACE-1:0]                 lock_req_early,
   output logic [RECALLS-1:0]                     lock_recall_early,
+  output logic                                   match_claim,
 
   // ---------------------------------------------------------------------------
   // Request entries
@@ -131,6 +132,7 @@ module cpc_txn_table
   input  logic [2:0][HOST_ID_W-1:0]              alloc_hold_id,
   input  logic [1:0]                             snoop_alloc_pending,
   input  logic [ENTRY_INDEX_W-1:0]               snoop_alloc_entry,
+  input  logic [1:0]                             walk_alloc_pending,
 
   input  logic                                   recall_sent_valid,
   input  logic [RECALL_ID_W-1:0]                 recall_sent_index,
@@ -586,6 +588,7 @@ module cpc_txn_table
   logic [2:0][HOST_ID_W-1:0]    take_hold_id_q;
   logic [1:0]                   take_pending_q;
   logic [ENTRY_INDEX_W-1:0]     take_entry_q;
+  logic [1:0]                   take_walk_pending_q;
   logic [2:0][LINE_ADDR_W-1:0]  last_recall_line;
 
   always_ff @(posedge clk) begin
@@ -609,9 +612,71 @@ module cpc_txn_table
       take_epoch_q[k]   <= alloc_epoch[k];
       take_hold_id_q[k] <= alloc_hold_id[k];
     end
-    take_pending_q   <= snoop_alloc_pending;
-    take_entry_q     <= snoop_alloc_entry;
-    last_recall_line <= alloc_line;
+    take_pending_q      <= snoop_alloc_pending;
+    take_entry_q        <= snoop_alloc_entry;
+    take_walk_pending_q <= walk_alloc_pending;
+    last_recall_line    <= alloc_line;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request entry of a walk's pending sectors
+  // ---------------------------------------------------------------------------
+  // The walker keeps a PND sector of the line it takes and names it pending.
+  // The request entry of that line is found on match port 1 in the cycle the
+  // recall entry is merged, and the command pipeline sends no request in that
+  // cycle. The stage 1 hit names the entry a cycle later. Until then no grant
+  // is written and no capture joins the recall. A sector whose grant is
+  // recorded by then is owned, as in the snoop lookup, and joins the recall
+  // at once. One whose RD_OWN is still out is held as after a snoop.
+  logic                     walk_lookup;
+  logic [DEPTH-1:0]         walk_found;
+  logic [RECALLS-1:0]       walk_hot_q;
+  logic [1:0]               walk_pending_q;
+  logic                     walk_known;
+  logic [ENTRY_INDEX_W-1:0] walk_entry;
+  logic [1:0]               walk_granted;
+  logic [1:0]               walk_joins;
+  logic                     walk_sendable;
+
+  assign walk_lookup = |take_hot_q[2] && take_walk_pending_q != 2'b00;
+  assign match_claim = walk_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_hot_q <= '0;
+    end else begin
+      walk_hot_q <= walk_lookup ? take_hot_q[2] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_pending_q <= take_walk_pending_q;
+  end
+
+  assign walk_known = walk_hot_q != '0;
+
+  always_comb begin
+    walk_entry   = '0;
+    walk_granted = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (walk_found[e]) begin
+        walk_entry = walk_entry | ENTRY_INDEX_W'(e);
+        for (int s = 0; s < 2; s++) begin
+          walk_granted[s] = walk_granted[s] | (phase_q[e][s] == PHASE_GRANT);
+        end
+      end
+    end
+    walk_sendable = (walk_hot_q & (rsend_v | rsend_last_q)) != '0;
+    for (int s = 0; s < 2; s++) begin
+      walk_joins[s] = walk_known && walk_pending_q[s] && walk_granted[s] && walk_sendable && !l2_absent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!walk_known || walk_pending_q == 2'b00 || walk_found != '0)
+        else $error("walk recall with a PND sector but no request entry for it");
+    end
   end
 
   // Merged view
@@ -654,8 +719,8 @@ module cpc_txn_table
       rasked_v[r]  = fresh ? (send ? owned : 2'b00) : rasked_q[r];
       rsnoop_v[r]  = fresh ? snoop : rsnoop_q[r];
       ranswer_v[r] = fresh ? 2'b00 : ranswer_q[r];
-      rpend_v[r]   = fresh ? ({2{take_hot_q[0][r]}} & take_pending_q) : rpend_q[r];
-      rentry_v[r]  = take_hot_q[0][r] ? take_entry_q : rentry_q[r];
+      rpend_v[r]   = fresh ? ({2{take_hot_q[0][r]}} & take_pending_q) | ({2{take_hot_q[2][r]}} & take_walk_pending_q) : rpend_q[r];
+      rentry_v[r]  = take_hot_q[0][r] ? take_entry_q : (walk_hot_q[r] ? walk_entry : rentry_q[r]);
       rline_v[r]   = tried ? line : rline_q[r];
       rscope_v[r]  = tried ? scope : rscope_q[r];
       repoch_v[r]  = tried ? epoch : repoch_q[r];
@@ -675,9 +740,9 @@ module cpc_txn_table
   end
 
   // ---------------------------------------------------------------------------
-  // Grants of sectors left out of a snoop recall
+  // Grants of sectors left out of a recall
   // ---------------------------------------------------------------------------
-  // A sector whose RD_OWN is out at the snoop is left out of the recall. Its
+  // A sector whose RD_OWN is out when the recall starts is left out of it. Its
   // DATA_E joins the recall only while the fill can still leave no later than
   // the RECALL, because the L2 takes the two in send order. A fill leaves in
   // the cycle its DATA_E is captured, so a capture in the cycle the RECALL
@@ -687,6 +752,7 @@ module cpc_txn_table
   logic [ENTRY_INDEX_W-1:0] capture_index_q;
   logic                     capture_sector_q;
   logic [RECALLS-1:0]       rvalid_last_q;
+  logic [RECALLS-1:0][1:0]  capture_joins;
   logic [RECALLS-1:0][1:0]  joins;
   logic                     joins_seen;
 
@@ -710,13 +776,15 @@ module cpc_txn_table
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
       for (int s = 0; s < 2; s++) begin
-        joins[r][s] = capture_valid_q && capture_sector_q == s[0] && rvalid_v[r] && rpend_v[r][s]
-                      && rentry_v[r] == capture_index_q && (rsend_v[r] || rsend_last_q[r]) && !l2_absent;
+        capture_joins[r][s] = capture_valid_q && capture_sector_q == s[0] && rvalid_v[r] && rpend_v[r][s]
+                              && rentry_v[r] == capture_index_q && (rsend_v[r] || rsend_last_q[r]) && !l2_absent
+                              && !take_hot_q[2][r];
+        joins[r][s]         = capture_joins[r][s] || (walk_hot_q[r] && walk_joins[s]);
       end
     end
   end
 
-  assign joins_seen = |joins;
+  assign joins_seen = |capture_joins;
 
   // A joined grant is written invalid into the map before its recall entry
   // is freed, so a snoop never finds it granted without the recall
@@ -727,7 +795,7 @@ module cpc_txn_table
       for (int r = 0; r < RECALLS; r++) begin
         for (int s = 0; s < 2; s++) begin
           rgrant_q[r][s] <= (rgrant_q[r][s] || joins[r][s])
-                            && !(grant_done_valid && grant_done_index == rentry_q[r] && grant_done_mask[s]);
+                            && !(grant_done_valid && grant_done_index == rentry_v[r] && grant_done_mask[s]);
         end
       end
     end
@@ -993,8 +1061,8 @@ module cpc_txn_table
   // Request entries held by a recall
   // ---------------------------------------------------------------------------
   // A held grant is neither written into the map nor answered by a snoop. The
-  // hold is set from the snoop's registered allocation and ends when the
-  // sector joins the recall, or a cycle after the recall entry is freed.
+  // hold is set from the registered allocation and ends when the sector joins
+  // the recall, or a cycle after the recall entry is freed.
   logic [DEPTH-1:0][1:0] held_v;
   logic [DEPTH-1:0][1:0] held_d;
   logic [DEPTH-1:0][1:0] recalled_d;
@@ -1008,8 +1076,10 @@ module cpc_txn_table
         for (int r = 0; r < RECALLS; r++) begin
           freed = freed | (rvalid_last_q[r] && !rvalid_q[r] && rpend_q[r][s] && rentry_q[r] == ENTRY_INDEX_W'(e));
         end
-        joined           = joins_seen && capture_index_q == ENTRY_INDEX_W'(e) && capture_sector_q == s[0];
-        held_v[e][s]     = held_q[e][s] || (|take_hot_q[0] && take_pending_q[s] && take_entry_q == ENTRY_INDEX_W'(e));
+        joined           = (joins_seen && capture_index_q == ENTRY_INDEX_W'(e) && capture_sector_q == s[0])
+                           || (walk_found[e] && walk_joins[s]);
+        held_v[e][s]     = held_q[e][s] || (|take_hot_q[0] && take_pending_q[s] && take_entry_q == ENTRY_INDEX_W'(e))
+                           || (walk_known && walk_pending_q[s] && walk_found[e]);
         held_d[e][s]     = held_v[e][s] && !freed && !joined;
         recalled_d[e][s] = (recalled_q[e][s] || joined)
                            && !(hit_entry(grant_done_valid, grant_done_index, e) && grant_done_mask[s]);
@@ -1031,7 +1101,7 @@ module cpc_txn_table
     req_held     = '0;
     req_recalled = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      req_held[e]     = held_v[e];
+      req_held[e]     = held_v[e] | {2{walk_lookup}};
       req_recalled[e] = recalled_q[e];
     end
   end
@@ -1168,14 +1238,21 @@ module cpc_txn_table
     end
   end
 
+  // The walker's lookup takes port 1 for a cycle
+  logic [1:0][LINE_ADDR_W-1:0] line0;
+
+  assign line0[0]   = match_line[0];
+  assign line0[1]   = walk_lookup ? last_recall_line[2] : match_line[1];
+  assign walk_found = hit1_req[1];
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      line1[m] <= match_line[m];
+      line1[m] <= line0[m];
       for (int e = 0; e < DEPTH; e++) begin
-        hit1_req[m][e] <= valid_q[e] && line_q[e] == match_line[m];
+        hit1_req[m][e] <= valid_q[e] && line_q[e] == line0[m];
       end
       for (int r = 0; r < RECALLS; r++) begin
-        hit1_recall[m][r] <= rvalid_v[r] && rline_v[r] == match_line[m];
+        hit1_recall[m][r] <= rvalid_v[r] && rline_v[r] == line0[m];
       end
     end
   end

@@ -412,6 +412,7 @@ module jota_cpc
   logic [RECALL_ID_W-1:0]               lock_recall_index;
   logic [ENTRY_SPACE-1:0]               lock_req_early;
   logic [RECALLS-1:0]                   lock_recall_early;
+  logic                                 match_claim;
 
   logic [ENTRY_SPACE-1:0]                     req_valid_entry;
   logic [ENTRY_SPACE-1:0][LINE_ADDR_W-1:0]    req_line;
@@ -506,6 +507,7 @@ module jota_cpc
   logic [HOST_ID_W-1:0]                     alloc_hold_id;
   logic [1:0]                               alloc_pending;
   logic [ENTRY_INDEX_W-1:0]                 alloc_entry;
+  logic [1:0]                               walk_alloc_pending;
 
   logic                                     recall_sent_valid;
   logic [RECALL_ID_W-1:0]                   recall_sent_index;
@@ -562,6 +564,7 @@ module jota_cpc
     .lock_recall_index     (lock_recall_index),
     .lock_req_early        (lock_req_early),
     .lock_recall_early     (lock_recall_early),
+    .match_claim           (match_claim),
     .req_valid             (req_valid_entry),
     .req_line              (req_line),
     .req_kind              (req_kind),
@@ -653,6 +656,7 @@ module jota_cpc
     .alloc_hold_id         ({16'd0, alloc_hold_id}),
     .snoop_alloc_pending   (alloc_pending),
     .snoop_alloc_entry     (alloc_entry),
+    .walk_alloc_pending    (walk_alloc_pending),
     .recall_sent_valid     (recall_sent_valid),
     .recall_sent_index     (recall_sent_index),
     .rcd_valid             (tbl_rcd_valid),
@@ -817,6 +821,7 @@ module jota_cpc
     .alloc_scope      (alloc_scope[2]),
     .alloc_epoch      (alloc_epoch[2]),
     .alloc_owned      (alloc_owned[2]),
+    .alloc_pending    (walk_alloc_pending),
     .snoop_data_pending (snoop_data_pending),
     .recall_valid     (recall_valid),
     .recall_scope     (recall_scope),
@@ -1072,6 +1077,7 @@ module jota_cpc
     .map_update_valid   (map_update_valid[1]),
     .map_update_data    (map_update_data[1]),
     .match_line         (match_line[1]),
+    .match_claim        (match_claim),
     .match_req_hit      (match_req_hit[1]),
     .match_req_index    (match_req_index[1]),
     .match_recall_hit   (match_recall_hit[1]),
