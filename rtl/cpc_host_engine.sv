@@ -37,6 +37,8 @@ module cpc_host_engine
   output logic [HOST_ID_W-1:0]                   txd_id,
   output logic [SECTOR_ADDR_W-1:0]               txd_addr,
   output logic [DATA_W-1:0]                      txd_data,
+  input  logic                                   txd_sent,
+  input  logic [1:0]                             txd_sent_op,
 
   input  logic                                   snp_valid,
   output logic                                   snp_ready,
@@ -130,6 +132,10 @@ module cpc_host_engine
   output logic                                   snoop_take_valid,
   output logic [ENTRY_INDEX_W-1:0]               snoop_take_index,
   output logic                                   snoop_take_sector,
+  output logic [1:0]                             settle_valid,
+  output logic [1:0]                             settle_recall,
+  output logic [1:0][ENTRY_INDEX_W-1:0]          settle_index,
+  output logic [1:0]                             settle_sector,
 
   input  logic [RECALLS-1:0]                     recall_valid,
   input  logic [RECALLS-1:0][1:0]                recall_pending,
@@ -161,6 +167,9 @@ module cpc_host_engine
   output logic                                   answer_taken_valid,
   output logic [RECALL_ID_W-1:0]                 answer_taken_index,
   output logic                                   answer_taken_sector,
+  output logic                                   answer_tie_valid,
+  output logic [RECALL_ID_W-1:0]                 answer_tie_index,
+  output logic                                   answer_tie_sector,
   output logic                                   recall_pick_valid,
   output logic [RECALL_ID_W-1:0]                 recall_pick_index,
   output logic                                   recall_pick_sector,
@@ -508,7 +517,8 @@ module cpc_host_engine
       for (int s = 0; s < 2; s++) begin
         go_expected[2*e+s]  = req_valid_entry[e] && req_phase[e][s] == PHASE_SENT
                               && req_kind[e] == KIND_WRITE && !req_partial[e][s];
-        cmp_expected[2*e+s] = req_valid_entry[e] && (req_phase[e][s] == PHASE_WB_SENT || req_phase[e][s] == PHASE_CMP_WAIT);
+        cmp_expected[2*e+s] = req_valid_entry[e] && (req_phase[e][s] == PHASE_WB_SENT || req_phase[e][s] == PHASE_CMP_WAIT
+                                                     || req_phase[e][s] == PHASE_CMP_ONLY);
         cmp_frees[2*e+s]    = req_phase[e][s] == PHASE_WB_SENT;
       end
     end
@@ -934,6 +944,8 @@ module cpc_host_engine
   // The map's owned bit enters last.
   snoop_action_t sn_early_action;
   logic          sn_early;
+  logic          sn_req_tie;
+  logic          sn_recall_owned;
   logic          sn_early_answer;
   logic          sn_early_accept;
   logic          sn_req_data;
@@ -942,23 +954,32 @@ module cpc_host_engine
   logic          sn_answer;
   logic          sn_push_data;
   logic          snp_queue_room;
+  logic          settle_data_room;
 
+  // A snoop of a sector that the home may still list as owned is tied to its
+  // entry, which keeps the sector until the answer has left the pins
   always_comb begin
     sn_early        = 1'b1;
     sn_early_action = ACT_RSP_I;
+    sn_req_tie      = 1'b0;
+    sn_recall_owned = 1'b0;
     if (sn3.op > SNP_SHR) begin
       sn_early_action = ACT_RSP_I;
     end else if (match_req_hit && sn_phase == PHASE_WB_SENT && cmp_valid && cmp_index == sn_entry && cmp_sector == sn_sector) begin
       // The CMP of this write-back arrives now, so the home has the data
       sn_early_action = ACT_RSP_I;
+      sn_req_tie      = 1'b1;
     end else if (match_req_hit && (sn_phase == PHASE_WB_READY || sn_phase == PHASE_WB_SENT)) begin
       sn_early_action = ACT_DATA_REQ;
+      sn_req_tie      = 1'b1;
     end else if (match_req_hit && sn_phase == PHASE_MERGE) begin
       sn_early_action = ACT_WAIT;
-    end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT
-                                   || sn_phase == PHASE_CMP_WAIT)) begin
+    end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT || sn_phase == PHASE_CMP_WAIT
+                                   || sn_phase == PHASE_CMP_ONLY || sn_phase == PHASE_SNOOP_WAIT)) begin
       sn_early_action = ACT_RSP_I;
     end else if (match_recall_hit) begin
+      sn_recall_owned = sn_recall_state != RSTATE_NONE && sn_recall_state != RSTATE_CMP_WAIT;
+
       // A sector granted after the RECALL left stays with the L2, so its snoop
       // waits for the recall entry to be freed and then recalls the line again
       case (sn_recall_state)
@@ -1000,13 +1021,12 @@ module cpc_host_engine
   assign sn_replay    = sn3_valid && !sn_accept;
   assign sn_retire    = sn_accept;
 
-  assign snoop_take_valid  = sn3_valid && sn_early && sn_early_accept && sn_early_action == ACT_DATA_REQ;
+  assign snoop_take_valid  = sn3_valid && sn_early && sn_early_accept && sn_req_tie;
   assign snoop_take_index  = sn_entry;
   assign snoop_take_sector = sn_sector;
 
   assign snoop_recall_valid  = sn3_valid && sn_early && sn_early_accept
-                               && (sn_early_action == ACT_HOLD || sn_early_action == ACT_DATA_RECALL
-                                   || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
+                               && (sn_recall_owned || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
   assign snoop_recall_index  = sn_recall;
   assign snoop_recall_sector = sn_sector;
   assign snoop_recall_id     = sn3.id;
@@ -1099,7 +1119,7 @@ module cpc_host_engine
   snoop_data_t             sd_new;
   logic                    sd_pop;
 
-  assign snp_queue_room = sd_count < 3'(QUEUE);
+  assign snp_queue_room = sd_count < 3'(QUEUE) && settle_data_room;
   assign sd_push        = (sn_accept && sn_push_data) || (answer_take && recall_answer_data[answer_index][answer_sector]);
 
   always_comb begin
@@ -1161,6 +1181,127 @@ module cpc_host_engine
   end
 
   assign sd_head_slot = (sd_slot_pending_q && sd_slot_place_q == sd_head) ? sd_slot_q : sd_q[sd_head].slot;
+
+  // ---------------------------------------------------------------------------
+  // Answers and data at the port
+  // ---------------------------------------------------------------------------
+  // The entry sector that a snoop answer settles stays busy until the answer,
+  // and for RSP_I_DATA its SNP_DATA, has left the pins, because the home
+  // takes a later request of the sector from memory. The port reports each
+  // transfer a cycle later. Answers keep their hand-over order and so does
+  // snoop data, so one queue names the sector of each answer and another that
+  // of each SNP_DATA. The answer queue holds at most three items: two in the
+  // port and one being reported.
+  localparam int ANSWERS      = 4;
+  localparam int DATA_ANSWERS = 8;
+
+  typedef struct packed {
+    logic                     recall;
+    logic [ENTRY_INDEX_W-1:0] index;
+    logic                     sector;
+  } settle_t;
+
+  logic answer_recall;
+  logic answer_push;
+  logic data_sent;
+
+  assign answer_recall     = snoop_recall_valid && sn_early_action != ACT_HOLD && !snoop_take_valid;
+  assign answer_tie_valid  = answer_recall || answer_take;
+  assign answer_tie_index  = answer_take ? answer_index : sn_recall;
+  assign answer_tie_sector = answer_take ? answer_sector : sn_sector;
+  assign answer_push       = srsp_valid && srsp_ready;
+  assign data_sent         = txd_sent && txd_sent_op == TXD_SNP_DATA;
+
+  // Answer queue. Only an answer without data settles its sector here.
+  settle_t [ANSWERS-1:0] aq;
+  logic [ANSWERS-1:0]    aq_settle;
+  logic [1:0]            aq_head;
+  logic [2:0]            aq_count;
+  settle_t               aq_new;
+
+  always_comb begin
+    aq_new.recall = !snoop_take_valid;
+    aq_new.index  = snoop_take_valid ? sn_entry : ENTRY_INDEX_W'(answer_tie_index);
+    aq_new.sector = answer_tie_sector;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aq_head  <= '0;
+      aq_count <= '0;
+    end else begin
+      aq_head  <= aq_head + 2'(srsp_sent);
+      aq_count <= aq_count + 3'(answer_push) - 3'(srsp_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aq_count < 3'(ANSWERS)) begin
+      aq[aq_head + aq_count[1:0]]        <= aq_new;
+      aq_settle[aq_head + aq_count[1:0]] <= (snoop_take_valid || answer_tie_valid) && srsp_op != SRSP_I_DATA;
+    end
+  end
+
+  assign settle_valid[0]  = srsp_sent && aq_settle[aq_head];
+  assign settle_recall[0] = aq[aq_head].recall;
+  assign settle_index[0]  = aq[aq_head].index;
+  assign settle_sector[0] = aq[aq_head].sector;
+
+  // Data queue, in SNP_DATA order. It holds each SNP_DATA from its hand-over
+  // to its report, which takes about six cycles with host_txd_ready high. An
+  // answer with data waits while the queue is full, which only a held
+  // host_txd brings about.
+  settle_t [DATA_ANSWERS-1:0] dq;
+  logic [2:0]                 dq_head;
+  logic [3:0]                 dq_count;
+  settle_t                    dq_new;
+
+  assign settle_data_room = dq_count < 4'(DATA_ANSWERS);
+
+  always_comb begin
+    dq_new.recall = !(sn_data_source && sn_req_data);
+    if (sn_data_source) begin
+      dq_new.index  = sn_req_data ? sn_entry : ENTRY_INDEX_W'(sn_recall);
+      dq_new.sector = sn_sector;
+    end else begin
+      dq_new.index  = ENTRY_INDEX_W'(answer_index);
+      dq_new.sector = answer_sector;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_head  <= '0;
+      dq_count <= '0;
+    end else begin
+      dq_head  <= dq_head + 3'(data_sent);
+      dq_count <= dq_count + 4'(sd_push) - 4'(data_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle_data_room) begin
+      dq[dq_head + dq_count[2:0]] <= dq_new;
+    end
+  end
+
+  assign settle_valid[1]  = data_sent;
+  assign settle_recall[1] = dq[dq_head].recall;
+  assign settle_index[1]  = dq[dq_head].index;
+  assign settle_sector[1] = dq[dq_head].sector;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!srsp_sent || aq_count != '0)
+        else $error("snoop answer sent with no answer handed over");
+      assert (!answer_push || aq_count < 3'(ANSWERS))
+        else $error("answer queue overflow");
+      assert (!data_sent || dq_count != '0)
+        else $error("SNP_DATA sent with none handed over");
+      assert (!sd_push || settle_data_room)
+        else $error("snoop data queue overflow");
+    end
+  end
 
   // ===========================================================================
   // Outgoing data

@@ -70,6 +70,8 @@ module cpc_host_port (
     input  logic [7:0]   txd_id,
     input  logic [33:0]  txd_addr,
     input  logic [511:0] txd_data,
+    output logic         txd_sent,
+    output logic [1:0]   txd_sent_op,
 
     output logic         snp_valid,
     input  logic         snp_ready,
@@ -249,6 +251,20 @@ module cpc_host_port (
     assign host_txd_id    = txd_out_payload[553:546];
     assign host_txd_addr  = txd_out_payload[545:512];
     assign host_txd_data  = txd_out_payload[511:0];
+
+    // Data may wait here after the core has handed it over, so each transfer
+    // on the pins is reported, one cycle later
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            txd_sent <= 1'b0;
+        end else begin
+            txd_sent <= txd_out_valid & host_txd_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        txd_sent_op <= host_txd_op;
+    end
 
     // -------------------------------------------------------------------------
     // Snoop

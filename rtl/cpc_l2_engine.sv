@@ -99,6 +99,7 @@ module cpc_l2_engine
   input  logic [RECALLS-1:0][1:0][2:0]           recall_state,
   input  logic [RECALLS-1:0][1:0]                recall_wait,
   input  logic [RECALLS-1:0][1:0]                recall_asked,
+  input  logic [RECALLS-1:0][1:0]                recall_answer_open,
   input  logic                                   recall_free,
 
   output logic                                   alloc_try,
@@ -498,7 +499,8 @@ module cpc_l2_engine
     for (int r = 0; r < RECALLS; r++) begin
       for (int s = 0; s < 2; s++) begin
         recall_entry_carries[r][s] = recall_state[r][s] == RSTATE_WAIT || recall_state[r][s] == RSTATE_HANDED;
-        recall_entry_done[r][s]    = recall_state[r][s] != RSTATE_NONE && !recall_entry_carries[r][s];
+        recall_entry_done[r][s]    = (recall_state[r][s] != RSTATE_NONE && !recall_entry_carries[r][s])
+                                     || recall_answer_open[r][s];
         recall_entry_handed[r][s]  = recall_state[r][s] == RSTATE_HANDED;
       end
     end

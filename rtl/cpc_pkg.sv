@@ -132,14 +132,16 @@ package cpc_pkg;
   localparam logic [1:0] KIND_READ_OWN = 2'd1;
   localparam logic [1:0] KIND_WRITE    = 2'd2;
 
-  localparam logic [3:0] PHASE_IDLE     = 4'd0;
-  localparam logic [3:0] PHASE_REQ      = 4'd1;
-  localparam logic [3:0] PHASE_SENT     = 4'd2;
-  localparam logic [3:0] PHASE_GRANT    = 4'd3;
-  localparam logic [3:0] PHASE_MERGE    = 4'd5;
-  localparam logic [3:0] PHASE_WB_READY = 4'd6;
-  localparam logic [3:0] PHASE_WB_SENT  = 4'd7;
-  localparam logic [3:0] PHASE_CMP_WAIT = 4'd8;
+  localparam logic [3:0] PHASE_IDLE       = 4'd0;
+  localparam logic [3:0] PHASE_REQ        = 4'd1;
+  localparam logic [3:0] PHASE_SENT       = 4'd2;
+  localparam logic [3:0] PHASE_GRANT      = 4'd3;
+  localparam logic [3:0] PHASE_SNOOP_WAIT = 4'd4;
+  localparam logic [3:0] PHASE_MERGE      = 4'd5;
+  localparam logic [3:0] PHASE_WB_READY   = 4'd6;
+  localparam logic [3:0] PHASE_WB_SENT    = 4'd7;
+  localparam logic [3:0] PHASE_CMP_WAIT   = 4'd8;
+  localparam logic [3:0] PHASE_CMP_ONLY   = 4'd9;
 
   // ---------------------------------------------------------------------------
   // Recall entry

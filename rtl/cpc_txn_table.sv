@@ -98,6 +98,10 @@ module cpc_txn_table
   input  logic                                   snoop_take_valid,
   input  logic [ENTRY_INDEX_W-1:0]               snoop_take_index,
   input  logic                                   snoop_take_sector,
+  input  logic [1:0]                             settle_valid,
+  input  logic [1:0]                             settle_recall,
+  input  logic [1:0][ENTRY_INDEX_W-1:0]          settle_index,
+  input  logic [1:0]                             settle_sector,
 
   // ---------------------------------------------------------------------------
   // Recall entries
@@ -115,6 +119,7 @@ module cpc_txn_table
   output logic [RECALLS-1:0][1:0]                recall_answer_pending,
   output logic [RECALLS-1:0][1:0]                recall_answer_data,
   output logic [RECALLS-1:0][1:0]                recall_pending,
+  output logic [RECALLS-1:0][1:0]                recall_answer_open,
 
   output logic [2:0]                             recall_free_valid,
   output logic [3:0]                             recall_count,
@@ -151,6 +156,9 @@ module cpc_txn_table
   input  logic                                   answer_taken_valid,
   input  logic [RECALL_ID_W-1:0]                 answer_taken_index,
   input  logic                                   answer_taken_sector,
+  input  logic                                   answer_tie_valid,
+  input  logic [RECALL_ID_W-1:0]                 answer_tie_index,
+  input  logic                                   answer_tie_sector,
   input  logic                                   recall_pick_valid,
   input  logic [RECALL_ID_W-1:0]                 recall_pick_index,
   input  logic                                   recall_pick_sector,
@@ -209,8 +217,15 @@ module cpc_txn_table
     for (int e = 0; e < DEPTH; e++) begin
       for (int s = 0; s < 2; s++) begin
         logic picked;
+        logic settled;
         picked      = hit_entry(txd_pick_valid, txd_pick_index, e) && txd_pick_sector == s[0];
         taken[e][s] = hit_entry(snoop_take_valid, snoop_take_index, e) && snoop_take_sector == s[0];
+        settled     = 1'b0;
+        for (int p = 0; p < 2; p++) begin
+          if (hit_entry(settle_valid[p] && !settle_recall[p], settle_index[p], e) && settle_sector[p] == s[0]) begin
+            settled = 1'b1;
+          end
+        end
 
         phase_kept[e][s]  = phase_q[e][s];
         phase_taken[e][s] = phase_q[e][s];
@@ -229,13 +244,37 @@ module cpc_txn_table
             end
             phase_taken[e][s] = phase_kept[e][s];
           end
-          PHASE_WB_SENT, PHASE_CMP_WAIT: begin
+          // A snoop that meets the CMP leaves the sector to wait for the
+          // snoop's answer alone
+          PHASE_WB_SENT: begin
             if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]) begin
               phase_kept[e][s]  = PHASE_IDLE;
-              phase_taken[e][s] = PHASE_IDLE;
+              phase_taken[e][s] = PHASE_SNOOP_WAIT;
             end else begin
               phase_taken[e][s] = PHASE_CMP_WAIT;
             end
+          end
+          // The CMP and the snoop's answer and data leaving the pins may come
+          // in either order, and the sector is done after both
+          PHASE_CMP_WAIT: begin
+            if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]) begin
+              phase_kept[e][s] = settled ? PHASE_IDLE : PHASE_SNOOP_WAIT;
+            end else if (settled) begin
+              phase_kept[e][s] = PHASE_CMP_ONLY;
+            end
+            phase_taken[e][s] = phase_kept[e][s];
+          end
+          PHASE_CMP_ONLY: begin
+            if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]) begin
+              phase_kept[e][s] = PHASE_IDLE;
+            end
+            phase_taken[e][s] = phase_kept[e][s];
+          end
+          PHASE_SNOOP_WAIT: begin
+            if (settled) begin
+              phase_kept[e][s] = PHASE_IDLE;
+            end
+            phase_taken[e][s] = phase_kept[e][s];
           end
           PHASE_GRANT: begin
             if (hit_entry(grant_done_valid, grant_done_index, e) && grant_done_mask[s]) begin
@@ -256,7 +295,7 @@ module cpc_txn_table
               phase_kept[e][s]  = PHASE_WB_SENT;
               phase_taken[e][s] = PHASE_CMP_WAIT;
             end else begin
-              phase_taken[e][s] = PHASE_IDLE;
+              phase_taken[e][s] = PHASE_SNOOP_WAIT;
             end
           end
           default: begin
@@ -537,6 +576,7 @@ module cpc_txn_table
   logic [RECALLS-1:0][ENTRY_INDEX_W-1:0]   rentry_q;
   logic [RECALLS-1:0]                      rsend_last_q;
   logic [RECALLS-1:0][1:0]                 rgrant_q;
+  logic [RECALLS-1:0][1:0]                 ropen_q;
 
   logic [RECALLS-1:0]                      rvalid_v;
   logic [RECALLS-1:0][LINE_ADDR_W-1:0]     rline_v;
@@ -869,9 +909,11 @@ module cpc_txn_table
 
   // Completion is formed from the events directly, not from the next state,
   // and must stay equal to: valid, nothing to send, and per sector no wait,
-  // no answer and state None after the events. The snoop decision and the
-  // recall answer come last, so the release is formed for each of their four
-  // values and they only select.
+  // no answer, state None after the events and no snoop answer or data
+  // still to leave the pins. A snoop answered in this cycle has only been
+  // handed to the host port, so it holds its sector. The snoop decision and
+  // the recall answer come last, so the release is formed for each of their
+  // four values and they only select.
   logic [3:0][RECALLS-1:0] rdone_case;
   logic [3:0][RECALLS-1:0] rrelease_case;
 
@@ -883,36 +925,24 @@ module cpc_txn_table
           logic [2:0] state;
           logic       answer;
           logic       snoop;
-          logic       to_snoop;
           logic       none;
-          logic       collected;
-          state     = rstate_v[r][s];
-          answer    = (hit_recall(v[1], rcd_index, r) && rcd_sector == s[0]) || (l2_absent && rwait_v[r][s]);
-          snoop     = hit_recall(v[0], snoop_recall_index, r) && snoop_recall_sector == s[0];
-          collected = hit_recall(answer_taken_valid, answer_taken_index, r) && answer_taken_sector == s[0];
-          to_snoop  = (state == RSTATE_WAIT || state == RSTATE_HANDED)
-                      && (rsnoop_v[r][s] || snoop)
-                      && (answer || (state == RSTATE_HANDED && hit_recall(handed_release[s], handover_index, r)));
+          state  = rstate_v[r][s];
+          answer = (hit_recall(v[1], rcd_index, r) && rcd_sector == s[0]) || (l2_absent && rwait_v[r][s]);
+          snoop  = hit_recall(v[0], snoop_recall_index, r) && snoop_recall_sector == s[0];
 
           case (state)
             RSTATE_NONE: begin
               none = 1'b1;
             end
-            RSTATE_WAIT, RSTATE_HANDED: begin
-              none = to_snoop;
-            end
-            RSTATE_WB_READY: begin
-              none = snoop && !(hit_recall(recall_pick_valid, recall_pick_index, r) && recall_pick_sector == s[0]);
-            end
-            RSTATE_EVICT_READY: begin
-              none = snoop && !(hit_recall(evict_sent_valid, evict_sent_index, r) && evict_sent_sector == s[0]);
+            RSTATE_WB_SENT, RSTATE_CMP_WAIT, RSTATE_EVICT_SENT: begin
+              none = hit_recall(recall_cmp_valid, recall_cmp_index, r) && recall_cmp_sector == s[0];
             end
             default: begin
-              none = hit_recall(recall_cmp_valid, recall_cmp_index, r) && recall_cmp_sector == s[0];
+              none = 1'b0;
             end
           endcase
 
-          sector_done[s] = none && !(rwait_v[r][s] && !answer) && (collected || (!ranswer_v[r][s] && !to_snoop));
+          sector_done[s] = none && !(rwait_v[r][s] && !answer) && !ranswer_v[r][s] && !snoop && !ropen_q[r][s];
         end
 
         rdone_case[v][r] = rvalid_v[r] && !rsend_d[r] && sector_done == 2'b11 && rgrant_q[r] == 2'b00;
@@ -938,6 +968,54 @@ module cpc_txn_table
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
       rvalid_d[r] = rvalid_v[r] && !rrelease[r];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Snoop answers at the host port
+  // ---------------------------------------------------------------------------
+  // A sector whose snoop answer has been handed to the host port stays open
+  // until the answer, and for RSP_I_DATA its SNP_DATA, has left the pins, so
+  // no request of the line reaches the home ahead of them
+  logic [RECALLS-1:0][1:0] ropen_d;
+  logic [RECALLS-1:0][1:0] rsettled;
+
+  always_comb begin
+    for (int r = 0; r < RECALLS; r++) begin
+      for (int s = 0; s < 2; s++) begin
+        rsettled[r][s] = 1'b0;
+        for (int p = 0; p < 2; p++) begin
+          if (settle_valid[p] && settle_recall[p] && settle_index[p][RECALL_ID_W-1:0] == RECALL_ID_W'(r)
+              && settle_sector[p] == s[0]) begin
+            rsettled[r][s] = 1'b1;
+          end
+        end
+        ropen_d[r][s] = (ropen_q[r][s] && !rsettled[r][s])
+                        || (hit_recall(answer_tie_valid, answer_tie_index, r) && answer_tie_sector == s[0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ropen_q <= '0;
+    end else begin
+      ropen_q <= ropen_d;
+    end
+  end
+
+  // One snoop at a time per sector, so one answer per sector is open
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int r = 0; r < RECALLS; r++) begin
+        for (int s = 0; s < 2; s++) begin
+          assert (!(rsettled[r][s] && !ropen_q[r][s]))
+            else $error("recall %0d sector %0d settled without an open snoop answer", r, s);
+          assert (!(ropen_q[r][s] && !rsettled[r][s] && hit_recall(answer_tie_valid, answer_tie_index, r)
+                    && answer_tie_sector == s[0]))
+            else $error("recall %0d sector %0d has a second open snoop answer", r, s);
+        end
+      end
     end
   end
 
@@ -988,6 +1066,7 @@ module cpc_txn_table
   assign recall_answer_pending = ranswer_v;
   assign recall_answer_data    = ranswer_data_q;
   assign recall_pending        = rpend_v;
+  assign recall_answer_open    = ranswer_v | ropen_q;
 
   // ---------------------------------------------------------------------------
   // Request entries held by a recall

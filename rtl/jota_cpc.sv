@@ -151,6 +151,8 @@ module jota_cpc
   logic [HOST_ID_W-1:0]         srsp_id;
   logic                         srsp_sent;
   logic [1:0]                   srsp_sent_op;
+  logic                         txd_sent;
+  logic [1:0]                   txd_sent_op;
 
   logic                         link_up;
   logic                         link_lost;
@@ -264,6 +266,8 @@ module jota_cpc
     .txd_id          (txd_id),
     .txd_addr        (txd_addr),
     .txd_data        (txd_data),
+    .txd_sent        (txd_sent),
+    .txd_sent_op     (txd_sent_op),
     .snp_valid       (snp_valid),
     .snp_ready       (snp_ready),
     .snp_op          (snp_op),
@@ -483,6 +487,10 @@ module jota_cpc
   logic                                 snoop_take_valid;
   logic [ENTRY_INDEX_W-1:0]             snoop_take_index;
   logic                                 snoop_take_sector;
+  logic [1:0]                           settle_valid;
+  logic [1:0]                           settle_recall;
+  logic [1:0][ENTRY_INDEX_W-1:0]        settle_index;
+  logic [1:0]                           settle_sector;
 
   logic [RECALLS-1:0]                       recall_valid;
   logic [RECALLS-1:0][LINE_ADDR_W-1:0]      recall_line;
@@ -496,6 +504,7 @@ module jota_cpc
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]   recall_snoop_id;
   logic [RECALLS-1:0][1:0]                  recall_answer_pending;
   logic [RECALLS-1:0][1:0]                  recall_answer_data;
+  logic [RECALLS-1:0][1:0]                  recall_answer_open;
   logic [2:0]                               recall_free_valid;
   logic [3:0]                               recall_count;
 
@@ -530,6 +539,9 @@ module jota_cpc
   logic                                     answer_taken_valid;
   logic [RECALL_ID_W-1:0]                   answer_taken_index;
   logic                                     answer_taken_sector;
+  logic                                     answer_tie_valid;
+  logic [RECALL_ID_W-1:0]                   answer_tie_index;
+  logic                                     answer_tie_sector;
   logic                                     recall_pick_valid;
   logic [RECALL_ID_W-1:0]                   recall_pick_index;
   logic                                     recall_pick_sector;
@@ -630,6 +642,10 @@ module jota_cpc
     .snoop_take_valid      (snoop_take_valid),
     .snoop_take_index      (snoop_take_index),
     .snoop_take_sector     (snoop_take_sector),
+    .settle_valid          (settle_valid),
+    .settle_recall         (settle_recall),
+    .settle_index          (settle_index),
+    .settle_sector         (settle_sector),
     .recall_valid          (recall_valid),
     .recall_line           (recall_line),
     .recall_scope          (recall_scope),
@@ -643,6 +659,7 @@ module jota_cpc
     .recall_answer_pending (recall_answer_pending),
     .recall_answer_data    (recall_answer_data),
     .recall_pending        (recall_pending),
+    .recall_answer_open    (recall_answer_open),
     .recall_free_valid     (recall_free_valid),
     .recall_count          (recall_count),
     .alloc_try             (alloc_try),
@@ -676,6 +693,9 @@ module jota_cpc
     .answer_taken_valid    (answer_taken_valid),
     .answer_taken_index    (answer_taken_index),
     .answer_taken_sector   (answer_taken_sector),
+    .answer_tie_valid      (answer_tie_valid),
+    .answer_tie_index      (answer_tie_index),
+    .answer_tie_sector     (answer_tie_sector),
     .recall_pick_valid     (recall_pick_valid),
     .recall_pick_index     (recall_pick_index),
     .recall_pick_sector    (recall_pick_sector),
@@ -884,6 +904,8 @@ module jota_cpc
     .txd_id                (txd_id),
     .txd_addr              (txd_addr),
     .txd_data              (txd_data),
+    .txd_sent              (txd_sent),
+    .txd_sent_op           (txd_sent_op),
     .snp_valid             (snp_valid),
     .snp_ready             (snp_ready),
     .snp_op                (snp_op),
@@ -961,6 +983,10 @@ module jota_cpc
     .snoop_take_valid      (snoop_take_valid),
     .snoop_take_index      (snoop_take_index),
     .snoop_take_sector     (snoop_take_sector),
+    .settle_valid          (settle_valid),
+    .settle_recall         (settle_recall),
+    .settle_index          (settle_index),
+    .settle_sector         (settle_sector),
     .recall_valid          (recall_valid),
     .recall_line           (recall_line),
     .recall_state          (recall_state),
@@ -989,6 +1015,9 @@ module jota_cpc
     .answer_taken_valid    (answer_taken_valid),
     .answer_taken_index    (answer_taken_index),
     .answer_taken_sector   (answer_taken_sector),
+    .answer_tie_valid      (answer_tie_valid),
+    .answer_tie_index      (answer_tie_index),
+    .answer_tie_sector     (answer_tie_sector),
     .recall_pick_valid     (recall_pick_valid),
     .recall_pick_index     (recall_pick_index),
     .recall_pick_sector    (recall_pick_sector),
@@ -1112,6 +1141,7 @@ module jota_cpc
     .recall_state       (recall_state),
     .recall_wait        (recall_wait),
     .recall_asked       (recall_asked),
+    .recall_answer_open (recall_answer_open),
     .recall_free        (recall_free_valid[1]),
     .alloc_try          (alloc_try[1]),
     .alloc_valid        (alloc_valid[1]),
