@@ -93,7 +93,9 @@ Fences                           At ``FENCE_DONE`` every write of the scope
                                  accepted before the ``FENCE`` has completed at
                                  the host (``WR_DATA`` sent, or ``WB`` with its
                                  ``CMP``), including the recall data of an
-                                 earlier ``FLUSH``.
+                                 earlier ``FLUSH``. A ``WR_DATA`` still in the
+                                 host port may follow, as one of the next two
+                                 ``host_txd`` transfers.
 Flush and invalidate             At ``FLUSH_DONE`` the L2 holds no line of the
                                  scope read with ownership before the
                                  ``FLUSH``. At ``INVAL_DONE`` the home lists no
@@ -121,9 +123,11 @@ Host link               Slot use of ``host_req``, ID format and reuse, ``WR_DATA
                         ``RSP_I_DATA`` and never transferred before it, no
                         ``RSP_S``, no ``WB`` or ``EVICT`` of a sector the
                         converter does not own, no ``WB`` after the snoop of
-                        its sector was answered, no ``RD_SHR``, ``RD_OWN`` or
-                        ``WR`` of a sector that a snoop found owned before the
-                        answer and any ``SNP_DATA`` are transferred,
+                        its sector was answered unless it comes between an
+                        ``RSP_I_DATA`` and its ``SNP_DATA``, no ``RD_SHR``,
+                        ``RD_OWN`` or ``WR`` of a sector after a snoop that
+                        found it owned and before the ``SNP_DATA`` of an
+                        ``RSP_I_DATA`` answer,
                         ``host_rsp_ready`` and ``host_rxd_ready`` never low
                         outside reset
 L2 channels             No message without a credit, no more credits returned
@@ -668,12 +672,37 @@ Test                                     Run              Check
                                                           after the answer and its ``SNP_DATA``, the fill carries
                                                           the snooped data, and memory ends with the snooped or
                                                           written data (interface 6.1 and 7.2, row 10)
-Home agent                               every run        No ``RD_SHR``, ``RD_OWN`` or ``WR`` of a sector while a
+Home agent                               every run        No ``RD_SHR``, ``RD_OWN`` or ``WR`` of a sector after a
                                                           snoop of it, transferred while the home listed the
-                                                          sector as owned, has no answer, or has ``RSP_I_DATA``
-                                                          without its ``SNP_DATA``. An answer or ``SNP_DATA``
-                                                          transferred in the same cycle as the request counts.
+                                                          sector as owned, that is answered ``RSP_I_DATA``, until
+                                                          its ``SNP_DATA`` has been transferred. A request sent
+                                                          before the answer is judged when the answer arrives.
+                                                          An answer or ``SNP_DATA`` transferred in the same cycle
+                                                          as the request counts.
 =======================================  ===============  ========================================================
+
+A request that crosses a snoop answered ``RSP_I`` is harmless, because
+memory is current (interface 7.2, row 1), so the home accepts it. This
+occurs in random seeds 9, 10, 11 and 20, where the home still listed a
+sector as owned that the converter no longer held. The same check fails
+on the RTL of commit ``bba2f6e`` in every round of
+``test_request_behind_snoop_answer``.
+
+A ``WB`` that has left the drain buffer before a snoop of its sector is
+looked up makes the snoop answer ``RSP_I_DATA`` with the same data, and the
+``WB`` still completes (interface 6.1, row 2). The answer can reach the pins
+ahead of that ``WB`` while earlier ``host_txd`` messages occupy the port, as
+in random seed 23. The ``WB`` is always transferred ahead of the snoop's
+``SNP_DATA``, and the home checks this order.
+
+A write completes for a ``FENCE`` when its ``WR_DATA`` leaves the drain
+buffer, and the host port can hold two ``host_txd`` messages (interface 5.5).
+The model therefore accepts an awaited ``WR_DATA`` among the next two
+``host_txd`` transfers after ``FENCE_DONE``, and fails a later one or one that
+arrives as a ``WB`` or ``SNP_DATA``. Random seeds 3, 4, 6, 12, 16, 17, 18 and
+20 reach ``FENCE_DONE`` with a ``WR_DATA`` in the port, which is transferred
+first or second. A bench copy that adds one ``host_txd`` transfer after
+every ``FENCE_DONE`` fails seeds 3 and 17.
 
 4. Figures
 ==========

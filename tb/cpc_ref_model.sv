@@ -111,6 +111,8 @@ package cpc_ref_pkg;
     bit          superseded;
     longint      issued;
     longint      finished;
+    host_write_e sent_as;
+    longint      transfer;
   endclass
 
   class cpc_command;
@@ -129,6 +131,14 @@ package cpc_ref_pkg;
     cpc_write    write;
     cpc_write    write_high;
     cpc_write    fence_waits[$];
+  endclass
+
+  // A write that a FENCE waited for and that was still in the host port at
+  // FENCE_DONE
+  class cpc_fence_late;
+    cpc_command  fence;
+    cpc_write    write;
+    longint      last_transfer;
   endclass
 
   // ---------------------------------------------------------------------------
@@ -160,6 +170,9 @@ package cpc_ref_pkg;
     cpc_command  commands[int];
     cpc_write    writeback_waiting[int][$];
     int          host_writes_dropped;
+
+    longint        host_transfers;
+    cpc_fence_late fence_late[$];
 
     function new();
       failures = 0;
@@ -316,6 +329,7 @@ package cpc_ref_pkg;
       cpc_write write;
       write = new();
       write.seq = ++write_seq;
+      write.transfer = -1;
       write.sector = sector;
       write.data = data;
       write.scope = scope;
@@ -419,6 +433,8 @@ package cpc_ref_pkg;
         cpc_write write;
         write = pending[sector].pop_front();
         write.landed = 1;
+        write.sent_as = kind;
+        write.transfer = host_transfers;
         if (i < index) begin
           write.superseded = 1;
         end
@@ -435,6 +451,8 @@ package cpc_ref_pkg;
         cpc_write write;
         write = pending[sector].pop_front();
         write.landed = 1;
+        write.sent_as = kind;
+        write.transfer = host_transfers;
         if (kind == HOST_WB) begin
           writeback_waiting[id].push_back(write);
         end else begin
@@ -575,15 +593,67 @@ package cpc_ref_pkg;
       return last;
     endfunction
 
+    // A write completes for a FENCE once its WR_DATA has left the drain
+    // buffer, and the host port can still hold two host_txd messages at
+    // FENCE_DONE. An awaited write not yet complete must therefore leave as
+    // WR_DATA among the next two host_txd transfers. A WB that has been sent
+    // but lacks its CMP fails at once.
     function void fence_check(cpc_command fence);
       foreach (fence.fence_waits[i]) begin
         cpc_write write;
         write = fence.fence_waits[i];
         checks++;
-        if (!write.completed && !undefined.exists(write.sector)) begin
-          fail($sformatf("FENCE_DONE of scope %0d (tag %0d) before write %0d to sector %s reached the host",
-                         fence.scope, fence.tag, write.seq, hex_sector(write.sector)));
+        if (write.completed || undefined.exists(write.sector)) begin
+          continue;
         end
+        if (write.landed) begin
+          fence_fail(fence, write, ", its WB has no CMP");
+        end else begin
+          cpc_fence_late late;
+          late = new();
+          late.fence = fence;
+          late.write = write;
+          late.last_transfer = host_transfers + 2;
+          fence_late.push_back(late);
+        end
+      end
+    endfunction
+
+    function void fence_fail(cpc_command fence, cpc_write write, string detail);
+      fail($sformatf("FENCE_DONE of scope %0d (tag %0d) before write %0d to sector %s reached the host%s",
+                     fence.scope, fence.tag, write.seq, hex_sector(write.sector), detail));
+    endfunction
+
+    // Called for every host_txd transfer, before the home takes it
+    function void host_transfer();
+      host_transfers++;
+    endfunction
+
+    // Called after the home has taken a host_txd transfer, and at the end of
+    // a run with at_end set
+    function void fence_port_check(bit at_end = 0);
+      for (int i = 0; i < fence_late.size(); i++) begin
+        cpc_fence_late late;
+        cpc_write write;
+        late = fence_late[i];
+        write = late.write;
+        if (undefined.exists(write.sector) || write.superseded && !write.landed) begin
+          fence_late.delete(i);
+          i--;
+          continue;
+        end
+        if (write.landed && !(write.sent_as == HOST_WR_DATA && write.transfer <= late.last_transfer)) begin
+          fence_fail(late.fence, late.write, $sformatf(", it left as %s in host_txd transfer %0d after it",
+                                                       write.sent_as == HOST_WB ? "WB" : write.sent_as == HOST_SNP_DATA
+                                                       ? "SNP_DATA" : "WR_DATA", write.transfer - late.last_transfer + 2));
+        end else if (!write.landed && (host_transfers >= late.last_transfer || at_end)) begin
+          fence_fail(late.fence, late.write, $sformatf(", nor among the %0d host_txd transfers after it",
+                                                       host_transfers - late.last_transfer + 2));
+        end else if (!write.landed) begin
+          continue;
+        end
+        fence_late.delete(i);
+        i--;
       end
     endfunction
 
@@ -667,6 +737,7 @@ package cpc_ref_pkg;
 
     function void final_check();
       int shown;
+      fence_port_check(1);
       shown = 0;
       foreach (commands[tag]) begin
         if (shown < 4) begin

@@ -13,7 +13,6 @@
   bit           host_txd_hold;
   bit           host_srsp_hold;
   bit           host_rxd_hold;
-  longint       host_txd_last_stall;
 
   host_message  host_rsp_queue[$];
   host_message  host_rxd_queue[$];
@@ -73,7 +72,6 @@
     host_txd_hold = 0;
     host_srsp_hold = 0;
     host_rxd_hold = 0;
-    host_txd_last_stall = 0;
     host_next_snoop_id = 0;
     snoop_worst_cycles = 0;
     host_snoops_answered = 0;
@@ -196,12 +194,7 @@
       fail($sformatf("request op %0d with ID %02h, which is not a request entry ID", op, id));
     end
     if (op != cpc_pkg::REQ_EVICT) begin
-      string waiting;
-      waiting = host_snoop_unsettled(sector);
-      if (waiting != "") begin
-        fail($sformatf("%s of sector %s transferred on host_req before %s", op == cpc_pkg::REQ_RD_SHR ? "RD_SHR"
-                       : op == cpc_pkg::REQ_RD_OWN ? "RD_OWN" : "WR", sector_text(sector), waiting));
-      end
+      host_snoop_cross(op == cpc_pkg::REQ_RD_SHR ? "RD_SHR" : op == cpc_pkg::REQ_RD_OWN ? "RD_OWN" : "WR", sector);
     end
     request = new();
     request.op = op;
@@ -318,11 +311,15 @@
           ref_model.host_data(HOST_WB, sector, data, id);
           ref_model.set_home_grant(sector, GRANT_NONE, "WB");
         end else begin
+          // A WB read out of the drain buffer before the snoop's lookup may
+          // reach the pins after the answer, but always ahead of the snoop's
+          // own SNP_DATA. A WB that the lookup found unsent is dropped.
           host_stale_writebacks++;
           if (host_given_up.exists(sector) && host_given_up[sector].answered < cycle
-              && host_txd_last_stall < host_given_up[sector].delivered) begin
-            fail($sformatf("WB of sector %s sent after its snoop was answered at cycle %0d",
-                           sector_text(sector), host_given_up[sector].answered));
+              && (host_given_up[sector].answer != cpc_pkg::SRSP_I_DATA || host_given_up[sector].data_seen)) begin
+            fail($sformatf("WB of sector %s sent after its snoop was answered at cycle %0d%s",
+                           sector_text(sector), host_given_up[sector].answered,
+                           host_given_up[sector].data_seen ? " and after the snoop's SNP_DATA" : " without data"));
           end else if (!host_given_up.exists(sector)) begin
             fail($sformatf("WB of sector %s, which the converter does not own", sector_text(sector)));
           end
@@ -394,12 +391,14 @@
     return 0;
   endfunction
 
-  // A snoop of a sector that the home lists as owned by the converter is
-  // settled once its answer, and for RSP_I_DATA its SNP_DATA, has been
-  // transferred. Until then memory may not hold the sector's data, so no
-  // request of the sector may reach the home. Messages transferred in this
-  // cycle are read from the pins, because they are logged later in the step.
-  function automatic string host_snoop_unsettled(sector_t sector);
+  // A snoop of a sector that the home lists as owned by the converter leaves
+  // memory stale from its transfer until, for an RSP_I_DATA answer, its
+  // SNP_DATA has been transferred. A request of the sector in that time would
+  // be answered from memory. A request that crosses a snoop answered RSP_I
+  // is harmless, so one sent ahead of the answer is judged when the answer
+  // arrives. Messages transferred in this cycle are read from the pins,
+  // because they are logged later in the step.
+  function automatic void host_snoop_cross(string request, sector_t sector);
     foreach (host_snoops[id]) begin
       host_snoop snoop;
       bit answered;
@@ -414,15 +413,13 @@
       data_sent = snoop.data_seen || host_txd_valid === 1'b1 && host_txd_ready && host_txd_op === cpc_pkg::TXD_SNP_DATA
                   && host_txd_id === 8'(id);
       if (!answered) begin
-        return $sformatf("the answer to snoop %02h, transferred at cycle %0d while the home listed the sector as owned",
-                         id, snoop.delivered);
-      end
-      if (with_data && !data_sent) begin
-        return $sformatf("the SNP_DATA of snoop %02h, transferred at cycle %0d while the home listed the sector as owned",
-                         id, snoop.delivered);
+        snoop.crossed.push_back($sformatf("%s of sector %s transferred on host_req at cycle %0d", request,
+                                          sector_text(sector), cycle));
+      end else if (with_data && !data_sent) begin
+        fail($sformatf("%s of sector %s transferred on host_req before the SNP_DATA of snoop %02h, transferred at cycle %0d while the home listed the sector as owned",
+                       request, sector_text(sector), id, snoop.delivered));
       end
     end
-    return "";
   endfunction
 
   function automatic int host_snoop_id();
@@ -473,6 +470,13 @@
     snoop.answer = op;
     snoop.answer_seen = 1;
     snoop.answered = cycle;
+    if (op == cpc_pkg::SRSP_I_DATA) begin
+      foreach (snoop.crossed[i]) begin
+        fail($sformatf("%s, after snoop %02h of that sector (transferred at cycle %0d while the home listed it as owned) and before its RSP_I_DATA",
+                       snoop.crossed[i], id, snoop.delivered));
+      end
+    end
+    snoop.crossed.delete();
     cycles = int'(cycle - snoop.delivered);
 
     // A snoop that a RECALL of its line served was held, so only the others
@@ -798,10 +802,9 @@
       end
     end
     if (host_txd_valid === 1'b1 && host_txd_ready) begin
+      ref_model.host_transfer();
       host_data_in(host_txd_op, host_txd_id, host_txd_addr, host_txd_data);
-    end
-    if (!host_txd_ready) begin
-      host_txd_last_stall = cycle;
+      ref_model.fence_port_check();
     end
     if (host_srsp_valid === 1'b1 && host_srsp_ready) begin
       host_snoop_answer(host_srsp_op, host_srsp_id);

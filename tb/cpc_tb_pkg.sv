@@ -44,6 +44,7 @@ package cpc_tb_pkg;
     int      recall_open;
     longint  recall_end;
     longint  taken;
+    string   crossed[$];
   endclass
 
   // One beat of write data on l2_wd
