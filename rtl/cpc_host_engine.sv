@@ -132,10 +132,7 @@ module cpc_host_engine
   output logic                                   snoop_take_valid,
   output logic [ENTRY_INDEX_W-1:0]               snoop_take_index,
   output logic                                   snoop_take_sector,
-  output logic [1:0]                             settle_valid,
-  output logic [1:0]                             settle_recall,
-  output logic [1:0][ENTRY_INDEX_W-1:0]          settle_index,
-  output logic [1:0]                             settle_sector,
+  output logic                                   answers_settled,
 
   input  logic [RECALLS-1:0]                     recall_valid,
   input  logic [RECALLS-1:0][1:0]                recall_pending,
@@ -517,8 +514,7 @@ module cpc_host_engine
       for (int s = 0; s < 2; s++) begin
         go_expected[2*e+s]  = req_valid_entry[e] && req_phase[e][s] == PHASE_SENT
                               && req_kind[e] == KIND_WRITE && !req_partial[e][s];
-        cmp_expected[2*e+s] = req_valid_entry[e] && (req_phase[e][s] == PHASE_WB_SENT || req_phase[e][s] == PHASE_CMP_WAIT
-                                                     || req_phase[e][s] == PHASE_CMP_ONLY);
+        cmp_expected[2*e+s] = req_valid_entry[e] && (req_phase[e][s] == PHASE_WB_SENT || req_phase[e][s] == PHASE_CMP_WAIT);
         cmp_frees[2*e+s]    = req_phase[e][s] == PHASE_WB_SENT;
       end
     end
@@ -975,7 +971,7 @@ module cpc_host_engine
     end else if (match_req_hit && sn_phase == PHASE_MERGE) begin
       sn_early_action = ACT_WAIT;
     end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT || sn_phase == PHASE_CMP_WAIT
-                                   || sn_phase == PHASE_CMP_ONLY || sn_phase == PHASE_SNOOP_WAIT)) begin
+                                   || sn_phase == PHASE_SNOOP_WAIT)) begin
       sn_early_action = ACT_RSP_I;
     end else if (match_recall_hit) begin
       sn_recall_owned = sn_recall_state != RSTATE_NONE && sn_recall_state != RSTATE_CMP_WAIT;
@@ -1185,24 +1181,20 @@ module cpc_host_engine
   // ---------------------------------------------------------------------------
   // Answers and data at the port
   // ---------------------------------------------------------------------------
-  // The entry sector that a snoop answer settles stays busy until the answer,
-  // and for RSP_I_DATA its SNP_DATA, has left the pins, because the home
-  // takes a later request of the sector from memory. The port reports each
-  // transfer a cycle later. Answers keep their hand-over order and so does
-  // snoop data, so one queue names the sector of each answer and another that
-  // of each SNP_DATA. The answer queue holds at most three items: two in the
-  // port and one being reported.
+  // A sector whose snoop was answered stays open until the answer, and for
+  // RSP_I_DATA its SNP_DATA, has left the pins, because the home takes a
+  // later request of the sector from memory. The table marks the sector at
+  // hand-over and clears every mark at once when no tied answer and no
+  // SNP_DATA is left between hand-over and its report, which comes a cycle
+  // after the pins. A tie needs an entry sector that is not yet open, and the
+  // home takes answers and data without waiting, so the marks clear at the
+  // latest when every entry is held.
   localparam int ANSWERS      = 4;
   localparam int DATA_ANSWERS = 8;
 
-  typedef struct packed {
-    logic                     recall;
-    logic [ENTRY_INDEX_W-1:0] index;
-    logic                     sector;
-  } settle_t;
-
   logic answer_recall;
   logic answer_push;
+  logic answer_done;
   logic data_sent;
 
   assign answer_recall     = snoop_recall_valid && sn_early_action != ACT_HOLD && !snoop_take_valid;
@@ -1212,94 +1204,68 @@ module cpc_host_engine
   assign answer_push       = srsp_valid && srsp_ready;
   assign data_sent         = txd_sent && txd_sent_op == TXD_SNP_DATA;
 
-  // Answer queue. Only an answer without data settles its sector here.
-  settle_t [ANSWERS-1:0] aq;
-  logic [ANSWERS-1:0]    aq_settle;
-  logic [1:0]            aq_head;
-  logic [2:0]            aq_count;
-  settle_t               aq_new;
+  // Answers in hand-over order, each flagged when it ties a sector without
+  // data. At most three are in flight: two in the port and one being
+  // reported.
+  logic [ANSWERS-1:0] answer_tied;
+  logic [1:0]         answer_head;
+  logic [2:0]         answer_count;
+  logic [2:0]         tied_count;
+  logic               tie_new;
 
-  always_comb begin
-    aq_new.recall = !snoop_take_valid;
-    aq_new.index  = snoop_take_valid ? sn_entry : ENTRY_INDEX_W'(answer_tie_index);
-    aq_new.sector = answer_tie_sector;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aq_head  <= '0;
-      aq_count <= '0;
-    end else begin
-      aq_head  <= aq_head + 2'(srsp_sent);
-      aq_count <= aq_count + 3'(answer_push) - 3'(srsp_sent);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aq_count < 3'(ANSWERS)) begin
-      aq[aq_head + aq_count[1:0]]        <= aq_new;
-      aq_settle[aq_head + aq_count[1:0]] <= (snoop_take_valid || answer_tie_valid) && srsp_op != SRSP_I_DATA;
-    end
-  end
-
-  assign settle_valid[0]  = srsp_sent && aq_settle[aq_head];
-  assign settle_recall[0] = aq[aq_head].recall;
-  assign settle_index[0]  = aq[aq_head].index;
-  assign settle_sector[0] = aq[aq_head].sector;
-
-  // Data queue, in SNP_DATA order. It holds each SNP_DATA from its hand-over
-  // to its report, which takes about six cycles with host_txd_ready high. An
-  // answer with data waits while the queue is full, which only a held
-  // host_txd brings about.
-  settle_t [DATA_ANSWERS-1:0] dq;
-  logic [2:0]                 dq_head;
-  logic [3:0]                 dq_count;
-  settle_t                    dq_new;
-
-  assign settle_data_room = dq_count < 4'(DATA_ANSWERS);
-
-  always_comb begin
-    dq_new.recall = !(sn_data_source && sn_req_data);
-    if (sn_data_source) begin
-      dq_new.index  = sn_req_data ? sn_entry : ENTRY_INDEX_W'(sn_recall);
-      dq_new.sector = sn_sector;
-    end else begin
-      dq_new.index  = ENTRY_INDEX_W'(answer_index);
-      dq_new.sector = answer_sector;
-    end
-  end
+  assign tie_new     = (snoop_take_valid || answer_tie_valid) && srsp_op != SRSP_I_DATA;
+  assign answer_done = srsp_sent && answer_tied[answer_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dq_head  <= '0;
-      dq_count <= '0;
+      answer_head  <= '0;
+      answer_count <= '0;
+      tied_count   <= '0;
     end else begin
-      dq_head  <= dq_head + 3'(data_sent);
-      dq_count <= dq_count + 4'(sd_push) - 4'(data_sent);
+      answer_head  <= answer_head + 2'(srsp_sent);
+      answer_count <= answer_count + 3'(answer_push) - 3'(srsp_sent);
+      tied_count   <= tied_count + 3'(answer_push && tie_new) - 3'(answer_done);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (settle_data_room) begin
-      dq[dq_head + dq_count[2:0]] <= dq_new;
+    if (answer_count < 3'(ANSWERS)) begin
+      answer_tied[answer_head + answer_count[1:0]] <= tie_new;
     end
   end
 
-  assign settle_valid[1]  = data_sent;
-  assign settle_recall[1] = dq[dq_head].recall;
-  assign settle_index[1]  = dq[dq_head].index;
-  assign settle_sector[1] = dq[dq_head].sector;
+  // SNP_DATA from hand-over to report, about six cycles with host_txd_ready
+  // high. An answer with data waits while eight are in flight, which only a
+  // held host_txd brings about.
+  logic [3:0] data_count;
+
+  assign settle_data_room = data_count < 4'(DATA_ANSWERS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + 4'(sd_push) - 4'(data_sent);
+    end
+  end
+
+  // A report in this cycle counts as done, and a tie in this cycle sets its
+  // mark ahead of the clear
+  assign answers_settled = (tied_count == 3'd0 || (tied_count == 3'd1 && answer_done))
+                           && (data_count == 4'd0 || (data_count == 4'd1 && data_sent));
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!srsp_sent || aq_count != '0)
+      assert (!srsp_sent || answer_count != '0)
         else $error("snoop answer sent with no answer handed over");
-      assert (!answer_push || aq_count < 3'(ANSWERS))
+      assert (!answer_push || answer_count < 3'(ANSWERS))
         else $error("answer queue overflow");
-      assert (!data_sent || dq_count != '0)
+      assert (!(snoop_take_valid || answer_tie_valid) || answer_push)
+        else $error("snoop answer tied to a sector without a hand-over");
+      assert (!data_sent || data_count != '0)
         else $error("SNP_DATA sent with none handed over");
       assert (!sd_push || settle_data_room)
-        else $error("snoop data queue overflow");
+        else $error("snoop data count overflow");
     end
   end
 

@@ -141,7 +141,6 @@ package cpc_pkg;
   localparam logic [3:0] PHASE_WB_READY   = 4'd6;
   localparam logic [3:0] PHASE_WB_SENT    = 4'd7;
   localparam logic [3:0] PHASE_CMP_WAIT   = 4'd8;
-  localparam logic [3:0] PHASE_CMP_ONLY   = 4'd9;
 
   // ---------------------------------------------------------------------------
   // Recall entry

@@ -99,10 +99,7 @@ module cpc_txn_table
   input  logic                                   snoop_take_valid,
   input  logic [ENTRY_INDEX_W-1:0]               snoop_take_index,
   input  logic                                   snoop_take_sector,
-  input  logic [1:0]                             settle_valid,
-  input  logic [1:0]                             settle_recall,
-  input  logic [1:0][ENTRY_INDEX_W-1:0]          settle_index,
-  input  logic [1:0]                             settle_sector,
+  input  logic                                   answers_settled,
 
   // ---------------------------------------------------------------------------
   // Recall entries
@@ -219,15 +216,8 @@ module cpc_txn_table
     for (int e = 0; e < DEPTH; e++) begin
       for (int s = 0; s < 2; s++) begin
         logic picked;
-        logic settled;
         picked      = hit_entry(txd_pick_valid, txd_pick_index, e) && txd_pick_sector == s[0];
         taken[e][s] = hit_entry(snoop_take_valid, snoop_take_index, e) && snoop_take_sector == s[0];
-        settled     = 1'b0;
-        for (int p = 0; p < 2; p++) begin
-          if (hit_entry(settle_valid[p] && !settle_recall[p], settle_index[p], e) && settle_sector[p] == s[0]) begin
-            settled = 1'b1;
-          end
-        end
 
         phase_kept[e][s]  = phase_q[e][s];
         phase_taken[e][s] = phase_q[e][s];
@@ -256,24 +246,16 @@ module cpc_txn_table
               phase_taken[e][s] = PHASE_CMP_WAIT;
             end
           end
-          // The CMP and the snoop's answer and data leaving the pins may come
-          // in either order, and the sector is done after both
+          // The CMP ends the wait if no snoop answer or data is left to
+          // reach the pins, and the sector otherwise waits in SNOOP_WAIT
           PHASE_CMP_WAIT: begin
             if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]) begin
-              phase_kept[e][s] = settled ? PHASE_IDLE : PHASE_SNOOP_WAIT;
-            end else if (settled) begin
-              phase_kept[e][s] = PHASE_CMP_ONLY;
-            end
-            phase_taken[e][s] = phase_kept[e][s];
-          end
-          PHASE_CMP_ONLY: begin
-            if (hit_entry(cmp_valid, cmp_index, e) && cmp_sector == s[0]) begin
-              phase_kept[e][s] = PHASE_IDLE;
+              phase_kept[e][s] = answers_settled ? PHASE_IDLE : PHASE_SNOOP_WAIT;
             end
             phase_taken[e][s] = phase_kept[e][s];
           end
           PHASE_SNOOP_WAIT: begin
-            if (settled) begin
+            if (answers_settled) begin
               phase_kept[e][s] = PHASE_IDLE;
             end
             phase_taken[e][s] = phase_kept[e][s];
@@ -1043,22 +1025,14 @@ module cpc_txn_table
   // Snoop answers at the host port
   // ---------------------------------------------------------------------------
   // A sector whose snoop answer has been handed to the host port stays open
-  // until the answer, and for RSP_I_DATA its SNP_DATA, has left the pins, so
-  // no request of the line reaches the home ahead of them
+  // until no answer or SNP_DATA is left to reach the pins, so no request of
+  // the line reaches the home ahead of them
   logic [RECALLS-1:0][1:0] ropen_d;
-  logic [RECALLS-1:0][1:0] rsettled;
 
   always_comb begin
     for (int r = 0; r < RECALLS; r++) begin
       for (int s = 0; s < 2; s++) begin
-        rsettled[r][s] = 1'b0;
-        for (int p = 0; p < 2; p++) begin
-          if (settle_valid[p] && settle_recall[p] && settle_index[p][RECALL_ID_W-1:0] == RECALL_ID_W'(r)
-              && settle_sector[p] == s[0]) begin
-            rsettled[r][s] = 1'b1;
-          end
-        end
-        ropen_d[r][s] = (ropen_q[r][s] && !rsettled[r][s])
+        ropen_d[r][s] = (ropen_q[r][s] && !answers_settled)
                         || (hit_recall(answer_tie_valid, answer_tie_index, r) && answer_tie_sector == s[0]);
       end
     end
@@ -1072,16 +1046,14 @@ module cpc_txn_table
     end
   end
 
-  // One snoop at a time per sector, so one answer per sector is open
+  // An open sector is listed as not owned by the home, so no snoop ties it
+  // again
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int r = 0; r < RECALLS; r++) begin
         for (int s = 0; s < 2; s++) begin
-          assert (!(rsettled[r][s] && !ropen_q[r][s]))
-            else $error("recall %0d sector %0d settled without an open snoop answer", r, s);
-          assert (!(ropen_q[r][s] && !rsettled[r][s] && hit_recall(answer_tie_valid, answer_tie_index, r)
-                    && answer_tie_sector == s[0]))
-            else $error("recall %0d sector %0d has a second open snoop answer", r, s);
+          assert (!(ropen_q[r][s] && hit_recall(answer_tie_valid, answer_tie_index, r) && answer_tie_sector == s[0]))
+            else $error("recall %0d sector %0d tied again while open", r, s);
         end
       end
     end

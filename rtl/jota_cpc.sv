@@ -488,10 +488,7 @@ module jota_cpc
   logic                                 snoop_take_valid;
   logic [ENTRY_INDEX_W-1:0]             snoop_take_index;
   logic                                 snoop_take_sector;
-  logic [1:0]                           settle_valid;
-  logic [1:0]                           settle_recall;
-  logic [1:0][ENTRY_INDEX_W-1:0]        settle_index;
-  logic [1:0]                           settle_sector;
+  logic                                 answers_settled;
 
   logic [RECALLS-1:0]                       recall_valid;
   logic [RECALLS-1:0][LINE_ADDR_W-1:0]      recall_line;
@@ -645,10 +642,7 @@ module jota_cpc
     .snoop_take_valid      (snoop_take_valid),
     .snoop_take_index      (snoop_take_index),
     .snoop_take_sector     (snoop_take_sector),
-    .settle_valid          (settle_valid),
-    .settle_recall         (settle_recall),
-    .settle_index          (settle_index),
-    .settle_sector         (settle_sector),
+    .answers_settled       (answers_settled),
     .recall_valid          (recall_valid),
     .recall_line           (recall_line),
     .recall_scope          (recall_scope),
@@ -988,10 +982,7 @@ module jota_cpc
     .snoop_take_valid      (snoop_take_valid),
     .snoop_take_index      (snoop_take_index),
     .snoop_take_sector     (snoop_take_sector),
-    .settle_valid          (settle_valid),
-    .settle_recall         (settle_recall),
-    .settle_index          (settle_index),
-    .settle_sector         (settle_sector),
+    .answers_settled       (answers_settled),
     .recall_valid          (recall_valid),
     .recall_line           (recall_line),
     .recall_state          (recall_state),
@@ -1241,7 +1232,6 @@ module jota_cpc
   localparam int ERROR_SOURCES = 5;
 
   logic [ERROR_SOURCES-1:0]                    error_q;
-  logic [ERROR_SOURCES-1:0][7:0]               error_code_q;
   logic [2:0][SECTOR_ADDR_W-1:0]               error_addr_q;
   logic [ERROR_SOURCES-1:0][SECTOR_ADDR_W-1:0] source_addr;
 
@@ -1256,11 +1246,50 @@ module jota_cpc
   end
 
   always_ff @(posedge core_clk) begin
-    error_code_q <= {host_error_code, l2_error_code};
     error_addr_q <= {host_error_addr, l2_error_addr};
   end
 
   assign source_addr = {error_addr_q[2], {(2 * SECTOR_ADDR_W){1'b0}}, error_addr_q[1:0]};
+
+  // Error codes
+  // Each source reports one to three codes, so only the bits that tell them
+  // apart are registered and the code is rebuilt after the register
+  logic                          command_code_q;
+  logic [1:0]                    recall_code_q;
+  logic                          data_code_q;
+  logic [ERROR_SOURCES-1:0][7:0] error_code;
+
+  always_ff @(posedge core_clk) begin
+    command_code_q <= l2_error_code[0][1];
+    recall_code_q  <= {l2_error_code[1][2], l2_error_code[1][0]};
+    data_code_q    <= host_error_code[1][3];
+  end
+
+  always_comb begin
+    error_code[0] = command_code_q ? ERR_CMD_OP : ERR_PARTIAL_WRITE;
+    error_code[1] = ERR_PARTIAL_RECALL;
+    if (recall_code_q[1]) begin
+      error_code[1] = recall_code_q[0] ? ERR_RCD_NOT_OWNED : ERR_RCD_UNEXPECTED;
+    end
+    error_code[2] = ERR_RSP_UNEXPECTED;
+    error_code[3] = data_code_q ? ERR_RXD_SHARED_OWN : ERR_RXD_UNEXPECTED;
+    error_code[4] = ERR_SNP_OP;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      assert (!l2_error_valid[0] || l2_error_code[0] inside {ERR_PARTIAL_WRITE, ERR_CMD_OP})
+        else $error("l2_cmd error code %0h has no compact form", l2_error_code[0]);
+      assert (!l2_error_valid[1] || l2_error_code[1] inside {ERR_PARTIAL_RECALL, ERR_RCD_UNEXPECTED, ERR_RCD_NOT_OWNED})
+        else $error("l2_rcd error code %0h has no compact form", l2_error_code[1]);
+      assert (!host_error_valid[0] || host_error_code[0] == ERR_RSP_UNEXPECTED)
+        else $error("host_rsp error code %0h has no compact form", host_error_code[0]);
+      assert (!host_error_valid[1] || host_error_code[1] inside {ERR_RXD_UNEXPECTED, ERR_RXD_SHARED_OWN})
+        else $error("host_rxd error code %0h has no compact form", host_error_code[1]);
+      assert (!host_error_valid[2] || host_error_code[2] == ERR_SNP_OP)
+        else $error("host_snp error code %0h has no compact form", host_error_code[2]);
+    end
+  end
 
   // Every unmasked error counts, and the first in source order is captured
   logic [ERROR_SOURCES-1:0] error_unmasked;
@@ -1274,10 +1303,10 @@ module jota_cpc
     first_error_addr = '0;
     for (int source = ERROR_SOURCES - 1; source >= 0; source--) begin
       error_unmasked[source] = error_q[source]
-                               && !(error_code_q[source] < 8'd32 && cfg_control[error_code_q[source][4:0]]);
+                               && !(error_code[source] < 8'd32 && cfg_control[error_code[source][4:0]]);
       error_count            = error_count + 3'(error_unmasked[source]);
       if (error_unmasked[source]) begin
-        first_error_code = error_code_q[source];
+        first_error_code = error_code[source];
         first_error_addr = source_addr[source];
       end
     end
