@@ -37,6 +37,8 @@ module cpc_host_engine
   output logic [HOST_ID_W-1:0]                   txd_id,
   output logic [SECTOR_ADDR_W-1:0]               txd_addr,
   output logic [DATA_W-1:0]                      txd_data,
+  input  logic                                   txd_sent,
+  input  logic [1:0]                             txd_sent_op,
 
   input  logic                                   snp_valid,
   output logic                                   snp_ready,
@@ -48,6 +50,8 @@ module cpc_host_engine
   input  logic                                   srsp_ready,
   output logic [1:0]                             srsp_op,
   output logic [HOST_ID_W-1:0]                   srsp_id,
+  input  logic                                   srsp_sent,
+  input  logic [1:0]                             srsp_sent_op,
 
   // ---------------------------------------------------------------------------
   // L2 fill, core side
@@ -128,6 +132,7 @@ module cpc_host_engine
   output logic                                   snoop_take_valid,
   output logic [ENTRY_INDEX_W-1:0]               snoop_take_index,
   output logic                                   snoop_take_sector,
+  output logic                                   answers_settled,
 
   input  logic [RECALLS-1:0]                     recall_valid,
   input  logic [RECALLS-1:0][1:0]                recall_pending,
@@ -159,6 +164,9 @@ module cpc_host_engine
   output logic                                   answer_taken_valid,
   output logic [RECALL_ID_W-1:0]                 answer_taken_index,
   output logic                                   answer_taken_sector,
+  output logic                                   answer_tie_valid,
+  output logic [RECALL_ID_W-1:0]                 answer_tie_index,
+  output logic                                   answer_tie_sector,
   output logic                                   recall_pick_valid,
   output logic [RECALL_ID_W-1:0]                 recall_pick_index,
   output logic                                   recall_pick_sector,
@@ -215,8 +223,8 @@ module cpc_host_engine
   output logic                                   evt_to_host_sector,
   output logic                                   evt_to_l2_sector,
   output logic                                   evt_snoop,
-  output logic                                   error_valid,
-  output logic [7:0]                             error_code,
+  output logic [2:0]                             error_valid,
+  output logic [2:0][7:0]                        error_code,
   output logic [SECTOR_ADDR_W-1:0]               error_addr
 );
 
@@ -596,6 +604,7 @@ module cpc_host_engine
   logic                     rxd_recall;
   logic [ENTRY_INDEX_W-1:0] rxd_entry;
   logic                     rxd_sector;
+  logic                     rxd_data_op;
   logic [2*ENTRY_SPACE-1:0] rxd_fill_expected;
   logic [2*ENTRY_SPACE-1:0] rxd_merge_expected;
   logic [2*ENTRY_SPACE-1:0] rxd_own_expected;
@@ -608,6 +617,8 @@ module cpc_host_engine
   assign rxd_recall     = rxd_id[7];
   assign rxd_entry      = rxd_id[6:1];
   assign rxd_sector     = rxd_id[0];
+  assign rxd_data_op    = rxd_op == RXD_DATA_S || rxd_op == RXD_DATA_E;
+
   // Sectors waiting for data are decoded from the table's registers, so
   // the data's ID selects one bit
   always_comb begin
@@ -624,10 +635,11 @@ module cpc_host_engine
     end
   end
 
-  assign rxd_fill       = rxd_valid && !rxd_recall && rxd_fill_expected[rxd_id[6:0]];
-  assign rxd_merge      = rxd_valid && !rxd_recall && rxd_merge_expected[rxd_id[6:0]];
+  // A message with an undefined op is dropped whatever its ID names
+  assign rxd_fill       = rxd_valid && rxd_data_op && !rxd_recall && rxd_fill_expected[rxd_id[6:0]];
+  assign rxd_merge      = rxd_valid && rxd_data_op && !rxd_recall && rxd_merge_expected[rxd_id[6:0]];
   assign rxd_expected   = rxd_fill || rxd_merge;
-  assign rxd_error      = rxd_valid && (!rxd_expected || rxd_op > RXD_DATA_E);
+  assign rxd_error      = rxd_valid && !rxd_expected;
   assign rxd_shared_own = rxd_valid && !rxd_recall && rxd_own_expected[rxd_id[6:0]] && rxd_op == RXD_DATA_S;
 
   assign tbl_rxd_valid  = rxd_expected;
@@ -928,6 +940,8 @@ module cpc_host_engine
   // The map's owned bit enters last.
   snoop_action_t sn_early_action;
   logic          sn_early;
+  logic          sn_req_tie;
+  logic          sn_recall_owned;
   logic          sn_early_answer;
   logic          sn_early_accept;
   logic          sn_req_data;
@@ -936,23 +950,32 @@ module cpc_host_engine
   logic          sn_answer;
   logic          sn_push_data;
   logic          snp_queue_room;
+  logic          settle_data_room;
 
+  // A snoop of a sector that the home may still list as owned is tied to its
+  // entry, which keeps the sector until the answer has left the pins
   always_comb begin
     sn_early        = 1'b1;
     sn_early_action = ACT_RSP_I;
+    sn_req_tie      = 1'b0;
+    sn_recall_owned = 1'b0;
     if (sn3.op > SNP_SHR) begin
       sn_early_action = ACT_RSP_I;
     end else if (match_req_hit && sn_phase == PHASE_WB_SENT && cmp_valid && cmp_index == sn_entry && cmp_sector == sn_sector) begin
       // The CMP of this write-back arrives now, so the home has the data
       sn_early_action = ACT_RSP_I;
+      sn_req_tie      = 1'b1;
     end else if (match_req_hit && (sn_phase == PHASE_WB_READY || sn_phase == PHASE_WB_SENT)) begin
       sn_early_action = ACT_DATA_REQ;
+      sn_req_tie      = 1'b1;
     end else if (match_req_hit && sn_phase == PHASE_MERGE) begin
       sn_early_action = ACT_WAIT;
-    end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT
-                                   || sn_phase == PHASE_CMP_WAIT)) begin
+    end else if (match_req_hit && (sn_phase == PHASE_REQ || sn_phase == PHASE_SENT || sn_phase == PHASE_CMP_WAIT
+                                   || sn_phase == PHASE_SNOOP_WAIT)) begin
       sn_early_action = ACT_RSP_I;
     end else if (match_recall_hit) begin
+      sn_recall_owned = sn_recall_state != RSTATE_NONE && sn_recall_state != RSTATE_CMP_WAIT;
+
       // A sector granted after the RECALL left stays with the L2, so its snoop
       // waits for the recall entry to be freed and then recalls the line again
       case (sn_recall_state)
@@ -994,13 +1017,12 @@ module cpc_host_engine
   assign sn_replay    = sn3_valid && !sn_accept;
   assign sn_retire    = sn_accept;
 
-  assign snoop_take_valid  = sn3_valid && sn_early && sn_early_accept && sn_early_action == ACT_DATA_REQ;
+  assign snoop_take_valid  = sn3_valid && sn_early && sn_early_accept && sn_req_tie;
   assign snoop_take_index  = sn_entry;
   assign snoop_take_sector = sn_sector;
 
   assign snoop_recall_valid  = sn3_valid && sn_early && sn_early_accept
-                               && (sn_early_action == ACT_HOLD || sn_early_action == ACT_DATA_RECALL
-                                   || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
+                               && (sn_recall_owned || (match_recall_hit && sn_recall_state == RSTATE_EVICT_READY));
   assign snoop_recall_index  = sn_recall;
   assign snoop_recall_sector = sn_sector;
   assign snoop_recall_id     = sn3.id;
@@ -1093,7 +1115,7 @@ module cpc_host_engine
   snoop_data_t             sd_new;
   logic                    sd_pop;
 
-  assign snp_queue_room = sd_count < 3'(QUEUE);
+  assign snp_queue_room = sd_count < 3'(QUEUE) && settle_data_room;
   assign sd_push        = (sn_accept && sn_push_data) || (answer_take && recall_answer_data[answer_index][answer_sector]);
 
   always_comb begin
@@ -1155,6 +1177,97 @@ module cpc_host_engine
   end
 
   assign sd_head_slot = (sd_slot_pending_q && sd_slot_place_q == sd_head) ? sd_slot_q : sd_q[sd_head].slot;
+
+  // ---------------------------------------------------------------------------
+  // Answers and data at the port
+  // ---------------------------------------------------------------------------
+  // A sector whose snoop was answered stays open until the answer, and for
+  // RSP_I_DATA its SNP_DATA, has left the pins, because the home takes a
+  // later request of the sector from memory. The table marks the sector at
+  // hand-over and clears every mark at once when no tied answer and no
+  // SNP_DATA is left between hand-over and its report, which comes a cycle
+  // after the pins. A tie needs an entry sector that is not yet open, and the
+  // home takes answers and data without waiting, so the marks clear at the
+  // latest when every entry is held.
+  localparam int ANSWERS      = 4;
+  localparam int DATA_ANSWERS = 8;
+
+  logic answer_recall;
+  logic answer_push;
+  logic answer_done;
+  logic data_sent;
+
+  assign answer_recall     = snoop_recall_valid && sn_early_action != ACT_HOLD && !snoop_take_valid;
+  assign answer_tie_valid  = answer_recall || answer_take;
+  assign answer_tie_index  = answer_take ? answer_index : sn_recall;
+  assign answer_tie_sector = answer_take ? answer_sector : sn_sector;
+  assign answer_push       = srsp_valid && srsp_ready;
+  assign data_sent         = txd_sent && txd_sent_op == TXD_SNP_DATA;
+
+  // Answers in hand-over order, each flagged when it ties a sector without
+  // data. At most three are in flight: two in the port and one being
+  // reported.
+  logic [ANSWERS-1:0] answer_tied;
+  logic [1:0]         answer_head;
+  logic [2:0]         answer_count;
+  logic [2:0]         tied_count;
+  logic               tie_new;
+
+  assign tie_new     = (snoop_take_valid || answer_tie_valid) && srsp_op != SRSP_I_DATA;
+  assign answer_done = srsp_sent && answer_tied[answer_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_head  <= '0;
+      answer_count <= '0;
+      tied_count   <= '0;
+    end else begin
+      answer_head  <= answer_head + 2'(srsp_sent);
+      answer_count <= answer_count + 3'(answer_push) - 3'(srsp_sent);
+      tied_count   <= tied_count + 3'(answer_push && tie_new) - 3'(answer_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_count < 3'(ANSWERS)) begin
+      answer_tied[answer_head + answer_count[1:0]] <= tie_new;
+    end
+  end
+
+  // SNP_DATA from hand-over to report, about six cycles with host_txd_ready
+  // high. An answer with data waits while eight are in flight, which only a
+  // held host_txd brings about.
+  logic [3:0] data_count;
+
+  assign settle_data_room = data_count < 4'(DATA_ANSWERS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + 4'(sd_push) - 4'(data_sent);
+    end
+  end
+
+  // A report in this cycle counts as done, and a tie in this cycle sets its
+  // mark ahead of the clear
+  assign answers_settled = (tied_count == 3'd0 || (tied_count == 3'd1 && answer_done))
+                           && (data_count == 4'd0 || (data_count == 4'd1 && data_sent));
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!srsp_sent || answer_count != '0)
+        else $error("snoop answer sent with no answer handed over");
+      assert (!answer_push || answer_count < 3'(ANSWERS))
+        else $error("answer queue overflow");
+      assert (!(snoop_take_valid || answer_tie_valid) || answer_push)
+        else $error("snoop answer tied to a sector without a hand-over");
+      assert (!data_sent || data_count != '0)
+        else $error("SNP_DATA sent with none handed over");
+      assert (!sd_push || settle_data_room)
+        else $error("snoop data count overflow");
+    end
+  end
 
   // ===========================================================================
   // Outgoing data
@@ -1390,15 +1503,19 @@ module cpc_host_engine
   logic                         skid_pop;
 
   // Read data goes straight to the port when the skid buffer is empty, so a
-  // sector waits in it only while host_txd is stalled
+  // sector waits in it only while host_txd is stalled or while snoop data
+  // waits for its answer
   logic read_out;
   logic bypass;
+  logic txd_held;
+  logic txd_taken;
 
   assign read_out  = read2_valid && !read2_merge;
   assign bypass    = skid_count == 2'd0;
-  assign txd_valid = bypass ? read_out : 1'b1;
-  assign skid_push = read_out && !(bypass && txd_ready);
-  assign skid_pop  = !bypass && txd_ready;
+  assign txd_valid = (bypass ? read_out : 1'b1) && !txd_held;
+  assign txd_taken = txd_valid && txd_ready;
+  assign skid_push = read_out && !(bypass && txd_taken);
+  assign skid_pop  = !bypass && txd_taken;
 
   txd_head_t         skid_first;
   logic [DATA_W-1:0] skid_first_data;
@@ -1425,7 +1542,33 @@ module cpc_host_engine
   assign txd_addr = bypass ? read2_head.addr : skid_first.addr;
   assign txd_data = bypass ? drain_out_data : skid_first_data;
 
-  assign evt_to_host_sector = txd_valid && txd_ready;
+  assign evt_to_host_sector = txd_taken;
+
+  // ---------------------------------------------------------------------------
+  // Snoop data order
+  // ---------------------------------------------------------------------------
+  // An answer can still wait in the host port after it is handed over, so
+  // SNP_DATA enters the port only after the port reports its RSP_I_DATA sent.
+  // Answers and their data keep snoop order, so a count of answers sent ahead
+  // of their data is enough. It stays below eight, because the queue, the
+  // read pipeline and the skid buffer hold at most seven SNP_DATA.
+  logic       answer_data_sent;
+  logic       snoop_data_out;
+  logic       snoop_data_cleared;
+  logic [2:0] answers_ahead;
+
+  assign answer_data_sent   = srsp_sent && srsp_sent_op == SRSP_I_DATA;
+  assign snoop_data_out     = txd_taken && txd_op == TXD_SNP_DATA;
+  assign snoop_data_cleared = answers_ahead != 3'd0 || answer_data_sent;
+  assign txd_held           = txd_op == TXD_SNP_DATA && !snoop_data_cleared;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answers_ahead <= '0;
+    end else begin
+      answers_ahead <= answers_ahead + 3'(answer_data_sent) - 3'(snoop_data_out);
+    end
+  end
 
   // A completion to the L2 waits until no snoop data is left to send
   assign snoop_data_pending = sd_count != 3'd0 || answer_found
@@ -1465,24 +1608,20 @@ module cpc_host_engine
   // ===========================================================================
   // Errors
   // ===========================================================================
-  always_comb begin
-    error_valid = 1'b0;
-    error_code  = ERR_NONE;
-    error_addr  = '0;
-    if (rsp_error) begin
-      error_valid = 1'b1;
-      error_code  = ERR_RSP_UNEXPECTED;
-    end else if (rxd_error) begin
-      error_valid = 1'b1;
-      error_code  = ERR_RXD_UNEXPECTED;
-    end else if (rxd_shared_own) begin
-      error_valid = 1'b1;
-      error_code  = ERR_RXD_SHARED_OWN;
-    end else if (sn3_valid && sn_early_accept && sn3.op > SNP_SHR) begin
-      error_valid = 1'b1;
-      error_code  = ERR_SNP_OP;
-      error_addr  = sn3.addr;
-    end
-  end
+  // Each input channel reports apart, so errors of one cycle all count. Only
+  // a snoop carries a sector address.
+
+  // host_rsp
+  assign error_valid[0] = rsp_error;
+  assign error_code[0]  = ERR_RSP_UNEXPECTED;
+
+  // host_rxd
+  assign error_valid[1] = rxd_error || rxd_shared_own;
+  assign error_code[1]  = rxd_error ? ERR_RXD_UNEXPECTED : ERR_RXD_SHARED_OWN;
+
+  // host_snp
+  assign error_valid[2] = sn3_valid && sn_early_accept && sn3.op > SNP_SHR;
+  assign error_code[2]  = ERR_SNP_OP;
+  assign error_addr     = sn3.addr;
 
 endmodule

@@ -63,6 +63,7 @@ module cpc_l2_engine
   // Table
   // ---------------------------------------------------------------------------
   output logic [LINE_ADDR_W-1:0]                 match_line,
+  input  logic                                   match_claim,
   input  logic                                   match_req_hit,
   input  logic [ENTRY_INDEX_W-1:0]               match_req_index,
   input  logic                                   match_recall_hit,
@@ -99,6 +100,7 @@ module cpc_l2_engine
   input  logic [RECALLS-1:0][1:0][2:0]           recall_state,
   input  logic [RECALLS-1:0][1:0]                recall_wait,
   input  logic [RECALLS-1:0][1:0]                recall_asked,
+  input  logic [RECALLS-1:0][1:0]                recall_answer_open,
   input  logic                                   recall_free,
 
   output logic                                   alloc_try,
@@ -181,9 +183,9 @@ module cpc_l2_engine
   // ---------------------------------------------------------------------------
   output logic                                   evt_recall,
   output logic                                   evt_fence,
-  output logic                                   error_valid,
-  output logic [7:0]                             error_code,
-  output logic [SECTOR_ADDR_W-1:0]               error_addr
+  output logic [1:0]                             error_valid,
+  output logic [1:0][7:0]                        error_code,
+  output logic [1:0][SECTOR_ADDR_W-1:0]          error_addr
 );
 
   // ---------------------------------------------------------------------------
@@ -238,7 +240,8 @@ module cpc_l2_engine
     end
   end
 
-  assign map_read_valid = (issued_q < count_q) && beats_ready && !stuck_q;
+  // No command issues while the table's lookup holds the match port
+  assign map_read_valid = (issued_q < count_q) && beats_ready && !stuck_q && !match_claim;
   assign map_read_line  = issue_command.addr[SECTOR_ADDR_W-1:1];
   assign match_line     = issue_command.addr[SECTOR_ADDR_W-1:1];
 
@@ -498,7 +501,8 @@ module cpc_l2_engine
     for (int r = 0; r < RECALLS; r++) begin
       for (int s = 0; s < 2; s++) begin
         recall_entry_carries[r][s] = recall_state[r][s] == RSTATE_WAIT || recall_state[r][s] == RSTATE_HANDED;
-        recall_entry_done[r][s]    = recall_state[r][s] != RSTATE_NONE && !recall_entry_carries[r][s];
+        recall_entry_done[r][s]    = (recall_state[r][s] != RSTATE_NONE && !recall_entry_carries[r][s])
+                                     || recall_answer_open[r][s];
         recall_entry_handed[r][s]  = recall_state[r][s] == RSTATE_HANDED;
       end
     end
@@ -879,14 +883,19 @@ module cpc_l2_engine
 
   // Data needs a slot and the drain write port, which a merge write-back owns.
   // The slot is taken before the byte enables are checked, and a partial beat
-  // gives it back, so the 64-bit check stays off the drain's path.
+  // gives it back, so the 64-bit check stays off the drain's path. A write
+  // handed over to the same sector in this cycle supplies the recall data, so
+  // that beat gives its slot back as well.
+  logic answer_handed;
+
+  assign answer_handed = handover_valid[rcd_sector] && handover_index == rcd_id;
   assign rcd_take_data = rcd_valid && link_up && answer_expected && answer_data_ok && !merge_write_valid && drain_alloc_valid
                          && !rcd_drop_q;
   assign rcd_ready     = rcd_valid && (!link_up || !answer_expected || !answer_data_ok || rcd_take_data);
 
   // An answer still buffered when the link goes down is dropped. The table
   // takes every recall that waits for the L2 as answered while it is down.
-  assign tbl_rcd_valid  = rcd_valid && link_up && rcd_ready && answer_expected;
+  assign tbl_rcd_valid  = rcd_valid && link_up && rcd_ready && answer_expected && rcd_op <= RCD_ACK;
   assign tbl_rcd_index  = rcd_id;
   assign tbl_rcd_sector = rcd_sector;
   assign tbl_rcd_data   = rcd_take_data && answer_full;
@@ -895,7 +904,7 @@ module cpc_l2_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rcd_drop_q <= 1'b0;
-    end else if (rcd_take_data && !answer_full) begin
+    end else if (rcd_take_data && (!answer_full || answer_handed)) begin
       rcd_drop_q <= 1'b1;
     end else if (drop_free_taken && !drop_busy) begin
       rcd_drop_q <= 1'b0;
@@ -992,23 +1001,18 @@ module cpc_l2_engine
   // ---------------------------------------------------------------------------
   // Errors
   // ---------------------------------------------------------------------------
-  // The address is read only with error_valid, so the recall answer's
-  // address is given whenever no command error is, and the late answer
-  // checks reach only the valid bit and the code
-  logic command_error;
+  // Commands and recall answers report apart, so both count in one cycle.
+  // Each address is read only with its valid bit, so the late answer checks
+  // reach only the valid bit and the code.
 
-  assign command_error = accept && cmd_error != ERR_NONE;
-  assign error_valid   = command_error || rcd_error != ERR_NONE;
-  assign error_code    = command_error ? cmd_error : rcd_error;
+  // l2_cmd
+  assign error_valid[0] = accept && cmd_error != ERR_NONE;
+  assign error_code[0]  = cmd_error;
+  assign error_addr[0]  = stage3_command.addr;
 
-  always_comb begin
-    if (command_error) begin
-      error_addr = stage3_command.addr;
-    end else if (recall_valid[rcd_id]) begin
-      error_addr = {recall_line[rcd_id], rcd_sector};
-    end else begin
-      error_addr = '0;
-    end
-  end
+  // l2_rcd
+  assign error_valid[1] = rcd_error != ERR_NONE;
+  assign error_code[1]  = rcd_error;
+  assign error_addr[1]  = recall_valid[rcd_id] ? {recall_line[rcd_id], rcd_sector} : '0;
 
 endmodule

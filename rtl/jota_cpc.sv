@@ -149,6 +149,10 @@ module jota_cpc
   logic                         srsp_ready;
   logic [1:0]                   srsp_op;
   logic [HOST_ID_W-1:0]         srsp_id;
+  logic                         srsp_sent;
+  logic [1:0]                   srsp_sent_op;
+  logic                         txd_sent;
+  logic [1:0]                   txd_sent_op;
 
   logic                         link_up;
   logic                         link_lost;
@@ -262,6 +266,8 @@ module jota_cpc
     .txd_id          (txd_id),
     .txd_addr        (txd_addr),
     .txd_data        (txd_data),
+    .txd_sent        (txd_sent),
+    .txd_sent_op     (txd_sent_op),
     .snp_valid       (snp_valid),
     .snp_ready       (snp_ready),
     .snp_op          (snp_op),
@@ -270,7 +276,9 @@ module jota_cpc
     .srsp_valid      (srsp_valid),
     .srsp_ready      (srsp_ready),
     .srsp_op         (srsp_op),
-    .srsp_id         (srsp_id)
+    .srsp_id         (srsp_id),
+    .srsp_sent       (srsp_sent),
+    .srsp_sent_op    (srsp_sent_op)
   );
 
   cpc_l2_port u_l2_port (
@@ -412,6 +420,7 @@ module jota_cpc
   logic [RECALL_ID_W-1:0]               lock_recall_index;
   logic [ENTRY_SPACE-1:0]               lock_req_early;
   logic [RECALLS-1:0]                   lock_recall_early;
+  logic                                 match_claim;
 
   logic [ENTRY_SPACE-1:0]                     req_valid_entry;
   logic [ENTRY_SPACE-1:0][LINE_ADDR_W-1:0]    req_line;
@@ -479,6 +488,7 @@ module jota_cpc
   logic                                 snoop_take_valid;
   logic [ENTRY_INDEX_W-1:0]             snoop_take_index;
   logic                                 snoop_take_sector;
+  logic                                 answers_settled;
 
   logic [RECALLS-1:0]                       recall_valid;
   logic [RECALLS-1:0][LINE_ADDR_W-1:0]      recall_line;
@@ -492,6 +502,7 @@ module jota_cpc
   logic [RECALLS-1:0][1:0][HOST_ID_W-1:0]   recall_snoop_id;
   logic [RECALLS-1:0][1:0]                  recall_answer_pending;
   logic [RECALLS-1:0][1:0]                  recall_answer_data;
+  logic [RECALLS-1:0][1:0]                  recall_answer_open;
   logic [2:0]                               recall_free_valid;
   logic [3:0]                               recall_count;
 
@@ -506,6 +517,7 @@ module jota_cpc
   logic [HOST_ID_W-1:0]                     alloc_hold_id;
   logic [1:0]                               alloc_pending;
   logic [ENTRY_INDEX_W-1:0]                 alloc_entry;
+  logic [1:0]                               walk_alloc_pending;
 
   logic                                     recall_sent_valid;
   logic [RECALL_ID_W-1:0]                   recall_sent_index;
@@ -526,6 +538,9 @@ module jota_cpc
   logic                                     answer_taken_valid;
   logic [RECALL_ID_W-1:0]                   answer_taken_index;
   logic                                     answer_taken_sector;
+  logic                                     answer_tie_valid;
+  logic [RECALL_ID_W-1:0]                   answer_tie_index;
+  logic                                     answer_tie_sector;
   logic                                     recall_pick_valid;
   logic [RECALL_ID_W-1:0]                   recall_pick_index;
   logic                                     recall_pick_sector;
@@ -562,6 +577,7 @@ module jota_cpc
     .lock_recall_index     (lock_recall_index),
     .lock_req_early        (lock_req_early),
     .lock_recall_early     (lock_recall_early),
+    .match_claim           (match_claim),
     .req_valid             (req_valid_entry),
     .req_line              (req_line),
     .req_kind              (req_kind),
@@ -626,6 +642,7 @@ module jota_cpc
     .snoop_take_valid      (snoop_take_valid),
     .snoop_take_index      (snoop_take_index),
     .snoop_take_sector     (snoop_take_sector),
+    .answers_settled       (answers_settled),
     .recall_valid          (recall_valid),
     .recall_line           (recall_line),
     .recall_scope          (recall_scope),
@@ -639,6 +656,7 @@ module jota_cpc
     .recall_answer_pending (recall_answer_pending),
     .recall_answer_data    (recall_answer_data),
     .recall_pending        (recall_pending),
+    .recall_answer_open    (recall_answer_open),
     .recall_free_valid     (recall_free_valid),
     .recall_count          (recall_count),
     .alloc_try             (alloc_try),
@@ -653,6 +671,7 @@ module jota_cpc
     .alloc_hold_id         ({16'd0, alloc_hold_id}),
     .snoop_alloc_pending   (alloc_pending),
     .snoop_alloc_entry     (alloc_entry),
+    .walk_alloc_pending    (walk_alloc_pending),
     .recall_sent_valid     (recall_sent_valid),
     .recall_sent_index     (recall_sent_index),
     .rcd_valid             (tbl_rcd_valid),
@@ -672,6 +691,9 @@ module jota_cpc
     .answer_taken_valid    (answer_taken_valid),
     .answer_taken_index    (answer_taken_index),
     .answer_taken_sector   (answer_taken_sector),
+    .answer_tie_valid      (answer_tie_valid),
+    .answer_tie_index      (answer_tie_index),
+    .answer_tie_sector     (answer_tie_sector),
     .recall_pick_valid     (recall_pick_valid),
     .recall_pick_index     (recall_pick_index),
     .recall_pick_sector    (recall_pick_sector),
@@ -817,6 +839,7 @@ module jota_cpc
     .alloc_scope      (alloc_scope[2]),
     .alloc_epoch      (alloc_epoch[2]),
     .alloc_owned      (alloc_owned[2]),
+    .alloc_pending    (walk_alloc_pending),
     .snoop_data_pending (snoop_data_pending),
     .recall_valid     (recall_valid),
     .recall_scope     (recall_scope),
@@ -847,12 +870,13 @@ module jota_cpc
   logic                     evt_snoop;
   logic                     evt_recall;
   logic                     evt_fence;
-  logic                     host_error_valid;
-  logic [7:0]               host_error_code;
-  logic [SECTOR_ADDR_W-1:0] host_error_addr;
-  logic                     l2_error_valid;
-  logic [7:0]               l2_error_code;
-  logic [SECTOR_ADDR_W-1:0] l2_error_addr;
+
+  logic [2:0]                    host_error_valid;
+  logic [2:0][7:0]               host_error_code;
+  logic [SECTOR_ADDR_W-1:0]      host_error_addr;
+  logic [1:0]                    l2_error_valid;
+  logic [1:0][7:0]               l2_error_code;
+  logic [1:0][SECTOR_ADDR_W-1:0] l2_error_addr;
 
   cpc_host_engine u_host_engine (
     .clk                   (core_clk),
@@ -879,6 +903,8 @@ module jota_cpc
     .txd_id                (txd_id),
     .txd_addr              (txd_addr),
     .txd_data              (txd_data),
+    .txd_sent              (txd_sent),
+    .txd_sent_op           (txd_sent_op),
     .snp_valid             (snp_valid),
     .snp_ready             (snp_ready),
     .snp_op                (snp_op),
@@ -888,6 +914,8 @@ module jota_cpc
     .srsp_ready            (srsp_ready),
     .srsp_op               (srsp_op),
     .srsp_id               (srsp_id),
+    .srsp_sent             (srsp_sent),
+    .srsp_sent_op          (srsp_sent_op),
     .fill_valid            (fill_valid),
     .fill_ready            (fill_ready),
     .fill_tag              (fill_tag),
@@ -954,6 +982,7 @@ module jota_cpc
     .snoop_take_valid      (snoop_take_valid),
     .snoop_take_index      (snoop_take_index),
     .snoop_take_sector     (snoop_take_sector),
+    .answers_settled       (answers_settled),
     .recall_valid          (recall_valid),
     .recall_line           (recall_line),
     .recall_state          (recall_state),
@@ -982,6 +1011,9 @@ module jota_cpc
     .answer_taken_valid    (answer_taken_valid),
     .answer_taken_index    (answer_taken_index),
     .answer_taken_sector   (answer_taken_sector),
+    .answer_tie_valid      (answer_tie_valid),
+    .answer_tie_index      (answer_tie_index),
+    .answer_tie_sector     (answer_tie_sector),
     .recall_pick_valid     (recall_pick_valid),
     .recall_pick_index     (recall_pick_index),
     .recall_pick_sector    (recall_pick_sector),
@@ -1072,6 +1104,7 @@ module jota_cpc
     .map_update_valid   (map_update_valid[1]),
     .map_update_data    (map_update_data[1]),
     .match_line         (match_line[1]),
+    .match_claim        (match_claim),
     .match_req_hit      (match_req_hit[1]),
     .match_req_index    (match_req_index[1]),
     .match_recall_hit   (match_recall_hit[1]),
@@ -1105,6 +1138,7 @@ module jota_cpc
     .recall_state       (recall_state),
     .recall_wait        (recall_wait),
     .recall_asked       (recall_asked),
+    .recall_answer_open (recall_answer_open),
     .recall_free        (recall_free_valid[1]),
     .alloc_try          (alloc_try[1]),
     .alloc_valid        (alloc_valid[1]),
@@ -1177,7 +1211,7 @@ module jota_cpc
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  logic                     evt_error;
+  logic [2:0]               evt_error_count;
   logic [7:0]               evt_error_code;
   logic [SECTOR_ADDR_W-1:0] evt_error_addr;
   logic [31:0]              cfg_control;
@@ -1191,50 +1225,104 @@ module jota_cpc
   logic                     core_available;
   logic                     core_in_reset;
   logic                     error_pending;
-  logic                     raw_error;
-  logic [7:0]               raw_error_code;
 
   // The engines' error outputs are registered as they come, because the
   // error decode sits at the end of their longest decisions. CONTROL bit n
   // masks error code n in the second register.
-  logic                     host_error_q;
-  logic                     l2_error_q;
-  logic [7:0]               host_error_code_q;
-  logic [7:0]               l2_error_code_q;
-  logic [SECTOR_ADDR_W-1:0] host_error_addr_q;
-  logic [SECTOR_ADDR_W-1:0] l2_error_addr_q;
+  localparam int ERROR_SOURCES = 5;
 
+  logic [ERROR_SOURCES-1:0]                    error_q;
+  logic [2:0][SECTOR_ADDR_W-1:0]               error_addr_q;
+  logic [ERROR_SOURCES-1:0][SECTOR_ADDR_W-1:0] source_addr;
+
+  // Sources in capture order: l2_cmd, l2_rcd, host_rsp, host_rxd, host_snp.
+  // host_rsp and host_rxd carry no address.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
-      host_error_q <= 1'b0;
-      l2_error_q   <= 1'b0;
+      error_q <= '0;
     end else begin
-      host_error_q <= host_error_valid;
-      l2_error_q   <= l2_error_valid;
+      error_q <= {host_error_valid, l2_error_valid};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    host_error_code_q <= host_error_code;
-    l2_error_code_q   <= l2_error_code;
-    host_error_addr_q <= host_error_addr;
-    l2_error_addr_q   <= l2_error_addr;
+    error_addr_q <= {host_error_addr, l2_error_addr};
   end
 
-  assign raw_error      = host_error_q || l2_error_q;
-  assign raw_error_code = l2_error_q ? l2_error_code_q : host_error_code_q;
+  assign source_addr = {error_addr_q[2], {(2 * SECTOR_ADDR_W){1'b0}}, error_addr_q[1:0]};
+
+  // Error codes
+  // Each source reports one to three codes, so only the bits that tell them
+  // apart are registered and the code is rebuilt after the register
+  logic                          command_code_q;
+  logic [1:0]                    recall_code_q;
+  logic                          data_code_q;
+  logic [ERROR_SOURCES-1:0][7:0] error_code;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      evt_error <= 1'b0;
-    end else begin
-      evt_error <= raw_error && !(raw_error_code < 8'd32 && cfg_control[raw_error_code[4:0]]);
+    command_code_q <= l2_error_code[0][1];
+    recall_code_q  <= {l2_error_code[1][2], l2_error_code[1][0]};
+    data_code_q    <= host_error_code[1][3];
+  end
+
+  always_comb begin
+    error_code[0] = command_code_q ? ERR_CMD_OP : ERR_PARTIAL_WRITE;
+    error_code[1] = ERR_PARTIAL_RECALL;
+    if (recall_code_q[1]) begin
+      error_code[1] = recall_code_q[0] ? ERR_RCD_NOT_OWNED : ERR_RCD_UNEXPECTED;
+    end
+    error_code[2] = ERR_RSP_UNEXPECTED;
+    error_code[3] = data_code_q ? ERR_RXD_SHARED_OWN : ERR_RXD_UNEXPECTED;
+    error_code[4] = ERR_SNP_OP;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_sync_n) begin
+      assert (!l2_error_valid[0] || l2_error_code[0] inside {ERR_PARTIAL_WRITE, ERR_CMD_OP})
+        else $error("l2_cmd error code %0h has no compact form", l2_error_code[0]);
+      assert (!l2_error_valid[1] || l2_error_code[1] inside {ERR_PARTIAL_RECALL, ERR_RCD_UNEXPECTED, ERR_RCD_NOT_OWNED})
+        else $error("l2_rcd error code %0h has no compact form", l2_error_code[1]);
+      assert (!host_error_valid[0] || host_error_code[0] == ERR_RSP_UNEXPECTED)
+        else $error("host_rsp error code %0h has no compact form", host_error_code[0]);
+      assert (!host_error_valid[1] || host_error_code[1] inside {ERR_RXD_UNEXPECTED, ERR_RXD_SHARED_OWN})
+        else $error("host_rxd error code %0h has no compact form", host_error_code[1]);
+      assert (!host_error_valid[2] || host_error_code[2] == ERR_SNP_OP)
+        else $error("host_snp error code %0h has no compact form", host_error_code[2]);
+    end
+  end
+
+  // Every unmasked error counts, and the first in source order is captured
+  logic [ERROR_SOURCES-1:0] error_unmasked;
+  logic [2:0]               error_count;
+  logic [7:0]               first_error_code;
+  logic [SECTOR_ADDR_W-1:0] first_error_addr;
+
+  always_comb begin
+    error_count      = '0;
+    first_error_code = ERR_NONE;
+    first_error_addr = '0;
+    for (int source = ERROR_SOURCES - 1; source >= 0; source--) begin
+      error_unmasked[source] = error_q[source]
+                               && !(error_code[source] < 8'd32 && cfg_control[error_code[source][4:0]]);
+      error_count            = error_count + 3'(error_unmasked[source]);
+      if (error_unmasked[source]) begin
+        first_error_code = error_code[source];
+        first_error_addr = source_addr[source];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    evt_error_code <= raw_error_code;
-    evt_error_addr <= l2_error_q ? l2_error_addr_q : host_error_addr_q;
+    if (!core_rst_sync_n) begin
+      evt_error_count <= '0;
+    end else begin
+      evt_error_count <= error_count;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    evt_error_code <= first_error_code;
+    evt_error_addr <= first_error_addr;
   end
 
   cpc_regs u_regs (
@@ -1286,7 +1374,7 @@ module jota_cpc
     .evt_snoop          (evt_snoop),
     .evt_recall         (evt_recall),
     .evt_fence          (evt_fence),
-    .evt_error          (evt_error),
+    .evt_error_count    (evt_error_count),
     .evt_error_code     (evt_error_code),
     .evt_error_addr     (evt_error_addr),
     .stat_table_count   (req_count),

@@ -13,7 +13,6 @@
   bit           host_txd_hold;
   bit           host_srsp_hold;
   bit           host_rxd_hold;
-  longint       host_txd_last_stall;
 
   host_message  host_rsp_queue[$];
   host_message  host_rxd_queue[$];
@@ -73,7 +72,6 @@
     host_txd_hold = 0;
     host_srsp_hold = 0;
     host_rxd_hold = 0;
-    host_txd_last_stall = 0;
     host_next_snoop_id = 0;
     snoop_worst_cycles = 0;
     host_snoops_answered = 0;
@@ -195,6 +193,9 @@
     if (op != cpc_pkg::REQ_EVICT && id[7] != 1'b0) begin
       fail($sformatf("request op %0d with ID %02h, which is not a request entry ID", op, id));
     end
+    if (op != cpc_pkg::REQ_EVICT) begin
+      host_snoop_cross(op == cpc_pkg::REQ_RD_SHR ? "RD_SHR" : op == cpc_pkg::REQ_RD_OWN ? "RD_OWN" : "WR", sector);
+    end
     request = new();
     request.op = op;
     request.id = id;
@@ -310,11 +311,15 @@
           ref_model.host_data(HOST_WB, sector, data, id);
           ref_model.set_home_grant(sector, GRANT_NONE, "WB");
         end else begin
+          // A WB read out of the drain buffer before the snoop's lookup may
+          // reach the pins after the answer, but always ahead of the snoop's
+          // own SNP_DATA. A WB that the lookup found unsent is dropped.
           host_stale_writebacks++;
           if (host_given_up.exists(sector) && host_given_up[sector].answered < cycle
-              && host_txd_last_stall < host_given_up[sector].delivered) begin
-            fail($sformatf("WB of sector %s sent after its snoop was answered at cycle %0d",
-                           sector_text(sector), host_given_up[sector].answered));
+              && (host_given_up[sector].answer != cpc_pkg::SRSP_I_DATA || host_given_up[sector].data_seen)) begin
+            fail($sformatf("WB of sector %s sent after its snoop was answered at cycle %0d%s",
+                           sector_text(sector), host_given_up[sector].answered,
+                           host_given_up[sector].data_seen ? " and after the snoop's SNP_DATA" : " without data"));
           end else if (!host_given_up.exists(sector)) begin
             fail($sformatf("WB of sector %s, which the converter does not own", sector_text(sector)));
           end
@@ -342,6 +347,14 @@
         end
         if (host_snoops[id].answer_seen && host_snoops[id].answer != cpc_pkg::SRSP_I_DATA) begin
           fail($sformatf("SNP_DATA for snoop %02h, which was answered without data", id));
+        end
+
+        // The answer is logged later in this step, so an answer transferred
+        // in this cycle is read from the pins.
+        if (!host_snoops[id].answer_seen
+            && !(host_srsp_valid === 1'b1 && host_srsp_ready && host_srsp_id === id)) begin
+          fail($sformatf("SNP_DATA of snoop %02h (sector %s) transferred on host_txd before its RSP_I_DATA on host_srsp",
+                         id, sector_text(sector)));
         end
         host_snoops[id].data_seen = 1;
         ref_model.host_data(HOST_SNP_DATA, sector, data);
@@ -376,6 +389,37 @@
       end
     end
     return 0;
+  endfunction
+
+  // A snoop of a sector that the home lists as owned by the converter leaves
+  // memory stale from its transfer until, for an RSP_I_DATA answer, its
+  // SNP_DATA has been transferred. A request of the sector in that time would
+  // be answered from memory. A request that crosses a snoop answered RSP_I
+  // is harmless, so one sent ahead of the answer is judged when the answer
+  // arrives. Messages transferred in this cycle are read from the pins,
+  // because they are logged later in the step.
+  function automatic void host_snoop_cross(string request, sector_t sector);
+    foreach (host_snoops[id]) begin
+      host_snoop snoop;
+      bit answered;
+      bit with_data;
+      bit data_sent;
+      snoop = host_snoops[id];
+      if (snoop.sector != sector || !snoop.owned) begin
+        continue;
+      end
+      answered = snoop.answer_seen || host_srsp_valid === 1'b1 && host_srsp_ready && host_srsp_id === 8'(id);
+      with_data = snoop.answer_seen ? snoop.answer == cpc_pkg::SRSP_I_DATA : host_srsp_op === cpc_pkg::SRSP_I_DATA;
+      data_sent = snoop.data_seen || host_txd_valid === 1'b1 && host_txd_ready && host_txd_op === cpc_pkg::TXD_SNP_DATA
+                  && host_txd_id === 8'(id);
+      if (!answered) begin
+        snoop.crossed.push_back($sformatf("%s of sector %s transferred on host_req at cycle %0d", request,
+                                          sector_text(sector), cycle));
+      end else if (with_data && !data_sent) begin
+        fail($sformatf("%s of sector %s transferred on host_req before the SNP_DATA of snoop %02h, transferred at cycle %0d while the home listed the sector as owned",
+                       request, sector_text(sector), id, snoop.delivered));
+      end
+    end
   endfunction
 
   function automatic int host_snoop_id();
@@ -426,6 +470,13 @@
     snoop.answer = op;
     snoop.answer_seen = 1;
     snoop.answered = cycle;
+    if (op == cpc_pkg::SRSP_I_DATA) begin
+      foreach (snoop.crossed[i]) begin
+        fail($sformatf("%s, after snoop %02h of that sector (transferred at cycle %0d while the home listed it as owned) and before its RSP_I_DATA",
+                       snoop.crossed[i], id, snoop.delivered));
+      end
+    end
+    snoop.crossed.delete();
     cycles = int'(cycle - snoop.delivered);
 
     // A snoop that a RECALL of its line served was held, so only the others
@@ -618,7 +669,8 @@
     if (trace) begin
       $display("%0d host_rxd op %0d id %02h data %h", cycle, message.op, message.id, message.data[511:480]);
     end
-    if (message.probe && !host_ids.exists(message.id)) begin
+    if (message.probe && (!host_ids.exists(message.id)
+                          || message.op != cpc_pkg::RXD_DATA_S && message.op != cpc_pkg::RXD_DATA_E)) begin
       return;
     end
     host_ids.delete(message.id);
@@ -668,6 +720,46 @@
     end
   endfunction
 
+  // A host_rxd message with an op that the interface does not define, sent
+  // in the next cycle with the ID of a read that may still be waiting. The
+  // home keeps the read's own answer.
+  function automatic void host_undefined_data(logic [1:0] op, logic [7:0] id, data_t data);
+    host_message message;
+    message = new();
+    message.op = op;
+    message.id = id;
+    message.due = cycle + 1;
+    message.probe = 1;
+    message.data = data;
+    host_schedule(host_rxd_queue, message);
+  endfunction
+
+  // Moves the answer to the read of one sector, which a directed test holds
+  // back, to the given transfer cycle, or to the first cycle it can take.
+  function automatic void host_read_due(sector_t sector, longint due);
+    foreach (host_rxd_queue[i]) begin
+      if (!host_rxd_queue[i].probe && host_rxd_queue[i].sector == sector) begin
+        host_message answer;
+        answer = host_rxd_queue[i];
+        host_rxd_queue.delete(i);
+        answer.due = due;
+        host_schedule(host_rxd_queue, answer);
+        return;
+      end
+    end
+    fail($sformatf("bench: no read answer of sector %s waits at the home", sector_text(sector)));
+  endfunction
+
+  // The ID of the request of one sector that the home holds, or -1
+  function automatic int host_request_id(sector_t sector, int op);
+    foreach (host_ids[id]) begin
+      if (host_ids[id].sector == sector && host_ids[id].op == op) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
   // A GO_WR held for a directed test is sent in the next cycle
   function automatic void host_go_release(sector_t sector);
     host_message answer;
@@ -710,10 +802,9 @@
       end
     end
     if (host_txd_valid === 1'b1 && host_txd_ready) begin
+      ref_model.host_transfer();
       host_data_in(host_txd_op, host_txd_id, host_txd_addr, host_txd_data);
-    end
-    if (!host_txd_ready) begin
-      host_txd_last_stall = cycle;
+      ref_model.fence_port_check();
     end
     if (host_srsp_valid === 1'b1 && host_srsp_ready) begin
       host_snoop_answer(host_srsp_op, host_srsp_id);

@@ -44,6 +44,7 @@ package cpc_tb_pkg;
     int      recall_open;
     longint  recall_end;
     longint  taken;
+    string   crossed[$];
   endclass
 
   // One beat of write data on l2_wd
@@ -67,11 +68,12 @@ package cpc_tb_pkg;
     cpc_command record;
   endclass
 
-  // One recall response beat
+  // One recall response beat. The last beat of a RECALL frees its ID.
   class l2_recall_beat;
     int      op;
     int      id;
     bit      sector_bit;
+    bit      last;
     data_t   data;
     mask_t   mask;
   endclass
