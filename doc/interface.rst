@@ -269,8 +269,9 @@ The converter relies on the following rules of the host link.
 3.5 Request issue
 -----------------
 
-Each slot of ``host_req`` sends at most one header per cycle. The converter
-holds each header stable until it is accepted. Slot 0 headers leave in the order
+Each slot of ``host_req`` sends at most one header per cycle. Every host
+channel that the converter drives holds its message stable from the cycle its
+valid rises until it is transferred. Slot 0 headers leave in the order
 in which their transactions were accepted from the L2 and the recall entries.
 There is no ordering between slot 0, slot 1 and ``host_txd``. ``WR_DATA``,
 ``WB`` and ``SNP_DATA`` may leave in any order.
@@ -329,19 +330,23 @@ Every L2 message is answered as listed below.
 - ``RECALL``: one ``l2_rcd`` beat per sector, ``DATA`` or ``ACK``, in either
   order. The host traffic is ``WB``, ``EVICT``, ``RSP_I`` or ``RSP_I_DATA``.
 
-``READ`` and ``READ_OWN`` have no completion besides their fills. ``l2_cpl_error``
-is high only on a ``WRITE_DONE`` whose write was refused (section 8). Fill data
-is the data of ``DATA_S`` or ``DATA_E`` exactly as received.
+Tags are only echoed. The L2 may reuse a tag that is still in use.
+
+``READ`` and ``READ_OWN`` have no completion besides their fills.
+``l2_cpl_error`` is high only on a ``WRITE_DONE`` whose write was refused
+(section 8). Fill data is the data of ``DATA_S`` or ``DATA_E`` exactly as
+received.
 
 4.3 Write data
 --------------
 
 Every ``WRITE`` and ``WRITE_BACK`` has exactly one ``l2_wd`` beat and every
-``WRITE_LINE`` has two, sector 0 first. Beats are paired with the write commands in command
-order. A beat may arrive before, with or after its command. A beat with every
-byte enable set is a *full* write, and any other is *partial*. ``WRITE_LINE``
-is the command for traffic in whole lines, because ``l2_cmd`` carries one
-command a cycle and a line read and a line write then take half of it each.
+``WRITE_LINE`` has two, sector 0 first. Beats are paired with the write
+commands in command order. A beat may arrive before, with or after its command.
+A beat with every byte enable set is a *full* write, and any other is
+*partial*. ``WRITE_LINE`` is the command for traffic in whole lines, because
+``l2_cmd`` carries one command a cycle and a line read and a line write then
+take half of it each.
 
 4.4 Rules the L2 must keep
 --------------------------
@@ -371,7 +376,8 @@ The converter relies on the following rules of the L2.
    converter sends the fill of a granted sector no later than any ``RECALL``
    that covers it.
 7. ``INVAL`` is sent only after the L2 has dropped every line of the scope and
-   sent ``WRITE_BACK`` for its modified sectors.
+   sent ``WRITE_BACK`` for its modified sectors, and no ``READ_OWN`` fill of a
+   line of the scope is outstanding.
 8. The L2 sends no write to a line while a ``READ`` or ``READ_OWN`` fill of
    that line is outstanding.
 
@@ -388,16 +394,18 @@ after the recall answer.
 
 ``READ`` sends ``RD_SHR`` for sector 0 and then sector 1 of the line. The data
 is forwarded to ``l2_fill`` in the cycle after it is captured, with the
-``READ``'s tag. ``READ`` does not enter the dirty-line map.
+``READ``'s tag. A message is captured in the cycle after its transfer, when it
+is in the port register, so a fill is on ``l2_fill`` two cycles after its
+``host_rxd`` transfer. ``READ`` does not enter the dirty-line map.
 
 ``READ_OWN`` enters the line into the dirty-line map with its scope and sends
 ``RD_OWN`` for both sectors. Each ``DATA_E`` grants its sector. A ``READ_OWN``
-of a line already in the map reuses the map entry and asks the home again (rule
-6 of section 3.4). When the set of a new line is full, the converter replaces
-an invalid way first, else a way chosen at random among those whose every
-sector is owned or invalid. The replaced line is recalled from the L2 as after
-a snoop (section 6.1), without a snoop response. A ``DATA_S`` answer to
-``RD_OWN`` is logged (``0x09``) and taken as ``DATA_E``.
+of a line already in the map reuses the map entry with the new ``READ_OWN``'s
+scope, and asks the home again (rule 6 of section 3.4). When the set of a new
+line is full, the converter replaces an invalid way first, else a way chosen at
+random among those whose every sector is owned or invalid. The replaced line is
+recalled from the L2 as after a snoop (section 6.1), without a snoop response.
+A ``DATA_S`` answer to ``RD_OWN`` is logged (``0x09``) and taken as ``DATA_E``.
 
 5.2 Writes to sectors the converter does not own
 ------------------------------------------------
@@ -426,8 +434,8 @@ recall of its line is handled as in section 7.2, rows 5 and 7. A ``WRITE`` or
 has completed. It then reads every map set and recalls each line of its scope
 that has an owned sector. ``FLUSH_DONE`` is sent when every set has been read
 and every recall that the flush started has completed at the host. Later
-commands proceed during the walk. A line granted after the walk has passed its
-set may stay owned.
+commands proceed during the walk, and a line whose ``READ_OWN`` is accepted
+after the ``FLUSH`` may stay owned.
 
 A write of the scope accepted while its walk waits for a pass or is in it
 counts as part of that walk, because it may evict a line that the pass would
@@ -445,10 +453,13 @@ arrives during a pass is walked by the next pass, so a walk ends within two
 passes of about 260 cycles each, plus the time its recalls take and until every
 recall of a line of the scope has completed.
 
-A ``FLUSH`` or ``INVAL`` of a scope whose earlier one has not completed is held
-in the converter without holding later commands, and starts when the earlier
-one completes. Held commands of the same sort and scope that arrived before a
-walk started complete with that walk. The converter holds up to 16 ``FLUSH``,
+A ``FLUSH`` of a scope whose earlier one has not completed is held in the
+converter without holding later commands, and starts when the earlier one
+completes. A held ``INVAL`` holds every later command until its own walk has
+read every set, so each held ``INVAL`` has a walk of its own and a further
+``INVAL`` of the scope never completes together with it. Held ``FLUSH``
+commands of the scope that arrived before a walk started complete with that
+walk. The converter holds up to 16 ``FLUSH``,
 ``INVAL`` and ``FENCE`` commands in all. A further one waits, and holds later
 commands, until a place frees.
 
@@ -456,25 +467,63 @@ commands, until a place frees.
 ----------
 
 Every sector write, recall, ``WB`` and ``EVICT`` counts against the scope
-that it belongs to (a ``WRITE_LINE`` counts as two sector writes) from the cycle it is accepted until it completes at the host. A
-write completes when its ``WR_DATA`` or ``WB`` has been sent and, for ``WB``,
-its ``CMP`` has arrived. A recall completes when every ``WB`` and ``EVICT`` that
-it caused has its ``CMP`` and its snoop has been answered. A recall counts
-against the scope of the recalled line.
+that it belongs to (a ``WRITE_LINE`` counts as two sector writes) from the
+cycle it is accepted until it completes. A write completes when its
+``WR_DATA`` has been read out of the drain buffer for ``host_txd``, or when its
+``WB`` has its ``CMP``. A recall completes when every ``WB`` and ``EVICT`` that
+it caused has its ``CMP`` and its snoop's answer, with the ``SNP_DATA`` of an
+``RSP_I_DATA``, has been transferred, with no other answer of a recall still
+on its way to the pins (section 6.3). A recall counts against the scope of the
+recalled line.
 
 ``FENCE`` completes when everything of its scope that was accepted before the
 ``FENCE`` has completed, no ``FLUSH`` or ``INVAL`` of the scope accepted before
-it is still in progress and no snoop data is waiting to leave. Writes of the scope accepted
-after the ``FENCE`` do not delay it, from the first command after the
-``FENCE`` on. A ``FENCE`` of a scope whose earlier ``FENCE`` is not complete is
-held, without holding later commands, and starts when the earlier one
-completes, so that a steady stream of writes cannot hold the earlier one off.
-A held ``FENCE`` therefore also waits for the writes of its scope accepted
+it is still in progress and no snoop data is still to be read out. Writes of
+the scope accepted after the ``FENCE`` do not delay it, from the first command
+after the ``FENCE`` on. A ``FENCE`` of a scope whose earlier ``FENCE`` is not
+complete is held, without holding later commands, and starts when the earlier
+one completes, so that a steady stream of writes cannot hold the earlier one
+off. A held ``FENCE`` therefore also waits for the writes of its scope accepted
 while it was held, which are bounded by the earlier ``FENCE``'s own wait. Held
 ``FENCE`` commands of the scope that arrived before that start complete with
-it. ``FENCE_DONE`` messages of one scope leave in order. A ``FENCE`` of a scope
-with nothing outstanding completes within 8 cycles, and one that waits
-completes within 8 cycles of the completion of the last item it waits for.
+it. ``FENCE_DONE`` messages of one scope leave in order.
+
+At ``FENCE_DONE``, the host port can still hold up to two messages for
+``host_txd`` and two answers for ``host_srsp``. Those for ``host_txd`` can
+include a ``WR_DATA`` that the ``FENCE`` waited for, and the ``SNP_DATA`` that
+carries the data of a write whose ``WB`` the snoop took (section 6.1, rows 1
+and 2). The host sees them because it accepts ``host_txd`` without waiting
+(rule 4 of section 3.4) and orders later requests to a written sector after
+the write (rule 7).
+
+With nothing outstanding and a completion credit in hand, ``FENCE_DONE`` is
+on ``l2_cpl`` 10 cycles after the ``FENCE``'s transfer on ``l2_cmd``, unless an
+earlier command holds the ``FENCE`` back. A ``FENCE`` that waits gives
+``FENCE_DONE`` within 10 cycles of the pin event that completes the last item
+it waits for, as given in the following table, when ``l2_cpl`` is free and
+no other snoop answer of a recall is on its way to the pins.
+
+=======================================  ===========================  ======
+Last item waited for                     Pin event                    Cycles
+=======================================  ===========================  ======
+``WB`` of a write                        ``CMP`` on ``host_rsp``      7
+Recall, a ``WB`` or ``EVICT`` last       ``CMP`` on ``host_rsp``      6
+Recall, the snoop's answer last          ``RSP_I`` on ``host_srsp``,  7
+                                         or ``SNP_DATA`` on
+                                         ``host_txd``
+Earlier ``FLUSH`` or ``INVAL``           Its completion on            3
+                                         ``l2_cpl``
+``WR_DATA`` of a write                   ``WR_DATA`` on ``host_txd``  3
+=======================================  ===========================  ======
+
+The ``WR_DATA`` figure holds with ``host_txd_ready`` high. While it is low,
+``FENCE_DONE`` can come before the ``WR_DATA``, as above. ``l2_cpl`` carries
+one message a cycle, and the L2's completion credits gate each. Completions
+leave in the order ``FLUSH_DONE`` and ``INVAL_DONE`` (lowest scope first),
+held commands that complete with a walk or fence, ``FENCE_DONE`` (lowest scope
+first) and ``WRITE_DONE``. Each message sent ahead delays a ``FENCE_DONE`` by
+one cycle, so completions of lower scopes that keep coming hold it off for as
+long as they come. A returned credit is used 3 cycles after its pulse.
 
 6. Snoops
 =========
@@ -490,12 +539,12 @@ top, and the first row that applies decides.
 ===  ==============================================  ==============================
 #    State of the sector at the snoop                Outcome
 ===  ==============================================  ==============================
-1    A ``WB`` of it waits to be sent                 ``RSP_I_DATA`` and ``SNP_DATA``
-                                                     with the parked data. The
+1    A ``WB`` of it is not yet read out for          ``RSP_I_DATA`` and ``SNP_DATA``
+     ``host_txd``                                    with the parked data. The
                                                      ``WB`` is dropped.
-2    A ``WB`` of it has been sent, no ``CMP`` yet    ``RSP_I_DATA`` and ``SNP_DATA``
-                                                     with the same data. The
-                                                     ``WB`` still completes.
+2    A ``WB`` of it has been read out for            ``RSP_I_DATA`` and ``SNP_DATA``
+     ``host_txd`` (it may still wait for             with the same data. The
+     ``host_txd_ready``), no ``CMP`` yet             ``WB`` still completes.
 3    An ``EVICT`` of it waits to be sent or has no   ``RSP_I``. An unsent
      ``CMP`` yet                                     ``EVICT`` is dropped.
 4    A recall of its line is in flight, and the      Held. Answered ``RSP_I_DATA``
@@ -512,15 +561,26 @@ top, and the first row that applies decides.
      recalled sector already answered and released
 ===  ==============================================  ==============================
 
-A sector counts as owned from the cycle its ``DATA_E`` is captured. A snoop
-captured in the same cycle as that ``DATA_E`` finds the sector owned. A line
-that is recalled leaves the map when the recall is taken, except for a sector
-whose ``RD_OWN`` is still outstanding. ``SNP_DATA`` leaves
-on ``host_txd`` after its ``RSP_I_DATA`` is sent or in the same cycle. A ``WB``
-or ``EVICT`` of a sector is not started while a snoop of that sector is in the
-lookup, so a snoop's answer never reaches the pins ahead of a write-back of
-the same sector that the snoop found unsent. A snoop whose lookup meets the
-``CMP`` of the sector's ``WB`` in the same cycle is answered ``RSP_I``.
+A sector counts as owned from the cycle its ``DATA_E`` is captured (section
+5.1). A snoop captured in the same cycle as that ``DATA_E`` finds the sector
+owned. A line that is recalled leaves the map when the recall is taken, except
+for a sector whose ``RD_OWN`` is still outstanding.
+
+``SNP_DATA`` is transferred on ``host_txd`` in the cycle in which its
+``RSP_I_DATA`` is transferred on ``host_srsp`` or later. No ``RD_SHR``,
+``RD_OWN`` or ``WR`` of a sector is transferred on ``host_req`` between the
+transfer of a snoop of that sector that is answered ``RSP_I_DATA`` and the
+transfer of its ``SNP_DATA``, so the home holds the snooped data when it
+answers (rule 6 of section 3.4). A request may cross a snoop that is answered
+``RSP_I`` (section 7.2, row 1).
+
+A ``WB`` or ``EVICT`` of a sector is not started while a snoop of that sector
+is in the lookup, so a snoop's answer never reaches the pins ahead of a
+write-back of the same sector that the snoop found unsent. A ``WB`` read out
+before the lookup decides (row 2) can still be transferred after the snoop's
+``RSP_I_DATA``, ahead of its ``SNP_DATA``, and the home discards it (rule 5 of
+section 3.4). A snoop whose lookup meets the ``CMP`` of the sector's ``WB`` in
+the same cycle is answered ``RSP_I``.
 
 The other sector of a recalled line may still wait for its ``DATA_E`` when the
 snoop is looked up. If that ``DATA_E`` is captured no later than the cycle in
@@ -538,30 +598,43 @@ A snoop is *transferred* in the cycle in which ``host_snp_valid`` and
 ``host_snp_ready`` are high. For a snoop that ends in row 6 of section 6.1, or
 in row 3, ``host_srsp_valid`` rises in the fifth cycle after the transfer cycle
 when no other lookup contends for the map bank. It rises no later than the
-sixth cycle whenever the snoop window has room for the snoop in the cycle
-after its transfer (section 6.3), however many snoops to one bank change the
-map. This count is the figure ``snoop_response_cycles``. A snoop that finds the
+sixth cycle whenever the snoop window has room for the snoop in the cycle after
+its transfer (section 6.3), however many snoops to one bank change the map.
+This count is the figure ``snoop_response_cycles``. A snoop that finds the
 window full waits in the host port, one cycle for each cycle without room,
-because earlier snoops hold the recall entries. A held snoop is answered within 4 cycles of the ``l2_rcd``
-beat that resolves it. ``host_srsp_ready`` low delays every later response.
+because earlier snoops hold the recall entries. A held snoop is answered within
+4 cycles of the ``l2_rcd`` beat that resolves it. ``host_srsp_ready`` low
+delays every later response.
 
 6.3 Snoop back-pressure
 -----------------------
 
-The converter takes a snoop from the host port only while the recall entries
-in use and the snoops that it holds together stay below seven, because every
-snoop it holds may need a recall entry and the host port can hold two more.
-``host_snp_ready`` therefore falls once the recall entries are taken by
-unanswered snoops, and at most nine such snoops are transferred. It is also low
-while snoops wait for ``host_srsp_ready``, and while the core is in reset or the
-map initializes. A snoop that has been transferred is always answered.
+The converter counts places: each snoop that it has taken from the host port
+and whose lookup has not yet decided, and each recall entry in use. It takes a
+snoop only while it holds fewer than four undecided snoops and fewer than seven
+places are filled, because every snoop it holds may need a recall entry. The
+window has room in a cycle when both hold. A snoop fills a place from the
+cycle after its transfer, or later while the host port holds it, until its
+lookup decides, which is the cycle before its answer rises when the converter
+answers it from its own state. A recall entry, whether taken by a snoop, a
+walk or a replacement, fills a place from that decision until its recall has
+completed: every ``WB`` and ``EVICT`` of the line has its ``CMP``, each snoop
+answer of the entry has been transferred on ``host_srsp``, with the
+``SNP_DATA`` of an ``RSP_I_DATA`` on ``host_txd``, and no other answer or
+``SNP_DATA`` of a recall is still on its way to the pins. An entry holds one
+snoop of each sector of its line.
 
-The snoop window holds a snoop from the cycle after it is taken until the cycle
-of its lookup's decision, one snoop a cycle in transfer order. A recall entry
-is in use from that decision until its recall has completed, which is when
-every ``WB`` and ``EVICT`` of the line has its ``CMP`` and the snoop has been
-answered, so a snoop of an owned sector counts against the seven until then.
-A recall entry taken by a walk or a replacement counts in the same way.
+The host port holds two more snoops, in its input and skid registers, and
+``host_snp_ready`` is low while both are full, while the core is in reset and
+while the map initializes. ``host_srsp_ready`` low does not lower
+``host_snp_ready`` by itself. Snoops are taken until the places are filled, and
+the host port holds two answers for ``host_srsp``. At most 17 transferred
+snoops are unanswered at once: 13 in the converter, two in the host port's
+registers and two answers waiting for ``host_srsp_ready``. The 13 are six
+recall entries with two held snoops each and the snoop taken last, because a
+snoop is taken only while at most six places are filled. With
+``host_srsp_ready`` high the figure is 15. A snoop that has been transferred is
+always answered.
 
 7. Ordering and collisions
 ==========================
@@ -636,10 +709,13 @@ the following table.
 ==================
 
 The converter checks the messages it receives. Each error is logged with a
-code and the sector address of the message (zero where the message has none)
-and raises the error event of the register block, unless bit n of the
-``CONTROL`` register is set for code n. The action below is taken in either
-case, and the converter never stops on an error. The codes and the action taken are given in the following table.
+code and the sector address of the message and raises the error event of the
+register block, unless bit n of the ``CONTROL`` register is set for code n.
+For ``l2_rcd`` the address is the sector address of the recall entry that its
+ID names, or zero when that entry is free. It is zero for ``host_rsp`` and
+``host_rxd``. A masked code raises no event: it is neither captured nor counted
+in ``ERRORS``, and its action is still taken. The converter never stops on an
+error. The codes and the action taken are given in the following table.
 
 ======  ==============================  ==================================================
 Code    Error                           Action
@@ -753,12 +829,16 @@ link. The converter then acts as follows.
    link is down, is taken as answered with ``ACK`` for both sectors at once.
    A held snoop is answered ``RSP_I``, data handed over by a write still leaves
    as ``WB``, and every other owned sector of the line leaves with ``EVICT``. No
-   snoop waits for the L2. With ``host_srsp_ready`` high, a held snoop is
-   answered within 12 cycles of the fall of ``l2_peer_up``, and a snoop
-   transferred while the link is down within 12 cycles of its transfer when the
-   snoop window has room for it (section 6.3). Otherwise the snoop waits until a
-   recall entry frees, which needs only the host's ``CMP`` of that entry's
-   ``EVICT`` or ``WB``, and is then answered within 12 cycles of that ``CMP``.
+   snoop waits for the L2. With ``host_srsp_ready`` high, the held snoops are
+   answered one a cycle, each within 12 cycles of the fall of ``l2_peer_up``
+   plus one cycle for every held snoop answered before it. A snoop transferred
+   while the link is down is answered within 12 cycles of its transfer when
+   the snoop window has room for it (section 6.3). Otherwise the snoop waits
+   until a recall entry frees. That needs the host's ``CMP`` of every ``EVICT``
+   and ``WB`` of the entry, and the transfer of every snoop answer of a recall
+   on ``host_srsp`` and of the ``SNP_DATA`` of an ``RSP_I_DATA`` on
+   ``host_txd``. The snoop is then answered within 12 cycles of the last of
+   these.
 4. Once every request entry is free and no walk is in progress, every scope is
    walked as by ``INVAL``, and each owned sector in the map is given up with
    ``EVICT``. No ``INVAL_DONE`` is sent. When the last ``EVICT`` has its
@@ -796,6 +876,10 @@ fixed number of cycles after it is sent. A line's round trip is counted at the
 table from the cycle its first request leaves to the cycle its last answer
 arrives, and is the pin round trip of a sector plus three (two port registers,
 and the second sector answered one cycle after the first). Full rate holds for
-a line round trip of up to ``TABLE_DEPTH`` cycles, which is a pin round trip of
-``TABLE_DEPTH - 3``. A line round trip one cycle longer lowers the rate of each
-direction, within bounds that the specification derives.
+a line round trip of up to ``TABLE_DEPTH`` cycles or 56 cycles, whichever is
+smaller, which is a pin round trip of ``TABLE_DEPTH - 3`` or 53. Below 56
+cycles, a line round trip one cycle longer than ``TABLE_DEPTH`` lowers the rate
+of each direction within bounds that the specification derives (914 to 970
+sectors per kcycle at the default depth of 32). Above 56 cycles the drain
+buffer bounds each direction to 62 sectors in every L + 6 cycles, with L the
+line round trip, whatever the depth.

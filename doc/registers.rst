@@ -78,16 +78,22 @@ Register             Bits    Field              Description
 
 The first protocol error after a clear is captured with its code and sector
 address, and ``VALID`` is set. Later errors set ``OVERFLOW`` and leave the
-captured code and address unchanged. ``ERROR_CLEAR`` returns ``ERROR_INFO`` and
-``ERROR_ADDR`` to zero. An error detected in the same core cycle as the clear
-takes effect, so it is captured as the first error after the clear.
+captured code and address unchanged. Errors detected in one core cycle come
+from different channels, and each counts as one event. The first of them in the
+order ``l2_cmd``, ``l2_rcd``, ``host_rsp``, ``host_rxd``, ``host_snp`` is the
+one captured, and the others set ``OVERFLOW``. ``ERROR_CLEAR`` returns
+``ERROR_INFO`` and ``ERROR_ADDR`` to zero. An error detected in the same core
+cycle as the clear takes effect, so it is captured as the first error after the
+clear.
 
 The counters are 32 bits wide and wrap from 0xFFFF_FFFF to zero. Each counts
 one per event, and ``ERRORS`` counts every error whether or not it was
-captured. ``COUNTER_CLEAR`` sets all six to zero, and an event in the same core
-cycle as the clear is not counted. ``ERROR_CLEAR`` leaves the counters alone.
-A ``COMMAND`` write with both bits set performs both clears. ``COMMAND`` reads
-as zero.
+captured, but not a masked code (section 8). A message is counted when the host
+port takes it, so while ``host_txd`` or ``host_srsp`` is stalled a count can
+lead the transfers on the pins by up to two. ``COUNTER_CLEAR`` sets all six to
+zero, and an event in the same core cycle as the clear is not counted.
+``ERROR_CLEAR`` leaves the counters alone. A ``COMMAND`` write with both bits
+set performs both clears. ``COMMAND`` reads as zero.
 
 9.3 Transfers
 -------------
@@ -113,8 +119,8 @@ domain before the transfer completes.
 ``fabric_rst_n`` and ``core_rst_n`` each pass through a three-stage reset
 synchronizer, and each domain's synchronized reset is synchronized again into
 the other domain. The crossing resets both of its halves together, so a reset
-of either domain abandons an access in flight and never lets a held request
-reach the core a second time. The effect of each reset on a register access is
+of either domain ends an access in flight and never lets a held request reach
+the core a second time. The effect of each reset on a register access is
 given in the following table.
 
 ======================================  ==========================================
@@ -124,8 +130,10 @@ Transfer while the slave is in reset    Not accepted. The slave leaves reset at 
                                         third rising edge of ``fabric_clk`` after
                                         ``fabric_rst_n`` rises, and
                                         ``ahb_hreadyout`` is high meanwhile.
-Fabric reset during a core access       The access is abandoned and its write is
-                                        never applied.
+Fabric reset during a core access       The transfer ends with OKAY. Its write may
+                                        still take effect. ``CONTROL`` then
+                                        returns to its reset value once the reset
+                                        has crossed.
 First transfer after a fabric reset     Served normally. A core register access
                                         waits until the crossing has resumed
                                         and takes at most 16 wait states.

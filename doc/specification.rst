@@ -62,8 +62,9 @@ Module                           Contents                                      C
 
 The top ``jota_cpc`` has one parameter, ``TABLE_DEPTH``, the number of request
 entries. Its default is 32, and 32 to 64 are legal. The first synthesis set
-it to 32, the value nearest the planned cell count (section 12.1 gives the
-throughput that follows).
+it to 32, the value nearest the planned cell count. Full rate holds up to a
+line round trip of ``TABLE_DEPTH`` or 56 cycles, whichever is smaller, since
+the drain buffer bounds the write rate above 56 (section 12.1).
 
 3. Dirty-line map
 =================
@@ -180,8 +181,10 @@ Read-own      Waiting to send ``RD_OWN``, sent, granted, done when the grant is
 Write         Waiting to send ``WR``, sent, done at ``GO_WR``; or waiting to send
               ``RD_OWN`` (partial write), sent, merging, ``WB`` ready, ``WB``
               sent, done at ``CMP``; or ``WB`` ready, ``WB`` sent, done at
-              ``CMP`` (owned write). A snoop may turn a ``WB`` sent into
-              waiting for ``CMP`` only, its data having gone to the snoop.
+              ``CMP`` (owned write). A snoop that takes the data of a ``WB``
+              ready, or meets its ``CMP``, leaves the sector waiting for the
+              held snoop answers to leave the pins. One that takes the data
+              of a ``WB`` sent leaves it waiting for the ``CMP`` first.
 ============  ================================================================
 
 A write entry takes both sectors of its line. A ``WRITE`` to the second sector
@@ -229,7 +232,19 @@ ready. The L2's answer moves a Wait or Handed sector on. With a snoop held, the
 answer is queued for the snoop instead (data for ``DATA`` or a handed sector,
 ``RSP_I`` otherwise). An answer in the same cycle as a hand-over finds the
 handed data. An entry is freed when both sectors are complete, no answer is
-due and no snoop answer waits, one entry a cycle.
+due, no snoop answer waits and no sector of it is held for a snoop answer,
+one entry a cycle.
+
+A sector whose snoop answer has been handed to the host port is held, so that
+no request of it reaches the home before the answer and its data. The host
+port reports each transfer on ``host_srsp`` and ``host_txd`` one cycle later.
+The host engine counts the answers that hold a sector and have not yet been
+reported, and the ``SNP_DATA`` between its answer's hand-over and its report.
+When both counts are zero, a report in the same cycle included, every held
+sector is released together, in recall entries and in request entries alike.
+Only answers that hold a sector are counted, so snoops answered from the map
+never delay the release. A write to a held sector waits as for a recall ``WB``
+in progress.
 
 A sector whose ``RD_OWN`` is still out when the recall starts is recorded as
 pending in the entry, with its request entry. If its ``DATA_E`` is captured no
@@ -250,6 +265,9 @@ in this cycle.
 
 Two match ports compare a line address with every request entry and every
 recall entry. The snoop lookup uses one and the command pipeline the other.
+When a walk takes a way with a ``PND`` sector, the table uses the command
+pipeline's port for one cycle to find the line's request entry, and the
+command pipeline skips a request cycle.
 Stage 1 compares the line with the live entries and registers the hit vectors.
 Stage 2 removes an entry taken again in the stage 1 cycle, adds an allocation
 of that cycle for the same line, and encodes the one-hot hit. Stage 3 does the
@@ -279,13 +297,14 @@ Cycle   Work
 5, 6    Spare for a forced write or a stalled response
 ======  =================================================================
 
-Three snoops to one bank in three consecutive cycles, each needing a map
-write, read the bank in cycles 1, 2 and 3 of their own budgets, because a
-snoop read wins over a queued write. Their writes enter the write queue one per cycle, and each drains in the first cycle without a snoop read.
-A forced write takes the bank only when three writes wait in the queue and a
-fourth is held, so a snoop loses at most one cycle and is answered by cycle 5. The interface counts
-the response from the transfer cycle, so the figure is 5 without contention and
-at most 6.
+Three snoops to one bank in three consecutive cycles, each needing a map write,
+read the bank in cycles 1, 2 and 3 of their own budgets, because a snoop read
+wins over a queued write. Their writes enter the write queue one per cycle, and
+each drains in the first cycle without a snoop read. A forced write takes the
+bank only when three writes wait in the queue and a fourth is held, so a snoop
+loses at most one cycle and is answered by cycle 5. The interface counts the
+response from the transfer cycle, so the figure is 5 without contention and at
+most 6.
 
 A snoop that finds its sector owned takes a free recall entry in cycle 3 and
 writes its way invalid. When no recall entry is free, the snoop is replayed
@@ -363,7 +382,11 @@ Frees reach the drain buffer from registers, a ``CMP``'s first, then a pick's,
 then a refused write's, so no pick or response decode reaches the drain
 buffer's free-list search in the same cycle. Drain read data goes straight to
 ``host_txd`` when the three-place skid buffer is empty, and a read is started
-only while the skid buffer has room for every read in flight.
+only while the skid buffer has room for every read in flight. A
+``SNP_DATA`` at the head waits there until the host port has reported its
+``RSP_I_DATA`` transferred on ``host_srsp``, and the items behind it wait
+with it. A count of answers reported ahead of their data is enough, because
+answers and their data keep snoop order.
 
 8. Scope walker and fences
 ==========================
@@ -374,7 +397,12 @@ each reading one set a cycle through its own map requester, so a pass takes
 about 260 cycles. Every scope that waits when a pass starts is walked by it.
 For a way of a walked scope with an owned sector, the bank walker takes a
 recall entry (``FLUSH``) or a release entry (``INVAL``), writes the way invalid
-and reads the same set again, dropping the two reads behind it. One bank takes
+and reads the same set again, dropping the two reads behind it. A ``PND``
+sector of the way keeps its state and is given to the entry as pending, as in
+a snoop's recall. The table looks the line up in the next cycle, so an
+outstanding ``RD_OWN`` is held by the entry and a grant already recorded but
+not yet written joins the recall as owned. A way whose sectors are all ``PND``
+is not taken. One bank takes
 an entry a cycle, and a bank that finds no free entry reads the set again. When
 the pass ends, each of its scopes waits until no recall entry of a line of the
 scope is left and no bound write of the scope is outstanding, and then its
@@ -468,14 +496,14 @@ reset values cross.
 An L2 reset alone is seen as the fall of ``l2_peer_up``. The L2 port then holds
 ``l2_cpc_up`` low and empties its receive buffers, and the command window and
 the beat queue are emptied, the beats' drain slots going back through the
-refused-write path. While the link is down the recall entries take every
-answer that they wait for as ``ACK``, so snoops are answered without the L2.
-When no request entry is live and the walker is idle, the L2 engine starts a
-release walk of every scope as an invalidate, whose completions are dropped.
-When it has ended, ``l2_cpc_up`` rises again. Without the release the map would
-still list lines that the L2 lost, and a partial write to one of them after the
-L2 returns would be refused as a write to an owned sector. The interface document gives what each reset alone shows at
-the ports.
+refused-write path. While the link is down the recall entries take every answer
+that they wait for as ``ACK``, so snoops are answered without the L2. When no
+request entry is live and the walker is idle, the L2 engine starts a release
+walk of every scope as an invalidate, whose completions are dropped. When it
+has ended, ``l2_cpc_up`` rises again. Without the release the map would still
+list lines that the L2 lost, and a partial write to one of them after the L2
+returns would be refused as a write to an owned sector. The interface document
+gives what each reset alone shows at the ports.
 
 9.3 Scan and clock gating
 -------------------------
@@ -584,14 +612,15 @@ M7      0.544       10.80         Core straps
 M8, M9  2.000       7.20          Mesh, at the layers' widest wire
 ======  ==========  ============  ===========================================
 
-The block is fed from the parent's bumps, which land on the M9 straps. They
-are taken as one VDD and one VSS bump in each 43.2 um by 50 um cell, each rail
-on every sixth strap of its own and the two rails offset by half a cell along
-the straps, because that is the bump pitch of the parent's array over the
-block. A bump's 16 um pad reaches its strap through the parent's vias over
-12.8 um of its length. These feed points are the power sources of the sign-off
-configuration, and the flow's own drop estimate reads them from there. No more than 25% of the cells are SLVT. The macros' timing is
-typical only, so every figure that rests on it is an estimate.
+The block is fed from the parent's bumps, which land on the M9 straps. They are
+taken as one VDD and one VSS bump in each 43.2 um by 50 um cell, each rail on
+every sixth strap of its own and the two rails offset by half a cell along the
+straps, because that is the bump pitch of the parent's array over the block. A
+bump's 16 um pad reaches its strap through the parent's vias over 12.8 um of
+its length. These feed points are the power sources of the sign-off
+configuration, and the flow's own drop estimate reads them from there. No more
+than 25% of the cells are SLVT. The macros' timing is typical only, so every
+figure that rests on it is an estimate.
 
 12. Sizes and margins
 =====================
@@ -649,10 +678,28 @@ finite length can differ from these rates by the lines in flight at its two
 ends, up to a full table of sectors above the upper bound and one replay's
 three sectors below the lower bound.
 
-With R the sector round trip at the table, a drain slot is held from the
-arrival of its write beat to the read-out of its ``WR_DATA``, about R + 6
-cycles, with one new sector per cycle. With 62 slots open to writes, the drain
-bounds the write rate first when R is above 56. Each read sector holds a fill
+The drain buffer sets a second limit. With R the sector round trip at the
+table, a write beat takes its drain slot in the cycle after its transfer on
+``l2_wd``, four cycles before its line takes a request entry when the beat
+arrives with its command. The ``GO_WR`` reaches the table R cycles after the
+entry is taken, the ``WR_DATA`` is read out in the next cycle and the slot is
+free one cycle later. A slot is therefore held for R + 6 cycles and can take a
+new beat in the cycle after, so it serves one sector every R + 7 cycles.
+Write beats wait while two or fewer slots are free, so 62 slots serve the
+writes, and full rate holds while R + 7 is at most 62. That is a line round
+trip L = R + 1 of at most 56 at the table, or a pin round trip of 53. Above
+it, the drain admits 62 sectors in every L + 6 cycles, and reads fall to the
+same rate, because a ``WRITE_LINE`` that waits for its beats holds the
+commands behind it. A beat sent ahead of its command holds its slot for that
+much longer.
+
+Full rate therefore holds up to a line round trip of ``TABLE_DEPTH`` or 56,
+whichever is smaller. For depths of 32 to 55 the drain does not bind at
+L = ``TABLE_DEPTH + 1``, and the bounds above apply. For depths of 56 to 64 the
+drain's rate of 62 / (L + 6) applies above L = 56, which gives 984 sectors per
+kcycle at L = 57 and 873 at L = 65.
+
+Each read sector holds a fill
 credit from its request until the L2 returns the credit, R plus the L2's own
 loop, so the L2 must advertise at least ``TABLE_DEPTH + 16`` fill credits.
 
