@@ -785,7 +785,13 @@ scripts.
 
 A run that fails is listed in ``tb/pending`` under its key
 (``jota_cpc:bench:test=NAME``) with the reason until it passes, and the file
-is absent while every run passes. On the RTL of commit ``b9b2efb`` the
+is absent while every run passes. On the RTL of commit ``ca1a30d``, the
+present one, the twelve runs pass in the four-state simulator, and so do
+random seeds 1 to 72 at 20,000 cycles each. The Verilator results are those
+of the sign-off command's bench check in the run that the README names.
+
+The fault tests of section 3 were each seen to fail on the RTL before its
+mend. On the RTL of commit ``b9b2efb`` the
 workload, snoop, review_ordinary, reset_core, reset_fabric and review_second
 runs pass in both simulators. The other six stop at the fault tests of
 section 3 or at the home's check of ``SNP_DATA``, at the first failure given
