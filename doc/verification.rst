@@ -188,8 +188,8 @@ Run                                       Tests                                 
                                           with one sector given up, in every way of one
                                           set of each bank
 ``+test=review_limits``                   Snoops with fill credits withheld and with        L1, L2, L3,
-                                          ``host_req`` and ``host_txd`` held; request       fault tests
-                                          table full with snoops to owned lines; request
+                                          ``host_req`` and ``host_txd`` held; request       fault tests,
+                                          table full with snoops to owned lines; request    mutants
                                           table full of ``READ`` commands whose sector 1
                                           is answered 40 cycles before sector 0; a
                                           ``WRITE_BACK`` and a snoop of its sector 1 to
@@ -197,10 +197,11 @@ Run                                       Tests                                 
                                           reads, and 1 to 4 cycles apart on each of the
                                           32 entries; ``FENCE`` under continuous writes,
                                           and under continuous ``FLUSH`` commands, of
-                                          its scope; snoops of two modified sectors
-                                          with ``host_srsp_ready`` low; ``READ``,
-                                          ``READ_OWN`` and full ``WRITE`` of a
-                                          snooped modified sector while its answer
+                                          its scope; ``FENCE`` ahead of a ``FLUSH`` of
+                                          its scope whose recalls are held; snoops of
+                                          two modified sectors with ``host_srsp_ready``
+                                          low; ``READ``, ``READ_OWN`` and full ``WRITE``
+                                          of a snooped modified sector while its answer
                                           or ``SNP_DATA`` waits at a held
                                           ``host_srsp`` or ``host_txd``
 ``+test=limits``                          Recall entries full; drain buffer full with a     limits,
@@ -217,14 +218,16 @@ Run                                       Tests                                 
                                           after a snoop of its sector, in both orders of
                                           the L2's recall answers
 ``+test=errors``                          Protocol errors 0x04 to 0x09, among them an       limits,
-                                          unknown ``host_rsp`` op, with the capture         fault tests
-                                          register, the interrupt and the error counter;
+                                          unknown ``host_rsp`` op, with the capture         fault tests,
+                                          register, the interrupt and the error counter;    mutants
                                           every core register read when idle, and a
                                           ``CONTROL`` write read back, each with OKAY
                                           within 9 wait states; two errors 0 to 6 cycles
                                           apart, with and without a ``CONTROL`` mask;
-                                          ``host_rxd`` with an undefined op and the ID
-                                          of a read whose data is due
+                                          three to five errors of different channels 2
+                                          to 4 cycles apart; ``host_rxd`` with an
+                                          undefined op and the ID of a read whose data
+                                          is due
 ``+test=reset_core``                      Core reset alone in mid-traffic; register         L4, L5,
                                           access during it; ``core_rst_n`` released for     mutants,
                                           one or two cycles at a time during it, with       interface
@@ -1094,3 +1097,48 @@ Mutant    Change                                          Reason
                                                           preset a counter (section 9.2), and the RTL
                                                           has no scan chain.
 ========  ==============================================  =============================================
+
+Tests were added for two survivors of run 38's draw. They are given in the
+following table, with the line on which each fails on a copy of the RTL with
+that one mutant applied. The same runs pass on the RTL as it stands.
+
+===========================  =============  ==========================================  ===============================
+Test                         Run            Check                                       Mutant caught
+===========================  =============  ==========================================  ===============================
+``test_errors_in_groups``    errors         Three to five errors of different           6 (bit 1 of the running error
+                                            channels: an unknown snoop op (0x08),       count lost at the ``host_rsp``
+                                            ``DATA_S`` for no request (0x07), a         add). Cycle 4584: snoop op 2,
+                                            ``CMP`` for no request (0x06), an           a ``DATA_S``, a ``CMP``, 3
+                                            ``l2_rcd`` beat for no recall (0x04) and    cycles apart: ``ERRORS`` rose
+                                            a partial ``WRITE`` to an owned sector      by 1, expected 3
+                                            (0x01), the last three sent 2 to 4 cycles
+                                            after the first two. At 3 cycles all are
+                                            detected in one core cycle. ``ERRORS``
+                                            rises by the number of errors, one of
+                                            them is captured and ``OVERFLOW`` is set
+                                            (register map 9.2, interface 8)
+``test_fence_before_flush``  review_limits  ``FENCE`` of scope 29 held by the recall    28 (scope bit 4 of way 2 in
+                                            of a snooped line of the scope, then a      bank 3 read as 0 for the
+                                            ``FLUSH`` of the scope that recalls ways    epoch). Cycle 11708: ``FENCE``
+                                            0 to 2 of a full set of bank 3. The L2      of scope 29 before a
+                                            answers only the snoop's recall, and the    ``FLUSH``, round 0: ``FENCE``
+                                            ``FENCE`` completes within 100 cycles       waits for the recalls of a
+                                            while the ``FLUSH`` recalls are held,       later ``FLUSH``
+                                            because they carry the new epoch. Two
+                                            rounds, so that in one of them the
+                                            epochs of scopes 29 and 13 differ
+                                            (specification 8)
+===========================  =============  ==========================================  ===============================
+
+A walk recall of a scope's old epoch cannot outlive the walk, and the
+``FENCE`` also waits for the walk, so only a walk accepted after the
+``FENCE`` shows a wrong recall epoch at the ports. The command names an add
+with a 2-bit count input, which the adds of the ``host_rsp`` and ``l2_rcd``
+errors have. The same change on the ``l2_rcd`` add already fails
+``test_errors_in_one_cycle``, so the copy for mutant 6 applies it to the
+``host_rsp`` add. That copy fails at the groups that hold both the snoop and
+the ``DATA_S``, with four errors counted as 2 and five as 3. The mutant
+copies were run in the four-state simulator. The new tests make the errors
+run 6,120 cycles long instead of 4,832 and review_limits 14,901 instead of
+13,750. The twelve runs took 12 to 14 s together in the four-state
+simulator.

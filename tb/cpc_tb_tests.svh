@@ -922,6 +922,88 @@
     wait_idle(3000, "fence under flushes");
   endtask
 
+  // A FLUSH accepted after a FENCE of its scope recalls lines with the new
+  // epoch, so the FENCE must not wait for those recalls. The recall of a
+  // snooped line of the scope keeps the FENCE waiting until the FLUSH has
+  // recalled three lines of a full set of bank 3, which are ways 0 to 2
+  // because the walk takes the lowest owned way first. The L2 then answers
+  // only the snoop's recall, and the FENCE must complete while the others are
+  // held. The scope is one of 16 to 31, and the two rounds make sure that in
+  // one of them the epochs of scopes s and s - 16 differ when the recalls are
+  // taken (specification 8).
+  localparam int FENCE_FLUSH_SCOPE = 29;
+
+  task automatic test_fence_before_flush();
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      line_t lines [4];
+      line_t snooped;
+      l2_recall_beat snooped_beats [$];
+      host_snoop snoop;
+      l2_command fence;
+      l2_command flush;
+      longint start;
+      int recalled;
+      what = $sformatf("FENCE of scope %0d before a FLUSH, round %0d", FENCE_FLUSH_SCOPE, round);
+
+      // Full set of owned lines in bank 3, and one more line of the scope
+      foreach (lines[w]) begin
+        lines[w] = line_at(3, 'h5c + round, 'h6c0 + w);
+        own_line(lines[w], FENCE_FLUSH_SCOPE);
+      end
+      snooped = line_at(0, 'h5c + round, 'h6c8);
+      own_line(snooped, FENCE_FLUSH_SCOPE);
+      wait_idle(400, what);
+
+      // Snoop recall held at the L2, then FENCE
+      l2_recall_hold = 1;
+      start = cycle;
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(snooped, 0), 0);
+      wait_recall(snooped, start, 200, what);
+      step(10);
+      snooped_beats = l2_rcd_held;
+      l2_rcd_held.delete();
+      fence = l2_scoped(cpc_pkg::CMD_FENCE, FENCE_FLUSH_SCOPE);
+      step(20);
+      if (completed(fence)) begin
+        fail($sformatf("%s: FENCE complete before the recall of a snooped line of its scope", what));
+      end
+
+      // FLUSH recalls held, snoop recall answered
+      start = cycle;
+      flush = l2_scoped(cpc_pkg::CMD_FLUSH, FENCE_FLUSH_SCOPE);
+      recalled = 0;
+      while (recalled < 3 && cycle - start < 700) begin
+        step(1);
+        recalled = 0;
+        foreach (lines[w]) begin
+          recalled += recalled_since(lines[w], start);
+        end
+      end
+      if (recalled < 3) begin
+        fail($sformatf("%s: %0d lines of the set recalled by the FLUSH, 3 expected", what, recalled));
+      end
+      step(10);
+      foreach (snooped_beats[i]) begin
+        l2_rcd_queue.push_back(snooped_beats[i]);
+      end
+      wait_snoop(snoop, 200, what);
+
+      // FENCE completes with the FLUSH recalls still held
+      start = cycle;
+      while (!completed(fence) && cycle - start < 100) begin
+        step(1);
+      end
+      if (!completed(fence)) begin
+        fail($sformatf("%s: FENCE waits for the recalls of a later FLUSH", what));
+      end
+      l2_recall_hold = 0;
+      wait_command(flush, 600, what);
+      wait_command(fence, 600, what);
+      wait_idle(600, what);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Limits
   // ---------------------------------------------------------------------------
@@ -1851,6 +1933,122 @@
       end
     end
     core_write(REG_CONTROL, 32'h0, "CONTROL");
+    ahb_write(REG_COMMAND, 32'h1, error);
+    expect_bench_counters();
+  endtask
+
+  // Three to five protocol errors, one on each channel of a group, sent so
+  // that all are detected in one core cycle. The unknown snoop op and the
+  // partial WRITE to an owned sector take three cycles longer to detect than
+  // the host_rxd DATA_S for no request (0x07), the CMP for no request and the
+  // l2_rcd beat for no recall, so those three follow them by 2 to 4 cycles.
+  // ERRORS must rise by the size of the group, one of its errors be
+  // captured and OVERFLOW be set (register map 9.2).
+  localparam int ERROR_GROUP_EARLIEST = 2;
+  localparam int ERROR_GROUP_LATEST = 4;
+
+  task automatic error_group(logic [4:0] group, int offset, int round, string what);
+    logic [7:0] codes [5];
+    bit known;
+    host_snoop snoop;
+    l2_command write;
+    line_t line;
+    logic [31:0] info;
+    logic [31:0] count;
+    int events;
+    bit error;
+    codes = '{cpc_pkg::ERR_PARTIAL_WRITE, cpc_pkg::ERR_RCD_UNEXPECTED, cpc_pkg::ERR_RSP_UNEXPECTED,
+              cpc_pkg::ERR_RXD_UNEXPECTED, cpc_pkg::ERR_SNP_OP};
+    events = $countones(group);
+
+    // Owned line for the partial WRITE
+    line = line_at(1, 'h34 + round, 'h5b1);
+    if (group[0]) begin
+      own_line(line, 13);
+      wait_idle(300, what);
+    end
+
+    // Errors
+    ahb_write(REG_COMMAND, 32'h1, error);
+    // Wait two cycles after the clear, because in the first cycle after a
+    // register access the snoop and the write can be taken a cycle late.
+    step(2);
+    for (int i = 0; i <= offset; i++) begin
+      if (i == 0 && group[4]) begin
+        snoop = host_snoop_send(2'd2, sector_of(line_at(2, 'h70, 'h7e0), 0), 0);
+      end
+      if (i == 0 && group[0]) begin
+        write = l2_write(sector_of(line, 0), next_pattern(), mask_bytes(8, 8), 13);
+      end
+      if (i == offset && group[3]) begin
+        host_probe(1, cpc_pkg::RXD_DATA_S, 8'h7d);
+      end
+      if (i == offset && group[2]) begin
+        host_probe(0, cpc_pkg::RSP_CMP, 8'h7e);
+      end
+      if (i == offset && group[1]) begin
+        l2_recall_beat beat;
+        beat = new();
+        beat.op = cpc_pkg::RCD_ACK;
+        beat.id = 6;
+        beat.sector_bit = 1;
+        l2_rcd_queue.push_back(beat);
+      end
+      step(1);
+    end
+    if (group[4]) begin
+      wait_snoop(snoop, 40, what);
+    end
+    if (group[0]) begin
+      wait_command(write, 300, what);
+    end
+    step(20);
+
+    // Count and capture
+    errors_logged += events;
+    ahb_read(REG_ERROR_INFO, info, error);
+    ahb_read(REG_ERRORS, count, error);
+    if (count != 32'(errors_logged)) begin
+      fail($sformatf("%s: ERRORS rose by %0d, expected %0d", what, count - (errors_logged - events), events));
+      errors_logged = count;
+    end
+    if (!info[31]) begin
+      fail($sformatf("%s: no error captured (ERROR_INFO %08h)", what, info));
+    end else begin
+      known = 0;
+      for (int source = 0; source < 5; source++) begin
+        known |= group[source] && info[7:0] == codes[source];
+      end
+      if (!known) begin
+        fail($sformatf("%s: error code %02h captured, not one of the group", what, info[7:0]));
+      end
+    end
+    if (!info[30]) begin
+      fail($sformatf("%s: ERROR_INFO.OVERFLOW is 0 after %0d errors", what, events));
+    end
+  endtask
+
+  task automatic test_errors_in_groups();
+    logic [4:0] groups [4];
+    string names [5];
+    int round;
+    bit error;
+    groups = '{5'b11100, 5'b10110, 5'b11110, 5'b11111};
+    names = '{"a partial WRITE", "an l2_rcd beat", "a CMP", "a DATA_S", "snoop op 2"};
+    round = 0;
+    foreach (groups[g]) begin
+      for (int offset = ERROR_GROUP_EARLIEST; offset <= ERROR_GROUP_LATEST; offset++) begin
+        string what;
+        what = "";
+        for (int source = 4; source >= 0; source--) begin
+          if (groups[g][source]) begin
+            what = {what, what == "" ? "" : ", ", names[source]};
+          end
+        end
+        error_group(groups[g], offset, round, $sformatf("%s, %0d cycles apart", what, offset));
+        round++;
+      end
+    end
     ahb_write(REG_COMMAND, 32'h1, error);
     expect_bench_counters();
   endtask
@@ -3368,6 +3566,7 @@
         test_snoop_write_back_entries();
         test_fence_under_writes();
         test_fence_under_flushes();
+        test_fence_before_flush();
         test_snoop_data_behind_answer();
         test_request_behind_snoop_answer();
       end
@@ -3388,6 +3587,7 @@
         test_unexpected_messages();
         test_core_registers();
         test_errors_in_one_cycle();
+        test_errors_in_groups();
         test_undefined_read_data();
       end
       "cases": begin
