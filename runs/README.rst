@@ -49,4 +49,9 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 32  ``layout_14_measured_rc.rst``      IR             n/a      n/a      n/a       n/a      n/a n/a          ir alone on run 29: VDD 1.77%, VSS 2.37%
 33  ``drc_run33.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 29's GDS
 34  ``layout_14_measured_rc.rst``      early, routed  n/a      n/a      n/a       n/a      n/a n/a          sdc, constrained, exceptions pass on run 29
+35  ``layout_15_mended_rtl.rst``       GDS            +39.0    0.0      +11.7     0        0   32,131 (59%) first five RTL mends keep every margin
+36  ``layout_15_mended_rtl.rst``       GDS            +20.2    0.0      +12.0     0        0   32,212 (59%) sixth mend: utilization 56.6% and 57.16%
+37  ``layout_15_mended_rtl.rst``       GDS            +34.5    0.0      +9.3      0        0   31,954 (59%) area recovered: 56.3%, 56.84%; release 1.1
+38  ``signoff_run38.rst``              sign-off parts +36.6    0.0      +7.5      0        0   31,749 (58%) every check but the audits passes on run 37
+39  ``signoff_run38.rst``              function       n/a      n/a      n/a       n/a      n/a n/a          survivor tests: mutants 29 of 30, 18 of 20
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
