@@ -247,3 +247,42 @@ its figure from run 25. ``signoff/pending`` and the README list them too.
   not judged.
 - The SRAM macros are the kit's abstracts with typical-only timing and no
   layout.
+
+9. Release 1.1 candidate
+========================
+
+The release 1.1 candidate is run 37, the layout of the mended RTL (layout
+record 15), signed off by the command on every check but the constraint
+audits in runs 38 and 39. Its ports, pin places, outline and supply pins
+are those of release 1.0. What a parent sees differently is given in the
+following table.
+
+==========================  ==========================================================
+Item                        Release 1.1 candidate
+==========================  ==========================================================
+Setup and hold              +36.6 ps at SS and +7.5 ps at FF in both modes (run 38)
+Static drop                 VDD 1.77%, VSS 2.37% at sustained traffic, 126.5 mW (run 38)
+Views                       rebuilt from run 37 and read back (``views readback:
+                            passed``)
+``SNP_DATA``                transferred with or after its ``RSP_I_DATA`` (interface
+                            6.1)
+Requests after a snoop      no ``RD_SHR``, ``RD_OWN`` or ``WR`` of a sector between a
+                            snoop answered ``RSP_I_DATA`` and its ``SNP_DATA``
+                            (interface 6.1)
+``FENCE_DONE``              10 cycles after an idle ``FENCE``; up to two messages
+                            per host channel may still wait in the port (interface
+                            5.5)
+Snoop back-pressure         at most 17 transferred snoops unanswered;
+                            ``host_srsp_ready`` low does not lower
+                            ``host_snp_ready`` by itself (interface 6.3)
+L2 rule for ``INVAL``       no ``READ_OWN`` fill of the scope outstanding (interface
+                            4.4, rule 7)
+Protocol errors             each error of one cycle counts; masked codes raise no
+                            event (register map 9.2)
+==========================  ==========================================================
+
+The open items of section 8 stand for the candidate too, with the figures of
+run 37: the RC correlation at the endpoints reads +69.7 ps on average and
++102.5 ps at worst, every layer meets 5% (worst M5 +3.7%), and DRC judged
+the command's own sample of 116 windows with 153,999 markers in 14 stock
+rules not judged. No whole ``make signoff`` of it has been made.

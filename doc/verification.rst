@@ -1142,3 +1142,11 @@ copies were run in the four-state simulator. The new tests make the errors
 run 6,120 cycles long instead of 4,832 and review_limits 14,901 instead of
 13,750. The twelve runs took 12 to 14 s together in the four-state
 simulator.
+
+The command's mutant check on the bench of commit ``66d5c37`` (run 39, the
+same draw as run 38) caught both, 29 of 30 and 18 of 20 in all. Its
+survivors 12 and 94 are run 20's 11 and 94 in the table above. Survivor 97
+is of the same kind as run 20's 101, an all-ones flag of the ``FENCES``
+counter updated without a carry (rtl/cpc_reg_cdc.sv, line 325). The command
+does not name its nibble, and which ``FENCE_DONE`` it first spoils was not
+worked out.
