@@ -71,7 +71,12 @@ Overflow, router violations          0, 0            0, 0        0, 0           
 
 The scan area of run 35 is the floorplan log's cells and scan swap. Every
 layout met every stage margin, the new placement margin included, and the
-routes closed with no overflow and no router violation.
+routes closed with no overflow and no router violation. The placed IR estimate of
+``make place``, which reads its bump points through the sign-off
+configuration's includes again, gives on run 37's placement::
+
+    grid: VDD drop 9.60 mV (1.52%), limit 3.0% met
+    grid: VSS drop 11.32 mV (1.80%), limit 3.0% met
 
 3. Utilization
 ==============
