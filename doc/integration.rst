@@ -283,6 +283,7 @@ Protocol errors             each error of one cycle counts; masked codes raise n
 
 The open items of section 8 stand for the candidate too, with the figures of
 run 37: the RC correlation at the endpoints reads +69.7 ps on average and
-+102.5 ps at worst, every layer meets 5% (worst M5 +3.7%), and DRC judged
-the command's own sample of 116 windows with 153,999 markers in 14 stock
-rules not judged. No whole ``make signoff`` of it has been made.
++102.5 ps at worst, every layer meets 5% (worst M5 +3.7%), and DRC passed
+on the command's own sample and five seeds, 374 of 580 windows together
+(run 40), with the markers of 17 stock rules not judged. No whole
+``make signoff`` of it has been made.

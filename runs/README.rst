@@ -54,4 +54,5 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 37  ``layout_15_mended_rtl.rst``       GDS            +34.5    0.0      +9.3      0        0   31,954 (59%) area recovered: 56.3%, 56.84%; release 1.1
 38  ``signoff_run38.rst``              sign-off parts +36.6    0.0      +7.5      0        0   31,749 (58%) every check but the audits passes on run 37
 39  ``signoff_run38.rst``              function       n/a      n/a      n/a       n/a      n/a n/a          survivor tests: mutants 29 of 30, 18 of 20
+40  ``drc_run40.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 37's GDS: 374 of 580 windows
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================

@@ -176,6 +176,6 @@ the four audits that were not run.
   before.
 - No whole ``make signoff`` of the release commit has been made, so no
   figure was recorded in ``runs/signoff.csv``.
-- DRC judged the command's own sample of 116 windows alone. The seeds of run
-  33 were drawn on run 29's GDS, which the mended RTL replaced.
+- DRC judged the command's own sample of 116 windows. Seeds 2 to 6 on the
+  same GDS followed as run 40, which brings the union to 374 of 580 windows.
 - ``rc_timing`` fails as listed.
