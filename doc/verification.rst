@@ -793,6 +793,13 @@ present one, the twelve runs pass in the four-state simulator, and so do
 random seeds 1 to 72 at 20,000 cycles each. The Verilator results are those
 of the sign-off command's bench check in the run that the README names.
 
+The reference model's ``FENCE`` check lets an awaited write still in the
+host port at ``FENCE_DONE`` arrive as ``WR_DATA`` among the next two
+``host_txd`` transfers, and fails it if it arrives as ``SNP_DATA``. Interface
+5.5 also allows the ``SNP_DATA`` of a snoop that took a parked ``WB`` to wait
+there, so the check is stricter than the interface in that case. A probe
+outside the bench reached it, and no committed run does.
+
 The fault tests of section 3 were each seen to fail on the RTL before its
 mend. On the RTL of commit ``b9b2efb`` the
 workload, snoop, review_ordinary, reset_core, reset_fabric and review_second
