@@ -133,7 +133,8 @@ stages are given in the following table.
 Stage   Work
 ======  ====================================================================
 1       Arbitration and macro address. A forced write, then a snoop read,
-        then a queued write, then other reads in a fixed order.
+        then a queued write, then other reads in a fixed order, with a
+        yielding read last.
 2       Macro read. The read data is registered at the end of the cycle. The
         set compares for forwarding are made and registered.
 3       Forwarding, four-way tag compare and the requester's decision. A
@@ -337,9 +338,13 @@ queue, because a replay costs three cycles.
 A command that must wait (section 7 of the interface) is replayed. Its own and
 every younger issue is cancelled, and issue restarts from the oldest command in
 the window, so commands keep their order. Only the decision stage changes
-state, so a cancelled issue has no effect. After a second replay without an
-accept the pipeline skips one request cycle, which leaves the bank to the grant
-writer and the walker while a command waits.
+state, so a cancelled issue has no effect. Until the next accept the
+pipeline's reads yield, which ranks them after the grant writer and the bank
+walkers, so commands that wait cannot slow a pass of the walker. A yielding
+read that has been refused for 15 cycles takes its normal place, so a wait
+that ends during a pass costs at most 15 more cycles and no wait can starve.
+After a second replay without an accept the pipeline also skips one request
+cycle.
 
 A ``READ`` or ``READ_OWN`` allocates a request entry, and an empty issue queue
 passes its first request straight to the host port in the same cycle. A
@@ -394,7 +399,8 @@ answers and their data keep snoop order.
 The walker serves ``FLUSH`` and ``INVAL``. A scope first waits for the next
 pass. A pass reads all 256 sets of the four banks, one bank walker per bank,
 each reading one set a cycle through its own map requester, so a pass takes
-about 260 cycles. Every scope that waits when a pass starts is walked by it.
+about 260 cycles. Commands that wait take at most one cycle in 16 of a walking
+bank (section 6), so they lengthen a pass by at most a fifteenth. Every scope that waits when a pass starts is walked by it.
 For a way of a walked scope with an owned sector, the bank walker takes a
 recall entry (``FLUSH``) or a release entry (``INVAL``), writes the way invalid
 and reads the same set again, dropping the two reads behind it. A ``PND``

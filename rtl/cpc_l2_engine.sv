@@ -53,6 +53,7 @@ module cpc_l2_engine
   // ---------------------------------------------------------------------------
   output logic                                   map_read_valid,
   output logic [LINE_ADDR_W-1:0]                 map_read_line,
+  output logic                                   map_read_yield,
   input  logic                                   map_read_grant,
   input  logic                                   map_result_valid,
   input  logic [SET_DATA_W-1:0]                  map_result_data,
@@ -221,7 +222,7 @@ module cpc_l2_engine
   // A read granted in a replay cycle is dropped, so the request does not wait
   // for the replay decision. After a second replay without an accept the
   // pipeline skips a request cycle, which leaves the bank to the grant writer
-  // and the walker while a command waits.
+  // while a command waits.
   logic accept;
   logic replay_q;
   logic stuck_q;
@@ -258,6 +259,22 @@ module cpc_l2_engine
   assign sent           = map_read_valid && map_read_grant;
   assign issued_sent    = sent ? issued_q + 3'd1 : issued_q;
   assign issued_retired = sent ? issued_q : issued_q - 3'd1;
+
+  // Reads of replayed commands yield the bank to the walkers, so commands that
+  // wait cannot stretch a pass. After 15 refused cycles the read takes its
+  // normal place, so a short wait costs at most that much during a pass and
+  // no wait can starve.
+  logic [3:0] refused_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !replay_q || sent) begin
+      refused_q <= '0;
+    end else if (map_read_valid && refused_q != 4'hF) begin
+      refused_q <= refused_q + 4'd1;
+    end
+  end
+
+  assign map_read_yield = replay_q && refused_q != 4'hF;
 
   // Commands not yet accepted when the link goes down are dropped with the
   // receive buffers, because the L2 that sent them has reset

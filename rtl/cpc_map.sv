@@ -18,6 +18,7 @@ module cpc_map
 
   input  logic [REQUESTERS-1:0]               read_valid,
   input  logic [REQUESTERS-1:0][LINE_ADDR_W-1:0] read_line,
+  input  logic [REQUESTERS-1:0]               read_yield,
   output logic [REQUESTERS-1:0]               read_grant,
 
   output logic [REQUESTERS-1:0]               result_valid,
@@ -110,6 +111,7 @@ module cpc_map
       .ready        (bank_ready[b]),
       .read_valid   (bank_read_valid[b]),
       .read_set     (bank_read_set[b]),
+      .read_yield   (read_yield),
       .read_grant   (bank_grant[b]),
       .result_owner (bank_result_owner[b]),
       .result_data  (bank_result_data[b]),

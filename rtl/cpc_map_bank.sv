@@ -17,6 +17,7 @@ module cpc_map_bank
 
   input  logic [REQUESTERS-1:0]         read_valid,
   input  logic [REQUESTERS-1:0][SET_W-1:0] read_set,
+  input  logic [REQUESTERS-1:0]         read_yield,
   output logic [REQUESTERS-1:0]         read_grant,
 
   output logic [REQUESTERS-1:0]         result_owner,
@@ -77,7 +78,8 @@ module cpc_map_bank
   // ---------------------------------------------------------------------------
   // A full queue with a write waiting to enter forces its oldest write ahead
   // of every read, so the queue never overflows. Otherwise requester 0 (snoop lookup) reads first, then a
-  // queued write drains, then the other requesters in index order.
+  // queued write drains, then the other requesters in index order, except
+  // that a yielding requester goes after all others.
   always_comb begin
     grant     = '0;
     write_now = 1'b0;
@@ -91,7 +93,13 @@ module cpc_map_bank
       write_now = 1'b1;
     end else begin
       for (int r = REQUESTERS - 1; r >= 1; r--) begin
-        if (read_valid[r]) begin
+        if (read_valid[r] && read_yield[r]) begin
+          grant = '0;
+          grant[r] = 1'b1;
+        end
+      end
+      for (int r = REQUESTERS - 1; r >= 1; r--) begin
+        if (read_valid[r] && !read_yield[r]) begin
           grant = '0;
           grant[r] = 1'b1;
         end

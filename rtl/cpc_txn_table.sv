@@ -1046,16 +1046,12 @@ module cpc_txn_table
     end
   end
 
-  // An open sector is listed as not owned by the home, so no snoop ties it
-  // again
+  // Every tie names a recall entry in use. An open sector may be tied again,
+  // because the home may snoop it again once it has the earlier answer.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int r = 0; r < RECALLS; r++) begin
-        for (int s = 0; s < 2; s++) begin
-          assert (!(ropen_q[r][s] && hit_recall(answer_tie_valid, answer_tie_index, r) && answer_tie_sector == s[0]))
-            else $error("recall %0d sector %0d tied again while open", r, s);
-        end
-      end
+      assert (!answer_tie_valid || rvalid_q[answer_tie_index])
+        else $error("answer tied to recall %0d, which is not in use", answer_tie_index);
     end
   end
 

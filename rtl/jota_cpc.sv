@@ -383,11 +383,17 @@ module jota_cpc
 
   logic [REQUESTERS-1:0]                   map_read_valid;
   logic [REQUESTERS-1:0][LINE_ADDR_W-1:0]  map_read_line;
+  logic [REQUESTERS-1:0]                   map_read_yield;
   logic [REQUESTERS-1:0]                   map_read_grant;
   logic [REQUESTERS-1:0]                   map_result_valid;
   logic [REQUESTERS-1:0][SET_DATA_W-1:0]   map_result_data;
   logic [REQUESTERS-1:0]                   map_update_valid;
   logic [REQUESTERS-1:0][SET_DATA_W-1:0]   map_update_data;
+
+  // Only the command pipeline yields, while it replays a waiting command
+  assign map_read_yield[0]   = 1'b0;
+  assign map_read_yield[2]   = 1'b0;
+  assign map_read_yield[6:3] = '0;
 
   cpc_map #(
     .REQUESTERS (REQUESTERS)
@@ -399,6 +405,7 @@ module jota_cpc
     .ready        (map_ready),
     .read_valid   (map_read_valid),
     .read_line    (map_read_line),
+    .read_yield   (map_read_yield),
     .read_grant   (map_read_grant),
     .result_valid (map_result_valid),
     .result_data  (map_result_data),
@@ -1098,6 +1105,7 @@ module jota_cpc
     .cpl_error          (cpl_error),
     .map_read_valid     (map_read_valid[1]),
     .map_read_line      (map_read_line[1]),
+    .map_read_yield     (map_read_yield[1]),
     .map_read_grant     (map_read_grant[1]),
     .map_result_valid   (map_result_valid[1]),
     .map_result_data    (map_result_data[1]),
