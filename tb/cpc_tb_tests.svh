@@ -785,6 +785,59 @@
     end
   endtask
 
+  // A sector of a recall entry is snooped again while the SNP_DATA of the
+  // other sector waits at a not-ready host_txd. The snoop of modified sector
+  // 1 recalls the line, the L2's ACK sends sector 0 out by EVICT, and sector
+  // 0 is then snooped twice, the second time once the first has its answer
+  // (interface 3.4, rule 3). The home answers the EVICT 80 cycles after it,
+  // so both snoops of sector 0 are answered RSP_I (interface 6.1, row 3).
+  localparam int EVICT_CMP_CYCLES = 80;
+
+  task automatic test_snoop_again_while_data_waits();
+    string what;
+    line_t line;
+    data_t stored;
+    host_snoop first;
+    host_snoop again[2];
+    longint start;
+    what = "second snoop of a recalled sector while SNP_DATA waits";
+    line = line_at(0, 'h8c, 'h1db0);
+    own_line(line, 4);
+    stored = next_pattern();
+    l2_store(sector_of(line, 1), stored);
+    wait_idle(300, what);
+    host_cmp_delay = EVICT_CMP_CYCLES - host_latency;
+    host_txd_hold = 1;
+    step(2);
+
+    // Snoops at cycles 0, 15 and 22. A snoop sent now is on host_snp two
+    // cycles later. The L2's answers are let go once the RECALL is in, which
+    // puts them at cycles 8 and 9.
+    l2_recall_hold = 1;
+    start = cycle;
+    first = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0);
+    again[0] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 2 + 15);
+    again[1] = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 0), 2 + 22);
+    wait_recall(line, start, 100, what);
+    l2_recall_hold = 0;
+    foreach (again[k]) begin
+      wait_snoop(again[k], 200, what);
+      expect_answer(again[k], cpc_pkg::SRSP_I, what);
+    end
+    expect_seen("EVICT", sector_of(line, 0), what);
+    if (host_seen_at("CMP", sector_of(line, 0)) >= 0) begin
+      fail($sformatf("%s: bench: the EVICT had its CMP before the second snoop", what));
+    end
+    step(10);
+    host_txd_hold = 0;
+
+    wait_snoop(first, 200, what);
+    expect_answer(first, cpc_pkg::SRSP_I_DATA, what);
+    wait_idle(400, what);
+    host_cmp_delay = 0;
+    expect_host_value(sector_of(line, 1), stored, what);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Plan review, limits
   // ---------------------------------------------------------------------------
@@ -1572,6 +1625,146 @@
     end
     wait_command(read, 400, "READ behind the held commands");
     wait_idle(600, "many held commands");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Walk time with commands waiting behind it
+  // ---------------------------------------------------------------------------
+
+  // A walk alone keeps to two passes of about 260 cycles (interface 5.4,
+  // specification 8). The pass time is set by the bank walkers, so commands
+  // waiting behind a walk may lengthen it by a quarter pass at most.
+  localparam int WALK_PASS_CYCLES = 260;
+  localparam int WALK_ALONE_LIMIT = 2 * WALK_PASS_CYCLES;
+  localparam int WALK_WAITING_ALLOWANCE = WALK_PASS_CYCLES / 4;
+  localparam int SLOW_READ_CYCLES = 700;
+
+  function automatic int owned_lines_of_scope(int scope);
+    int count;
+    count = 0;
+    foreach (ref_model.line_scope[line]) begin
+      if (ref_model.line_scope[line] == scope && (ref_model.home_view({line, 1'b0}) == GRANT_OWNED
+                                                  || ref_model.home_view({line, 1'b1}) == GRANT_OWNED)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Cycles from the transfer on l2_cmd to the completion on l2_cpl, or -1
+  function automatic longint walk_cycles(l2_command command);
+    if (command.record == null || !command.record.done) begin
+      return -1;
+    end
+    return command.record.completed - command.record.issued - 1;
+  endfunction
+
+  task automatic walk_alone(int op, int scope, string what, output longint cycles);
+    l2_command command;
+    command = l2_scoped(op, scope);
+    wait_command(command, 1500, what);
+    cycles = walk_cycles(command);
+    if (cycles > WALK_ALONE_LIMIT) begin
+      fail($sformatf("%s: completion %0d cycles after the command, the limit is %0d", what, cycles,
+                     WALK_ALONE_LIMIT));
+    end
+    wait_idle(400, what);
+  endtask
+
+  task automatic expect_walk_time(l2_command command, longint alone, string what);
+    longint cycles;
+    cycles = walk_cycles(command);
+    if (cycles < 0) begin
+      fail($sformatf("%s: the walk has not completed", what));
+    end else if (cycles > alone + WALK_WAITING_ALLOWANCE) begin
+      fail($sformatf("%s: completion %0d cycles after the command, %0d alone, the limit is %0d", what, cycles,
+                     alone, alone + WALK_WAITING_ALLOWANCE));
+    end else begin
+      $display("%s: completion %0d cycles after the command, %0d alone", what, cycles, alone);
+    end
+  endtask
+
+  // INVAL of an empty scope, and READs of three lines of bank 1 in the next
+  // three cycles. The READs wait until the walk has read every set, and
+  // their replays must not keep the bank from its walker, so the walk may
+  // take at most a quarter pass longer than the same INVAL alone.
+  task automatic test_inval_with_reads_behind();
+    string what;
+    line_t lines[3];
+    l2_command inval;
+    l2_command reads[3];
+    longint alone;
+    what = "INVAL of empty scope 21 with three READs of bank 1 behind it";
+    lines = '{line_at(1, 'h67, 'h238f), line_at(1, 'h68, 'h2390), line_at(1, 'h69, 'h2391)};
+    wait_idle(600, what);
+    if (owned_lines_of_scope(21) != 0) begin
+      fail($sformatf("%s: bench: scope 21 holds %0d owned lines", what, owned_lines_of_scope(21)));
+    end
+    walk_alone(cpc_pkg::CMD_INVAL, 21, "INVAL of empty scope 21 alone", alone);
+
+    inval = l2_scoped(cpc_pkg::CMD_INVAL, 21);
+    foreach (lines[k]) begin
+      reads[k] = l2_read(lines[k], 0);
+    end
+    wait_command(inval, 1500, what);
+    expect_walk_time(inval, alone, what);
+
+    foreach (reads[k]) begin
+      wait_command(reads[k], 200, what);
+    end
+    wait_idle(400, what);
+  endtask
+
+  // FLUSH of empty scope 10, then a READ that the home answers 700 cycles
+  // later and a FLUSH of empty scope 11 that waits for that READ's request
+  // entry (interface 5.4). Its address field is unused and selects bank 1,
+  // as do the three READs right behind it. The walk of scope 10 may take at
+  // most a quarter pass longer than the same FLUSH alone, and everything
+  // must complete.
+  task automatic test_flush_with_flush_waiting();
+    string what;
+    line_t slow;
+    line_t lines[3];
+    l2_command first;
+    l2_command second;
+    l2_command slow_read;
+    l2_command reads[3];
+    longint start;
+    longint alone;
+    what = "FLUSH of empty scope 10 with a FLUSH of scope 11 waiting behind a slow READ";
+    slow = line_at(2, 'h1f, 'h26ad);
+    lines = '{line_at(1, 'h3f, 'h26e1), line_at(1, 'h40, 'h26e2), line_at(1, 'h41, 'h26e3)};
+    wait_idle(600, what);
+    if (owned_lines_of_scope(10) != 0 || owned_lines_of_scope(11) != 0) begin
+      fail($sformatf("%s: bench: scopes 10 and 11 hold %0d and %0d owned lines", what, owned_lines_of_scope(10),
+                     owned_lines_of_scope(11)));
+    end
+    walk_alone(cpc_pkg::CMD_FLUSH, 10, "FLUSH of empty scope 10 alone", alone);
+
+    // Commands at cycles 0, 30, 40 and 41 to 43. A command due at cycle d
+    // is on l2_cmd at d, and the first can leave two cycles from now.
+    host_read_delay[sector_of(slow, 0)] = SLOW_READ_CYCLES - host_latency;
+    host_read_delay[sector_of(slow, 1)] = SLOW_READ_CYCLES - host_latency;
+    start = cycle + 2;
+    first = l2_scoped(cpc_pkg::CMD_FLUSH, 10);
+    slow_read = l2_read(slow, 0);
+    slow_read.due = start + 30;
+    second = l2_command_new(cpc_pkg::CMD_FLUSH, sector_of(line_at(1, 'hef, 'hb1c05), 1), 11);
+    second.due = start + 40;
+    l2_cmd_queue.push_back(second);
+    foreach (lines[k]) begin
+      reads[k] = l2_read(lines[k], 0);
+      reads[k].due = start + 41 + k;
+    end
+    wait_command(first, 1500, what);
+    expect_walk_time(first, alone, what);
+
+    wait_command(slow_read, SLOW_READ_CYCLES + 200, what);
+    wait_command(second, 1500, what);
+    foreach (reads[k]) begin
+      wait_command(reads[k], 200, what);
+    end
+    wait_idle(400, what);
   endtask
 
   // Snoops of modified sectors with host_srsp_ready held low. The home
@@ -3544,6 +3737,7 @@
         test_snoop();
         test_snoop_burst_kept_ways();
         test_snoop_meets_evict();
+        test_snoop_again_while_data_waits();
       end
       "review_ordinary": begin
         start_up();
@@ -3569,6 +3763,7 @@
         test_fence_before_flush();
         test_snoop_data_behind_answer();
         test_request_behind_snoop_answer();
+        test_flush_with_flush_waiting();
       end
       "limits": begin
         start_up();
@@ -3581,6 +3776,7 @@
         test_flush_behind_flush();
         test_many_held_commands();
         test_write_back_meets_recall_data();
+        test_inval_with_reads_behind();
       end
       "errors": begin
         start_up();
