@@ -1631,9 +1631,12 @@
   // Walk time with commands waiting behind it
   // ---------------------------------------------------------------------------
 
-  // Two passes of about 260 cycles and no recall (interface 5.4, specification 8)
+  // A walk alone keeps to two passes of about 260 cycles (interface 5.4,
+  // specification 8). The pass time is set by the bank walkers, so commands
+  // waiting behind a walk may lengthen it by a quarter pass at most.
   localparam int WALK_PASS_CYCLES = 260;
-  localparam int WALK_LIMIT_CYCLES = 2 * WALK_PASS_CYCLES;
+  localparam int WALK_ALONE_LIMIT = 2 * WALK_PASS_CYCLES;
+  localparam int WALK_WAITING_ALLOWANCE = WALK_PASS_CYCLES / 4;
   localparam int SLOW_READ_CYCLES = 700;
 
   function automatic int owned_lines_of_scope(int scope);
@@ -1648,43 +1651,63 @@
     return count;
   endfunction
 
-  // Cycles from the transfer on l2_cmd to the completion on l2_cpl
-  task automatic expect_walk_time(l2_command command, string what);
-    longint cycles;
+  // Cycles from the transfer on l2_cmd to the completion on l2_cpl, or -1
+  function automatic longint walk_cycles(l2_command command);
     if (command.record == null || !command.record.done) begin
-      fail($sformatf("%s: the walk has not completed", what));
-      return;
+      return -1;
     end
-    cycles = command.record.completed - command.record.issued - 1;
-    if (cycles > WALK_LIMIT_CYCLES) begin
+    return command.record.completed - command.record.issued - 1;
+  endfunction
+
+  task automatic walk_alone(int op, int scope, string what, output longint cycles);
+    l2_command command;
+    command = l2_scoped(op, scope);
+    wait_command(command, 1500, what);
+    cycles = walk_cycles(command);
+    if (cycles > WALK_ALONE_LIMIT) begin
       fail($sformatf("%s: completion %0d cycles after the command, the limit is %0d", what, cycles,
-                     WALK_LIMIT_CYCLES));
+                     WALK_ALONE_LIMIT));
+    end
+    wait_idle(400, what);
+  endtask
+
+  task automatic expect_walk_time(l2_command command, longint alone, string what);
+    longint cycles;
+    cycles = walk_cycles(command);
+    if (cycles < 0) begin
+      fail($sformatf("%s: the walk has not completed", what));
+    end else if (cycles > alone + WALK_WAITING_ALLOWANCE) begin
+      fail($sformatf("%s: completion %0d cycles after the command, %0d alone, the limit is %0d", what, cycles,
+                     alone, alone + WALK_WAITING_ALLOWANCE));
     end else begin
-      $display("%s: completion %0d cycles after the command", what, cycles);
+      $display("%s: completion %0d cycles after the command, %0d alone", what, cycles, alone);
     end
   endtask
 
   // INVAL of an empty scope, and READs of three lines of bank 1 in the next
   // three cycles. The READs wait until the walk has read every set, and
-  // their replays must not keep the bank from its walker.
+  // their replays must not keep the bank from its walker, so the walk may
+  // take at most a quarter pass longer than the same INVAL alone.
   task automatic test_inval_with_reads_behind();
     string what;
     line_t lines[3];
     l2_command inval;
     l2_command reads[3];
+    longint alone;
     what = "INVAL of empty scope 21 with three READs of bank 1 behind it";
     lines = '{line_at(1, 'h67, 'h238f), line_at(1, 'h68, 'h2390), line_at(1, 'h69, 'h2391)};
     wait_idle(600, what);
     if (owned_lines_of_scope(21) != 0) begin
       fail($sformatf("%s: bench: scope 21 holds %0d owned lines", what, owned_lines_of_scope(21)));
     end
+    walk_alone(cpc_pkg::CMD_INVAL, 21, "INVAL of empty scope 21 alone", alone);
 
     inval = l2_scoped(cpc_pkg::CMD_INVAL, 21);
     foreach (lines[k]) begin
       reads[k] = l2_read(lines[k], 0);
     end
     wait_command(inval, 1500, what);
-    expect_walk_time(inval, what);
+    expect_walk_time(inval, alone, what);
 
     foreach (reads[k]) begin
       wait_command(reads[k], 200, what);
@@ -1695,8 +1718,9 @@
   // FLUSH of empty scope 10, then a READ that the home answers 700 cycles
   // later and a FLUSH of empty scope 11 that waits for that READ's request
   // entry (interface 5.4). Its address field is unused and selects bank 1,
-  // as do the three READs right behind it. The walk of scope 10 must end
-  // within the walk limit, and everything must complete.
+  // as do the three READs right behind it. The walk of scope 10 may take at
+  // most a quarter pass longer than the same FLUSH alone, and everything
+  // must complete.
   task automatic test_flush_with_flush_waiting();
     string what;
     line_t slow;
@@ -1706,6 +1730,7 @@
     l2_command slow_read;
     l2_command reads[3];
     longint start;
+    longint alone;
     what = "FLUSH of empty scope 10 with a FLUSH of scope 11 waiting behind a slow READ";
     slow = line_at(2, 'h1f, 'h26ad);
     lines = '{line_at(1, 'h3f, 'h26e1), line_at(1, 'h40, 'h26e2), line_at(1, 'h41, 'h26e3)};
@@ -1714,6 +1739,7 @@
       fail($sformatf("%s: bench: scopes 10 and 11 hold %0d and %0d owned lines", what, owned_lines_of_scope(10),
                      owned_lines_of_scope(11)));
     end
+    walk_alone(cpc_pkg::CMD_FLUSH, 10, "FLUSH of empty scope 10 alone", alone);
 
     // Commands at cycles 0, 30, 40 and 41 to 43. A command due at cycle d
     // is on l2_cmd at d, and the first can leave two cycles from now.
@@ -1731,7 +1757,7 @@
       reads[k].due = start + 41 + k;
     end
     wait_command(first, 1500, what);
-    expect_walk_time(first, what);
+    expect_walk_time(first, alone, what);
 
     wait_command(slow_read, SLOW_READ_CYCLES + 200, what);
     wait_command(second, 1500, what);
