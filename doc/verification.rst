@@ -707,6 +707,52 @@ arrives as a ``WB`` or ``SNP_DATA``. Random seeds 3, 4, 6, 12, 16, 17, 18 and
 first or second. A bench copy that adds one ``host_txd`` transfer after
 every ``FENCE_DONE`` fails seeds 3 and 17.
 
+Commands that wait are replayed and read their map bank again, and in the
+RTL of commit ``c2cf797`` these reads went ahead of the bank walker, so a
+pass took about 1,040 cycles instead of 260 (specification 6 and 8). The
+same RTL also asserted that the home never snoops an open recall sector
+again, which interface 3.4 rule 3 allows. The tests of both faults are
+given in the following table. Each fails on that RTL in the simulator.
+
+======================================  ===============  ========================================================
+Test                                    Run              Check
+======================================  ===============  ========================================================
+``test_inval_with_reads_behind``        limits           ``INVAL`` of empty scope 21 with ``READ`` commands of
+                                                         three lines of bank 1 in the next three cycles.
+                                                         ``INVAL_DONE`` at most 65 cycles later than for the
+                                                         same ``INVAL`` alone, which must itself end within
+                                                         two passes of 260 cycles, and the ``READ`` commands
+                                                         then complete (interface 5.4)
+``test_flush_with_flush_waiting``       review_limits    ``FLUSH`` of empty scope 10, a ``READ`` 30 cycles later
+                                                         that the home answers after 700 cycles, a ``FLUSH`` of
+                                                         scope 11 at cycle 40 whose unused address selects bank
+                                                         1 and which waits for that ``READ``, and three
+                                                         ``READ`` commands of bank 1 behind it. ``FLUSH_DONE``
+                                                         of scope 10 at most 65 cycles later than alone, and
+                                                         every command completes (interface 5.4)
+``test_snoop_again_while_data_waits``   snoop            Modified sector 1 of an owned line snooped, the L2
+                                                         answering the ``RECALL`` with ``ACK`` for sector 0 and
+                                                         ``DATA`` for sector 1, ``host_txd_ready`` low and each
+                                                         ``EVICT`` answered after 80 cycles. Sector 0 is snooped
+                                                         at cycles 15 and 22. Both are answered ``RSP_I``, and
+                                                         the snoop of sector 1 is answered ``RSP_I_DATA`` with
+                                                         data that reaches memory once ``host_txd`` opens
+                                                         (interface 3.4 rule 3, 6.1 rows 3 and 6)
+======================================  ===============  ========================================================
+
+The allowance of 65 cycles is a quarter of a pass, because the bank
+walkers set the pass time and waiting commands should not lengthen it. On
+the RTL of commit ``c2cf797`` the two walks take 1,037 and 796 cycles in the
+simulator, and the snoop run stops on the assertion. On the mended RTL
+(commit ``a996108``) the walks take 285 and 286 cycles, against 270 for
+either walk alone.
+
+The simulator of the sign-off command gives other times for the same walks
+on the RTL of commit ``c2cf797``: 526 and 492 cycles, with the same traffic
+up to the case. Both fail the bound, but the second would pass a bound of
+two passes alone. The cause of the difference between the two simulators
+has not been found, and it is listed as open.
+
 4. Figures
 ==========
 
