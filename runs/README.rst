@@ -55,4 +55,7 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 38  ``signoff_run38.rst``              sign-off parts +36.6    0.0      +7.5      0        0   31,749 (58%) every check but the audits passes on run 37
 39  ``signoff_run38.rst``              function       n/a      n/a      n/a       n/a      n/a n/a          survivor tests: mutants 29 of 30, 18 of 20
 40  ``drc_run40.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 37's GDS: 374 of 580 windows
+41  ``layout_16_map_yield.rst``        GDS            +18.4    0.0      +8.7      0        0   31,815 (58%) waiting commands yield the map; 56.1%, 56.69%
+42  ``signoff_run42.rst``              sign-off parts +28.8    0.0      +7.5      0        0   31,611 (58%) every check but the audits passes on run 41
+43  ``signoff_run42.rst``              function       n/a      n/a      n/a       n/a      n/a n/a          function checks with the walk and snoop tests
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================
