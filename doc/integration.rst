@@ -286,5 +286,5 @@ Protocol errors             each error of one cycle counts; masked codes raise n
 The open items of section 8 stand for the candidate too, with the figures of
 run 41: the RC correlation at the endpoints reads +66.9 ps on average and
 +117.2 ps at worst, every layer meets 5% (worst M7 -2.9%), and DRC passed on
-the command's own sample of 116 of 580 windows (run 42), with the markers of
-16 stock rules not judged. No whole ``make signoff`` of it has been made.
+the command's own sample and five seeds, 364 of 580 windows together (run
+44), with the markers of 17 stock rules not judged. No whole ``make signoff`` of it has been made.

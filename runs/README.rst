@@ -58,4 +58,5 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 41  ``layout_16_map_yield.rst``        GDS            +18.4    0.0      +8.7      0        0   31,815 (58%) waiting commands yield the map; 56.1%, 56.69%
 42  ``signoff_run42.rst``              sign-off parts +28.8    0.0      +7.5      0        0   31,611 (58%) every check but the audits passes on run 41
 43  ``signoff_run42.rst``              function       n/a      n/a      n/a       n/a      n/a n/a          function checks with the walk and snoop tests
+44  ``drc_run44.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 41's GDS: 364 of 580 windows
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================

@@ -177,8 +177,9 @@ not run.
   before.
 - No whole ``make signoff`` of the release commit has been made, so no
   figure was recorded in ``runs/signoff.csv``.
-- DRC judged the command's own sample of 116 windows of run 41's GDS. The
-  seeds of run 40 checked run 37's GDS.
+- DRC judged the command's own sample of 116 windows of run 41's GDS.
+  Seeds 2 to 6 on the same GDS followed as run 44, which brings the union
+  to 364 of 580 windows.
 - ``rc_timing`` fails as listed.
 - The placed IR estimate of ``make place`` was not run on run 41's
   placement.
