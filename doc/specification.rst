@@ -132,9 +132,9 @@ stages are given in the following table.
 ======  ====================================================================
 Stage   Work
 ======  ====================================================================
-1       Arbitration and macro address. A forced write, then a snoop read,
-        then a queued write, then other reads in a fixed order, with a
-        yielding read last.
+1       Arbitration and macro address. A forced write, then a snoop read
+        that does not yield, then a queued write, then other reads in a
+        fixed order, with yielding reads last.
 2       Macro read. The read data is registered at the end of the cycle. The
         set compares for forwarding are made and registered.
 3       Forwarding, four-way tag compare and the requester's decision. A
@@ -308,10 +308,17 @@ response from the transfer cycle, so the figure is 5 without contention and at
 most 6.
 
 A snoop that finds its sector owned takes a free recall entry in cycle 3 and
-writes its way invalid. When no recall entry is free, the snoop is replayed
-from cycle 1 until one frees. After a second replay without progress the lookup
-skips one request cycle, which leaves the bank to queued writes and the other
-requesters. The snoop window holds four snoops and takes a new one only while
+writes its way invalid. A snoop that cannot be decided in cycle 3 is replayed
+from cycle 1. It waits for a free recall entry, for room for its answer on
+``host_srsp``, for room in the snoop data queue, or for a write's merge or a
+pending recall sector. Its own and every younger lookup is cancelled, and
+lookup restarts from the oldest snoop in the window. A snoop's first lookup
+keeps its place ahead of the other requesters, as the response bound needs.
+Every later lookup yields, which ranks it after queued writes, the grant
+writer and the bank walkers, so snoops that wait cannot slow a pass of the
+walker. A yielding lookup that has been refused for 15 cycles takes its
+normal place, so no wait can starve. After a second replay without progress
+the lookup also skips one request cycle. The snoop window holds four snoops and takes a new one only while
 the recall entries in use and the snoops it holds stay below seven, because
 the host port can hold two more.
 
@@ -399,8 +406,9 @@ answers and their data keep snoop order.
 The walker serves ``FLUSH`` and ``INVAL``. A scope first waits for the next
 pass. A pass reads all 256 sets of the four banks, one bank walker per bank,
 each reading one set a cycle through its own map requester, so a pass takes
-about 260 cycles. Commands that wait take at most one cycle in 16 of a walking
-bank (section 6), so they lengthen a pass by at most a fifteenth. Every scope that waits when a pass starts is walked by it.
+about 260 cycles. Snoops and commands that wait each take at most one cycle
+in 16 of a walking bank (sections 5 and 6), so together they lengthen a pass
+by at most a seventh. Every scope that waits when a pass starts is walked by it.
 For a way of a walked scope with an owned sector, the bank walker takes a
 recall entry (``FLUSH``) or a release entry (``INVAL``), writes the way invalid
 and reads the same set again, dropping the two reads behind it. A ``PND``

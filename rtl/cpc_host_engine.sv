@@ -67,6 +67,7 @@ module cpc_host_engine
   // ---------------------------------------------------------------------------
   output logic [1:0]                             map_read_valid,
   output logic [1:0][LINE_ADDR_W-1:0]            map_read_line,
+  output logic                                   map_read_yield,
   input  logic [1:0]                             map_read_grant,
   input  logic [1:0]                             map_result_valid,
   input  logic [1:0][SET_DATA_W-1:0]             map_result_data,
@@ -786,6 +787,37 @@ module cpc_host_engine
   assign map_read_line[0]  = sn_next.addr[SECTOR_ADDR_W-1:1];
   assign match_line        = sn_next.addr[SECTOR_ADDR_W-1:1];
   assign sn_issue          = map_read_valid[0] && map_read_grant[0] && !sn_replay;
+
+  // A snoop's first lookup keeps its place ahead of every other requester, for
+  // the response bound. Its later lookups, after a replay for any reason,
+  // yield the bank to the grant writer and the walker, so snoops that wait
+  // cannot stretch a pass. A yielding read that has been refused for 15
+  // cycles takes its normal place, so no wait can starve.
+  logic [2:0] sn_looked;
+  logic [3:0] sn_refused;
+  logic       sn_read_sent;
+  logic       sn_relookup;
+
+  assign sn_read_sent = map_read_valid[0] && map_read_grant[0];
+  assign sn_relookup  = sn_issued < sn_looked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sn_looked <= '0;
+    end else begin
+      sn_looked <= (sn_read_sent && !sn_relookup ? sn_issued + 3'd1 : sn_looked) - 3'(sn_retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !sn_relookup || sn_read_sent) begin
+      sn_refused <= '0;
+    end else if (map_read_valid[0] && sn_refused != 4'hF) begin
+      sn_refused <= sn_refused + 4'd1;
+    end
+  end
+
+  assign map_read_yield = sn_relookup && sn_refused != 4'hF;
 
   // Counts are formed without the decision, which only selects
   logic [2:0] sn_count_kept;

@@ -87,12 +87,12 @@ module cpc_map_bank
       write_now = 1'b0;
     end else if (&queue_valid && incoming_valid) begin
       write_now = 1'b1;
-    end else if (read_valid[0]) begin
+    end else if (read_valid[0] && !read_yield[0]) begin
       grant[0] = 1'b1;
     end else if (|queue_valid) begin
       write_now = 1'b1;
     end else begin
-      for (int r = REQUESTERS - 1; r >= 1; r--) begin
+      for (int r = REQUESTERS - 1; r >= 0; r--) begin
         if (read_valid[r] && read_yield[r]) begin
           grant = '0;
           grant[r] = 1'b1;

@@ -1046,11 +1046,13 @@ module cpc_txn_table
     end
   end
 
-  // Every tie names a recall entry in use. An open sector may be tied again,
-  // because the home may snoop it again once it has the earlier answer.
+  // Every tie names a recall entry in use in the merged view, which counts an
+  // entry taken in the previous cycle, as the match port's stage 3 does. An
+  // open sector may be tied again, because the home may snoop it again once
+  // it has the earlier answer.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!answer_tie_valid || rvalid_q[answer_tie_index])
+      assert (!answer_tie_valid || rvalid_v[answer_tie_index])
         else $error("answer tied to recall %0d, which is not in use", answer_tie_index);
     end
   end

@@ -390,8 +390,7 @@ module jota_cpc
   logic [REQUESTERS-1:0]                   map_update_valid;
   logic [REQUESTERS-1:0][SET_DATA_W-1:0]   map_update_data;
 
-  // Only the command pipeline yields, while it replays a waiting command
-  assign map_read_yield[0]   = 1'b0;
+  // The snoop lookup and the command pipeline yield while they replay
   assign map_read_yield[2]   = 1'b0;
   assign map_read_yield[6:3] = '0;
 
@@ -930,6 +929,7 @@ module jota_cpc
     .fill_data             (fill_data),
     .map_read_valid        ({map_read_valid[2], map_read_valid[0]}),
     .map_read_line         ({map_read_line[2], map_read_line[0]}),
+    .map_read_yield        (map_read_yield[0]),
     .map_read_grant        ({map_read_grant[2], map_read_grant[0]}),
     .map_result_valid      ({map_result_valid[2], map_result_valid[0]}),
     .map_result_data       ({map_result_data[2], map_result_data[0]}),
