@@ -12,9 +12,10 @@ run_hook place_timing_start
 # Setup repair
 # -----------------------------------------------------------------------------
 # Both corners are loaded, so a fix at the slow corner that breaks the
-# fast one is seen.
+# fast one is seen. Repair aims at the stage's own margin, because the
+# tree's loss of slack comes after it.
 estimate_parasitics -placement
-repair_timing -setup -max_utilization 70
+repair_timing -setup -setup_margin $placed_margin_ps -max_utilization 70
 detailed_placement
 check_placement -verbose
 
