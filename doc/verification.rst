@@ -753,6 +753,44 @@ up to the case. Both fail the bound, but the second would pass a bound of
 two passes alone. The cause of the difference between the two simulators
 has not been found, and it is listed as open.
 
+Snoops whose answers cannot leave are replayed as well, and in the RTL of
+commit ``a996108`` their lookups still went ahead of the bank walker. The
+same RTL asserted that every answer tie names a recall entry in use by its
+registered valid bits, which do not yet count an entry that a walk took in
+the previous cycle. The tests of both faults are given in the following
+table. Each fails on that RTL in the simulator.
+
+======================================  ===============  ========================================================
+Test                                    Run              Check
+======================================  ===============  ========================================================
+``test_flush_with_snoops_waiting``      limits           ``FLUSH`` of empty scope 31 at cycle 39, with
+                                                         ``host_srsp_ready`` low from cycle 0 and eight snoops
+                                                         of bank 1 sectors that the converter does not hold at
+                                                         cycles 0 to 7, ``SNP_INV`` and ``SNP_SHR`` in turn, and
+                                                         again with three snoops. ``FLUSH_DONE`` at most 65
+                                                         cycles later than for the same ``FLUSH`` alone, then
+                                                         every snoop answered ``RSP_I`` once the ready rises,
+                                                         and ``STATUS`` idle (interface 5.4, 6.1 row 6, 6.2)
+``test_snoop_meets_inval_release``      snoop            An owned, unmodified line of scope 9 in bank 2 set 77,
+                                                         ``INVAL`` of scope 9 and a ``SNP_SHR`` of sector 1 81
+                                                         to 85 cycles later. Each snoop is answered ``RSP_I``,
+                                                         sector 0 leaves by ``EVICT``, ``INVAL_DONE`` follows
+                                                         and neither sector stays owned. The snoops at 83 to 85
+                                                         find the walk's entry with the ``EVICT`` of sector 1
+                                                         unsent, the earlier ones recall the line, and the
+                                                         sweep must meet the change. The line read again is
+                                                         recalled by its next snoop (interface 3.4, 6.1 rows 3
+                                                         and 5)
+======================================  ===============  ========================================================
+
+On the RTL of commit ``a996108`` the ``FLUSH`` takes 1,035 cycles with
+eight snoops waiting and 355 with three, against 270 alone. The snoop at
+cycle 83, the first whose lookup finds the entry, one cycle after the walk
+took it, fails the snoop run on the assertion "answer tied to recall 5,
+which is not in use". The simulator reports it and runs on, and the later
+checks pass. On the mended RTL (commit ``90ea9f5``) the ``FLUSH`` takes 285
+and 284 cycles, and no assertion fires.
+
 4. Figures
 ==========
 

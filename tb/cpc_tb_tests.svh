@@ -838,6 +838,99 @@
     expect_host_value(sector_of(line, 1), stored, what);
   endtask
 
+  // An INVAL walk takes an owned, unmodified line with a release entry, and
+  // a snoop of sector 1 is looked up in the next cycle. The lookup finds the
+  // entry through the bypass of an entry taken in the previous cycle, so the
+  // snoop is answered RSP_I and the unsent EVICT of sector 1 is dropped,
+  // while sector 0 leaves by EVICT (interface 6.1, row 3). With nothing else
+  // in flight the walk takes bank 2 set 77 so that a snoop transferred 83
+  // cycles after the INVAL meets that cycle.
+  //
+  // The ports show the same outcome for a lookup that finds the entry later,
+  // so the snoop is swept over two cycles either side. An earlier snoop
+  // recalls the line and a later one finds the EVICT of sector 1 sent. The
+  // first offset that finds the entry is the cycle after the walk took it,
+  // and the sweep must contain it.
+  localparam int INVAL_RELEASE_SNOOP_AT = 83;
+  localparam int INVAL_RELEASE_SWEEP = 2;
+
+  typedef enum int {RELEASE_RECALLED, RELEASE_FOUND, RELEASE_SENT} release_meet_e;
+
+  task automatic inval_release_round(line_t line, int offset, output release_meet_e met);
+    string what;
+    l2_command inval;
+    host_snoop snoop;
+    longint start;
+    what = $sformatf("snoop of a line %0d cycles after the INVAL of its scope", offset);
+    own_line(line, 9);
+    wait_idle(300, what);
+    if (owned_lines_of_scope(9) != 1) begin
+      fail($sformatf("%s: bench: scope 9 holds %0d owned lines", what, owned_lines_of_scope(9)));
+    end
+
+    start = cycle + 2;
+    inval = l2_scoped(cpc_pkg::CMD_INVAL, 9);
+    snoop = host_snoop_send(cpc_pkg::SNP_SHR, sector_of(line, 1), 2 + offset);
+    wait_snoop(snoop, offset + 100, what);
+    if (inval.record == null || inval.record.issued + 1 != start || snoop.delivered != start + offset) begin
+      fail($sformatf("%s: bench: INVAL and snoop not transferred %0d cycles apart", what, offset));
+    end
+    expect_answer(snoop, cpc_pkg::SRSP_I, what);
+    wait_command(inval, 1500, what);
+    expect_seen("EVICT", sector_of(line, 0), what);
+    if (l2_recall_seen.exists(line) && l2_recall_seen[line] >= start) begin
+      met = RELEASE_RECALLED;
+    end else if (host_seen_at("EVICT", sector_of(line, 1)) >= start) begin
+      met = RELEASE_SENT;
+    end else begin
+      met = RELEASE_FOUND;
+    end
+    wait_idle(400, what);
+    for (int s = 0; s < 2; s++) begin
+      if (ref_model.home_view(sector_of(line, s)) != GRANT_NONE || l2_owns(sector_of(line, s))) begin
+        fail($sformatf("%s: sector %s still owned after INVAL_DONE", what, sector_text(sector_of(line, s))));
+      end
+    end
+    $display("%s: answer at %0d, EVICT of sector 0 at %0d, INVAL_DONE at %0d, %s", what, snoop.answered - start,
+             host_seen_at("EVICT", sector_of(line, 0)) - start, inval.record.completed - start, met.name());
+  endtask
+
+  task automatic test_snoop_meets_inval_release();
+    string what;
+    line_t line;
+    host_snoop snoop;
+    longint start;
+    release_meet_e met[$];
+    bit first_found;
+    what = "snoop of a line that an INVAL walk has just taken";
+    line = line_at(2, 77, 'h258d);
+    wait_idle(600, what);
+    for (int offset = -INVAL_RELEASE_SWEEP; offset <= INVAL_RELEASE_SWEEP; offset++) begin
+      release_meet_e round_met;
+      inval_release_round(line, INVAL_RELEASE_SNOOP_AT + offset, round_met);
+      met.push_back(round_met);
+    end
+    first_found = 0;
+    for (int k = 1; k < met.size(); k++) begin
+      first_found |= met[k - 1] == RELEASE_RECALLED && met[k] == RELEASE_FOUND;
+    end
+    if (!first_found) begin
+      fail($sformatf("%s: bench: the sweep did not meet the cycle after the walk took the line", what));
+    end
+
+    // The map must take the line again and recall it for a snoop
+    expect_idle_status(what);
+    own_line(line, 9);
+    start = cycle;
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector_of(line, 1), 0);
+    wait_snoop(snoop, 200, what);
+    expect_answer(snoop, cpc_pkg::SRSP_I, what);
+    if (!(l2_recall_seen.exists(line) && l2_recall_seen[line] >= start)) begin
+      fail($sformatf("%s: snoop of the line owned again answered without a RECALL", what));
+    end
+    wait_idle(400, what);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Plan review, limits
   // ---------------------------------------------------------------------------
@@ -1765,6 +1858,64 @@
       wait_command(reads[k], 200, what);
     end
     wait_idle(400, what);
+  endtask
+
+  // FLUSH of empty scope 31 at cycle 39 while snoops of bank 1 sectors that
+  // the converter does not hold wait for host_srsp_ready, which is low from
+  // cycle 0. The snoops are transferred at cycles 0 to 7, SNP_INV and
+  // SNP_SHR in turn, and each is answered RSP_I (interface 6.1, row 6).
+  // Answers that cannot leave must not keep bank 1 from its walker.
+  localparam int SNOOP_WAIT_FLUSH_AT = 39;
+
+  task automatic flush_with_snoops_waiting(int count, longint alone);
+    string what;
+    sector_t sectors[8];
+    host_snoop snoops[$];
+    l2_command flush;
+    longint start;
+    what = $sformatf("FLUSH of empty scope 31 with %0d snoops of bank 1 waiting for host_srsp_ready", count);
+    sectors = '{34'h0012320e2, 34'h0012328eb, 34'h0012330f2, 34'h0012338fb,
+                34'h001234102, 34'h00123490b, 34'h001235112, 34'h00123591b};
+    wait_idle(600, what);
+    for (int k = 0; k < count; k++) begin
+      if (ref_model.home_view(sectors[k]) == GRANT_OWNED) begin
+        fail($sformatf("%s: bench: sector %s is owned", what, sector_text(sectors[k])));
+      end
+    end
+    host_srsp_hold = 1;
+    step(2);
+
+    start = cycle + 2;
+    for (int k = 0; k < count; k++) begin
+      snoops.push_back(host_snoop_send(k % 2 ? cpc_pkg::SNP_SHR : cpc_pkg::SNP_INV, sectors[k], 2 + k));
+    end
+    flush = l2_scoped(cpc_pkg::CMD_FLUSH, 31);
+    flush.due = start + SNOOP_WAIT_FLUSH_AT;
+    wait_command(flush, 1500, what);
+    expect_walk_time(flush, alone, what);
+    if (snoops[0].delivered != start || flush.record.issued + 1 != start + SNOOP_WAIT_FLUSH_AT) begin
+      fail($sformatf("%s: bench: first snoop at %0d and FLUSH at %0d, planned at 0 and %0d", what,
+                     snoops[0].delivered - start, flush.record.issued + 1 - start, SNOOP_WAIT_FLUSH_AT));
+    end
+
+    host_srsp_hold = 0;
+    foreach (snoops[k]) begin
+      wait_snoop(snoops[k], 200, what);
+      expect_answer(snoops[k], cpc_pkg::SRSP_I, what);
+    end
+    wait_idle(400, what);
+    expect_idle_status(what);
+  endtask
+
+  task automatic test_flush_with_snoops_waiting();
+    longint alone;
+    wait_idle(600, "FLUSH of empty scope 31");
+    if (owned_lines_of_scope(31) != 0) begin
+      fail($sformatf("FLUSH of empty scope 31: bench: scope 31 holds %0d owned lines", owned_lines_of_scope(31)));
+    end
+    walk_alone(cpc_pkg::CMD_FLUSH, 31, "FLUSH of empty scope 31 alone", alone);
+    flush_with_snoops_waiting(8, alone);
+    flush_with_snoops_waiting(3, alone);
   endtask
 
   // Snoops of modified sectors with host_srsp_ready held low. The home
@@ -3738,6 +3889,7 @@
         test_snoop_burst_kept_ways();
         test_snoop_meets_evict();
         test_snoop_again_while_data_waits();
+        test_snoop_meets_inval_release();
       end
       "review_ordinary": begin
         start_up();
@@ -3777,6 +3929,7 @@
         test_many_held_commands();
         test_write_back_meets_recall_data();
         test_inval_with_reads_behind();
+        test_flush_with_snoops_waiting();
       end
       "errors": begin
         start_up();
