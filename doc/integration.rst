@@ -251,18 +251,18 @@ its figure from run 25. ``signoff/pending`` and the README list them too.
 9. Release 1.1 candidate
 ========================
 
-The release 1.1 candidate is run 41, the layout of the mended RTL (layout
-records 15 and 16), signed off by the command on every check but the
-constraint audits in runs 42 and 43. Its ports, pin places, outline and supply pins
+The release 1.1 candidate is run 46, the layout of the mended RTL (layout
+records 15 to 17), signed off by the command on every check but the
+constraint audits in runs 47 and 49. Its ports, pin places, outline and supply pins
 are those of release 1.0. What a parent sees differently is given in the
 following table.
 
 ==========================  ==========================================================
 Item                        Release 1.1 candidate
 ==========================  ==========================================================
-Setup and hold              +28.8 ps at SS and +7.5 ps at FF in both modes (run 42)
-Static drop                 VDD 1.77%, VSS 2.38% at sustained traffic, 125.3 mW (run 42)
-Views                       rebuilt from run 41 and read back (``views readback:
+Setup and hold              +23.1 ps at SS and +7.5 ps at FF in both modes (run 47)
+Static drop                 VDD 1.77%, VSS 2.38% at sustained traffic, 126.9 mW (run 47)
+Views                       rebuilt from run 46 and read back (``views readback:
                             passed``)
 ``SNP_DATA``                transferred with or after its ``RSP_I_DATA`` (interface
                             6.1)
@@ -279,12 +279,12 @@ L2 rule for ``INVAL``       no ``READ_OWN`` fill of the scope outstanding (inter
                             4.4, rule 7)
 Protocol errors             each error of one cycle counts; masked codes raise no
                             event (register map 9.2)
-``FLUSH`` and ``INVAL``     a walk's pass takes about 270 cycles whatever waits in
-                            the command pipeline (interface 5.4)
+``FLUSH`` and ``INVAL``     a walk's pass takes about 270 cycles whatever commands
+                            or snoops wait (interface 5.4)
 ==========================  ==========================================================
 
 The open items of section 8 stand for the candidate too, with the figures of
-run 41: the RC correlation at the endpoints reads +66.9 ps on average and
-+117.2 ps at worst, every layer meets 5% (worst M7 -2.9%), and DRC passed on
-the command's own sample and five seeds, 364 of 580 windows together (run
-44), with the markers of 17 stock rules not judged. No whole ``make signoff`` of it has been made.
+run 46: the RC correlation at the endpoints reads +58.7 ps on average and
++100.8 ps at worst, every layer meets 5% (worst M6 +2.3%), and DRC passed on
+the command's own sample and three seeds, 311 of 580 windows together (run
+48), with the markers of 15 stock rules not judged. No whole ``make signoff`` of it has been made.

@@ -791,6 +791,11 @@ which is not in use". The simulator reports it and runs on, and the later
 checks pass. On the mended RTL (commit ``90ea9f5``) the ``FLUSH`` takes 285
 and 284 cycles, and no assertion fires.
 
+The random test sends ``FLUSH`` and ``FENCE`` but never ``INVAL``, so random
+traffic takes no release entry, and only ``test_snoop_meets_inval_release``
+reaches the second case. On the RTL of commit ``a996108`` random seeds 1 to
+22 at 20,000 cycles did not fire the assertion. This gap is open.
+
 4. Figures
 ==========
 
@@ -872,9 +877,11 @@ scripts.
 
 A run that fails is listed in ``tb/pending`` under its key
 (``jota_cpc:bench:test=NAME``) with the reason until it passes, and the file
-is absent while every run passes. On the RTL of commit ``ca1a30d``, the
+is absent while every run passes. On the RTL of commit ``90ea9f5``, the
 present one, the twelve runs pass in the four-state simulator, and so do
-random seeds 1 to 72 at 20,000 cycles each. The Verilator results are those
+random seeds 1 to 24 at 20,000 cycles and seeds 25 to 120 at 40,000 cycles,
+except seeds 104 and 110, which stop at the ``FENCE`` check described
+below. The Verilator results are those
 of the sign-off command's bench check in the run that the README names.
 
 The reference model's ``FENCE`` check lets an awaited write still in the
@@ -882,7 +889,10 @@ host port at ``FENCE_DONE`` arrive as ``WR_DATA`` among the next two
 ``host_txd`` transfers, and fails it if it arrives as ``SNP_DATA``. Interface
 5.5 also allows the ``SNP_DATA`` of a snoop that took a parked ``WB`` to wait
 there, so the check is stricter than the interface in that case. A probe
-outside the bench reached it, and no committed run does.
+outside the bench reached it, and so do random seeds at 40,000 cycles: seed
+94 on the RTL of commit ``a996108``, and seeds 104 and 110 on the present
+RTL, each with the write's ``SNP_DATA`` in the first ``host_txd`` transfer
+after ``FENCE_DONE``. No committed run reaches it.
 
 The fault tests of section 3 were each seen to fail on the RTL before its
 mend. On the RTL of commit ``b9b2efb`` the
