@@ -286,5 +286,5 @@ Protocol errors             each error of one cycle counts; masked codes raise n
 The open items of section 8 stand for the candidate too, with the figures of
 run 46: the RC correlation at the endpoints reads +58.7 ps on average and
 +100.8 ps at worst, every layer meets 5% (worst M6 +2.3%), and DRC passed on
-the command's own sample and three seeds, 311 of 580 windows together (run
-48), with the markers of 15 stock rules not judged. No whole ``make signoff`` of it has been made.
+the command's own sample and five seeds, 370 of 580 windows together (run
+48), with the markers of 16 stock rules not judged. No whole ``make signoff`` of it has been made.

@@ -62,6 +62,6 @@ Run Record                             Stage reached  WNS (ps) TNS (ns) Hold (ps
 45  ``layout_17_snoop_yield.rst``      GDS            +52.0    0.0      +10.7     0        0   32,073 (59%) snoop lookups yield; placed margin missed by 1.6 ps
 46  ``layout_17_snoop_yield.rst``      GDS            +28.4    0.0      +10.3     0        0   31,979 (59%) placement repairs to its margin; 56.1%, 56.76%
 47  ``signoff_run47.rst``              sign-off parts +23.1    0.0      +7.5      0        0   31,774 (58%) every check but the audits passes on run 46
-48  ``drc_run48.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 46's GDS: 311 of 580 windows
+48  ``drc_run48.rst``                  DRC            n/a      n/a      n/a       n/a      n/a n/a          DRC seeds on run 46's GDS: 370 of 580 windows
 49  ``signoff_run47.rst``              function       n/a      n/a      n/a       n/a      n/a n/a          function checks with the snoop-yield tests pass
 === ================================== ============== ======== ======== ========= ======== === ============ =======================================

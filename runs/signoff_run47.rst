@@ -17,7 +17,7 @@ whose constraint audit runs past the command's time-out (``tool:`` rows of
 
 It started at 01:48 and ended 2 hours 2 minutes later. The project's own
 checks, the views, the early run on the routed netlist and three DRC seeds
-(run 48) ran beside it for part of that time. Being an ``--only`` run, its
+of run 48 ran beside it for part of that time. Being an ``--only`` run, its
 verdict is SIGNOFF PARTIAL and it is no sign-off, and it recorded no figures
 in ``runs/signoff.csv``.
 
@@ -172,8 +172,9 @@ check stand in for the four audits that were not run.
   before.
 - No whole ``make signoff`` of the release commit has been made, so no
   figure was recorded in ``runs/signoff.csv``.
-- DRC judged the command's own sample of 116 windows of run 46's GDS, and
-  seeds 2 to 4 on the same GDS followed as run 48.
+- DRC judged the command's own sample of 116 windows of run 46's GDS.
+  Seeds 2 to 6 on the same GDS followed as run 48, which brings the union
+  to 370 of 580 windows.
 - ``rc_timing`` fails as listed.
 - The placed IR estimate of ``make place`` was not run on run 46's
   placement.
