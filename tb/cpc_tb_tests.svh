@@ -3754,6 +3754,64 @@
     fence_scope(18);
   endtask
 
+  // Core resets that meet the host port taking a snoop answer. The port takes
+  // the answer of a snoop at one of the core edges from the one after the
+  // snoop's transfer to the one at which the answer is transferred on the
+  // pins, which interface 6.2 bounds to 6 cycles. One reset is started in
+  // each of those cycles in turn, so one of them falls in the core domain at
+  // the very edge at which the port takes the answer. A core reset returns
+  // every counter to its reset value (register map 9.4) and no message is
+  // exchanged after it, so all six counters must read zero once the core is
+  // out of reset: an event taken before the reset is not counted after it.
+  localparam int SNOOP_ANSWER_RESETS = 8;
+
+  task automatic test_core_reset_on_snoop_answer();
+    host_snoop snoop;
+    sector_t   sector;
+    longint    start;
+    int        latency;
+    string     what;
+    what = "core reset as the host port takes a snoop answer";
+    // A sector that no test has read, so that each snoop is answered RSP_I
+    // from an absent line at the same pace
+    sector = sector_of(line_at(1, 183, 'h51), 0);
+    wait_idle(1000, what);
+    snoop = host_snoop_send(cpc_pkg::SNP_INV, sector, 0);
+    wait_snoop(snoop, 100, what);
+    latency = int'(snoop.answered - snoop.delivered);
+    if (latency < 1 || latency > SNOOP_ANSWER_RESETS - 1) begin
+      fail($sformatf("bench: %s: answer %0d cycles after the snoop's transfer, the resets cover 1 to %0d",
+                     what, latency, SNOOP_ANSWER_RESETS - 1));
+    end
+    for (int k = 0; k < SNOOP_ANSWER_RESETS; k++) begin
+      wait_idle(1000, what);
+      snoop = host_snoop_send(cpc_pkg::SNP_INV, sector, 0);
+      start = cycle;
+      while (snoop.delivered == 0) begin
+        step(1);
+        if (cycle - start > 100) begin
+          fail($sformatf("%s: snoop not transferred in 100 cycles", what));
+          finish_on_failure();
+        end
+      end
+      if (cycle != snoop.delivered) begin
+        fail($sformatf("bench: %s: snoop transferred at cycle %0d, seen at %0d", what, snoop.delivered, cycle));
+      end
+      // The synchronizer's output falls k + 1 core edges after the transfer
+      step(k);
+      core_reset_begin();
+      step(8);
+      core_reset_release();
+      fork
+        core_first_register_access();
+        wait_link_up();
+      join
+      $display("%s: reset %0d falls in the core domain %0d cycles after the snoop's transfer, answer at %0d without a reset",
+               what, k, k + 1, latency);
+      expect_bench_counters();
+    end
+  endtask
+
   // One fabric reset of exactly two fabric periods, with a CONTROL write in
   // flight when write_in_flight is set. The first register access has its
   // address phase at the fourth fabric edge after fabric_rst_n rises, because
@@ -3951,6 +4009,7 @@
         start_up();
         test_core_reset();
         test_core_reset_minimum();
+        test_core_reset_on_snoop_answer();
       end
       "reset_fabric": begin
         start_up();
