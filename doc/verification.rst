@@ -238,7 +238,10 @@ Run                                       Tests                                 
                                           at offsets against both clocks, each with a
                                           core register access in the first
                                           ``fabric_clk`` cycle after it or behind a
-                                          ``CONTROL`` write in flight
+                                          ``CONTROL`` write in flight; 8 core resets
+                                          that reach the core domain 1 to 8 cycles
+                                          after a snoop's transfer, each with the six
+                                          counters read after it
 ``+test=reset_fabric``                    Fabric reset alone in mid-traffic and during a    L5,
                                           register write; register access in the first      interface
                                           cycle after it; a second fabric reset in          10.4
@@ -1250,4 +1253,50 @@ survivors 12 and 94 are run 20's 11 and 94 in the table above. Survivor 97
 is of the same kind as run 20's 101, an all-ones flag of the ``FENCES``
 counter updated without a carry (rtl/cpc_reg_cdc.sv, line 325). The command
 does not name its nibble, and which ``FENCE_DONE`` it first spoils was not
+worked out.
+
+A one-line change outside the command's draws passed every run before a test
+was added for it: the core reset no longer clears the register that carries
+an answered snoop to ``SNOOPS`` (rtl/cpc_reg_cdc.sv, line 251, the
+assignment ``event_snoop <= 1'b0`` left out). A snoop answer that the host
+port takes at the edge at which the synchronized core reset falls is then
+held through the reset and counted at the first edge after it, so ``SNOOPS``
+reads 1 after a core reset with no snoop since. The test is given in the
+following table. A copy of the RTL with that one change fails it in the
+four-state simulator and in the simulator's two-state form of the register
+block (``--two-state=0`` and ``--two-state=random:7`` on ``cpc_reg_cdc``, a
+trial feature of the simulator), and the twelve runs pass on the RTL as it
+stands in the four-state simulator. The Verilator result is that of the
+command's bench check in CI. The reset_core run is now 14,201 cycles long
+instead of 11,029.
+
+===================================  ==========  ==========================================  ===============================
+Test                                 Run         Check                                       Change caught
+===================================  ==========  ==========================================  ===============================
+``test_core_reset_on_snoop_answer``  reset_core  A snoop of an absent line, answered 5       Register of ``SNOOPS`` kept
+                                                 cycles after its transfer without a         through a core reset. Cycle
+                                                 reset. Eight core resets then reach the     12538, the reset that reaches
+                                                 core domain 1 to 8 cycles after a           the core 5 cycles after the
+                                                 snoop's transfer, so that one meets the     transfer: ``SNOOPS`` reads
+                                                 edge at which the host port takes the       0x0000_0001, 0 expected
+                                                 answer. After each, with no message
+                                                 since, all six counters read zero
+                                                 (register map 9.4)
+===================================  ==========  ==========================================  ===============================
+
+The same change on each of the other five event registers of that block
+(lines 249, 250, 252, 253 and 254) was run as a probe on copies of the RTL,
+all twelve runs each, in the simulator's two-state form of the register
+block with zero start values, as a two-state build starts. The change on the
+register of ``TO_L2_SECTORS`` (line 250) fails ``test_core_reset_minimum``.
+The changes on the registers of ``TO_HOST_SECTORS`` (249), ``RECALLS``
+(252), ``FENCES`` (253) and ``ERRORS`` (254) pass every run, because no test
+resets the core at the edge at which a sector leaves for the host, a recall
+answer is taken, a ``FENCE_DONE`` leaves or an error is detected. They are
+misses of the bench and are listed in the README. In four states the
+changes on lines 249, 250, 253 and 254 fail every run that reads their
+counter, with an unknown value from the register's unknown start. The
+change on line 252 passed all twelve runs in four states as well: a probe
+print in a scratch copy showed that register at 0, not unknown, from time 0
+in the four-state simulator, and why the simulator starts it so was not
 worked out.
